@@ -1,0 +1,107 @@
+# Koshi-IEX limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 96000
+
+# Core clock, 900 MHz at SS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+# Register port clock
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# Scan group clocks, one test clock edge in four
+[[timing.clock]]
+name = "shift_clk*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# Test clock
+[[timing.clock]]
+name = "test_clk"
+modes = ["shift", "capture"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.033]
+
+# Dispatch
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Load return
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+# Results and completion
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cmp_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# Register port
+[[timing.port]]
+name = "reg_req"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_write"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_addr*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_wdata*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+# Functional static IR drop is 3% at 1.25 times the workload power.
+# Static drop scales with current, so the limit at the workload power is 2.4%.
+[limits]
+ir_drop_pct = 2.4
+
+# Signals on M1 to M7, power on M8 and M9
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Each macro at full rate
+[power]
+macro_mw.fakeregfile_64x64 = 1.8
+
+# Four issues per cycle on independent work
+[[goal]]
+figure = "bench_issues_per_cycle"
+min = 4.0
