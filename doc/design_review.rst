@@ -1,0 +1,152 @@
+===============
+Design review
+===============
+
+The plan was reviewed before design work by engineers who had no part in it.
+Each finding below was shown with a failing case and is fixed in the
+specification. Findings S1 to S4 were found later by reading the plan, and
+their fixes are part of the specification too. The last column names the
+testbench run (``test=NAME``) or the layout run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - A same-bank pair loses its first read in the cycle of its delayed
+       broadcast. A consumer is woken, is not replayed, and computes with the
+       stale bank word. In a second case the pair's entry left before its
+       second read lost, so the instruction vanished and the core hung.
+     - A kill overrides a wakeup of the same tag in the same cycle, in the
+       queue, the delayed bits, the ready table and the IN lookup. A pair
+       keeps its entry until its second read is won.
+     - ``test=conflict``
+   * - R2
+     - High
+     - A pair picked on lane L in cycle c and a load for bank L captured at
+       the end of c both claim lane L's result slot of c+1, and one result
+       is lost.
+     - The pair is replayed at its first read and its broadcast is
+       suppressed.
+     - ``test=loads``
+   * - R3
+     - High
+     - A load for bank 2 woke a consumer in cluster 0 at once, and the
+       consumer ran before the data reached cluster 0. A consumer at IN that
+       matched a producer of the other cluster did the same.
+     - A load tag counts as a tag of lane ``tag[7:6]``. Every cross-cluster
+       match, in the queue and at IN, sets the delayed bit.
+     - ``test=bypass``, ``test=loads``
+   * - R4
+     - Medium
+     - After reset a grant of four a cycle met four returned credits, and
+       eight do not fit in ``disp_credit[2:0]``.
+     - The slice counts credits outstanding and grants up to 7 a cycle
+       within ``ENTRY_LIMIT``.
+     - ``test=credits``
+   * - R5
+     - Medium
+     - With a six-cycle credit round trip, 24 entries cannot sustain four
+       issues a cycle once rename adds a stage.
+     - Depth at least 28.
+     - ``test=workload`` at the chosen depth
+   * - R6
+     - High
+     - The register-port registers ran on the test clock on every edge in
+       shift while sitting on a group 0 chain, so the chain came out one
+       stage short.
+     - The register-port root has its own gate, enabled with group 0.
+     - Scan shift simulation
+   * - R7
+     - High
+     - The shift phase counter had no defined start. It stayed X in a
+       four-state simulation, and a reset during shift cleared it on random
+       edges, so a group got two edges or none.
+     - The counter is cleared while ``scan_en`` is 0 and counts only in
+       shift.
+     - Four-state reset simulation, scan shift simulation
+   * - R8
+     - High
+     - Rename kept its credits while idle, so a lower limit never took
+       effect, a BIST start could meet a dispatch, and a rename released
+       late dropped grants.
+     - Credits outstanding are counted, the settings survive a core reset,
+       a BIST start needs an idle slice or is refused, and the first grant
+       comes a fixed number of cycles after reset.
+     - ``test=credits``, ``test=bist``, ``test=resets``
+   * - R9
+     - High
+     - Gate by gate at SS the wakeup and select loop was about 1,500 ps in
+       RVT and 1,190 ps in LVT against 1,078 ps. Forty entries add about
+       90 ps and a queue split across scan groups about 28 ps.
+     - Budget of 970 ps with SLVT on the loop, picker tree carrying the
+       winning tag, comparators on next positions, one scan group for the
+       queue, depth at most 32.
+     - Placed timing at SS, then the sign-off slack and SLVT share
+   * - R10
+     - High
+     - Counted from the first stage, a same-bank pair took eight cycles.
+       Random independent work issued only about 3.2 a cycle.
+     - Latency is the difference of cycle numbers (6, or 7 for a pair,
+       limit 7). A pair counts as a bank conflict for the throughput
+       target.
+     - Latency check on every micro-op in ``test=random`` and
+       ``test=workload``
+   * - R11
+     - High
+     - At about 3 W/mm2 on a 50 um bump grid with stock straps the static
+       drop came to about 7% against 3% at 1.25 times power, and wide M7
+       bands without via stacks added up to 2.3%.
+     - Full-width M8 and M9 straps, bump landing pads on M9, M7 bands of at
+       most 20 um with via stacks between them, macro columns under bump
+       columns.
+     - Static IR on the floorplan, then the sign-off IR check
+   * - R12
+     - Medium
+     - An ASAP7 clock gate with its enable or test enable held at 1 passes
+       no edge in the flow's timer, so most registers were unclocked and
+       the first CI run failed.
+     - The flow's constraints leave ``test_mode`` and ``scan_en`` free, and
+       only the sign-off modes hold them.
+     - CI flow check for unclocked registers and ``signoff --early``
+   * - S1
+     - High
+     - A register freed and reallocated to a load still had its ready bit
+       set. A dependent dispatched before the load returned was picked at
+       once and read the old value.
+     - Micro-op bit 27 marks a load's destination. The marker clears the
+       ready bit at IN and takes no entry, and only the load return sets
+       the bit again.
+     - ``test=loads``
+   * - S2
+     - High
+     - Under a constant background a stuck row-address bit gives a
+       whole-word (all-ones) error, which rotation leaves unchanged. Two
+       macros with that fault cancelled in the signature, and so did the
+       two halves of a 32-bit fold.
+     - 64-bit MISR. The twelve words of a read are folded as if one per
+       step, with the register advanced between them.
+     - ``test=bist_fault``
+   * - S3
+     - High
+     - A run of same-bank pairs on one lane took priority with their second
+       reads and replayed the oldest entry on the other lane again and
+       again, against the age rule.
+     - Second reads are arbitrated by age like every read. A pair that loses
+       its second read is replayed and its tag killed.
+     - ``test=conflict``
+   * - S4
+     - High
+     - During BIST a write of ``ENTRY_LIMIT`` or a register-port reset
+       restored credits. Rename dispatched, the payload write was lost to
+       the BIST multiplexer, and the lane completed a BIST pattern as an
+       instruction.
+     - No credit is sent from the accepted start until the macros are back
+       in functional use, whatever the limit or a register-port reset does.
+     - ``test=bist``, ``test=resets``

@@ -1,0 +1,672 @@
+=========================
+Koshi-IEX specification
+=========================
+
+Koshi-IEX is the integer issue-and-execute slice of an out-of-order server
+core. Rename sends it up to four 96-bit micro-ops a cycle over a credit link.
+The slice holds them in one compacting, age-ordered issue queue, issues up to
+four a cycle to four 64-bit ALU lanes, and drives four result buses and four
+completion buses. Two load-return ports write load data into the register
+file and wake the load's dependents.
+
+The block is built flat in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V,
+100 C). It holds about 48,000 standard cells and twelve ``fakeregfile_64x64``
+macros (64 words of 64 bits, one read and one write port). The top module and
+the only level is ``koshi_iex``. Widths, field positions, function codes and
+register addresses are defined once in the package ``koshi_pkg``, and the RTL
+takes every such number from it.
+
+Function
+========
+
+The four lanes form two clusters. Lanes 0 and 1 are cluster 0, lanes 2 and 3
+are cluster 1, so lane ``L`` is in cluster ``L >> 1``. The 256-entry physical
+register file is held twice, one copy per cluster, and each copy is split into
+four banks of 64 registers. Bank ``b`` holds the registers whose tag has
+``tag[7:6] = b``, at row ``tag[5:0]``. Lane ``b`` owns the write port of bank
+``b`` in both copies, so a micro-op runs on the lane given by the bank of its
+destination, ``dst[7:6]``. Rename allocates at most one destination per bank
+in a cycle, so a dispatch group has at most one micro-op per lane.
+
+Each lane keeps the payload of its waiting micro-ops (function, immediate,
+reorder-buffer index) in its own payload macro. The queue holds only tags,
+ready bits and state in flops. Each cycle every lane picks the oldest ready
+entry of its lane, so up to four instructions issue a cycle. The slice
+sustains four issues a cycle on independent work without bank conflicts.
+
+The ALU operations are listed below. Operand A is ``R[src1]`` when
+``src1_use`` is 1, else 0. Operand B is the sign-extended immediate when
+``imm_use`` is 1, else ``R[src2]`` when ``src2_use`` is 1, else 0. Every
+operation is 64 bits wide.
+
+========  =========  =========================================================
+Code      Name       Result
+========  =========  =========================================================
+0         ADD        A + B, status bit 0 set on signed overflow
+1         SUB        A - B, status bit 0 set on signed overflow
+2         AND        A and B
+3         OR         A or B
+4         XOR        A xor B
+5         SLL        A shifted left by B[5:0]
+6         SRL        A shifted right logically by B[5:0]
+7         SRA        A shifted right arithmetically by B[5:0]
+8         SLT        1 if A < B as signed numbers, else 0
+9         SLTU       1 if A < B as unsigned numbers, else 0
+10 to 63  undefined  0, status bit 1 set
+========  =========  =========================================================
+
+Status bit 0 is 0 for every function other than ADD and SUB.
+
+Micro-op
+========
+
+A micro-op is 96 bits. Bits 31:0 are the header, which the queue keeps in
+flops. Bits 95:32 are the payload, written as one 64-bit word into the
+payload macro of the micro-op's lane.
+
+=====  =============  ========================================================
+Bits   Field          Meaning
+=====  =============  ========================================================
+7:0    ``dst``        Destination physical register. ``dst[7:6]`` is the lane.
+15:8   ``src1``       First source tag
+23:16  ``src2``       Second source tag
+24     ``src1_use``   Operand A is ``R[src1]`` when 1, else 0
+25     ``src2_use``   Operand B is ``R[src2]`` when 1 and ``imm_use`` is 0
+26     ``dst_write``  The micro-op writes ``dst``, broadcasts ``dst`` at its
+                      pick and drives ``res_*``. When 0 it writes nothing and
+                      broadcasts nothing.
+27     ``load``       Load marker (see `Load markers`_)
+28     ``imm_use``    Operand B is the sign-extended immediate. ``src2`` is
+                      then neither waited for nor read.
+31:29  reserved       Ignored
+37:32  ``func``       Function code (payload bits 5:0)
+39:38  reserved       Stored in the payload macro and ignored
+47:40  ``rob``        Reorder-buffer index (payload bits 15:8), returned on
+                      ``cmp_rob``
+63:48  reserved       Stored in the payload macro and ignored
+95:64  ``imm``        32-bit immediate (payload bits 63:32)
+=====  =============  ========================================================
+
+A source is *used* when it is ``src1`` with ``src1_use`` set, or ``src2`` with
+``src2_use`` set and ``imm_use`` clear. Only used sources are waited for and
+read. A micro-op with ``load`` clear completes on ``cmp_*`` in its WB cycle,
+and with ``dst_write`` set it also drives ``res_*`` in that cycle.
+
+Load markers
+------------
+
+A micro-op with ``load`` set marks the destination that a load will fill
+later. At IN it clears the ready bit of ``dst`` in the ready table, as every
+micro-op with ``dst_write`` or ``load`` does. It takes no queue entry and no
+payload slot, broadcasts nothing, writes nothing and never completes on
+``cmp_*``. Its credit is released at IN. Only the load return sets the ready
+bit of ``dst`` again, so every dependent waits for the load data. Without the
+marker a dependent dispatched before the load returns would find the old
+register ready and read its stale value.
+
+Pipeline
+========
+
+Cycle ``n`` is the cycle in which a micro-op is on the dispatch port.
+
+=====  =====  ================================================================
+Cycle  Stage  Work
+=====  =====  ================================================================
+n      DP     Micro-op on the port, captured in the port registers at the end
+              of n
+n+1    IN     Ready lookup with this cycle's wakeups and kills, insertion at
+              the queue tail, payload macro write, ``dst`` ready bit cleared
+n+2    IS     Wakeup and select. The picked entry's ``dst`` is broadcast.
+n+3    RF     Bank arbitration and replay decision. Payload and bank read
+              addresses are sampled by the macros at the end of n+3.
+n+4    OP     Macro data, crossbar and bypass into the operand registers,
+              immediate select
+n+5    EX     Bypass at the ALU inputs, ALU, result register loaded at the end
+              of n+5
+n+6    WB     ``res_*`` and ``cmp_*`` driven from registers. The own cluster's
+              bank write and transfer register 1 are loaded at the end of n+6.
+n+7           The other cluster's bank write, from transfer register 1,
+              sampled at the end of n+7
+=====  =====  ================================================================
+
+Latency is the cycle on the result or completion bus minus the cycle on the
+dispatch port. It is 6 for a micro-op with ready sources and no conflict, and
+7 for a same-bank pair. The requirement is at most 7, so no stage can be
+added. A micro-op that is replayed or waits for a source takes longer by the
+cycles it spends waiting.
+
+Wakeup and select
+=================
+
+Each lane's picker takes the oldest ready entry of its lane that is not
+already picked and waiting for its RF decision. Age is queue position. The
+queue compacts every cycle. Entries that leave are removed, older entries keep
+the lower positions, and up to four new entries are appended at the tail in
+slot order. The pickers are therefore priority encoders from position 0.
+
+A picked entry broadcasts its ``dst`` in its IS cycle when ``dst_write`` is
+set (a same-bank pair one cycle later, see `Same-bank pairs`_). Each used source of every entry compares against six tags, the four lane
+tags and the two load-return tags. A load-return tag counts as a tag of lane
+``tag[7:6]``. The cluster of the broadcasting lane decides when the match
+takes effect:
+
+* A match with a lane of the entry's own cluster in cycle k sets the ready bit
+  at the end of k, so the entry can be picked in k+1.
+* A match with a lane of the other cluster in cycle k sets a delayed bit at
+  the end of k. The delayed bit becomes the ready bit at the end of k+1, so
+  the entry can be picked in k+2. This is the cycle in which the result
+  reaches the other cluster.
+
+The ready lookup at IN applies the same rule. A micro-op whose source matches
+a broadcast from its own cluster in its IN cycle can be picked in its IS
+cycle, and one that matches the other cluster a cycle later. The lookup treats
+the destinations of older slots of its own group as not ready, and reads the
+ready table as it stood before this group's own clears.
+
+Loop budget
+-----------
+
+The broadcast tag must reach every comparator and all four pickers in one
+cycle. The period is 1,111 ps and the setup uncertainty 33 ps, which leaves
+1,078 ps at SS. The loop is budgeted at 970 ps, and the 108 ps left cover the
+5% late derate on the loop (about 49 ps) and the skew between the queue's
+registers. Gate by gate the loop is about 1,500 ps in RVT cells and 1,190 ps
+in LVT, so it closes only with SLVT cells. About 20% of the cells are planned
+as SLVT, against the limit of 28%.
+
+Each picker is a tree of two-input nodes that carries the winning entry's
+valid bit and ``dst`` to the root, so selection and the tag multiplexer share
+five levels at 32 entries. Forty entries need a sixth level and add about
+90 ps, which leaves less than the derate, so the depth is at most 32. The
+comparators act on the entries' next positions, with tags and ready bits
+shifted by the compaction selects first, to keep compaction off the loop. The
+queue's tag and ready registers share one scan group, so the loop has a common
+clock path.
+
+Bypass
+======
+
+A macro read and a write of one row on one edge return an undefined word (the
+project's macro model returns X). Every result is therefore held in a bypass
+register until a bank read returns it. For a producer whose EX cycle is ``e``,
+a consumer takes the value as follows.
+
+=============  =================  ============================================
+Consumer       Consumer EX cycle  Source of the operand
+=============  =================  ============================================
+Own cluster    e+1                Result register, at the ALU input
+Own cluster    e+2, e+3           Result or writeback register, at OP (the
+                                  bank word is stale or undefined)
+Own cluster    e+4 and later      Bank
+Other cluster  e+2                Transfer register 1, at the ALU input
+Other cluster  e+3, e+4           Transfer register 1 or 2, at OP
+Other cluster  e+5 and later      Bank
+=============  =================  ============================================
+
+The ALU, its input multiplexer and the result register form the second
+one-cycle loop, estimated at about 550 ps. The transfer registers carry
+256 bits (two lanes of 64 bits each way) across the queue.
+
+Register read, replay and kill
+==============================
+
+Each cluster's copy has one read port per bank. In RF each picked instruction
+requests the banks of its used sources, with one read when ``src1`` equals
+``src2``. For each bank of each copy the oldest requester (lowest queue
+position) wins, and this includes the second read of a same-bank pair. An
+instruction that loses any read is replayed. A picked instruction that a kill
+has marked for replay still requests its banks in its RF cycle. The oldest
+ready entry therefore never loses a bank, which guarantees progress.
+
+A replayed instruction returns to waiting and keeps its queue entry and its
+payload slot. It can be picked again from the cycle after its RF cycle. When
+it has ``dst_write`` set, its ``dst`` is killed in its RF cycle. A kill of a
+tag in cycle k does the following:
+
+* It clears the matching ready bits in the queue and the ready table.
+* It clears the matching delayed bits, so they never turn ready.
+* It overrides any wakeup of the same tag in cycle k, in the queue, the
+  delayed bits, the ready table and the IN lookup.
+* It replays every instruction picked in cycle k that has a used source equal
+  to the tag. That instruction clears its ready bit for the tag and keeps its
+  other ready bits.
+
+An entry leaves the queue only when its pick is confirmed, that is when every
+read it needs has been won. Replays never lose an entry.
+
+Same-bank pairs
+---------------
+
+A same-bank pair is an instruction whose two used sources are different
+registers of one bank. Picked in cycle c, it reads ``src1`` in c+1 (its RF
+cycle) and ``src2`` in c+2. Its lane picks nothing in c+1, even when the pair
+is replayed in c+1. The pair broadcasts its ``dst`` in c+1, not in c, and its
+result slot in the lane is that of an instruction picked in c+1. It keeps its
+entry until its second read is won and then leaves.
+
+If either read loses, the pair is replayed and its ``dst`` killed in that
+cycle. A loss in c+1 meets the broadcast in the same cycle, and the kill
+overrides it. A loss in c+2 kills the tag one cycle after its broadcast, as for
+any replay. If a load for the pair's lane is captured at the end of c, it holds
+that lane in c+1 and would take the same result slot, so the pair is replayed
+at its first read and its broadcast in c+1 is suppressed. A same-bank pair
+counts as a bank conflict for the throughput target.
+
+Load returns
+============
+
+A load return on port ``p`` valid in cycle ``r`` is captured at the end of
+``r``. In r+1 its tag is broadcast as a tag of lane ``tag[7:6]`` and sets the
+ready table bit, and that lane picks nothing (lane hold). The load then flows
+through the lane like an instruction picked in r+1. It reads no bank in RF
+(r+2), its data enters at OP (r+3) as the operand of a move, it passes EX in
+r+4, drives ``res_*`` with its tag and data in WB (r+5) without
+``cmp_valid``, and the other copy is written at the end of r+6. Its consumers
+use the bypass windows above with ``e = r+4``. Loads are never replayed or
+killed.
+
+The two ports never return to one bank in a cycle in correct use. If they do,
+port 0 is taken, port 1 is dropped with no wakeup and no write, and a protocol
+error is counted.
+
+Dispatch and credits
+====================
+
+The four dispatch slots are in program order, slot 0 oldest. The slice counts
+*credits outstanding*, the credits it has sent minus the credits released. A
+micro-op releases its credit when its entry leaves the queue, or at IN for a
+load marker or a dropped micro-op. Each cycle the slice sends
+``min(7, limit - outstanding)`` credits, or 0 when that is negative, where
+``limit`` is ``ENTRY_LIMIT``. It sends none while the core is in reset or BIST
+is active. Rename may send one micro-op per credit it holds in any later
+cycle. Micro-ops beyond the credits that rename holds are dropped, youngest
+first. Two micro-ops for one lane in a group keep the older one and drop the
+younger. Both cases count protocol errors. The exact cycle rules are given in
+the interface specification, section "Dispatch and credits".
+
+A micro-op that is picked at once releases its credit in RF, and the credit
+is back on ``disp_credit`` in n+4. Lowering ``ENTRY_LIMIT`` below the count
+withholds credits until the count falls below the new limit. Because the count
+starts at 0 after a core reset, rename starts with no credits and needs to
+know nothing about the depth.
+
+Credit loop depth
+-----------------
+
+The slice's part of the credit loop is 4 cycles (port in n, credit out in
+n+4). A rename that registers ``disp_credit`` and sends in the cycle after
+that adds 2 cycles, so the round trip is 6 cycles. At four micro-ops a cycle,
+4 x 6 = 24 credits are in the loop, so 24 entries only just sustain four
+issues a cycle. One more rename stage makes the round trip 7 cycles and needs
+28 entries. The depth is therefore at least 28 and, by the wakeup loop, at
+most 32. ``DEPTH`` is a parameter (default 32, accepted range 24 to 40), and
+the trial synthesis sets it between 28 and 32, the nearest to 48,000 cells.
+
+Ready table
+===========
+
+The ready table holds one bit per physical register (256 bits). It is read by
+the IN lookup and kept up to date by every broadcast, kill and IN clear. In
+one cycle a kill or an IN clear of a tag wins over a wakeup of the same tag.
+After a core reset every bit is 1. The register contents are undefined until
+written, because the macros are not reset.
+
+Macros
+======
+
+====================================  =====  =================================
+Instances                             Count  Use
+====================================  =====  =================================
+``u_payload_l0`` to ``u_payload_l3``  4      Payload of lane L, written at IN,
+                                             read at RF, slot freed when the
+                                             entry leaves
+``u_rf_c0_b0`` to ``u_rf_c0_b3``      4      Register file copy 0, read by
+                                             lanes 0 and 1, written by every
+                                             lane and by loads
+``u_rf_c1_b0`` to ``u_rf_c1_b3``      4      Register file copy 1, read by
+                                             lanes 2 and 3, written by every
+                                             lane and by loads
+====================================  =====  =================================
+
+Every macro sits behind the wrapper ``koshi_macro``, which also holds the
+BIST multiplexer. The read address and enable are sampled at the ``rclk``
+rise and the data is valid 218 ps later and held until the next read. The
+write is sampled at the ``wclk`` rise. The write mask is driven all ones. The
+kit's Liberty for the macro is typical only, so every macro path carries a 10%
+derate, and every figure that rests on that model is an estimate. The project
+writes its own macro model with the Liberty's pins, which returns X for a read
+and a write of one row on one edge.
+
+Memory BIST
+===========
+
+One controller tests all twelve macros in parallel at the core clock. Every
+macro gets the same read and write commands, so every macro should return the
+same word on every read. The controller runs March C- with data backgrounds
+from a pattern LFSR, compares every read with its expected word, and folds
+every word read into a 64-bit signature register (MISR).
+
+Data backgrounds
+----------------
+
+The background of row ``a`` (0 to 63) is ``B(a) = F^a(SEED)``, where
+``SEED`` is ``64'h0123_4567_89AB_CDEF`` and ``F`` is one step of a 64-bit
+Fibonacci LFSR that shifts toward the most significant bit::
+
+    F(p) = { p[62:0], p[63] ^ p[62] ^ p[60] ^ p[59] }
+
+Its characteristic polynomial is x^64 + x^4 + x^3 + x + 1, which is
+primitive. The "0" data of row ``a`` is ``B(a)`` and the "1" data is
+``~B(a)``. The LFSR steps forward in ascending elements and backward (the
+exact inverse of ``F``) in descending elements, and is loaded with ``B(0)`` or
+``B(63)`` at the start of each element, so row ``a`` sees ``B(a)`` in every
+element. The seed is non-zero and fixed, as the LFSR / PRBS - RTL
+Implementation Notes advise in section 1 (Internal State and Initialization)
+and section 5 (Avoiding Lock-Up Conditions). The Fibonacci form is chosen
+because the pattern register steps once per row, every second cycle, and its
+single feedback gate is far from critical (section 2, Fibonacci vs Galois RTL
+Structures).
+
+March elements
+--------------
+
+=======  =====  ===================  ============  ===========================
+Element  Order  Operations on row a  Read expects  Write data
+=======  =====  ===================  ============  ===========================
+M0       up     write 0                            ``B(a)``
+M1       up     read 0, write 1      ``B(a)``      ``~B(a)``
+M2       up     read 1, write 0      ``~B(a)``     ``B(a)``
+M3       down   read 0, write 1      ``B(a)``      ``~B(a)``
+M4       down   read 1, write 0      ``~B(a)``     ``B(a)``
+M5       up     read 0               ``B(a)``
+=======  =====  ===================  ============  ===========================
+
+"Up" is a = 0 to 63 and "down" is a = 63 to 0. Every row of every element
+takes two core cycles, a read cycle and then a write cycle. The read cycle of
+M0 and the write cycle of M5 issue nothing. In the write cycle the macros'
+outputs hold the words of the read issued in the cycle before, and these
+twelve words are compared and folded at the edge that ends the write cycle. A
+read and a write therefore never share an edge, not even on different rows.
+A run takes 6 x 64 x 2 = 768 cycles.
+
+Compare and signature
+---------------------
+
+If any bit of any of the twelve words differs from the expected word, the fail
+flag is set. The signature step ``A`` is a Galois shift with the same
+polynomial::
+
+    A(m) = { m[62:0], 1'b0 } ^ (m[63] ? 64'h1B : 64'h0)
+
+At each of the 320 reads of M1 to M5, in the order issued, the twelve words
+``w0`` to ``w11`` (payload macros of lanes 0 to 3, then copy 0 banks 0 to 3,
+then copy 1 banks 0 to 3) are folded as if one word were folded per step::
+
+    m' = A^12 m ^ A^11 w0 ^ A^10 w1 ^ ... ^ A w10 ^ w11
+
+This equals ``m = A(m) ^ w[i]`` for i = 0 to 11 in order. Folding the twelve
+words in one step by rotating each one differently would not do, because
+rotation leaves an all-ones error unchanged, and two macros that return the
+same whole-word error would cancel. Under a constant background a stuck
+row-address bit gives exactly such an error. With a separate power of ``A``
+for each macro, equal errors in two macros cannot cancel. The LFSR Applications note, section
+"Built-In Self-Test: Patterns in, a Signature Out", gives the aliasing
+probability of an N-bit signature as about 2^-N, which is negligible at 64
+bits.
+
+The signature is 0 after the accepted start and after a core reset. With
+fault-free macros a run ends with the signature ``64'h6F0B_529B_15D0_A6ED``
+and the fail flag clear. The reference model computes the same value. A run
+leaves the register file and payload contents undefined for functional use.
+
+Start and status
+----------------
+
+You start a run by writing 1 to bit 0 of ``BIST_CONTROL``. The start is
+accepted only when the slice is idle (no credit outstanding or being granted,
+pipeline empty) and no run is busy, and otherwise it is refused. You reach the
+idle state by writing ``ENTRY_LIMIT`` to 0 and then resetting the core. From
+the accepted start until the macros are back in functional use, no credit is
+sent, whatever ``ENTRY_LIMIT`` or a register-port reset does. Without that
+rule a dispatch during the run would queue an entry whose payload write the
+BIST multiplexer discards. The cycle rules and the status bits are given in
+the interface specification, section "Memory BIST".
+
+Clocks and resets
+=================
+
+================================  ========  ==================================
+Clock                             Period    Use
+================================  ========  ==================================
+``clk``                           1.111 ns  Core logic and every macro
+``reg_clk``                       10 ns     Register port, asynchronous to
+                                            ``clk`` and ``test_clk``
+``test_clk``                      2.5 ns    Scan shift and capture
+``shift_clk0`` to ``shift_clk3``  10 ns     Group clocks in shift, defined for
+                                            timing only
+================================  ========  ==================================
+
+The core root is ``test_mode ? test_clk : clk`` and the register-port root is
+``test_mode ? test_clk : reg_clk``, each through a clock multiplexer cell
+wrapper. The core root feeds the four group clock gates and the macro clock
+gate, and the register-port root feeds a gate of its own.
+
+============  ================================================================
+Clock         Registers
+============  ================================================================
+``gclk[0]``   Cluster 0 datapath
+``gclk[1]``   Issue queue (tags, ready and delayed bits, pickers)
+``gclk[2]``   Dispatch, ready table, RF stage, load capture, counters,
+              settings, BIST and the core side of the register port
+``gclk[3]``   Cluster 1 datapath
+``reg_gclk``  The ``reg_clk`` side of the register port, enabled with group 0
+``mclk``      ``rclk`` and ``wclk`` of all twelve macros, stopped in shift
+============  ================================================================
+
+Functional clock gates are instantiated through the clock-gate wrapper with
+their test enable tied to ``scan_en``. The group gates have their test
+enable tied to 0.
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+asynchronous inputs. Each is synchronized by two flops in its own domain, and
+``reg_rst_n`` is also synchronized into ``clk`` for the settings. The
+synchronizers have no asynchronous reset, because no ASAP7 scan flop has one,
+and every register has a synchronous reset or none. What each reset does, its
+minimum length and the behaviour of every port around it are given in the
+interface specification, section "Resets".
+
+Modes
+=====
+
+===========  =============  ===========  =====================================
+Mode         ``test_mode``  ``scan_en``  Clocks
+===========  =============  ===========  =====================================
+``func``     0              0            ``clk`` and ``reg_clk``
+``shift``    1              1            ``test_clk``, one group on each edge,
+                                         macros stopped
+``capture``  1              0            ``test_clk`` on every register and
+                                         macro
+===========  =============  ===========  =====================================
+
+``test_mode`` is static within a test. An ASAP7 clock gate whose enable or
+test enable is held at 1 passes no edge in the timer used by the flow. The
+flow's constraints therefore leave ``test_mode`` and ``scan_en`` free, and
+only the sign-off modes set them by case analysis. The flow fails on any
+unclocked register.
+
+Scan
+====
+
+Every register except the shift phase counter is on one of 16 scan chains.
+Chains ``4g`` to ``4g+3`` form group ``g`` and carry exactly the registers of
+``gclk[g]``, with the register-port registers in group 0. The layout stitches
+the chains by location inside each group. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied to 0.
+
+Staggered shift
+---------------
+
+The phase counter is a 2-bit counter on the core root. It is cleared while
+``scan_en`` is 0 and counts while ``scan_en`` is 1. Group ``g`` is enabled
+when ``test_mode`` and ``scan_en`` are not both 1, or when the phase equals
+``g``. In shift, group ``g`` is therefore clocked on test-clock edges
+``4k+g``, and the first shift edge after ``scan_en`` rises always clocks group
+0. Each group shifts at 100 MHz, and the groups are 2.5 ns apart. Shift hold
+is fixed on the scan-in pins alone, so no functional path gets a hold buffer.
+
+Group shares and shift power
+----------------------------
+
+The requirement allows at most 30% of the scan flops to switch on any
+test-clock edge. Only one group is clocked on an edge, so a group may hold at
+most 30% of the scan flops even when every one of its flops toggles. An equal
+share is 25%. At the estimate of 6,400 scan flops that is 1,600 flops a group
+and 400 a chain, against a limit of 1,920 a group. The group assignment
+follows the clock groups above, so a group that comes out above 30% is moved
+back into line in the RTL, not by the chain stitching. The trial synthesis
+sets the counts.
+
+A pseudo-random pattern changes about half of the clocked flops, so about
+13% of the scan flops switch on an edge. Per second, shift clocks
+400 MHz x 1,600 flops, about 11% of the functional rate of 900 MHz x 6,400
+flops, and the macros are stopped. Shift power is therefore estimated at well
+below a third of the workload power, and the shift IR drop well inside its
+3% limit. The shift IR run on the final layout sets the figure.
+
+Floorplan
+=========
+
+Size
+----
+
+The cells are estimated at about 6,500 um2 (6,400 scan flops and 42,000 other
+cells). The twelve macros take 12 x 8.36 um x 28.0 um = 2,809 um2. At 48%
+starting utilization, chosen because the bypass buses need wire, the core is
+(6,500 + 2,809) / 0.48 = 19,400 um2. At 1.6 to 1 that is 176 um wide and
+110 um tall, or 407 cell rows of 0.27 um. The trial synthesis sets the cell
+area, and the core and die sizes follow from it by the same rule. The die adds
+the floorplan's core margin on each side.
+
+===============================  =============================================
+Unit                             Cells
+===============================  =============================================
+Issue queue                      16,000
+Ready table                      3,800
+Bypass and crossbars             7,000
+ALUs                             6,000
+Pipeline registers and control   5,000
+Register port and counters       3,000
+BIST and macro wrappers          2,500
+Dispatch and payload free lists  1,800
+Buffers and repair               the rest, to about 48,000
+===============================  =============================================
+
+Regions and macros
+------------------
+
+The data flow runs from dispatch in the north through the queue in the middle
+to the lanes and out to the south. Cluster 0 takes the west third of the core,
+the queue, ready table, dispatch and load logic the middle third, and cluster
+1 the east third as the mirror image of cluster 0. Each cluster's six macros
+stand in two columns of three. The outer column (three banks) is placed
+near the outer core edge with its pins facing in. The inner column (the
+two payload macros of the cluster's lanes and the fourth bank) is placed
+beside the queue, with its pins facing the outer column. The datapath lies
+between the columns, with the ALUs and result registers toward the south
+edge. A column of three macros is 84 um tall, which leaves 26 um of the
+core height for halos and pin channels. Macros keep their pins (M4, on the
+28 um edge) on the long edge, are placed on the track grid, and have halos
+that leave pin channels.
+
+Pins
+----
+
+=====  =====  ======================================================
+Edge   Pins   Ports and placement
+=====  =====  ======================================================
+North  393    ``disp_*`` over the middle third, ``clk`` and ``rst_n``
+              at the centre
+South  146    ``ld_*`` in the middle third
+South  168    ``res_*`` and ``cmp_*`` of lanes 0 and 1, under cluster 0
+South  168    ``res_*`` and ``cmp_*`` of lanes 2 and 3, under cluster 1
+West   120    ``reg_*``, ``reg_clk``, ``reg_rst_n``, ``test_*`` and
+              ``scan_*`` along the whole edge
+=====  =====  ======================================================
+
+The dense edges fit with room. The 393 north pins spread over the 59 um middle
+third need one pin every 0.15 um, or one in three tracks of M5 (0.048 um
+pitch). The 168 result pins of a cluster need one every 0.35 um.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The top level takes
+a third of the M7 tracks for load-store buses that cross the slice, so the
+block keeps M7 routing blockages in vertical bands covering a third of its
+width (59 um of 176 um) and leaves them free in its abstract. No band is wider
+than 20 um, so at least three bands are needed. Three bands of about 19.5 um
+placed between the macro columns, one in each third, keep M7 free above the
+macros for power via stacks.
+
+Power grid and bumps
+--------------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps (dense over the macros, whose
+own rails are on M4), via stacks through M7 between the bands, and M8 and M9
+straps as wide as the grid allows. Supply bumps lie on a 50 um grid with VDD
+and VSS alternating, so each rail has one bump per 5,000 um2, about four of
+each over the core. Four bump columns 50 um apart and centred on the core lie
+at x = 13, 63, 113 and 163 um, and the four macro columns are placed under
+them. The IR analysis feeds each rail at its bump sites through a landing pad
+on M9.
+
+The functional limit is 3% static drop per rail at 1.25 times the power of
+the testbench's four-issue workload, with every macro read and written each
+cycle. Static drop scales with current, so the limit at the workload power is
+3% / 1.25 = 2.4%. The block has one level, so it takes the whole limit. Each
+macro counts 1.8 mW at full rate, 21.6 mW for the twelve, which is an
+estimate because the macro model carries no power. At about 3 W/mm2 the core
+draws about 58 mW (estimate), and a plain grid with the kit's stock straps
+drops about 7%. The grid is therefore sized by a static IR run at 1.25 times
+the estimated power on the floorplan, before placement.
+
+Clock tree
+----------
+
+The four group gates, the macro gate and the register-port gate sit near the
+centre of the core under the clock pin. Each group is a compact region where
+it can be, so its tree stays short. Group 0 is cluster 0, group 3 cluster 1,
+group 1 the queue in the middle, and group 2 the control logic around it.
+The macros have a hold requirement of about 50 ps at their pins. Their clock
+is built to arrive about that much earlier than the registers' clock, which
+saves hold buffers at the macro inputs and helps the read path.
+
+Budgets
+=======
+
+==================================  ==========================================
+Item                                Figure
+==================================  ==========================================
+Period, setup and hold uncertainty  1,111 ps, 33 ps, 8 ps, with a 5% derate
+                                    early and late
+Wakeup and select loop              970 ps of 1,078 ps at SS, with SLVT on the
+                                    loop
+ALU loop                            about 550 ps (estimate)
+Port budgets in ``func``            dispatch 445 ps, load return 555 ps,
+                                    results and completion 500 ps, register
+                                    port 5 ns on ``reg_clk``
+SLVT share                          at most 28% of cells, about 20% planned
+Functional static IR                3% at 1.25 times the workload power, 2.4%
+                                    at the workload power
+Shift static IR                     3% while random patterns shift, at most
+                                    30% of scan flops switching on an edge
+Queue depth                         28 to 32
+Latency                             6 cycles, 7 for a same-bank pair, limit 7
+==================================  ==========================================
+
+The port budgets hold against the mean clock arrival at the port registers.
+Hold is closed at the slow and fast corners in every mode.
+
+The trial synthesis sets the cell count, the scan flop count per group, the
+SLVT share and the die size, and the placed trial netlist sets the loop
+slacks. These figures are filled in here when those runs are recorded.
