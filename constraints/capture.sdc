@@ -1,0 +1,56 @@
+# Koshi-IEX scan capture mode
+
+# test clock on every register
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# Test mode puts test_clk on both clock roots and opens every group gate.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable is low in capture, so every flop takes its data input.
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds clk and reg_clk low. The synthesized clock multiplexers keep
+# a consensus term through which they would otherwise reach the clock roots.
+set_case_analysis 0 [get_ports {clk reg_clk}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro Liberty is typical only, so its delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# functional ports, driven and strobed by the tester
+source /opt/signoff/sdc.tcl
+set test [at_mean_arrival test_clk]
+set data_in [get_ports {disp_valid* disp_uop* ld_* reg_req reg_write reg_addr* reg_wdata*}]
+set data_out [get_ports {disp_credit* res_* cmp_* reg_ack reg_rdata*}]
+set_input_delay {*}$test -max 500 $data_in
+set_input_delay {*}$test -min 0 $data_in
+set_output_delay {*}$test -max 500 $data_out
+set_output_delay {*}$test -min 0 $data_out
+
+# scan ports
+# With scan_en low the chain inputs reach only unselected scan inputs. They
+# are timed against test_clk all the same, so no exception is needed.
+set_input_delay {*}$test -max 500 [get_ports scan_in*]
+set_input_delay {*}$test -min 0 [get_ports scan_in*]
+set_output_delay {*}$test -max 500 [get_ports scan_out*]
+set_output_delay {*}$test -min 0 [get_ports scan_out*]
+
+# resets
+# rst_n and reg_rst_n are asynchronous and go only into two-flop reset
+# synchronizers. The zero input delay only names a clock, so that the first
+# stages count as constrained. Bound the wires to one core period instead,
+# and drop hold.
+set_input_delay 0 -clock test_clk [get_ports {rst_n reg_rst_n}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,0 +1,93 @@
+# Koshi-IEX scan shift mode
+
+# test clock
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+
+# mode
+# Test mode puts test_clk on both clock roots.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable selects the chains and lets the phase counter open one group a cycle.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds clk and reg_clk low. The synthesized clock multiplexers keep
+# a consensus term through which they would otherwise reach the clock roots.
+set_case_analysis 0 [get_ports {clk reg_clk}]
+
+# Return the output pin of the one clock gate whose name matches the expression.
+proc gate_output {expression} {
+    set found {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+        if {[regexp $expression [get_full_name $cell]]} { lappend found $cell }
+    }
+    if {[llength $found] != 1} {
+        error "shift.sdc: [llength $found] clock gates match '$expression'"
+    }
+    return [get_pins -of_objects $found -filter "direction == output"]
+}
+
+# group clocks
+for {set group 0} {$group < 4} {incr group} {
+    # The phase counter opens group g on test_clk edges 4k+g, so each group
+    # gate passes one pulse in four, a quarter period after group g-1.
+    create_generated_clock -name shift_clk$group -source [get_ports test_clk] \
+        -master_clock test_clk -edges [list [expr {2 * $group + 1}] [expr {2 * $group + 2}] [expr {2 * $group + 9}]] \
+        [gate_output "g_group\\\[$group\\\]\\.u_gate"]
+}
+
+# The register-port gate opens with group 0, whose chains hold its registers.
+create_generated_clock -name shift_clk_reg -source [get_ports test_clk] \
+    -master_clock test_clk -edges {1 2 9} [gate_output {u_reg_gate}]
+
+# uncertainty
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro Liberty is typical only, so its delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# chain ports
+# Chains 4g to 4g+3 form group g, so their ports count from that group's clock.
+source /opt/signoff/sdc.tcl
+for {set group 0} {$group < 4} {incr group} {
+    set outside [at_mean_arrival shift_clk$group]
+    set chain_in {}
+    set chain_out {}
+    for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
+        lappend chain_in [get_ports "scan_in\[$chain\]"]
+        lappend chain_out [get_ports "scan_out\[$chain\]"]
+    }
+    set_input_delay {*}$outside -max 500 $chain_in
+    set_input_delay {*}$outside -min 0 $chain_in
+    set_output_delay {*}$outside -max 500 $chain_out
+    set_output_delay {*}$outside -min 0 $chain_out
+}
+
+# functional ports
+# The tester holds them while the chains shift, and scan_en deselects every
+# data input they feed. Time them against test_clk all the same.
+set test [at_mean_arrival test_clk]
+set data_in [get_ports {disp_valid* disp_uop* ld_* reg_req reg_write reg_addr* reg_wdata*}]
+set data_out [get_ports {disp_credit* res_* cmp_* reg_ack reg_rdata*}]
+set_input_delay {*}$test -max 500 $data_in
+set_input_delay {*}$test -min 0 $data_in
+set_output_delay {*}$test -max 500 $data_out
+set_output_delay {*}$test -min 0 $data_out
+
+# resets
+# rst_n and reg_rst_n are asynchronous and go only into two-flop reset
+# synchronizers. The zero input delay only names a clock, so that the first
+# stages count as constrained. Bound the wires to one core period instead,
+# and drop hold.
+set_input_delay 0 -clock test_clk [get_ports {rst_n reg_rst_n}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
