@@ -1,0 +1,67 @@
+# Synthesis and equivalence targets
+
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# sources as the design lists them
+SYNTH_RTL := $(shell if [ -f design.json ]; then \
+    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else echo rtl/koshi_pkg.sv $$(ls rtl/*.sv | grep -v koshi_pkg.sv); fi)
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/koshi_iex.v
+SYNTH_SDC := constraints/flow.sdc
+SYNTH_THREADS ?= 8
+SYNTH_DEPTH ?=
+
+# slow corner, three thresholds, macro last
+SYNTH_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(wildcard design.json)
+	@echo "synth: gatesyn on $(words $(SYNTH_RTL)) sources, log in $(SYNTH_DIR)/synth.log"
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages
+	@set -o pipefail; gatesyn tools/synth.tcl out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) "rtl=$(SYNTH_RTL)" \
+	  stages=$(SYNTH_DIR)/stages threads=$(SYNTH_THREADS) $(if $(SYNTH_DEPTH),depth=$(SYNTH_DEPTH)) \
+	  2>&1 | tee $(SYNTH_DIR)/synth.log | grep -E '^synth:|^ERROR|FLOW-04[012]'
+	@cat $(SYNTH_DIR)/counts.rpt
+
+# equivalence of a netlist with the RTL
+EQ_NETLIST ?= $(firstword $(wildcard build/flow/3_place.v) $(SYNTH_NETLIST))
+EQ_DIR := build/eq
+EQ_DROPPED_CELLS := TAPCELL* FILLER* DECAP*
+
+equiv: $(EQ_NETLIST)
+	@echo "equiv: $(EQ_NETLIST) against the RTL"
+	@set -e; real=$$(realpath -m $(EQ_DIR)); rm -rf $$real/in; mkdir -p $$real/in; \
+	echo "equiv: reference in $$real/in/ref.v"; \
+	gatesyn ref --top koshi_iex $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  $(if $(SYNTH_DEPTH),-G DEPTH=$(SYNTH_DEPTH)) --findings $$real/in/ref.found \
+	  -o $$real/in/ref.v $(SYNTH_RTL) > $$real/ref.log 2>&1 || { tail -5 $$real/ref.log; exit 1; }; \
+	python3 tools/eqcheck/netlist_copy.py $(EQ_NETLIST) $$real/in/net.v --top koshi_iex \
+	  --remove-port scan_out $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cells '$(cell)'); \
+	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $$real/in/ref.found; then golden_x=dont_care; fi; \
+	libraries=$$(printf "'%s', " $(SYNTH_LIBS)); libraries="[$${libraries%, }]"; \
+	sed -e "s|@LIBRARIES@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck/job.yaml > $$real/job.yaml; \
+	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $$real/in/stages; \
+	else sed -i '/^hints:/d' $$real/job.yaml; echo "equiv: no synthesis stages, running without hints"; fi; \
+	echo "equiv: eqcheck in $$real, golden_x $$golden_x"; \
+	cd $$real; set +e; eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -E 'Verdict|difference' run.log | sed 's/^.*\[eqcheck\] /equiv: /'; \
+	if [ $$status -ne 0 ]; then echo "equiv: FAILED, eqcheck exit $$status, see $$real/run.log"; exit 1; fi; \
+	echo "equiv: passed"
+
+# layout stages and pictures
+PNR ?= laypnr -threads 8 -no_splash -exit
+OPENROAD ?= openroad
