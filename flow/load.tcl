@@ -1,0 +1,48 @@
+# Stage set-up
+
+set FLOW_DIR [file dirname [file normalize [info script]]]
+set BUILD_DIR $::env(FLOW_BUILD)
+source $FLOW_DIR/settings/common.tcl
+
+proc read_libraries {} {
+  global TECH_LEF CELL_LEFS MACRO_LEF SLOW_LIBS
+  read_lef $TECH_LEF
+  foreach lef $CELL_LEFS {
+    read_lef $lef
+  }
+  read_lef $MACRO_LEF
+  foreach lib $SLOW_LIBS {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  global PLATFORM_DIR CLOCK_WIRE_LAYER DONT_USE
+  read_sdc $::env(FLOW_SDC)
+  source $PLATFORM_DIR/setRC.tcl
+  set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+  set_dont_use $DONT_USE
+}
+
+proc read_stage {name} {
+  global BUILD_DIR
+  read_libraries
+  read_db $BUILD_DIR/$name.odb
+}
+
+proc write_stage {name} {
+  global BUILD_DIR
+  write_db $BUILD_DIR/$name.odb
+  write_def $BUILD_DIR/$name.def
+  puts "stage $name written"
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set_thread_count $THREADS

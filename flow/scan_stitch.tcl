@@ -1,0 +1,218 @@
+# Scan chain stitching
+
+# Chains are cut from one serpentine walk over each group's flops, so every
+# chain covers a compact stripe of the group. The flops have QN only, so each
+# stage inverts the shifted bit.
+set block [ord::get_db_block]
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Find the topmost clock gate above a clock pin, through buffers and gates.
+proc clock_root {net} {
+  global clock_root_cache
+  set start $net
+  set root ""
+  while {$net ne "NULL"} {
+    if {[info exists clock_root_cache($net)]} {
+      if {$clock_root_cache($net) ne ""} {
+        set root $clock_root_cache($net)
+      }
+      break
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set clock_root_cache($start) $root
+  return $root
+}
+
+proc gate_group {gate} {
+  global SCAN_PORT_GATE SCAN_PORT_GROUP
+  set name [$gate getName]
+  if {[regexp -nocase $SCAN_PORT_GATE $name]} {
+    return $SCAN_PORT_GROUP
+  }
+  set numbers [regexp -all -inline {\d+} $name]
+  if {[llength $numbers] == 0} {
+    error "clock gate $name has no group index"
+  }
+  return [lindex $numbers 0]
+}
+
+# Walk stripes from south to north, east and west in turn.
+proc serpentine {flops stripe} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $stripe}]
+    set key [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return $bterm
+}
+
+# sort scan flops into groups by their clock gate
+set members {}
+set port_members {}
+set unchained {}
+set gate_names {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [clock_root [[$inst findITerm CLK] getNet]]
+  if {$gate eq ""} {
+    lappend unchained $inst
+    continue
+  }
+  set group [gate_group $gate]
+  dict set gate_names [$gate getName] $group
+  if {[regexp -nocase $SCAN_PORT_GATE [$gate getName]]} {
+    dict lappend port_members $group $inst
+  } else {
+    dict lappend members $group $inst
+  }
+}
+dict for {gate group} $gate_names {
+  puts "scan: clock gate $gate feeds group $group"
+}
+foreach inst $unchained {
+  puts "scan: [$inst getName] is on no group clock and stays off the chains"
+}
+
+# order each group and cut it into equal chains
+set chains_per_group [expr {$SCAN_CHAINS / $SCAN_GROUPS}]
+set stripe [um $SCAN_STRIPE]
+set chain_list {}
+for {set group 0} {$group < $SCAN_GROUPS} {incr group} {
+  set flops {}
+  if {[dict exists $port_members $group]} {
+    set flops [serpentine [dict get $port_members $group] $stripe]
+  }
+  if {[dict exists $members $group]} {
+    lappend flops {*}[serpentine [dict get $members $group] $stripe]
+  }
+  if {[llength $flops] < $chains_per_group} {
+    error "group $group has [llength $flops] flops"
+  }
+  set count [llength $flops]
+  set start 0
+  for {set part 0} {$part < $chains_per_group} {incr part} {
+    set length [expr {$count / $chains_per_group + ($part < $count % $chains_per_group ? 1 : 0)}]
+    set chain [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # keep a synchronizer stage off the chain end
+    set last [expr {[llength $chain] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![regexp -nocase $SYNC_FLOP [[lindex $chain $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "chain of group $group holds synchronizer flops only"
+    }
+    if {$index != $last} {
+      set swap [lindex $chain $index]
+      lset chain $index [lindex $chain $last]
+      lset chain $last $swap
+    }
+    lappend chain_list [list $group $chain]
+  }
+}
+
+# free the scan outputs from their tie cells
+set tie_nets {}
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set bterm [port_net "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $bterm disconnect
+    lappend tie_nets $net
+  }
+}
+foreach net [lsort -unique $tie_nets] {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# connect scan_in, QN to SI, and the last QN to scan_out
+set chain_file [open $BUILD_DIR/scan_chains.txt w]
+puts $chain_file "# Scan chains after placement"
+puts $chain_file "# Each stage shifts SI to QN, so the bit inverts at every flop."
+puts $chain_file "# chain NUMBER group GROUP length LENGTH in PORT out PORT, then its flops from scan in to scan out"
+for {set group 0} {$group < $SCAN_GROUPS} {incr group} {
+  set gates [lsort [dict keys [dict filter $gate_names value $group]]]
+  puts $chain_file "group $group chains [expr {$group * $chains_per_group}]-[expr {($group + 1) * $chains_per_group - 1}] gates [join $gates { }]"
+}
+set chain 0
+foreach entry $chain_list {
+  lassign $entry group flops
+  set scan_in [port_net "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  puts $chain_file "chain $chain group $group length [llength $flops] in scan_in\[$chain\] out scan_out\[$chain\]"
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+    puts $chain_file "  [$inst getName]"
+  }
+  [port_net "scan_out\[$chain\]"] connect $net
+  puts "scan: chain $chain of group $group, [llength $flops] flops"
+  incr chain
+}
+close $chain_file

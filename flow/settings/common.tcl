@@ -1,0 +1,42 @@
+# Common settings
+
+set DESIGN koshi_iex
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set THREADS 8
+
+# kit files
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set CELL_LEFS [list \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set MACRO_MASTER fakeregfile_64x64
+set MACRO_LEF $PLATFORM_DIR/lef/$MACRO_MASTER.lef
+
+# slow corner, macro view last
+set LIB_DIR $PLATFORM_DIR/lib/NLDM
+set SLOW_LIBS {}
+foreach vt {RVT LVT SLVT} {
+  lappend SLOW_LIBS \
+    $LIB_DIR/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $LIB_DIR/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend SLOW_LIBS $LIB_DIR/$MACRO_MASTER.lib
+
+# cells kept out of repair
+set DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* SDFL*}
+
+# signal layers
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLOCK_LAYER M4
+set CLOCK_WIRE_LAYER M5
+
+# supply
+set POWER_NET VDD
+set GROUND_NET VSS
+set SITE asap7sc7p5t
+set TAP_MASTER TAPCELL_ASAP7_75t_R

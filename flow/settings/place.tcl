@@ -1,0 +1,25 @@
+# Placement settings
+
+# placement
+set PLACE_DENSITY 0.6
+set STITCH_PLACE_DENSITY 0.6
+
+# scan chains: chains 4g to 4g+3 form group g
+set SCAN_CHAINS 16
+set SCAN_GROUPS 4
+set SCAN_STRIPE 3.0
+
+# The group clock gates are told apart by the first index in their names.
+# The register port's gate, found by name, joins group 0.
+set SCAN_PORT_GATE {reg}
+set SCAN_PORT_GROUP 0
+
+# flops of synchronizers never end a chain
+set SYNC_FLOP {sync}
+
+# loops reported after placement: name, start and end cells
+set LOOP_REPORTS {
+  wakeup_select {u_issue.u_queue.*} {u_issue.u_queue.*}
+  alu_bypass {u_execute.*result_data*} {u_execute.*result_data*}
+}
+set PATH_COUNT 5
