@@ -140,9 +140,11 @@ module koshi_iex
   logic [1:0][3:0][63:0]  rf_wdata;
   logic                   execute_busy;
 
+  // Load data registers share group 3 and the control block group 0, so that
+  // the four shift groups hold about equal shares of the scan flops.
   koshi_execute u_execute (
     .clk_cluster   ({gclk[3], gclk[0]}),
-    .clk_ctrl      (gclk[2]),
+    .clk_ctrl      (gclk[3]),
     .core_rst      (core_rst),
     .ld_valid      (ld_valid),
     .ld_tag        (ld_tag),
@@ -184,7 +186,7 @@ module koshi_iex
     .DEPTH (DEPTH)
   ) u_control (
     .reg_gclk         (reg_gclk),
-    .clk              (gclk[2]),
+    .clk              (gclk[0]),
     .scan_en          (scan_en),
     .core_rst         (core_rst),
     .reg_rst          (reg_rst),
