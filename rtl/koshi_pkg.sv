@@ -16,7 +16,7 @@ package koshi_pkg;
   localparam int ROB_W = 8;
   localparam int FUNC_W = 6;
   localparam int STATUS_W = 2;
-  localparam int DEPTH_DEFAULT = 32;
+  localparam int DEPTH_DEFAULT = 30;
 
   // micro-op header fields
   localparam int UOP_DST_LO = 0;
