@@ -7,14 +7,19 @@ FLOW_SDC ?= constraints/flow.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON ?= python3
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER
 
-FLOW_COMMON := flow/load.tcl flow/macros.tcl flow/settings/common.tcl
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
 PDN_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/settings/pdn.tcl
 IR_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/ir_floorplan.tcl flow/settings/ir.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/settings/place.tcl
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
+CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
+ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl
+FINISH_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
+ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
+VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt flow/check_targets.py $(wildcard flow/settings/*.tcl)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -37,7 +42,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place flow-force
+.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route finish final-picture views view-corner flow-force
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -45,6 +50,11 @@ ir-floorplan: $(FLOW_BUILD)/reports/ir_floorplan.rpt
 place: $(FLOW_BUILD)/3_place.odb
 place-picture: $(FLOW_BUILD)/3_place.png
 layout-place: place ir-floorplan place-picture check-targets
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.gds
+final-picture: $(FLOW_BUILD)/6_final.png
+views: $(FLOW_BUILD)/views/koshi_iex_slow.lib $(FLOW_BUILD)/views/koshi_iex_fast.lib
 
 $(FLOW_BUILD)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) flow-force
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -67,6 +77,42 @@ $(FLOW_BUILD)/stamps/place.sha: $(PLACE_INPUTS) flow-force
 $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt &: $(FLOW_BUILD)/stamps/place.sha
 	$(call run_stage,3_place,place.tcl)
 	@grep -E "^(wns|tns|worst slack)" $(FLOW_BUILD)/logs/3_place.log
+
+$(FLOW_BUILD)/stamps/cts.sha: $(CTS_INPUTS) flow-force
+	$(call content_stamp,$(CTS_INPUTS))
+$(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_cts.def &: $(FLOW_BUILD)/stamps/cts.sha
+	$(call run_stage,4_cts,cts.tcl)
+	@grep -E "^(worst slack|tns|macro clock|port clock|group . at)" $(FLOW_BUILD)/logs/4_cts.log
+
+$(FLOW_BUILD)/stamps/route.sha: $(ROUTE_INPUTS) flow-force
+	$(call content_stamp,$(ROUTE_INPUTS))
+$(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.def &: $(FLOW_BUILD)/stamps/route.sha
+	$(call run_stage,5_route,route.tcl)
+	@grep -E "^(worst slack|tns)|GRT-0096|DRT-.*violations" $(FLOW_BUILD)/logs/5_route.log | tail -12
+
+$(FLOW_BUILD)/stamps/finish.sha: $(FINISH_INPUTS) flow-force
+	$(call content_stamp,$(FINISH_INPUTS))
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.gds &: $(FLOW_BUILD)/stamps/finish.sha
+	$(call run_stage,6_final,finish.tcl)
+	@grep -E "^gds:" $(FLOW_BUILD)/logs/6_final.log
+
+$(FLOW_BUILD)/stamps/final_picture.sha: $(ROUTED_PICTURE_INPUTS) flow-force
+	$(call content_stamp,$(ROUTED_PICTURE_INPUTS))
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/stamps/final_picture.sha
+	@echo "picture of the routed layout"
+	@PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
+
+# Each corner's views come from a session of its own, so that no corner's
+# delays leak into another's model.
+$(FLOW_BUILD)/stamps/views.sha: $(VIEW_INPUTS) flow-force
+	$(call content_stamp,$(VIEW_INPUTS))
+$(FLOW_BUILD)/views/koshi_iex_%.lib: $(FLOW_BUILD)/stamps/views.sha
+	@mkdir -p $(@D)
+	@VIEW_CORNER=$* $(MAKE) --no-print-directory view-corner VIEW_CORNER=$*
+view-corner:
+	$(call run_stage,views_$(VIEW_CORNER),views.tcl)
+	@grep -E "^views:" $(FLOW_BUILD)/logs/views_$(VIEW_CORNER).log
 
 $(FLOW_BUILD)/stamps/picture.sha: $(PICTURE_INPUTS) flow-force
 	$(call content_stamp,$(PICTURE_INPUTS))

@@ -3,30 +3,40 @@
 set FLOW_DIR [file dirname [file normalize [info script]]]
 set BUILD_DIR $::env(FLOW_BUILD)
 source $FLOW_DIR/settings/common.tcl
+source $FLOW_DIR/checks.tcl
 
-proc read_libraries {} {
+proc read_libraries {{corners {}}} {
   global TECH_LEF CELL_LEFS MACRO_LEF SLOW_LIBS
   read_lef $TECH_LEF
   foreach lef $CELL_LEFS {
     read_lef $lef
   }
   read_lef $MACRO_LEF
-  foreach lib $SLOW_LIBS {
-    read_liberty $lib
+  if {$corners eq {}} {
+    foreach lib $SLOW_LIBS {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::[string toupper $corner]_LIBS] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 proc read_constraints {} {
   global PLATFORM_DIR CLOCK_WIRE_LAYER DONT_USE
-  read_sdc $::env(FLOW_SDC)
+  read_checked_sdc $::env(FLOW_SDC)
   source $PLATFORM_DIR/setRC.tcl
   set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
   set_dont_use $DONT_USE
 }
 
-proc read_stage {name} {
+proc read_stage {name {corners {}}} {
   global BUILD_DIR
-  read_libraries
+  read_libraries $corners
   read_db $BUILD_DIR/$name.odb
 }
 

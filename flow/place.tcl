@@ -19,7 +19,10 @@ estimate_parasitics -placement
 # repair slew, load and fanout
 repair_design
 detailed_placement
+check_macros
 check_placement -verbose
+check_supplies
+check_constrained
 estimate_parasitics -placement
 
 # report the loops and the whole

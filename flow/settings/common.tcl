@@ -26,6 +26,9 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend SLOW_LIBS $LIB_DIR/$MACRO_MASTER.lib
 
+# fast corner, and the macro's typical view in both
+set FAST_LIBS [string map {_SS_ _FF_} $SLOW_LIBS]
+
 # cells kept out of repair
 set DONT_USE {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* SDFL*}
 

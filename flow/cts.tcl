@@ -1,0 +1,124 @@
+# Koshi-IEX clock tree
+
+source [file join [file dirname [info script]] load.tcl]
+source $FLOW_DIR/settings/cts.tcl
+source $FLOW_DIR/clocks.tcl
+read_stage 3_place $CTS_CORNERS
+read_constraints
+set block [ord::get_db_block]
+
+# find the roots and their gates
+set core_mux [clock_mux clk test_clk]
+set port_mux [clock_mux reg_clk test_clk]
+set core_root [[$core_mux findITerm Y] getNet]
+set port_root [[$port_mux findITerm Y] getNet]
+set group_gates {}
+set macro_gate ""
+foreach iterm [$core_root getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[llength [macro_clock_pins [[$inst findITerm GCLK] getNet]]] > 0} {
+    set macro_gate $inst
+  } else {
+    lappend group_gates [list [lindex [regexp -all -inline {\d+} [$inst getName]] 0] $inst]
+  }
+}
+set group_gates [lmap entry [lsort -integer -index 0 $group_gates] {lindex $entry 1}]
+set port_gate [lindex [clock_gates $port_root] 0]
+if {[llength $group_gates] != 4 || $macro_gate eq "" || $port_gate eq ""} {
+  error "clock roots: [llength $group_gates] group gates, macro gate '$macro_gate', port gate '$port_gate'"
+}
+puts "clock roots: [$core_mux getName] and [$port_mux getName], group gates [lmap gate $group_gates {$gate getName}]"
+
+# place the core root at the die centre, the group gates in a row below
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set pitch [um $ROOT_GATE_PITCH]
+set row_h [[lindex [$block getRows] 0] getSite]
+set row_h [$row_h getHeight]
+place_on_row $core_mux $centre_x $centre_y
+place_on_row $macro_gate [expr {$centre_x + 2 * $pitch}] $centre_y
+set gate_y [expr {$centre_y - $ROOT_GATE_ROWS_BELOW * $row_h}]
+set index 0
+foreach gate $group_gates {
+  place_on_row $gate [expr {$centre_x + round(($index - 1.5) * $pitch)}] $gate_y
+  incr index
+}
+
+# place the register-port root amid its registers
+lassign [sink_centre [[$port_gate findITerm GCLK] getNet]] port_x port_y
+place_on_row $port_mux $port_x [expr {$port_y + 2 * $row_h}]
+place_on_row $port_gate $port_x $port_y
+detailed_placement
+
+# Take the macro gate and its macros off the tree, which would otherwise
+# clock them with the registers, and hang them on the root once it stands.
+set macro_net [[$macro_gate findITerm GCLK] getNet]
+set macro_pins [macro_clock_pins $macro_net]
+foreach iterm [concat $macro_pins [$macro_gate findITerm CLK]] {
+  $iterm disconnect
+}
+puts "clock tree: macro gate and [llength $macro_pins] macro clock pins held off the tree"
+
+# build the trees
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_group_arrivals $BUILD_DIR/scan_chains.txt
+
+# hang the macros on their gate and lead the registers by their hold time
+foreach iterm $macro_pins {
+  $iterm connect $macro_net
+}
+[$macro_gate findITerm CLK] connect [[$core_mux findITerm Y] getNet]
+lead_macro_clock $core_mux $macro_gate $macro_pins $MACRO_CLOCK_LEAD $MACRO_CLOCK_TOLERANCE
+balance_port_clock $port_mux $PORT_CLOCK_TOLERANCE
+detailed_placement
+
+# time against the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair setup
+repair_timing -setup -setup_margin $SETUP_MARGIN
+
+# Repair hold with margin at the scan inputs and on paths from the ports.
+# Paths from registers to every other end are taken out for this step only,
+# so that no functional path gets a buffer for margin alone.
+set functional_ends [functional_hold_ends]
+set_false_path -hold -from [all_registers] -to $functional_ends
+repair_timing -hold -hold_margin $HOLD_MARGIN
+unset_path_exceptions -hold -from [all_registers] -to $functional_ends
+
+# Repair what still misses without margin. Capture mode clocks the port and
+# core trees from test_clk, so paths between them can miss by their derates.
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_macros
+check_placement -verbose
+check_supplies
+
+# report
+estimate_parasitics -placement
+report_group_arrivals $BUILD_DIR/scan_chains.txt
+set report $BUILD_DIR/reports/4_cts_timing.rpt
+report_clock_latency > $report
+report_clock_skew >> $report
+report_clock_skew -hold >> $report
+report_checks -path_delay max -group_path_count 5 >> $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_stage 4_cts

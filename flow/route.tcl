@@ -1,0 +1,48 @@
+# Koshi-IEX routing
+
+source [file join [file dirname [info script]] load.tcl]
+source $FLOW_DIR/settings/route.tcl
+read_stage 4_cts $ROUTE_CORNERS
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# route globally
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTE_LAYER_ADJUSTMENT
+global_route -congestion_report_file $BUILD_DIR/reports/congestion.rpt -verbose
+
+# repair on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup [worst_slack -max]
+if {$setup < $ROUTE_SETUP_LIMIT} {
+  error "route: setup misses by [format %.1f $setup] ps on the global routes, more than [expr {-$ROUTE_SETUP_LIMIT}] ps"
+}
+
+# check antennas, and repair them where the PDK has a diode
+check_antennas -report_file $BUILD_DIR/reports/antenna_global.rpt
+if {$DIODE_CELL ne ""} {
+  repair_antennas $DIODE_CELL -ratio_margin 30
+}
+
+# route in detail
+detailed_route -output_drc $BUILD_DIR/reports/5_route_drc.rpt -droute_end_iter $ROUTE_END_ITERATION \
+  -or_seed $ROUTE_SEED -verbose 1
+check_antennas -report_file $BUILD_DIR/reports/antenna.rpt
+check_macros
+check_supplies
+
+write_stage 5_route
