@@ -2,11 +2,11 @@
 Design review
 ===============
 
-The plan was reviewed before design work by engineers who had no part in it.
-Each finding below was shown with a failing case and is fixed in the
-specification. Findings S1 to S4 were found later by reading the plan, and
-their fixes are part of the specification too. The last column names the
-testbench run (``test=NAME``) or the layout run that covers each one.
+Each finding below was shown with a failing case worked through the plan,
+and each is fixed in the specification. Findings R1 to R12 were found before
+design work, S1 to S4 in a later reading of the plan and the requirements,
+and D1 to D4 during implementation. The last column names the testbench run
+(``test=NAME``) or the layout run that covers each one.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ testbench run (``test=NAME``) or the layout run that covers each one.
      - A pair picked on lane L in cycle c and a load for bank L captured at
        the end of c both claim lane L's result slot of c+1, and one result
        is lost.
-     - The pair is replayed at its first read and its broadcast is
-       suppressed.
+     - The pair is replayed at its first read and its ``dst`` is killed, and
+       the kill overrides its broadcast in that cycle.
      - ``test=loads``
    * - R3
      - High
@@ -150,3 +150,44 @@ testbench run (``test=NAME``) or the layout run that covers each one.
      - No credit is sent from the accepted start until the macros are back
        in functional use, whatever the limit or a register-port reset does.
      - ``test=bist``, ``test=resets``
+   * - D1
+     - High
+     - At the first synthesis group 2 held 38% of the scan flops, with the
+       dispatch, RF and load logic, the counters, settings, BIST and the
+       core side of the register port. Every flop of the group can toggle
+       on its shift edge, against the limit of 30%.
+     - The control block moved to group 0 and the load data registers to
+       group 3, which gives about 1,480, 1,540, 1,300 and 1,320 flops, each
+       at most about 27%.
+     - Scan shift simulation, which reports the share of each group, and
+       the shift static IR run
+   * - D2
+     - Medium
+     - With ``reg_rst_n`` low for four ``reg_clk`` cycles, the synchronized
+       reset can take three cycles to assert and the request register clears
+       one cycle later. The copy of the reset in ``clk`` is then released
+       before the cleared request has crossed, so the core side sees a
+       performed request again and performs it a second time.
+     - The minimum register-port reset is five ``reg_clk`` cycles (50 ns),
+       and 50 ns for both resets together.
+     - ``test=resets`` at the minimum length, in each phase of the handshake
+   * - D3
+     - Medium
+     - The plan put each clock root behind a clock multiplexer cell, which
+       the PDK does not have. A multiplexer built from logic keeps a
+       consensus term through which the unselected clock reaches the root.
+     - The wrapper holds plain logic with ``test_mode`` static. Each mode's
+       constraints hold the unselected clock at 0, and the integration notes
+       require the top level to hold it low.
+     - Timing in every mode, CI flow check for unclocked registers
+   * - D4
+     - Medium
+     - A load marker for 0x45 is on the dispatch port in cycle n and the
+       load return for 0x45 on a load port in the same cycle. In n+1 the
+       return sets the ready bit and the marker clears it, the clear wins,
+       and a dependent dispatched after n waits forever.
+     - The interface specification requires the return to come after the
+       cycle in which its marker is on the dispatch port. The slice does not
+       check it.
+     - ``test=loads`` keeps the rule (returns at least one cycle after the
+       marker). No run breaks it on purpose.

@@ -11,8 +11,8 @@ shift and capture.
 Ports
 =====
 
-Every output comes straight from a register, and every synchronous input goes
-straight into a port register.
+Every output except the constant bits of ``res_tag`` comes straight from a
+register, and every synchronous input goes straight into a port register.
 
 ============  ===  =====  ========  ==========================================
 Port          Dir  Width  Clock     Meaning
@@ -36,7 +36,7 @@ ld_tag        in   16     clk       Port p is ``ld_tag[8*p +: 8]``
 ld_data       in   128    clk       Port p is ``ld_data[64*p +: 64]``
 res_valid     out  4      clk       Lane L writes register ``res_tag[8*L +: 8]``
                                     with ``res_data[64*L +: 64]``
-res_tag       out  32     clk
+res_tag       out  32     clk       Bits ``8*L+7:8*L+6`` are the constant L
 res_data      out  256    clk
 cmp_valid     out  4      clk       Lane L completes the micro-op with
                                     reorder-buffer index ``cmp_rob[8*L +: 8]``
@@ -54,11 +54,14 @@ reg_rdata     out  32     reg_clk   Read data, valid while ``reg_ack`` is 1
 ============  ===  =====  ========  ==========================================
 
 The ``clk`` inputs have an external delay of up to 445 ps (dispatch) and
-555 ps (load return) and the ``clk`` outputs leave 500 ps for results and
+555 ps (load return), and the ``clk`` outputs leave 500 ps for results and
 completion and 445 ps for ``disp_credit``. The register port has 5 ns on each
-side of ``reg_clk``. In this document cycle ``c`` of ``clk`` runs from one
-rising edge to the next, an input valid in cycle ``c`` is sampled at the edge
-that ends it, and an output loaded at that edge is seen in cycle ``c+1``.
+side of ``reg_clk``.
+
+In this document cycle ``c`` of ``clk`` runs from one rising edge to the
+next. An input valid in cycle ``c`` is sampled at the edge that ends it, and
+an output loaded at that edge is seen in cycle ``c+1``. The queue depth is
+called ``DEPTH`` throughout and can be read from ``CONFIG``.
 
 Micro-op
 ========
@@ -117,13 +120,27 @@ credits on ``disp_credit``. A credit seen on ``disp_credit`` in cycle ``c``
 may be used in any cycle after ``c``, one micro-op per credit, and every
 micro-op uses one credit, load markers included.
 
-Every micro-op of a group must go to a different lane (``dst[7:6]``), because
-rename allocates at most one destination per bank in a cycle. A micro-op with
-``load`` clear completes once on ``cmp_*``. It also drives ``res_*`` in the
-same cycle when ``dst_write`` is set. A micro-op with ``dst_write`` and
-``load`` both clear computes and completes but writes nothing. Rename
-reallocates a register only after its old producer and every micro-op that
-reads its old value have completed.
+A micro-op with ``load`` clear completes once on ``cmp_*``. It also drives
+``res_*`` in the same cycle when ``dst_write`` is set. A micro-op with
+``dst_write`` and ``load`` both clear computes and completes but writes
+nothing.
+
+Rules for rename
+----------------
+
+The slice relies on these rules and does not check the last three. A
+testbench that breaks them gets undefined results.
+
+* Every micro-op of a group goes to a different lane (``dst[7:6]``). A load
+  marker counts as a micro-op of lane ``dst[7:6]``.
+* A micro-op never uses its own ``dst`` as a source.
+* A tag is given to a new producer (a micro-op with ``dst_write`` or
+  ``load`` set) only after its previous producer has completed, or its load
+  has returned, and every older micro-op that reads the tag has reached EX,
+  the cycle before its completion. Freeing a tag when its successor
+  commits, as ordinary renaming does, meets this rule.
+* The load return for a marked tag is on its port no earlier than the cycle
+  after the marker was on the dispatch port (see `Load returns`_).
 
 Credit grant
 ------------
@@ -158,8 +175,11 @@ cycle ``n`` with ready sources and no conflict releases its credit in
 ``n+3``, and the credit is back on ``disp_credit`` in ``n+4``.
 
 After a core reset the count is 0. ``disp_credit`` is 0 in the first cycle
-out of reset (cycle ``R``, see `Core reset`_) and carries ``min(7,
-ENTRY_LIMIT)`` in ``R+1``. Rename starts from no credits after the reset,
+out of reset (cycle ``R``, see `Core reset`_). With ``ENTRY_LIMIT`` above 0
+it is first non-zero in ``R+1``, the second cycle after the last cycle in
+reset. With no traffic and
+``ENTRY_LIMIT`` at its reset value of 30, ``disp_credit`` carries 7, 7, 7, 7 and 2 in ``R+1``
+to ``R+5`` and 0 after that. Rename starts from no credits after the reset,
 and credits shown before ``R+1`` are void.
 
 Entry limit
@@ -180,12 +200,13 @@ Protocol errors at dispatch
 The slice checks each group in its IN cycle, in this order:
 
 1. Credits. Rename holds the credits seen on ``disp_credit`` in earlier
-   cycles minus the micro-ops that passed this check in earlier cycles. If the group has
-   more valid slots than that, the youngest are dropped until it fits, and
-   ``ERROR_CAUSE`` bit 0 is set.
+   cycles minus the micro-ops that passed this check in earlier cycles. If
+   the group has more valid slots than that, the youngest are dropped until
+   it fits, and ``ERROR_CAUSE`` bit 0 is set. These micro-ops take no
+   credit.
 2. Lanes. Among the micro-ops left, where two or more go to one lane, the
-   oldest is kept and the others are dropped, their credits are released,
-   and ``ERROR_CAUSE`` bit 1 is set.
+   oldest is kept and the others are dropped. Each of them takes a credit
+   and releases it in the same IN cycle, and ``ERROR_CAUSE`` bit 1 is set.
 
 A dropped micro-op has no other effect. It takes no entry, clears no ready
 bit, and never completes. ``CNT_PROTOCOL_ERROR`` adds one for each
@@ -216,11 +237,17 @@ in ``r+5``, and never ``cmp_valid``. A dependent in the lane's own cluster can
 be on the result bus from ``r+6``, and one in the other cluster from ``r+7``.
 Loads are never replayed.
 
-Both ports may be valid in one cycle for different banks, and both are taken.
-Two valid returns for one bank (``tag[7:6]`` equal) in one cycle must not
-occur. If they do, port 0 is taken, port 1 is dropped with no wakeup, no
-write and no result, ``ERROR_CAUSE`` bit 2 is set, and
+Both ports may be valid in one cycle for different banks, and both are taken
+in no particular order. Two valid returns for one bank (``tag[7:6]`` equal)
+in one cycle must not occur. If they do, port 0 is taken, port 1 is dropped
+with no wakeup, no write and no result, ``ERROR_CAUSE`` bit 2 is set, and
 ``CNT_PROTOCOL_ERROR`` adds one.
+
+The return for a tag marked by a load marker must come after the cycle in
+which the marker was on the dispatch port. A return in that same cycle is
+broadcast in the marker's IN cycle, where the marker's clear of the ready
+bit wins. Dependents already in the queue are woken, but every later
+dependent finds the bit clear and waits forever.
 
 Results and completion
 ======================
@@ -245,9 +272,15 @@ Load return                     1          0          tag, data
 
 There is no stall. A lane drives at most one transfer a cycle. Completions
 leave in issue order within a lane and in no fixed order across lanes, and
-the reorder buffer matches them by ``cmp_rob``. The fields are defined only
-in a cycle with their valid bit set. ``cmp_status`` bit 0 is 0 for every
-function other than ADD and SUB.
+the reorder buffer matches them by ``cmp_rob``. ``cmp_status`` bit 0 is 0 for
+every function other than ADD and SUB.
+
+``res_tag[8*L+7:8*L+6]`` is always L, because lane L writes only bank L.
+While ``res_valid[L]`` is 0, ``res_tag[8*L+5:8*L]`` and the lane's
+``res_data`` keep the values of the lane's last result transfer. While
+``cmp_valid[L]`` is 0, the lane's ``cmp_rob`` and ``cmp_status`` keep the
+values of its last completion. A core reset does not clear them, so they are
+unknown until a lane's first transfer after power-up.
 
 Register port
 =============
@@ -268,10 +301,13 @@ progress at a time.
 5. You may raise ``reg_req`` again only after ``reg_ack`` is 0.
 
 The request crosses into ``clk`` through a two-flop synchronizer, with
-address and data held, and the acknowledge returns through another. An access
-takes a few ``reg_clk`` cycles (about four), depending on the clock phases,
-and ``clk`` must run for it. Dropping ``reg_req`` before ``reg_ack`` rises is
-not allowed.
+address and data held, and the acknowledge returns through another. With
+``clk`` running at its period and the core out of reset, the access is
+performed two or three ``clk`` cycles after the ``reg_clk`` edge that samples
+``reg_req`` high, and ``reg_ack`` rises at the third ``reg_clk`` edge after
+that sampling edge. ``reg_ack`` falls at the third ``reg_clk`` edge after the
+edge that samples ``reg_req`` low. Dropping ``reg_req`` before ``reg_ack``
+rises is not allowed. After a write, ``reg_rdata`` carries no defined value.
 
 Register map
 ------------
@@ -287,8 +323,10 @@ Addr    Name                Access  Reset        Bits
 0x0000  CONFIG              RO                   [7:0] ``DEPTH``, [15:8] 4
                                                  (lanes)
 0x0004  ENTRY_LIMIT         RW      ``DEPTH``    [7:0] limit on credits
-                                    (reg reset)  outstanding. A write above
-                                                 ``DEPTH`` stores ``DEPTH``.
+                                    (reg reset)  outstanding. Only write bits
+                                                 7:0 are kept, and a value
+                                                 above ``DEPTH`` stores
+                                                 ``DEPTH``.
 0x0008  STATUS              RO                   [0] idle, [1] BIST active
 0x000C  ERROR_CAUSE         RW1C    0            [0] dispatch without credit,
                                                  [1] two micro-ops for one
@@ -314,27 +352,44 @@ Addr    Name                Access  Reset        Bits
 
 Every reset value except that of ``ENTRY_LIMIT`` is set by the core reset.
 ``ENTRY_LIMIT`` is set only by the register-port reset and kept through a
-core reset.
+core reset. As an example of the write rule, a write of ``0x100`` stores 0
+and a write of ``0xFF`` stores ``DEPTH``.
 
-``STATUS`` bit 0 (idle) is 1 when no credit is outstanding, none is granted
-in that cycle, and no micro-op or load is anywhere in the queue or the
-pipeline. Bit 1 is 1 while BIST owns the macros.
+``STATUS`` bit 0 (idle) is 1 in a cycle in which no credit is outstanding,
+none is granted, the queue is empty, nothing is in IS or RF, and no micro-op
+or load is in the execute pipeline or the load pipe. Bit 1 is 1 while BIST
+owns the macros.
 
-The counters are 32 bits and wrap. Each adds, at the end of every cycle out
-of reset, the events of that cycle:
+Counters
+--------
 
-==================  ==========================================================
-Counter             Adds in a cycle
-==================  ==========================================================
-CNT_CYCLES          1. A read performed in cycle ``k`` returns ``k - R``.
-CNT_ISSUE_L         1 when lane L confirms a pick in RF (loads not counted).
-                    A same-bank pair counts once, at its second read.
-CNT_REPLAY          1 for each lane whose instruction is replayed in RF.
-CNT_BANK_CONFLICT   1 for each lane whose instruction loses a bank read in
-                    RF or makes the first read of a same-bank pair
-CNT_LOAD_HOLD       1 for each lane held by a load return (at most 2)
-CNT_PROTOCOL_ERROR  1 for each ``ERROR_CAUSE`` bit raised (at most 3)
-==================  ==========================================================
+The counters are 32 bits and wrap. ``CNT_CYCLES`` adds 1 at the end of every
+cycle out of reset. Every other counter, and ``ERROR_CAUSE``, takes the
+events of a cycle at the end of the cycle after it. The table gives the
+cycle in which each event happens.
+
+==================  ============================================  ============
+Counter             Adds for                                      Event cycle
+==================  ============================================  ============
+CNT_ISSUE_L         1 when lane L confirms a pick (loads not      RF
+                    counted). A same-bank pair counts once, at
+                    its second read.
+CNT_REPLAY          1 for each lane whose instruction is          RF
+                    replayed
+CNT_BANK_CONFLICT   1 for each lane whose instruction loses a     RF
+                    bank read or makes the first read of a
+                    same-bank pair. Both in one cycle count
+                    once.
+CNT_LOAD_HOLD       1 for each lane held by a load return (at     ``r+1``
+                    most 2)
+CNT_PROTOCOL_ERROR  1 for each ``ERROR_CAUSE`` bit raised (at     IN, or
+                    most 3)                                       ``r+1``
+==================  ============================================  ============
+
+A same-bank pair replayed at its first read counts one bank conflict and one
+replay. A read of ``CNT_CYCLES`` performed in cycle ``k`` returns ``k - R``
+after a core reset, and ``V + k - j - 1`` after a write of ``V`` performed in
+cycle ``j``.
 
 ``ERROR_CAUSE`` bits are sticky. Writing 1 to a bit clears it, and writing 0
 leaves it.
@@ -346,12 +401,12 @@ An access is performed in one ``clk`` cycle ``k``. You cannot choose ``k``
 through the asynchronous port, so a testbench checks these rules with the
 traffic either stopped or allowed for on both sides of the access.
 
-* A read returns the value before the update of cycle ``k``.
-* A write to a counter in a cycle with an event wins, and that cycle's
-  events are lost.
-* A write of 1 to an ``ERROR_CAUSE`` bit in a cycle that raises the same
-  error leaves the bit set, so no error goes unseen. The counter still adds
-  the error.
+* A read returns the value before the update at the end of ``k``.
+* A write to a counter stores the written value at the end of ``k``, and the
+  events that the counter would have taken at that edge are lost.
+* A write of 1 to an ``ERROR_CAUSE`` bit in the cycle at whose end the same
+  error is recorded leaves the bit set, so no error goes unseen. The counter
+  still adds the error.
 * A write to ``ENTRY_LIMIT`` governs the grant from ``k+1`` (see
   `Entry limit`_).
 * A write to ``BIST_CONTROL`` is a start request in cycle ``k`` (see
@@ -396,29 +451,35 @@ Resets
 ======
 
 Each reset input is synchronized by two flops in its own clock domain, so it
-takes effect two edges after it is sampled. No port accepts a transfer while
-the logic behind it is in reset. The figures below assume that you change
-``rst_n`` just after a ``clk`` edge and ``reg_rst_n`` just after a
-``reg_clk`` edge. An edge nearer the sampling edge can add one cycle.
+takes effect two edges after it is sampled. ``reg_rst_n`` is also
+synchronized into ``clk`` for ``ENTRY_LIMIT`` and the core side of the
+register port. No port accepts a transfer while the logic behind it is in
+reset. The figures below assume that you change ``rst_n`` just after a
+``clk`` edge and ``reg_rst_n`` just after a ``reg_clk`` edge. An edge nearer
+the sampling edge can add one cycle.
 
-==========  ======================  ========================================
-Reset       Minimum length          Clears
-==========  ======================  ========================================
-rst_n       8 ``clk`` cycles, with  Queue, pipeline, credits, ready table,
-            ``clk`` running         load capture, counters, ``ERROR_CAUSE``,
-                                    BIST
-reg_rst_n   4 ``reg_clk`` cycles,   Both halves of the register-port
-            with ``reg_clk`` and    handshake, ``ENTRY_LIMIT``
-            ``clk`` running
-==========  ======================  ========================================
+==========  ===========================  ====================================
+Reset       Minimum length               Clears
+==========  ===========================  ====================================
+rst_n       8 ``clk`` cycles, with       Queue, pipeline, credits, ready
+            ``clk`` running              table, load capture, counters,
+                                         ``ERROR_CAUSE``, BIST
+reg_rst_n   5 ``reg_clk`` cycles         Both sides of the register-port
+            (50 ns), with ``reg_clk``    handshake, ``ENTRY_LIMIT``
+            and ``clk`` running
+Both        50 ns, with ``clk`` and      All of the above
+            ``reg_clk`` running
+==========  ===========================  ====================================
 
 Eight ``clk`` cycles cover the two synchronizer flops, the cycle in which
-every register takes its reset, and margin for an edge that changes in the
-synchronizer's sampling window. Four ``reg_clk`` cycles cover the two
-synchronizer flops in ``reg_clk``, the request port register, and the two
-flops that return the acknowledge. ``clk`` must run as well because
-``ENTRY_LIMIT`` and the core half of the handshake are reset through a copy
-of ``reg_rst_n`` synchronized into ``clk``.
+every register takes its reset, and margin for an edge in the
+synchronizer's sampling window. The register-port reset needs five
+``reg_clk`` cycles for this reason. Its synchronizer can take three
+``reg_clk`` cycles to assert, and the request register is cleared one cycle
+later. The cleared request must then cross into ``clk``, which takes about
+three ``clk`` cycles, while the copy of the reset in ``clk`` still holds the
+core side. A shorter reset lets the core side see the old request again and
+perform it a second time.
 
 Core reset
 ----------
@@ -439,12 +500,18 @@ out of reset.
   register values are undefined.
 * The register port is not reset. A request that is not yet performed waits
   with ``reg_ack`` low until the core is out of reset and is then performed
-  once, in ``R`` at the earliest. An acknowledge already raised stays raised
-  until you drop ``reg_req``.
-* In ``R`` a dispatch finds rename holding no credit, so it is dropped with
-  ``ERROR_CAUSE`` bit 0. A load return in ``R`` is taken. A register read
-  performed in ``R`` returns the reset values. The first credits are on
-  ``disp_credit`` in ``R+1``, and the first legal dispatch is in ``R+2``.
+  exactly once, in ``R`` at the earliest. A request performed before the
+  reset is acknowledged as usual.
+
+An access in the first cycle out of reset behaves as follows.
+
+* A dispatch in ``R`` finds rename holding no credit, so it is dropped and
+  ``ERROR_CAUSE`` bit 0 is set. The first legal dispatch is in ``R+2``,
+  with the credits shown in ``R+1``.
+* A load return in ``R`` is taken.
+* A register read performed in ``R`` returns the reset values. ``STATUS``
+  idle reads 0 when ``ENTRY_LIMIT`` is not 0, because credits are granted in
+  ``R``, and a BIST start performed in ``R`` is then refused.
 
 Register-port reset
 -------------------
@@ -453,24 +520,26 @@ Let ``reg_rst_n`` fall in ``reg_clk`` cycle ``v`` and rise in cycle ``w``.
 The port is in reset in cycles ``v+2`` to ``w+1``, and cycle ``W = w+2`` is
 its first cycle out of reset.
 
-* ``reg_ack`` is 0 from ``v+3`` to ``W`` and ``reg_req`` is ignored while
-  the port is in reset.
-* An access in progress when ``reg_rst_n`` falls is performed once before the
-  reset takes effect or not at all, and its acknowledge may be lost.
-* ``ENTRY_LIMIT`` becomes ``DEPTH`` within three ``clk`` cycles of the
-  fall and stays there through the reset. The credit grant goes on with that
-  limit.
+* ``reg_ack`` and ``reg_rdata`` are 0 from ``v+3`` to ``W``, and
+  ``reg_req`` is ignored while the port is in reset.
+* An access in progress when ``reg_rst_n`` falls is performed once before
+  the reset takes effect or not at all, and its acknowledge may be lost.
+* ``ENTRY_LIMIT`` holds ``DEPTH`` from the third ``clk`` cycle after
+  ``reg_rst_n`` falls until the reset ends. The credit grant goes on with
+  that limit, except during a BIST run.
 * The core, the counters and BIST are not affected.
-* A request that is high in cycle ``W`` is performed as a new request once
-  the port is out of reset, even if it was performed before the reset. A
-  request raised in ``W`` or later is performed as usual.
+* A request that is high in ``W`` is performed as a new request, even if it
+  was performed before the reset. A request raised in ``W`` or later is
+  performed as usual, and its acknowledge follows the timing in
+  `Handshake`_.
 
 Both resets
 -----------
 
 When both resets are asserted together the slice ends as after power-up, with
 ``ENTRY_LIMIT`` at ``DEPTH``. A request that you hold high is performed once,
-after both resets have ended.
+after both resets have ended. Each reset then behaves in its first cycle out
+of reset as described above.
 
 Outcomes where requests meet
 ============================
@@ -481,41 +550,59 @@ Outcomes where requests meet
 
    * - Requests
      - Outcome
-   * - Two load returns to one bank in a cycle
-     - Port 0 taken, port 1 dropped, ``ERROR_CAUSE`` bit 2
-   * - Two micro-ops for one lane in a group
-     - Older kept, younger dropped with its credit released,
-       ``ERROR_CAUSE`` bit 1
    * - Micro-ops beyond the credits held
-     - Youngest dropped, ``ERROR_CAUSE`` bit 0
+     - Youngest dropped without a credit, ``ERROR_CAUSE`` bit 0
+   * - Two micro-ops for one lane in a group, load markers included
+     - Older kept, younger dropped with its credit released at IN,
+       ``ERROR_CAUSE`` bit 1
    * - Both of the above in one group
      - Credit check first, then the lane check on what is left
+   * - A younger slot uses the ``dst`` of an older slot of its group
+     - The younger waits for the older slot's result or load return
+   * - An older slot uses the ``dst`` of a younger slot of its group
+     - The older reads the register's previous value
    * - Load marker and its dependents
      - Dependents wait for the load return
+   * - Load return in the cycle in which its marker is on the dispatch port
+     - Not allowed. The marker's clear wins and later dependents never wake.
+   * - Two load returns to one bank in a cycle
+     - Port 0 taken, port 1 dropped, ``ERROR_CAUSE`` bit 2
+   * - Two load returns to different banks in a cycle
+     - Both taken, order free
    * - Load return and a pick on its lane
      - The lane picks nothing in ``r+1``
    * - Load return in ``r`` and a same-bank pair picked on its lane in ``r``
-     - The pair is replayed and issues again later
-   * - Two reads of one bank in a cluster
+     - The pair is replayed at its first read, its broadcast is cancelled,
+       and it issues again later
+   * - Two reads of one bank in a cluster, a pair's second read included
      - The older instruction reads, the younger is replayed
+   * - A replayed producer and dependents woken by it
+     - The dependents are replayed or never woken, so no stale value is used
+   * - Results and completions of different lanes in one cycle
+     - All driven, order free
    * - Register write and a counter event in one cycle
-     - The write wins
+     - The write wins and the event is lost
    * - Register read and an update in one cycle
      - The read returns the old value
    * - ``ERROR_CAUSE`` clear and the same error in one cycle
      - The bit stays set
    * - ``ENTRY_LIMIT`` change with credits outstanding
      - Credits sent stay valid, new grants follow the new limit
+   * - ``ENTRY_LIMIT`` write or register-port reset during BIST
+     - The value is stored, no credit is granted until the run has ended
    * - BIST start while busy or not idle
      - Refused, ``BIST_STATUS`` bit 3, a running test goes on
+   * - Dispatch during BIST
+     - Never legal, because no credit is sent. It is dropped as a dispatch
+       without credit.
    * - Register access during a core reset
-     - Performed once after the reset ends
+     - Performed exactly once after the reset ends
    * - Register access during a register-port reset
      - Ignored, performed after the reset if still requested
    * - Dispatch or load return during a core reset
      - Lost
-   * - Dispatch during BIST
-     - Never legal, because no credit is sent
+   * - Core reset during BIST
+     - The run is aborted, status and signature cleared
 
 Replays and bank conflicts change only the timing and the counters, never a
 result. Two results never meet on one lane.

@@ -232,7 +232,13 @@ tag in cycle k does the following:
   other ready bits.
 
 An entry leaves the queue only when its pick is confirmed, that is when every
-read it needs has been won. Replays never lose an entry.
+read it needs has been won. Replays never lose an entry. A confirmed entry
+stays one cycle in a leaving state, because the compaction selects are
+registered, and is removed at the end of the cycle after its confirm. Its
+credit and payload slot are released at the confirm. The occupancy still
+stays within the queue depth (``DEPTH``), because the credit released at a
+confirm in cycle k is granted in k+1, used by rename in k+2 at the earliest,
+and its micro-op is inserted at the end of k+3.
 
 Same-bank pairs
 ---------------
@@ -248,9 +254,15 @@ If either read loses, the pair is replayed and its ``dst`` killed in that
 cycle. A loss in c+1 meets the broadcast in the same cycle, and the kill
 overrides it. A loss in c+2 kills the tag one cycle after its broadcast, as for
 any replay. If a load for the pair's lane is captured at the end of c, it holds
-that lane in c+1 and would take the same result slot, so the pair is replayed
-at its first read and its broadcast in c+1 is suppressed. A same-bank pair
-counts as a bank conflict for the throughput target.
+that lane in c+1 and would take the same result slot. The pair is therefore
+replayed at its first read and its ``dst`` killed as for any replay, and the
+kill overrides its broadcast in c+1. A same-bank pair counts as a bank
+conflict for the throughput target.
+
+The word of ``src1`` is on the bank output in c+2, while the lane's EX slot
+is empty. The lane passes it through the bypass into operand register A in
+that cycle and through the bypass again in the pair's OP cycle (c+3). The
+second pass covers a write of the same row that met the early read.
 
 Load returns
 ============
@@ -280,15 +292,19 @@ load marker or a dropped micro-op. Each cycle the slice sends
 ``limit`` is ``ENTRY_LIMIT``. It sends none while the core is in reset or BIST
 is active. Rename may send one micro-op per credit it holds in any later
 cycle. Micro-ops beyond the credits that rename holds are dropped, youngest
-first. Two micro-ops for one lane in a group keep the older one and drop the
-younger. Both cases count protocol errors. The exact cycle rules are given in
+first, and take no credit. Two micro-ops for one lane in a group keep the
+older one and drop the younger, which takes a credit and releases it at IN.
+A load marker counts as a micro-op of lane ``dst[7:6]`` for this rule. Both
+cases count protocol errors. The exact cycle rules are given in
 the interface specification, section "Dispatch and credits".
 
 A micro-op that is picked at once releases its credit in RF, and the credit
 is back on ``disp_credit`` in n+4. Lowering ``ENTRY_LIMIT`` below the count
 withholds credits until the count falls below the new limit. Because the count
 starts at 0 after a core reset, rename starts with no credits and needs to
-know nothing about the depth.
+know nothing about the depth. The first credits appear in the second cycle
+after the last cycle of the core reset, up to 7 a cycle until the limit is
+reached.
 
 Credit loop depth
 -----------------
@@ -299,8 +315,13 @@ that adds 2 cycles, so the round trip is 6 cycles. At four micro-ops a cycle,
 4 x 6 = 24 credits are in the loop, so 24 entries only just sustain four
 issues a cycle. One more rename stage makes the round trip 7 cycles and needs
 28 entries. The depth is therefore at least 28 and, by the wakeup loop, at
-most 32. ``DEPTH`` is a parameter (default 32, accepted range 24 to 40), and
-the trial synthesis sets it between 28 and 32, the nearest to 48,000 cells.
+most 32. ``DEPTH`` is a parameter of the top module with an accepted range
+of 24 to 40. The trial synthesis at depths 28, 30 and 32, whose cell counts,
+flop counts and loop slacks are given in the run record "Queue depth trial
+synthesis", chooses the depth nearest to 48,000 cells: depth 30 gave 47,926 cells, 0.2%
+under the estimate, against 51,618 at 32 and 47,052 at 28. The queue depth
+``DEPTH`` is therefore 30 (``DEPTH_DEFAULT`` in the package), which leaves two
+entries above the 28 that one more rename stage needs.
 
 Ready table
 ===========
@@ -308,6 +329,9 @@ Ready table
 The ready table holds one bit per physical register (256 bits). It is read by
 the IN lookup and kept up to date by every broadcast, kill and IN clear. In
 one cycle a kill or an IN clear of a tag wins over a wakeup of the same tag.
+A load return must therefore not be broadcast in the IN cycle of its own
+marker, and the interface specification states this as a rule for the load
+source.
 After a core reset every bit is 1. The register contents are undefined until
 written, because the macros are not reset.
 
@@ -329,8 +353,10 @@ Instances                             Count  Use
 ====================================  =====  =================================
 
 Every macro sits behind the wrapper ``koshi_macro``, which also holds the
-BIST multiplexer. The read address and enable are sampled at the ``rclk``
-rise and the data is valid 218 ps later and held until the next read. The
+BIST multiplexer. The multiplexer is an AND-OR with one gate a bit, because
+the BIST controller drives zeros on its side while it is inactive. The read
+address and enable are sampled at the ``rclk`` rise and the data is valid
+218 ps later and held until the next read. The
 write is sampled at the ``wclk`` rise. The write mask is driven all ones. The
 kit's Liberty for the macro is typical only, so every macro path carries a 10%
 derate, and every figure that rests on that model is an estimate. The project
@@ -423,9 +449,11 @@ Start and status
 ----------------
 
 You start a run by writing 1 to bit 0 of ``BIST_CONTROL``. The start is
-accepted only when the slice is idle (no credit outstanding or being granted,
-pipeline empty) and no run is busy, and otherwise it is refused. You reach the
-idle state by writing ``ENTRY_LIMIT`` to 0 and then resetting the core. From
+accepted only when the slice is idle and no run is busy, and otherwise it is
+refused. Idle means that no credit is outstanding, none is granted in that
+cycle, the queue is empty, nothing is in IS or RF, and nothing is in the
+execute pipeline or the load pipe. You reach the idle state by writing
+``ENTRY_LIMIT`` to 0 and then resetting the core. From
 the accepted start until the macros are back in functional use, no credit is
 sent, whatever ``ENTRY_LIMIT`` or a register-port reset does. Without that
 rule a dispatch during the run would queue an entry whose payload write the
@@ -447,33 +475,43 @@ Clock                             Period    Use
 ================================  ========  ==================================
 
 The core root is ``test_mode ? test_clk : clk`` and the register-port root is
-``test_mode ? test_clk : reg_clk``, each through a clock multiplexer cell
-wrapper. The core root feeds the four group clock gates and the macro clock
-gate, and the register-port root feeds a gate of its own.
+``test_mode ? test_clk : reg_clk``, each through the clock multiplexer
+wrapper. The PDK has no clock multiplexer cell, so the wrapper holds plain
+logic, which cannot glitch in use because ``test_mode`` is static. The
+synthesized multiplexer keeps a consensus term through which the unselected
+clock reaches the root, so each mode's constraints hold that clock at 0 and
+the top level must hold it low. The core root feeds the four group clock
+gates and the macro clock gate, and the register-port root feeds a gate of
+its own. Every clock gate is the SLVT cell ``ICGx1_ASAP7_75t_SL`` behind the
+clock-gate wrapper.
 
 ============  ================================================================
 Clock         Registers
 ============  ================================================================
-``gclk[0]``   Cluster 0 datapath
+``gclk[0]``   Cluster 0 datapath and the control block (core side of the
+              register port, settings, counters, BIST)
 ``gclk[1]``   Issue queue (tags, ready and delayed bits, pickers)
-``gclk[2]``   Dispatch, ready table, RF stage, load capture, counters,
-              settings, BIST and the core side of the register port
-``gclk[3]``   Cluster 1 datapath
+``gclk[2]``   Dispatch, credits, ready table, RF stage, load tags and the
+              ``clk`` reset synchronizers
+``gclk[3]``   Cluster 1 datapath and the load data registers
 ``reg_gclk``  The ``reg_clk`` side of the register port, enabled with group 0
 ``mclk``      ``rclk`` and ``wclk`` of all twelve macros, stopped in shift
 ============  ================================================================
 
 Functional clock gates are instantiated through the clock-gate wrapper with
-their test enable tied to ``scan_en``. The group gates have their test
-enable tied to 0.
+their test enable tied to ``scan_en``. The group gates, the macro gate and
+the register-port gate have their test enable tied to 0.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
 asynchronous inputs. Each is synchronized by two flops in its own domain, and
-``reg_rst_n`` is also synchronized into ``clk`` for the settings. The
-synchronizers have no asynchronous reset, because no ASAP7 scan flop has one,
-and every register has a synchronous reset or none. What each reset does, its
-minimum length and the behaviour of every port around it are given in the
-interface specification, section "Resets".
+``reg_rst_n`` is also synchronized into ``clk`` for the settings and the core
+side of the register port. The synchronizers have no asynchronous reset,
+because no ASAP7 scan flop has one, and every register has a synchronous
+reset or none. The core side of the register-port handshake is reset only by
+the register-port reset, so a request that meets a core reset waits and is
+performed once afterwards. What each reset does, its minimum length and the
+behaviour of every port around it are given in the interface specification,
+section "Resets".
 
 Modes
 =====
@@ -497,7 +535,10 @@ unclocked register.
 Scan
 ====
 
-Every register except the shift phase counter is on one of 16 scan chains.
+Every register except the shift phase counter (``u_clock.phase``) is on one
+of 16 scan chains. The counter stays a plain flop because it sequences the
+group clocks while the chains shift, and it is cleared whenever ``scan_en``
+is 0.
 Chains ``4g`` to ``4g+3`` form group ``g`` and carry exactly the registers of
 ``gclk[g]``, with the register-port registers in group 0. The layout stitches
 the chains by location inside each group. In the RTL ``scan_in`` is unused and
@@ -523,8 +564,11 @@ most 30% of the scan flops even when every one of its flops toggles. An equal
 share is 25%. At the estimate of 6,400 scan flops that is 1,600 flops a group
 and 400 a chain, against a limit of 1,920 a group. The group assignment
 follows the clock groups above, so a group that comes out above 30% is moved
-back into line in the RTL, not by the chain stitching. The trial synthesis
-sets the counts.
+back into line in the RTL, not by the chain stitching. At the first
+synthesis group 2 held 38% of the scan flops, when it also held the control
+block and the load data registers. The control block was therefore moved to
+group 0 and the load data registers to group 3, which gives about 1,480,
+1,540, 1,300 and 1,320 flops for groups 0 to 3, each at most about 27%.
 
 A pseudo-random pattern changes about half of the clocked flops, so about
 13% of the scan flops switch on an edge. Per second, shift clocks
@@ -635,8 +679,9 @@ Clock tree
 
 The four group gates, the macro gate and the register-port gate sit near the
 centre of the core under the clock pin. Each group is a compact region where
-it can be, so its tree stays short. Group 0 is cluster 0, group 3 cluster 1,
-group 1 the queue in the middle, and group 2 the control logic around it.
+it can be, so its tree stays short. Group 0 is cluster 0 with the control
+block, group 3 cluster 1 with the load data registers, group 1 the queue in
+the middle, and group 2 the dispatch and RF logic around it.
 The macros have a hold requirement of about 50 ps at their pins. Their clock
 is built to arrive about that much earlier than the registers' clock, which
 saves hold buffers at the macro inputs and helps the read path.
@@ -660,7 +705,8 @@ Functional static IR                3% at 1.25 times the workload power, 2.4%
                                     at the workload power
 Shift static IR                     3% while random patterns shift, at most
                                     30% of scan flops switching on an edge
-Queue depth                         28 to 32
+Queue depth                         ``DEPTH``, 28 to 32 (see `Credit loop
+                                    depth`_)
 Latency                             6 cycles, 7 for a same-bank pair, limit 7
 ==================================  ==========================================
 

@@ -69,6 +69,8 @@ module koshi_credits
     end
   end
 
-  assign credit_idle = outstanding == '0;
+  // Idle also needs no grant this cycle, or a BIST start taken in the first
+  // cycle after a core reset would meet the grant of that cycle.
+  assign credit_idle = outstanding == '0 && send == '0;
 
 endmodule
