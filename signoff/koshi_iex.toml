@@ -57,3 +57,41 @@ output_ns = [0.0, 0.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Lane L writes only bank L, so bits 7:6 of its result tag are the lane number
+[[allow]]
+what = "constant_output"
+names = ["res_tag[6]", "res_tag[7]", "res_tag[14]", "res_tag[15]", "res_tag[22]", "res_tag[23]", "res_tag[30]", "res_tag[31]"]
+reason = "lane L writes only register bank L, so res_tag bits 7:6 of lane L are the constant L"
+
+# Reserved header bits 31:29 of each dispatch slot
+[[allow]]
+what = "unread_input"
+names = ["disp_uop[29]", "disp_uop[30]", "disp_uop[31]", "disp_uop[125]", "disp_uop[126]", "disp_uop[127]", "disp_uop[221]", "disp_uop[222]", "disp_uop[223]", "disp_uop[317]", "disp_uop[318]", "disp_uop[319]"]
+reason = "bits 31:29 of each micro-op are reserved and ignored by the specification"
+
+# Resets: the raw inputs reach only their two-flop synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock.u_core_rst_sync.first"]
+reason = "asynchronous core reset input, synchronized in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_clock.u_reg_rst_core_sync.first", "u_clock.u_reg_rst_sync.first"]
+reason = "asynchronous register-port reset input, synchronized in the reg_clk domain and into the clk domain for the settings"
+
+# Register port handshake: request into clk, acknowledge back into reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_regport.request", "u_control.u_regport.done"]
+gated_by = ["u_clock.u_reg_rst_core_sync.q", "u_clock.u_reg_rst_sync.q"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer that the register-port reset clears"
+
+# Held address, data and read word, taken only after the synchronized level
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regport.access_addr", "u_control.u_regport.access_wdata", "u_control.u_regport.access_write", "u_control.u_regport.read_hold"]
+reason = "held stable from before the request (or acknowledge) level is raised until after it is seen, and sampled only under the synchronized level"
