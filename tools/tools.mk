@@ -65,3 +65,7 @@ equiv: $(EQ_NETLIST)
 # layout stages and pictures
 PNR ?= laypnr -threads 8 -no_splash -exit
 OPENROAD ?= openroad
+
+# netlist simulation for the project's own checks, four states from unknown:
+# $(call NETLIST_SIM,TOP,FILE_LIST,PLUSARGS)
+NETLIST_SIM = poppy sim -nospecify --threads 4 --build-threads 4 -f $(2) --top $(1) $(3)
