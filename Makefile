@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/koshi_iex.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all bench mutants early ci ci-bench
 

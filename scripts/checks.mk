@@ -1,0 +1,165 @@
+# Own netlist and layout checks
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# inputs, the final layout when there is one
+CHECKS_DIR ?= build/checks
+CHECK_RUN ?= main
+CHECK_NETLIST ?= $(firstword $(wildcard build/flow/6_final.v) build/flow/3_place.v)
+CHECK_DEF ?= $(firstword $(wildcard build/flow/6_final.def) build/flow/3_place.def)
+CHECK_CHAINS ?= build/flow/scan_chains.txt
+CHECK_BUMPS ?= build/flow/reports/bump_sources.toml
+CHECK_SYNTH_NETLIST ?= build/synth/koshi_iex.v
+CHECK_PLUSARGS ?=
+CHECK_SIM_TIMEOUT ?= 300
+CHECK_IR_TIMEOUT ?= 540
+
+CHECK_RUN_DIR := $(CHECKS_DIR)/$(CHECK_RUN)
+CHECK_CELLS := $(CHECKS_DIR)/cells/cells.f
+CHECK_CASES := tests/cases
+CHECK_FAULTS := $(CHECKS_DIR)/faults
+
+# A stamp holds the hashes and names of a run's inputs and changes only with them.
+define check_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) || echo "missing input"; } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: check-own check-scan check-xreset check-shift-ir check-slvt check-bist-netlist check-simulator check-force
+.PHONY: check-own-faults check-scan-fault check-xreset-fault check-shift-ir-fault check-slvt-fault check-bist-netlist-fault
+
+check-force:
+
+check-simulator:
+	@if [ -z '$(value NETLIST_SIM)' ]; then echo "checks: NETLIST_SIM is not defined, so no netlist can be simulated"; exit 1; fi
+
+$(CHECK_CELLS): scripts/check_netlist_cells.sh
+	@scripts/check_netlist_cells.sh $(@D)
+
+# all own checks, each run even when one before it fails
+check-own:
+	@failed=""; for target in check-scan check-xreset check-shift-ir check-slvt check-bist-netlist; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	[ -z "$$failed" ] || echo "own checks failed:$$failed"; \
+	echo "own checks: $$(( 5 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
+
+# scan shift through every chain
+SCAN_DIR := $(CHECK_RUN_DIR)/scan
+SCAN_INPUTS := $(CHECK_NETLIST) $(CHECK_CHAINS) tb/netlist/koshi_scan_tb.sv tb/fakeregfile_64x64.sv \
+  scripts/check_scan.py scripts/check_netlist.py
+
+$(SCAN_DIR)/inputs.sha: check-force
+	$(call check_stamp,$(SCAN_INPUTS))
+
+$(SCAN_DIR)/sim.log: $(SCAN_DIR)/inputs.sha $(CHECK_CELLS) | check-simulator
+	@rm -f $@ $(SCAN_DIR)/shift.vcd
+	@$(PYTHON) scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --cells $(CHECKS_DIR)/cells --out $(SCAN_DIR)
+	@printf '%s\n' '-f $(CHECK_CELLS)' tb/fakeregfile_64x64.sv $(CHECK_NETLIST) '+incdir+$(SCAN_DIR)' \
+	  tb/netlist/koshi_scan_tb.sv > $(SCAN_DIR)/files.f
+	@echo "scan: shifting $(CHECK_NETLIST), log in $@"
+	@start=$$(date +%s); \
+	timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM,koshi_scan_tb,$(SCAN_DIR)/files.f,+vcd=$(SCAN_DIR)/shift.vcd +seed=1) \
+	  > $@.new 2>&1; echo $$? > $(SCAN_DIR)/sim.status; mv $@.new $@; \
+	echo "scan: simulation ended with status $$(cat $(SCAN_DIR)/sim.status) after $$(( $$(date +%s) - start )) s"
+
+check-scan: $(SCAN_DIR)/sim.log
+	@grep -E '^(chain|group|FIGURE scan)' $< || true
+	@grep -E '^ERROR' $< | head -20 || true
+	@if [ "$$(cat $(SCAN_DIR)/sim.status)" = 0 ] && grep -q '^BENCH PASS' $<; then \
+	  echo "scan: passed"; else echo "scan: FAILED, see $<"; exit 1; fi
+
+# four-state reset and shift entry
+XRESET_DIR := $(CHECK_RUN_DIR)/xreset
+
+check-xreset: $(CHECK_CELLS) | check-simulator
+	@mkdir -p $(XRESET_DIR)
+	@printf '%s\n' '-f $(CHECK_CELLS)' tb/fakeregfile_64x64.sv tb/koshi_tb_regport.sv $(CHECK_NETLIST) \
+	  tb/netlist/koshi_xreset_tb.sv > $(XRESET_DIR)/files.f
+	@failed=0; for test in reset shift_entry; do \
+	  echo "xreset: $$test on $(CHECK_NETLIST) from an unknown state, log in $(XRESET_DIR)/$$test.log"; \
+	  timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM,koshi_xreset_tb,$(XRESET_DIR)/files.f,+test=$$test) \
+	    > $(XRESET_DIR)/$$test.log 2>&1; status=$$?; \
+	  grep -E '^(xreset bench|FIGURE)' $(XRESET_DIR)/$$test.log; grep -E '^ERROR' $(XRESET_DIR)/$$test.log | head -10; \
+	  ends=$$(sed -n 's/^xreset bench: scan_out\[\([0-9]*\)\] unknown.*/\1/p' $(XRESET_DIR)/$$test.log | paste -sd,); \
+	  [ -z "$$ends" ] || $(PYTHON) scripts/check_scan.py --chains $(CHECK_CHAINS) --ends $$ends; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(XRESET_DIR)/$$test.log; then echo "xreset: $$test passed"; \
+	  else echo "xreset: $$test FAILED (status $$status)"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
+
+# shift power and static drop, from the scan simulation's activity
+SHIFT_IR_DIR := $(CHECK_RUN_DIR)/shift_ir
+
+check-shift-ir: $(SCAN_DIR)/sim.log
+	@mkdir -p $(SHIFT_IR_DIR)
+	@echo "shift IR: $(CHECK_DEF) with the activity of $(SCAN_DIR)/shift.vcd, log in $(SHIFT_IR_DIR)/ir.log"
+	@start=$$(date +%s); \
+	IR_DEF=$(CHECK_DEF) IR_VCD=$(SCAN_DIR)/shift.vcd IR_SCAN_LOG=$< IR_SOURCES=$(CHECK_BUMPS) IR_OUT=$(SHIFT_IR_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_IR_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/check_shift_ir.tcl \
+	  > $(SHIFT_IR_DIR)/ir.log 2>&1; status=$$?; \
+	grep -E '^(shift IR|FIGURE|ERROR)' $(SHIFT_IR_DIR)/ir.log; \
+	echo "shift IR: ended with status $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+
+# SLVT share of the layout netlist and the synthesized one
+check-slvt:
+	@$(PYTHON) scripts/check_slvt.py $(CHECK_NETLIST) $(CHECK_SYNTH_NETLIST)
+
+# memory BIST over the register port
+BIST_DIR := $(CHECK_RUN_DIR)/bist
+
+check-bist-netlist: $(CHECK_CELLS) | check-simulator
+	@mkdir -p $(BIST_DIR)
+	@printf '%s\n' '-f $(CHECK_CELLS)' rtl/koshi_pkg.sv model/koshi_bist_model_pkg.sv tb/fakeregfile_64x64.sv \
+	  tb/koshi_tb_regport.sv $(CHECK_NETLIST) tb/netlist/koshi_bist_netlist_tb.sv > $(BIST_DIR)/files.f
+	@echo "bist: March C- on $(CHECK_NETLIST), log in $(BIST_DIR)/sim.log"
+	@timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM,koshi_bist_netlist_tb,$(BIST_DIR)/files.f,$(CHECK_PLUSARGS)) \
+	  > $(BIST_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(bist bench|FIGURE|BENCH|fakeregfile)' $(BIST_DIR)/sim.log; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BIST_DIR)/sim.log; then echo "bist: passed"; \
+	else echo "bist: FAILED (status $$status)"; exit 1; fi
+
+# each check on its bad input
+CHECK_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+check-own-faults:
+	@failed=""; for target in check-scan-fault check-xreset-fault check-shift-ir-fault check-slvt-fault \
+	    check-bist-netlist-fault; do \
+	  echo "=== $$target"; \
+	  $(CHECK_SUBMAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	[ -z "$$failed" ] || echo "checks that did not fail as expected:$$failed"; \
+	echo "own check faults: $$(( 5 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
+
+check-scan-fault:
+	@$(PYTHON) scripts/check_case.py --case $(CHECK_CASES)/scan_group_enables_swapped.edit \
+	  --netlist $(CHECK_NETLIST) --out $(CHECK_FAULTS)/scan/netlist.v
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/scan/check.log 'flops of group [12] clocked' -- \
+	  $(CHECK_SUBMAKE) check-scan CHECK_RUN=faults/scan CHECK_NETLIST=$(CHECK_FAULTS)/scan/netlist.v
+
+check-xreset-fault:
+	@$(PYTHON) scripts/check_case.py --case $(CHECK_CASES)/xreset_core_reset_open.edit \
+	  --netlist $(CHECK_NETLIST) --out $(CHECK_FAULTS)/xreset/netlist.v
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/xreset/check.log 'disp_credit x' -- \
+	  $(CHECK_SUBMAKE) check-xreset CHECK_RUN=faults/xreset CHECK_NETLIST=$(CHECK_FAULTS)/xreset/netlist.v
+
+check-shift-ir-fault:
+	@$(PYTHON) scripts/check_case.py --case $(CHECK_CASES)/shift_ir_groups_always_on.edit \
+	  --netlist $(CHECK_NETLIST) --out $(CHECK_FAULTS)/shift_ir/netlist.v
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/shift_ir/check.log 'switch on one edge, over the limit' -- \
+	  $(CHECK_SUBMAKE) check-shift-ir CHECK_RUN=faults/shift_ir CHECK_NETLIST=$(CHECK_FAULTS)/shift_ir/netlist.v
+
+check-slvt-fault:
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/slvt/check.log 'SLVT, over the limit' -- \
+	  $(CHECK_SUBMAKE) check-slvt CHECK_NETLIST=$(CHECK_CASES)/slvt_over_limit.v
+
+check-bist-netlist-fault:
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/bist/check.log 'BIST fail flag set' -- \
+	  $(CHECK_SUBMAKE) check-bist-netlist CHECK_RUN=faults/bist "CHECK_PLUSARGS=$$(cat $(CHECK_CASES)/bist_stuck_bits.plusargs)"
