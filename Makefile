@@ -30,3 +30,19 @@ early: $(FLOW_BUILD)/3_place.def
 # the checks that run on every landing
 ci:
 	scripts/run_checks.sh ci-bench synth layout-place equiv early
+
+.PHONY: layout slack signoff
+
+# the whole layout, GDS and hand-off views
+layout: finish final-picture views
+
+# setup, hold and electrical checks on the routed layout
+slack: $(FLOW_BUILD)/6_final.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack -j 8
+
+# every stage from the sources, the whole sign-off run, then the project's own checks
+signoff: synth layout
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status

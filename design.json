@@ -83,7 +83,7 @@
       "+test=regport",
       "+test=resets",
       "+test=bist",
-      "+test=bist_fault +ram_fault=5,17,0,0:5,17,1,0:5,17,2,0:5,17,3,1:5,17,4,0:5,17,5,1:5,17,6,1:5,17,7,0:5,17,8,1:5,17,9,1:5,17,10,1:5,17,11,1:5,17,12,0:5,17,13,0:5,17,14,1:5,17,15,1:5,17,16,1:5,17,17,0:5,17,18,0:5,17,19,0:5,17,20,0:5,17,21,1:5,17,22,0:5,17,23,0:5,17,24,0:5,17,25,0:5,17,26,1:5,17,27,0:5,17,28,0:5,17,29,1:5,17,30,1:5,17,31,0:5,17,32,0:5,17,33,0:5,17,34,0:5,17,35,1:5,17,36,0:5,17,37,1:5,17,38,0:5,17,39,1:5,17,40,0:5,17,41,0:5,17,42,1:5,17,43,1:5,17,44,0:5,17,45,1:5,17,46,1:5,17,47,1:5,17,48,0:5,17,49,0:5,17,50,0:5,17,51,0:5,17,52,1:5,17,53,1:5,17,54,0:5,17,55,0:5,17,56,1:5,17,57,0:5,17,58,1:5,17,59,0:5,17,60,1:5,17,61,1:5,17,62,1:5,17,63,0:10,17,0,0:10,17,1,0:10,17,2,0:10,17,3,1:10,17,4,0:10,17,5,1:10,17,6,1:10,17,7,0:10,17,8,1:10,17,9,1:10,17,10,1:10,17,11,1:10,17,12,0:10,17,13,0:10,17,14,1:10,17,15,1:10,17,16,1:10,17,17,0:10,17,18,0:10,17,19,0:10,17,20,0:10,17,21,1:10,17,22,0:10,17,23,0:10,17,24,0:10,17,25,0:10,17,26,1:10,17,27,0:10,17,28,0:10,17,29,1:10,17,30,1:10,17,31,0:10,17,32,0:10,17,33,0:10,17,34,0:10,17,35,1:10,17,36,0:10,17,37,1:10,17,38,0:10,17,39,1:10,17,40,0:10,17,41,0:10,17,42,1:10,17,43,1:10,17,44,0:10,17,45,1:10,17,46,1:10,17,47,1:10,17,48,0:10,17,49,0:10,17,50,0:10,17,51,0:10,17,52,1:10,17,53,1:10,17,54,0:10,17,55,0:10,17,56,1:10,17,57,0:10,17,58,1:10,17,59,0:10,17,60,1:10,17,61,1:10,17,62,1:10,17,63,0",
+      "+test=bist_fault +ram_fault=5,60,*,1:10,60,*,1:0,3,30,0",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $FLOW_DIR/settings/finish.tcl
-read_stage 5_route
+read_stage 5_eco
 
 # fill the rows
 filler_placement $FILL_CELLS

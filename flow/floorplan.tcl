@@ -30,16 +30,17 @@ if {[llength $macros] != 12} {
 }
 puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# size the core on whole row pairs and the site and track grid
+# check the fixed core against the row pairs and the site and track grid
 set site [find_site $SITE]
 set site_w [$site getWidth]
 set row_h [$site getHeight]
 set x_step [expr {$site_w * [um $MACRO_GRID_X] / [gcd $site_w [um $MACRO_GRID_X]]}]
 set y_step [expr {2 * $row_h}]
-set core_target [expr {($cell_area + $macro_area) / $CORE_UTILIZATION}]
-set core_h [expr {sqrt($core_target / $CORE_ASPECT)}]
-set core_h [expr {round($core_h * $dbu / $y_step) * $y_step}]
-set core_w [expr {round($CORE_ASPECT * $core_h / $x_step) * $x_step}]
+set core_w [um $CORE_WIDTH]
+set core_h [um $CORE_HEIGHT]
+if {$core_w % $x_step != 0 || $core_h % $y_step != 0} {
+  error "core $CORE_WIDTH x $CORE_HEIGHT um is off the [dbu_to_um $x_step] x [dbu_to_um $y_step] um grid"
+}
 set margin_x [um $CORE_MARGIN_X]
 set margin_y [um $CORE_MARGIN_Y]
 set die_w [expr {$core_w + 2 * $margin_x}]
@@ -95,24 +96,149 @@ foreach inst $macros {
   puts "macro $name as $role at [dbu_to_um $x] [dbu_to_um $y] $column_orient($cluster,$column)"
 }
 
-# reserve M7 bands for the buses above
-set band_w [expr {int($die_w * $M7_BAND_SHARE / $M7_BAND_COUNT)}]
-if {$band_w > [um $M7_BAND_MAX_WIDTH]} {
-  error "M7 band of [dbu_to_um $band_w] um is wider than $M7_BAND_MAX_WIDTH um"
+# Reserve the M7 bands over the macro columns, where M7 serves only power.
+# The outer bands end just past their column, so that M7 straps come close to
+# the outer macros, and the inner bands take the rest of the share.
+set columns {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  dict set columns [$box xMin] [list [$box xMin] [$box xMax]]
 }
+set columns [lmap {key column} [lsort -integer -stride 2 -index 0 $columns] {set column}]
+if {[llength $columns] != 4} {
+  error "expected 4 macro columns, found [llength $columns]"
+}
+set margin [um $M7_OUTER_BAND_MARGIN]
+set outer_bands [list [list 0 [expr {[lindex $columns 0 1] + $margin}]] \
+  [list [expr {[lindex $columns 3 0] - $margin}] $die_w]]
+set inner_w [expr {(round($die_w * $M7_BAND_SHARE) - [lindex $outer_bands 0 1] - $die_w + [lindex $outer_bands 1 0]) / 2}]
+set bands [list [lindex $outer_bands 0]]
+foreach column [lrange $columns 1 2] {
+  lassign $column x1 x2
+  set centre [expr {($x1 + $x2) / 2}]
+  lappend bands [list [expr {$centre - $inner_w / 2}] [expr {$centre + $inner_w / 2}]]
+}
+lappend bands [lindex $outer_bands 1]
 set m7 [[ord::get_db_tech] findLayer M7]
-for {set band 0} {$band < $M7_BAND_COUNT} {incr band} {
-  set centre [expr {$die_w * (2 * $band + 1) / (2 * $M7_BAND_COUNT)}]
-  set x1 [expr {$centre - $band_w / 2}]
-  odb::dbObstruction_create $block $m7 $x1 0 [expr {$x1 + $band_w}] $die_h
-  puts "M7 band $band from [dbu_to_um $x1] um, [dbu_to_um $band_w] um wide"
+set band_total 0
+foreach band $bands {
+  lassign $band x1 x2
+  if {$x2 - $x1 > [um $M7_BAND_MAX_WIDTH]} {
+    error "M7 band of [dbu_to_um [expr {$x2 - $x1}]] um is wider than $M7_BAND_MAX_WIDTH um"
+  }
+  odb::dbObstruction_create $block $m7 $x1 0 $x2 $die_h
+  incr band_total [expr {$x2 - $x1}]
+  puts "M7 band from [dbu_to_um $x1] to [dbu_to_um $x2] um"
 }
+puts [format "M7 bands cover %.1f%% of the width" [expr {100.0 * $band_total / $die_w}]]
 
 # cut rows around the macros, leaving pin channels, and place taps
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_MASTER -endcap_master $TAP_MASTER \
   -halo_width_x $MACRO_HALO_X -halo_width_y $MACRO_HALO_Y
 
-# pin regions by edge
+# find the columns' edges
+set die_mid [expr {$die_w / 2}]
+set halo_x [um $MACRO_HALO_X]
+set outer_west $core_llx
+set inner_west_x1 $die_mid
+set inner_west_x2 $core_llx
+set inner_east_x1 $core_urx
+set inner_east_x2 $die_mid
+set outer_east $core_urx
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] - $core_llx < $halo_x} {
+    set outer_west [expr {max($outer_west, [$box xMax])}]
+  } elseif {$core_urx - [$box xMax] < $halo_x} {
+    set outer_east [expr {min($outer_east, [$box xMin])}]
+  } elseif {[$box xMax] < $die_mid} {
+    set inner_west_x1 [expr {min($inner_west_x1, [$box xMin])}]
+    set inner_west_x2 [expr {max($inner_west_x2, [$box xMax])}]
+  } else {
+    set inner_east_x1 [expr {min($inner_east_x1, [$box xMin])}]
+    set inner_east_x2 [expr {max($inner_east_x2, [$box xMax])}]
+  }
+}
+
+proc bus_bits {port from count} {
+  set names {}
+  for {set bit $from} {$bit < $from + $count} {incr bit} {
+    lappend names "$port\[$bit\]"
+  }
+  return $names
+}
+
+# Spread ports evenly over a stretch of the north or south edge, one pin
+# each on a free track of the layer, in the order given.
+proc spread_pins {names edge from to layer} {
+  global die_h
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [lsort -integer [$grid getGridX]]
+  set step [expr {double($to - $from) / [llength $names]}]
+  set y [expr {$edge eq "top" ? $die_h : 0}]
+  set index 0
+  set last -1
+  foreach name $names {
+    set x [expr {round($from + ($index + 0.5) * $step)}]
+    set track [lsearch -sorted -integer -bisect $tracks $x]
+    while {$track <= $last} {
+      incr track
+    }
+    set last $track
+    place_pin -pin_name $name -layer $layer -location [list [dbu_to_um [lindex $tracks $track]] [dbu_to_um $y]] \
+      -force_to_die_boundary
+    incr index
+  }
+}
+
+# Dispatch north, slots 0 and 1 west of the clock and reset and 2 and 3 east,
+# over the queue and a little beyond.
+set centre_gap [um 2.0]
+set dispatch_half [expr {round($die_w * $DISPATCH_PIN_SHARE / 2)}]
+set west_slots {}
+set east_slots {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  set names [concat [list "disp_valid\[$slot\]"] [bus_bits disp_uop [expr {96 * $slot}] 96]]
+  if {$slot < 2} {
+    lappend west_slots {*}$names
+  } else {
+    lappend east_slots {*}$names
+  }
+}
+spread_pins $west_slots top [expr {$die_mid - $dispatch_half}] [expr {$die_mid - $centre_gap}] $PIN_LAYER_V
+spread_pins [concat [bus_bits disp_credit 0 2] {clk rst_n} [bus_bits disp_credit 2 1]] top \
+  [expr {$die_mid - $centre_gap}] [expr {$die_mid + $centre_gap}] $PIN_LAYER_V
+spread_pins $east_slots top [expr {$die_mid + $centre_gap}] [expr {$die_mid + $dispatch_half}] $PIN_LAYER_V
+
+# Results and completion south under their cluster's datapath, lanes in
+# order from west to east, and the load ports between the inner columns.
+proc lane_ports {lane} {
+  set names {}
+  foreach {port width} {res_valid 1 res_tag 8 res_data 64 cmp_valid 1 cmp_rob 8 cmp_status 2} {
+    lappend names {*}[bus_bits $port [expr {$lane * $width}] $width]
+  }
+  return $names
+}
+proc load_ports {port} {
+  return [concat [bus_bits ld_valid $port 1] [bus_bits ld_tag [expr {8 * $port}] 8] \
+    [bus_bits ld_data [expr {64 * $port}] 64]]
+}
+set inset [um $PIN_EDGE_INSET]
+foreach {lane x1 x2} [list 0 $outer_west $inner_west_x1 2 $inner_east_x2 $outer_east] {
+  set x1 [expr {$x1 + $inset}]
+  set x2 [expr {$x2 - $inset}]
+  set mid [expr {($x1 + $x2) / 2}]
+  spread_pins [lane_ports $lane] bottom $x1 $mid $PIN_LAYER_V
+  spread_pins [lane_ports [expr {$lane + 1}]] bottom $mid $x2 $PIN_LAYER_V
+}
+set x1 [expr {$inner_west_x2 + $inset}]
+set x2 [expr {$inner_east_x1 - $inset}]
+set mid [expr {($x1 + $x2) / 2}]
+spread_pins [load_ports 0] bottom $x1 $mid $PIN_LAYER_V
+spread_pins [load_ports 1] bottom $mid $x2 $PIN_LAYER_V
+
+# register port and test west, clear of the macro column
 set ports {}
 foreach bterm [$block getBTerms] {
   lappend ports [$bterm getName]
@@ -121,50 +247,14 @@ proc ports_matching {pattern} {
   global ports
   return [lsearch -all -inline -regexp $ports $pattern]
 }
-proc lane_ports {lane} {
-  set names {}
-  foreach {port width} {res_valid 1 res_tag 8 res_data 64 cmp_valid 1 cmp_rob 8 cmp_status 2} {
-    for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {
-      lappend names "$port\[$bit\]"
-    }
-  }
-  return $names
-}
-set die_mid [expr {$die_w / 2}]
-set x_inner0 $core_llx
-set x_inner1 $core_urx
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box xMax] < $die_mid} {
-    set x_inner0 [expr {max($x_inner0, [$box xMax])}]
-  } else {
-    set x_inner1 [expr {min($x_inner1, [$box xMin])}]
-  }
-}
 set column_top [expr {$column_lly + $column_h + [um $MACRO_HALO_Y]}]
 set column_bottom [expr {$column_lly - [um $MACRO_HALO_Y]}]
 proc span {edge from to} {
   return "$edge:[dbu_to_um $from]-[dbu_to_um $to]"
 }
-
-# dispatch north, clock and reset at its centre
-set_io_pin_constraint -pin_names {clk rst_n} \
-  -region [span top [expr {$die_mid - [um 1.5]}] [expr {$die_mid + [um 1.5]}]]
-set_io_pin_constraint -pin_names [ports_matching {^disp_}] \
-  -region [span top [expr {$die_w / 5}] [expr {4 * $die_w / 5}]]
-
-# results and completion south under their cluster, loads between
-set lane_w [expr {($x_inner0 - $core_llx) / 2}]
-set_io_pin_constraint -pin_names [lane_ports 0] -region [span bottom $core_llx [expr {$core_llx + $lane_w}]]
-set_io_pin_constraint -pin_names [lane_ports 1] -region [span bottom [expr {$core_llx + $lane_w}] $x_inner0]
-set_io_pin_constraint -pin_names [lane_ports 2] -region [span bottom $x_inner1 [expr {$core_urx - $lane_w}]]
-set_io_pin_constraint -pin_names [lane_ports 3] -region [span bottom [expr {$core_urx - $lane_w}] $core_urx]
-set_io_pin_constraint -pin_names [ports_matching {^ld_}] -region [span bottom $x_inner0 $x_inner1]
-
-# register port and test west, clear of the macro column
 set_io_pin_constraint -pin_names [ports_matching {^reg_}] -region [span left 0 $column_bottom]
 set_io_pin_constraint -pin_names [ports_matching {^(test_|scan_)}] -region [span left $column_top $die_h]
-place_pins -hor_layers $PIN_LAYERS_H -ver_layers $PIN_LAYERS_V \
+place_pins -hor_layers $PIN_LAYERS_H -ver_layers $PIN_LAYER_V \
   -corner_avoidance $PIN_CORNER_AVOIDANCE -min_distance 2 -min_distance_in_tracks
 
 # swap flops for scan flops

@@ -17,7 +17,8 @@ PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tc
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl
-FINISH_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl
+FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
 ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt flow/check_targets.py $(wildcard flow/settings/*.tcl)
@@ -42,7 +43,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route finish final-picture views view-corner flow-force
+.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner flow-force
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -52,6 +53,7 @@ place-picture: $(FLOW_BUILD)/3_place.png
 layout-place: place ir-floorplan place-picture check-targets
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
 views: $(FLOW_BUILD)/views/koshi_iex_slow.lib $(FLOW_BUILD)/views/koshi_iex_fast.lib
@@ -89,6 +91,12 @@ $(FLOW_BUILD)/stamps/route.sha: $(ROUTE_INPUTS) flow-force
 $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.def &: $(FLOW_BUILD)/stamps/route.sha
 	$(call run_stage,5_route,route.tcl)
 	@grep -E "^(worst slack|tns)|GRT-0096|DRT-.*violations" $(FLOW_BUILD)/logs/5_route.log | tail -12
+
+$(FLOW_BUILD)/stamps/eco.sha: $(ECO_INPUTS) flow-force
+	$(call content_stamp,$(ECO_INPUTS))
+$(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.def &: $(FLOW_BUILD)/stamps/eco.sha
+	$(call run_stage,5_eco,eco.tcl)
+	@grep -E "^eco:|DRT-.*violations" $(FLOW_BUILD)/logs/5_eco.log | tail -8
 
 $(FLOW_BUILD)/stamps/finish.sha: $(FINISH_INPUTS) flow-force
 	$(call content_stamp,$(FINISH_INPUTS))

@@ -30,13 +30,23 @@ foreach obstruction [$block getObstructions] {
 }
 set bands [lsort -integer -index 0 $bands]
 set core [$block getCoreArea]
-set gap_start [$core xMin]
 set clearance [um $M7_BAND_CLEARANCE]
 set pitch [um $M7_STRAP_PITCH]
 set width [um $M7_STRAP_WIDTH]
-foreach gap_end [concat [lmap band $bands {lindex $band 0}] [$core xMax]] \
-        next_start [concat [lmap band $bands {lindex $band 1}] {{}}] {
+set gaps {}
+set gap_start [$core xMin]
+foreach band $bands {
+  lassign $band band_start band_end
+  lappend gaps [list $gap_start [expr {min($band_start, [$core xMax])}]]
+  set gap_start [expr {max($gap_start, $band_end)}]
+}
+lappend gaps [list $gap_start [$core xMax]]
+foreach gap $gaps {
+  lassign $gap gap_start gap_end
   set room [expr {$gap_end - $gap_start - 2 * $clearance}]
+  if {$room < 2 * $width + $pitch / 2} {
+    continue
+  }
   set pairs [expr {max(1, $room / $pitch)}]
   set spacing [expr {min($pitch / 2, $room / 2) - $width}]
   set used [expr {($pairs - 1) * $pitch + 2 * $width + $spacing}]
@@ -44,7 +54,6 @@ foreach gap_end [concat [lmap band $bands {lindex $band 0}] [$core xMax]] \
   add_pdn_stripe -grid core -layer M7 -width $M7_STRAP_WIDTH -spacing [dbu_to_um $spacing] \
     -pitch $M7_STRAP_PITCH -offset [dbu_to_um $offset] -number_of_straps [expr {2 * $pairs}]
   puts "M7 straps: $pairs pairs from [dbu_to_um [expr {[$core xMin] + $offset}]] um"
-  set gap_start $next_start
 }
 
 # top straps
@@ -59,15 +68,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $CUT_PITCH_M6_M7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $CUT_PITCH_M7_M8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $CUT_PITCH_M8_M9
 
-# dense straps over the macros
+# Join the macros' M4 rails to the core's M6 straps through dense M5 straps.
+# The core's M6 runs on over the macros, and no M7 lies over them, since the
+# bands keep M7 free there.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $MACRO_MASTER -halo $MACRO_GRID_HALO
 add_pdn_stripe -grid macro -layer M5 {*}[dict_options $MACRO_M5_STRAP]
-add_pdn_stripe -grid macro -layer M6 {*}[dict_options $MACRO_M6_STRAP]
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
-add_pdn_stripe -grid macro -layer M7 {*}[dict_options $MACRO_M7_STRAP]
-add_pdn_connect -grid macro -layers {M6 M7} -cut_pitch $CUT_PITCH_M6_M7
-add_pdn_connect -grid macro -layers {M7 M8} -cut_pitch $CUT_PITCH_M7_M8
 
 pdngen -failed_via_report $BUILD_DIR/reports/pdn_failed_vias.rpt
 check_power_grid -net $POWER_NET

@@ -16,6 +16,8 @@ global_route -congestion_report_file $BUILD_DIR/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  > $BUILD_DIR/reports/5_global_route_timing.rpt
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0
@@ -44,5 +46,18 @@ detailed_route -output_drc $BUILD_DIR/reports/5_route_drc.rpt -droute_end_iter $
 check_antennas -report_file $BUILD_DIR/reports/antenna.rpt
 check_macros
 check_supplies
-
 write_stage 5_route
+
+# time the routed layout, after writing, since extraction drops the router's patches
+dict for {layer resistance} $TOP_LAYER_RC {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+extract_parasitics -ext_model_file $EXTRACTION_RULES
+write_spef $BUILD_DIR/5_route.spef
+read_spef $BUILD_DIR/5_route.spef
+set report $BUILD_DIR/reports/5_route_timing.rpt
+report_checks -path_delay max -group_path_count 5 > $report
+report_checks -path_delay min -group_path_count 5 >> $report
+report_worst_slack -max
+report_worst_slack -min
+report_tns

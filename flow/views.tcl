@@ -43,9 +43,16 @@ report_tns
 # write the timing model
 write_timing_model -corner $corner -library_name ${DESIGN}_$corner $views/${DESIGN}_$corner.lib
 
-# The abstract keeps the shapes it has, so the M7 bands, which hold no wire,
-# stay free for the buses above.
+# abstract and copies
 if {$corner eq "slow"} {
+  # Drop the band blockages in this session only, or the abstract would
+  # close the bands to the buses that they are kept for.
+  set m7 [[ord::get_db_tech] findLayer M7]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $views/$DESIGN.lef
   file copy -force $BUILD_DIR/6_final.gds $BUILD_DIR/6_final.v $BUILD_DIR/scan_chains.txt $views
   foreach file $VIEW_SDC_COPIES {

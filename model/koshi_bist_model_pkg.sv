@@ -59,7 +59,12 @@ package koshi_bist_model_pkg;
       faults++;
     endfunction
 
-    // Read faults in the form instance,row,bit,value[:instance,row,bit,value...]
+    // Stick every bit of a row
+    function void plant_row(int macro, int row, bit level);
+      for (int position = 0; position < 64; position++) plant(macro, row, position, level);
+    endfunction
+
+    // Read faults in the form instance,row,bit,value[:instance,row,bit,value...], bit * for the whole row
     function void plant_from_text(string text);
       string field[4];
       int count;
@@ -71,7 +76,9 @@ package koshi_bist_model_pkg;
           count++;
           field[count] = "";
         end else if (text[i] == ":") begin
-          if (count == 3 && macro_index(field[0]) >= 0 && field[1].atoi() < ROWS && field[2].atoi() < 64)
+          if (count == 3 && macro_index(field[0]) >= 0 && field[1].atoi() < ROWS && field[2] == "*")
+            plant_row(macro_index(field[0]), field[1].atoi(), field[3].atoi() != 0);
+          else if (count == 3 && macro_index(field[0]) >= 0 && field[1].atoi() < ROWS && field[2].atoi() < 64)
             plant(macro_index(field[0]), field[1].atoi(), field[2].atoi(), field[3].atoi() != 0);
           count = 0;
           field[0] = "";
@@ -81,27 +88,46 @@ package koshi_bist_model_pkg;
       end
     endfunction
 
-    // Signature and fail flag of one March C- run
-    function bit [63:0] signature(output bit fail);
+    // Signature and fail flag after the first folds reads of M1 to M5
+    function bit [63:0] partial(int folds, output bit fail);
       bit [63:0] m;
-      bit [63:0] rows[ROWS];
       bit [63:0] expected;
       bit [63:0] word;
       int row;
+      int done;
       m = 64'd0;
       fail = 1'b0;
-      for (int a = 0; a < ROWS; a++) rows[a] = background(a);
+      done = 0;
       for (int element = 1; element <= 5; element++)
         for (int k = 0; k < ROWS; k++) begin
+          if (done >= folds) return m;
           row = (element == 3 || element == 4) ? ROWS - 1 - k : k;
-          expected = (element == 2 || element == 4) ? ~rows[row] : rows[row];
+          expected = (element == 2 || element == 4) ? ~background(row) : background(row);
           for (int i = 0; i < WORDS; i++) begin
             word = (expected & ~stuck_mask[i][row]) | stuck_value[i][row];
             if (word != expected) fail = 1'b1;
             m = misr_step(m) ^ word;
           end
+          done++;
         end
       return m;
+    endfunction
+
+    // Signature and fail flag of one March C- run
+    function bit [63:0] signature(output bit fail);
+      return partial(5 * ROWS, fail);
+    endfunction
+
+    // Reads folded before cycle offset of a run, counted from the first busy cycle
+    //
+    // Each row takes a read and a write cycle, and its words are folded at the end of the write cycle.
+    // Element M0 folds nothing.
+    function int folds_before(longint offset);
+      longint rows_done;
+      if (offset <= 0) return 0;
+      rows_done = offset / 2;
+      if (rows_done > 6 * ROWS) rows_done = 6 * ROWS;
+      return (rows_done > ROWS) ? int'(rows_done - ROWS) : 0;
     endfunction
   endclass
 

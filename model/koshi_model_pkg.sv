@@ -105,10 +105,12 @@ package koshi_model_pkg;
 
   // Credits outstanding, checked in every cycle
   //
-  // A micro-op is released in its last RF cycle, which is its completion cycle minus 3, so the grant of cycle t
-  // is checked once the completions of cycle t+3 have been seen.
+  // A micro-op is released in its last RF cycle, which is its completion cycle minus 3. The grant of cycle t is
+  // checked LAG cycles late, once those releases are known and the register accesses around t have told the
+  // exact cycle of a limit change or a BIST start.
   class koshi_credit_model;
-    localparam int SPAN = 64;
+    localparam int SPAN = 128;
+    localparam int LAG = 64;
     int granted[SPAN];
     int released[SPAN];
     int low_limit[SPAN];
@@ -150,6 +152,27 @@ package koshi_model_pkg;
       zero[slot] = must_be_zero;
       either[slot] = zero_or_grant;
       checked[slot] = 1'b1;
+    endfunction
+
+    // Correct the limits or windows of cycles not yet checked
+    function void patch_limit(longint from, longint to, int limit);
+      for (longint c = from; c <= to; c++)
+        if (checked[int'(c % SPAN)]) begin
+          low_limit[int'(c % SPAN)] = limit;
+          high_limit[int'(c % SPAN)] = limit;
+        end
+    endfunction
+
+    function void patch_window(longint from, longint to, bit must_be_zero, bit zero_or_grant);
+      for (longint c = from; c <= to; c++)
+        if (checked[int'(c % SPAN)]) begin
+          zero[int'(c % SPAN)] = must_be_zero;
+          either[int'(c % SPAN)] = zero_or_grant;
+        end
+    endfunction
+
+    function bit pending(longint cycle);
+      return checked[int'(cycle % SPAN)];
     endfunction
 
     function void release_at(longint cycle, int count);

@@ -76,9 +76,10 @@ module koshi_iex_tb;
 
   longint cycle;
   longint reg_cycle;
+  logic host_clk;
 
   koshi_tb_regport u_host (
-    .reg_clk(reg_clk),
+    .reg_clk(host_clk),
     .reg_rst_n(reg_rst_n),
     .cycle(cycle),
     .reg_req(reg_req),
@@ -123,35 +124,81 @@ module koshi_iex_tb;
   longint cycles_base_low;
   longint cycles_base_high;
   longint trace_to;
+  longint port_reset_clk_fall;
+  bit res_seen[LANES];
+  bit cmp_seen[LANES];
+  bit [71:0] res_held[LANES];
+  bit [9:0] cmp_held[LANES];
+  longint credit_next;
+  logic rule_clk;
+  bit rob_open[256];
+  longint rob_cycle[256];
+  bit rob_pair[256];
+  bit [7:0] rob_dst[256];
+  bit [63:0] rob_data[256];
+  bit [7:0] rob_src[256][2];
+  bit rob_src_use[256][2];
+  longint result_cycle[256];
+  uop_t rule_new[$];
+  int rule_outstanding;
+  int rule_outstanding_before;
+  int rule_limit;
+  bit bist_exact;
+  longint bist_started;
+  longint bist_refused_from;
+  longint error_stream_until;
+  bit error_stream;
+  int error_stream_extra;
+  realtime clk_rise;
+  realtime reg_rise;
+  bit request_sampled;
+  longint sample_cycle;
+  bit sample_exact;
 
   localparam longint NEVER = 64'sh7fff_ffff_ffff_ffff;
 
   // Drive the clocks
+  // A stopped clock is held low, and test_clk runs only in the test modes.
+  bit clk_on;
+  bit reg_clk_on;
+  bit test_clk_on;
+  bit reg_phase;
+  bit test_phase;
+
   initial begin
     clk = 1'b0;
     #0.2;
     forever begin
-      #(clk_period / 2.0) clk = 1'b1;
+      #(clk_period / 2.0) clk = clk_on;
       #(clk_period - clk_period / 2.0) clk = 1'b0;
     end
   end
 
   initial begin
     reg_clk = 1'b0;
+    reg_phase = 1'b0;
     #1.37;
     forever begin
       real half;
       half = reg_period / 2.0;
       if (reg_jitter) half = half * (0.9 + 0.2 * ($urandom % 1000) / 1000.0);
-      #(half) reg_clk = ~reg_clk;
+      #(half) reg_phase = ~reg_phase;
+      reg_clk = reg_phase & reg_clk_on;
     end
   end
 
   initial begin
     test_clk = 1'b0;
+    test_phase = 1'b0;
     #0.9;
-    forever #(test_period / 2.0) test_clk = ~test_clk;
+    forever begin
+      #(test_period / 2.0) test_phase = ~test_phase;
+      test_clk = test_phase & test_clk_on;
+    end
   end
+
+  // The register host follows the clock of the register port in each mode
+  assign host_clk = test_mode ? test_clk : reg_clk;
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
@@ -201,6 +248,14 @@ module koshi_iex_tb;
     $display("ERROR %s", text);
   endfunction
 
+  function automatic void check_credit(longint t);
+    string reason;
+    rule_outstanding_before = credit.outstanding;
+    rule_limit = credit.high_limit[int'((t - 1) % credit.SPAN)];
+    if (!credit.check(t, reason)) credit_error(reason);
+    rule_outstanding = credit.outstanding;
+  endfunction
+
   // Credit windows for BIST
   function automatic bit in_zero(longint c);
     return c >= zero_from && c <= zero_to;
@@ -229,9 +284,33 @@ module koshi_iex_tb;
       board.error($sformatf("cycle %0d in core reset: cmp_valid %b res_valid %b disp_credit %0d", c, cmp_valid,
                             res_valid, disp_credit));
     end
+    // hold the fields of a lane while its valid bit is low, from the first cycle out of reset
+    for (int l = 0; l < LANES; l++) begin
+      if (resetting) begin
+        res_held[l] = {res_tag[8*l +: 8], res_data[64*l +: 64]};
+        cmp_held[l] = {cmp_rob[8*l +: 8], cmp_status[2*l +: 2]};
+        continue;
+      end
+      if (res_valid[l] === 1'b1) begin
+        res_held[l] = {res_tag[8*l +: 8], res_data[64*l +: 64]};
+        res_seen[l] = 1'b1;
+      end else if (res_seen[l] && {res_tag[8*l +: 8], res_data[64*l +: 64]} !== res_held[l]) begin
+        board.error($sformatf("cycle %0d lane %0d: res_tag %h res_data %h changed with res_valid low", c, l,
+                              res_tag[8*l +: 8], res_data[64*l +: 64]));
+      end
+      if (cmp_valid[l] === 1'b1) begin
+        cmp_held[l] = {cmp_rob[8*l +: 8], cmp_status[2*l +: 2]};
+        cmp_seen[l] = 1'b1;
+      end else if (cmp_seen[l] && {cmp_rob[8*l +: 8], cmp_status[2*l +: 2]} !== cmp_held[l]) begin
+        board.error($sformatf("cycle %0d lane %0d: cmp_rob %h cmp_status %b changed with cmp_valid low", c, l,
+                              cmp_rob[8*l +: 8], cmp_status[2*l +: 2]));
+      end
+    end
+
     if (c == reset_fall + 3) begin
       board.flush();
       board.clear_counts();
+      while (credit_next <= reset_fall - 4) check_credit(credit_next++);
     end
     while (board.retired.size() > 0) begin
       uop_t u;
@@ -252,15 +331,26 @@ module koshi_iex_tb;
     if (!resetting && $isunknown(disp_credit)) credit_error($sformatf("cycle %0d: disp_credit %b", c, disp_credit));
     if (c == out_of_reset) begin
       credit.restart();
+      credit_next = c;
       credit.record(c, int'(disp_credit), limit_low, limit_high, 1'b1, 1'b0);
     end else if (c > out_of_reset) begin
       credit.record(c, int'(disp_credit), limit_low, limit_high, in_zero(c), in_either(c));
-      if (c - 3 >= out_of_reset && !credit.check(c - 3, reason)) credit_error(reason);
+      while (credit_next <= c - credit.LAG) check_credit(credit_next++);
     end
 
     // dispatch
     disp_valid = 4'd0;
     disp_uop = '0;
+    if (error_stream && c <= error_stream_until && c >= out_of_reset) begin
+      group_t g;
+      g.slot[0] = rename.junk_uop(int'($urandom % 4));
+      g.slot[1] = none();
+      g.slot[2] = none();
+      g.slot[3] = none();
+      g.forced = 1'b1;
+      g.at = c;
+      rename.script.push_front(g);
+    end
     if (c >= out_of_reset) begin
       rename.build(c, slot);
       for (int s = 0; s < 4; s++) begin
@@ -268,6 +358,7 @@ module koshi_iex_tb;
         disp_uop[96*s +: 96] = slot[s].valid ? pack(slot[s]) : {$urandom, $urandom, $urandom};
       end
       if (c > out_of_reset) rename.held += int'(disp_credit);
+      while (rename.applied.size() > 0) rule_new.push_back(rename.applied.pop_front());
     end else if (junk && c >= reset_fall) begin
       disp_valid = 4'($urandom);
       disp_uop = {12{$urandom}};
@@ -306,11 +397,153 @@ module koshi_iex_tb;
 
   // Watch the acknowledge while the port is in reset
   always @(negedge reg_clk) begin
-    if (started && reg_cycle >= port_reset_fall + 3 && reg_cycle <= port_reset_rise + 2 && reg_ack !== 1'b0)
-      fail($sformatf("reg_ack %b in register-port reset, reg_clk cycle %0d", reg_ack, reg_cycle));
+    if (started && reg_cycle >= port_reset_fall + 3 && reg_cycle <= port_reset_rise + 2
+        && (reg_ack !== 1'b0 || reg_rdata !== 32'd0))
+      fail($sformatf("reg_ack %b reg_rdata %h in register-port reset, reg_clk cycle %0d", reg_ack, reg_rdata,
+                     reg_cycle));
     if (started && reg_cycle > port_reset_rise + 2 && $isunknown(reg_ack))
       fail($sformatf("reg_ack unknown in reg_clk cycle %0d", reg_cycle));
   end
+
+  // Rules of the design review as concurrent assertions
+  //
+  // They are sampled three quarters into each clk cycle, where the inputs driven at the falling edge and the
+  // outputs loaded at the rising edge both hold that cycle's values.
+
+  initial begin
+    rule_clk = 1'b0;
+    forever begin
+      @(negedge clk);
+      #(clk_period / 4.0) rule_clk = 1'b1;
+      #(clk_period / 8.0) rule_clk = 1'b0;
+    end
+  end
+
+  function automatic bit loads_taken(longint c);
+    return out_of_reset != NEVER && c >= out_of_reset + 5;
+  endfunction
+
+  function automatic bit outputs_checked(longint c);
+    return out_of_reset != NEVER && c > out_of_reset;
+  endfunction
+
+  // Track micro-ops from dispatch to completion
+  always @(posedge rule_clk) begin
+    if (cycle == reset_fall + 3) foreach (rob_open[r]) rob_open[r] <= 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (cmp_valid[l] === 1'b1) rob_open[cmp_rob[8*l +: 8]] <= 1'b0;
+      if (res_valid[l] === 1'b1) result_cycle[res_tag[8*l +: 8]] <= cycle;
+    end
+    while (rule_new.size() > 0) begin
+      uop_t u;
+      u = rule_new.pop_front();
+      rob_open[u.rob] <= 1'b1;
+      rob_cycle[u.rob] <= cycle;
+      rob_pair[u.rob] <= is_pair(u);
+      rob_dst[u.rob] <= u.dst_write ? u.dst : 8'd0;
+      rob_data[u.rob] <= board.data[u.rob];
+      rob_src[u.rob][0] <= u.src1;
+      rob_src[u.rob][1] <= u.src2;
+      rob_src_use[u.rob][0] <= u.src1_use;
+      rob_src_use[u.rob][1] <= reads_src2(u);
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_rules
+    // no completion twice, none without a dispatch
+    assert property (@(posedge rule_clk) disable iff (!outputs_checked(cycle))
+      cmp_valid[l] |-> rob_open[cmp_rob[8*l +: 8]])
+      else board.error($sformatf("rule: completion of rob %0d on lane %0d not in flight", cmp_rob[8*l +: 8], l));
+
+    // R10: latency at least 6, 7 for a same-bank pair
+    assert property (@(posedge rule_clk) disable iff (!outputs_checked(cycle))
+      cmp_valid[l] |-> cycle - rob_cycle[cmp_rob[8*l +: 8]] >= (rob_pair[cmp_rob[8*l +: 8]] ? 7 : 6))
+      else board.error($sformatf("rule: rob %0d completes on lane %0d below the pipeline latency",
+                                 cmp_rob[8*l +: 8], l));
+
+    // R1: the result carries its own tag and value
+    assert property (@(posedge rule_clk) disable iff (!outputs_checked(cycle))
+      cmp_valid[l] && res_valid[l] |-> res_tag[8*l +: 8] == rob_dst[cmp_rob[8*l +: 8]]
+                                      && res_data[64*l +: 64] == rob_data[cmp_rob[8*l +: 8]])
+      else board.error($sformatf("rule: lane %0d result of rob %0d differs from the model", l, cmp_rob[8*l +: 8]));
+
+    // R3: a consumer follows its producer by one cycle in its cluster, two across
+    for (genvar k = 0; k < 2; k++) begin : g_source
+      assert property (@(posedge rule_clk) disable iff (!outputs_checked(cycle))
+        cmp_valid[l] && rob_src_use[cmp_rob[8*l +: 8]][k]
+          |-> cycle >= result_cycle[rob_src[cmp_rob[8*l +: 8]][k]]
+                       + ((rob_src[cmp_rob[8*l +: 8]][k][7] == 1'(l / 2)) ? 1 : 2))
+        else board.error($sformatf("rule: rob %0d on lane %0d completes too soon after its source %0d",
+                                   cmp_rob[8*l +: 8], l, rob_src[cmp_rob[8*l +: 8]][k]));
+    end
+
+    // R2: lane L's slot five cycles after a load for bank L carries the load and nothing else
+    assert property (@(posedge rule_clk) disable iff (!loads_taken(cycle))
+      $past(ld_valid[0] && ld_tag[7:6] == 2'(l), 5)
+        |-> res_valid[l] && !cmp_valid[l] && res_tag[8*l +: 8] == $past(ld_tag[7:0], 5)
+            && res_data[64*l +: 64] == $past(ld_data[63:0], 5))
+      else board.error($sformatf("rule: load on port 0 for lane %0d has no result slot", l));
+
+    assert property (@(posedge rule_clk) disable iff (!loads_taken(cycle))
+      $past(ld_valid[1] && ld_tag[15:14] == 2'(l) && !(ld_valid[0] && ld_tag[7:6] == 2'(l)), 5)
+        |-> res_valid[l] && !cmp_valid[l] && res_tag[8*l +: 8] == $past(ld_tag[15:8], 5)
+            && res_data[64*l +: 64] == $past(ld_data[127:64], 5))
+      else board.error($sformatf("rule: load on port 1 for lane %0d has no result slot", l));
+
+    assert property (@(posedge rule_clk) disable iff (!loads_taken(cycle))
+      res_valid[l] && !cmp_valid[l] |-> $past((ld_valid[0] && ld_tag[7:6] == 2'(l))
+                                              || (ld_valid[1] && ld_tag[15:14] == 2'(l)), 5))
+      else board.error($sformatf("rule: result on lane %0d without a completion or a load", l));
+  end
+
+  // R4: credits outstanding stay within the limit, or fall
+  assert property (@(posedge rule_clk) rule_outstanding <= rule_limit || rule_outstanding <= rule_outstanding_before)
+    else board.error($sformatf("rule: %0d credits outstanding above the limit %0d", rule_outstanding, rule_limit));
+
+  // R8: nothing leaves the slice in reset, and the first grant is min(7, limit)
+  assert property (@(posedge rule_clk) disable iff (!started)
+    cycle >= reset_fall + 3 && cycle <= out_of_reset |-> disp_credit == 3'd0 && res_valid == 4'd0 && cmp_valid == 4'd0)
+    else board.error($sformatf("rule: output in core reset"));
+
+  assert property (@(posedge rule_clk) disable iff (!started || limit_low != limit_high || in_zero(cycle))
+    cycle == out_of_reset + 1 |-> disp_credit == ((limit_low > 7) ? 3'd7 : 3'(limit_low)))
+    else board.error($sformatf("rule: first grant %0d after a core reset with limit %0d", disp_credit, limit_low));
+
+  // S4: no credit while BIST owns the macros
+  assert property (@(posedge rule_clk) in_zero(cycle) |-> disp_credit == 3'd0)
+    else board.error($sformatf("rule: credit %0d during BIST", disp_credit));
+
+  // Note the clk cycle in which the port register takes each request
+  //
+  // The slice performs the access two clk cycles later. A clk edge in the time step of the reg_clk edge
+  // leaves that cycle open by one, so such a request is marked inexact.
+  function automatic bit port_live(longint c);
+    return !(c >= port_reset_fall + 2 && c <= port_reset_rise + 1);
+  endfunction
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+    if (clk_rise == reg_rise && request_sampled) sample_exact = 1'b0;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_rise = $realtime;
+    if (reg_req === 1'b1 && !request_sampled && port_live(reg_cycle)) begin
+      request_sampled = 1'b1;
+      sample_cycle = cycle;
+      sample_exact = reg_rise != clk_rise;
+      if (error_stream) error_stream_until = cycle + error_stream_extra;
+    end
+    if (reg_req !== 1'b1 || !port_live(reg_cycle)) request_sampled = 1'b0;
+  end
+
+  // Cycle in which the last request was performed, after a core reset that held it
+  function automatic longint performed();
+    longint k;
+    k = sample_cycle + 2;
+    if (k >= reset_fall + 2 && k < out_of_reset) k = out_of_reset;
+    return k;
+  endfunction
 
   // Waits
   task automatic wait_cycles(int n);
@@ -347,6 +580,26 @@ module koshi_iex_tb;
     if (!ok) fail($sformatf("register access to %h did not complete: %s", addr, first_error()));
   endtask
 
+  // Raise a request now and hold it until acknowledged, across any reset
+  task automatic held_access(bit write, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    int waited;
+    u_host.raise(write, addr, wdata);
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 400) fail($sformatf("held request to %h not acknowledged", addr));
+    end
+    u_host.ack_cycle = cycle;
+    rdata = reg_rdata;
+    u_host.lower();
+    while (reg_ack !== 1'b0) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 800) fail($sformatf("reg_ack for held request to %h stays high", addr));
+    end
+  endtask
+
   task automatic read_reg(bit [15:0] addr, output bit [31:0] rdata);
     reg_access(1'b0, addr, 32'd0, rdata);
   endtask
@@ -369,6 +622,10 @@ module koshi_iex_tb;
     limit_low = (entry_limit < stored) ? entry_limit : stored;
     limit_high = (entry_limit < stored) ? stored : entry_limit;
     write_reg(RA_ENTRY_LIMIT, value);
+    if (sample_exact) begin
+      credit.patch_limit(u_host.request_cycle, performed(), entry_limit);
+      credit.patch_limit(performed() + 1, cycle, stored);
+    end
     entry_limit = stored;
     limit_low = stored;
     limit_high = stored;
@@ -405,6 +662,7 @@ module koshi_iex_tb;
     reg_rst_n = 1'b0;
     port_reset_fall = reg_cycle;
     port_reset_rise = NEVER - 8;
+    port_reset_clk_fall = cycle;
     old = entry_limit;
     limit_low = (old < depth) ? old : depth;
     limit_high = (old < depth) ? depth : old;
@@ -412,6 +670,8 @@ module koshi_iex_tb;
     #0.1;
     reg_rst_n = 1'b1;
     port_reset_rise = reg_cycle;
+    credit.patch_limit(port_reset_clk_fall, port_reset_clk_fall + 2, old);
+    credit.patch_limit(port_reset_clk_fall + 3, cycle, depth);
     entry_limit = depth;
     limit_low = depth;
     limit_high = depth;
@@ -516,7 +776,10 @@ module koshi_iex_tb;
   task automatic init_registers();
     phase("write every register");
     rename.mode = GEN_INIT;
-    while (rename.mode == GEN_INIT) @(cycle_done);
+    for (int waited = 0; rename.mode == GEN_INIT; waited++) begin
+      @(cycle_done);
+      if (waited > 20000) fail("registers not written within 20000 cycles");
+    end
     wait_quiet();
   endtask
 
@@ -543,8 +806,8 @@ module koshi_iex_tb;
     longint low;
     longint high;
     bit [31:0] offset;
-    low = u_host.request_cycle + cycles_base_low;
-    high = u_host.ack_cycle + cycles_base_high;
+    low = (sample_exact ? performed() : u_host.request_cycle) + cycles_base_low;
+    high = (sample_exact ? performed() : u_host.ack_cycle) + cycles_base_high;
     offset = 32'(longint'(value) - low);
     if (longint'(offset) > high - low)
       fail($sformatf("%s: CNT_CYCLES %0d outside %0d..%0d", what, value, 32'(low), 32'(high)));
@@ -552,8 +815,8 @@ module koshi_iex_tb;
 
   task automatic write_cycles(bit [31:0] value);
     write_reg(RA_CNT_CYCLES, value);
-    cycles_base_low = longint'(value) - 1 - u_host.ack_cycle;
-    cycles_base_high = longint'(value) - 1 - u_host.request_cycle;
+    cycles_base_low = longint'(value) - 1 - (sample_exact ? performed() : u_host.ack_cycle);
+    cycles_base_high = longint'(value) - 1 - (sample_exact ? performed() : u_host.request_cycle);
   endtask
 
   task automatic read_counter(bit [15:0] addr, output longint value);
@@ -583,6 +846,23 @@ module koshi_iex_tb;
     if (conflicts_now - conflicts_before < conflicts_low || conflicts_now - conflicts_before > conflicts_high)
       fail($sformatf("%s: CNT_BANK_CONFLICT rose by %0d, expected %0d..%0d", what, conflicts_now - conflicts_before,
                      conflicts_low, conflicts_high));
+  endtask
+
+  // Bound the replay and bank-conflict counts by what the completions allow
+  //
+  // A pair's first read counts as a conflict once per attempt, and an attempt can also lose its second read,
+  // so conflicts lie between the completed pairs and the pairs plus twice the replays.
+  task automatic check_replays(string what);
+    longint replays;
+    longint conflicts;
+    read_conflicts(replays, conflicts);
+    $display("COUNT %s: %0d replays (at most %0d), %0d bank conflicts, %0d pairs", what, replays, board.replay_room,
+             conflicts, board.pairs);
+    if (replays > board.replay_room)
+      fail($sformatf("%s: CNT_REPLAY %0d, completions allow at most %0d", what, replays, board.replay_room));
+    if (conflicts < board.pairs || conflicts > board.pairs + 2 * replays)
+      fail($sformatf("%s: CNT_BANK_CONFLICT %0d outside %0d..%0d", what, conflicts, board.pairs,
+                     board.pairs + 2 * replays));
   endtask
 
   // Sustained four-issue workload
@@ -814,6 +1094,38 @@ module koshi_iex_tb;
       expect_conflicts(replays, conflicts, across ? 0 : 1, across ? 0 : 1, across ? 0 : 1, "two reads of one bank");
     end
 
+    phase("two reads of one bank behind a full queue");
+    for (int trial = 0; trial < 8; trial++) begin
+      uop_t mark;
+      uop_t older;
+      uop_t younger;
+      uop_t fill[4];
+      int lane_old;
+      int bank;
+      longint n;
+      lane_old = 2 * (trial % 2) + (trial / 2) % 2;
+      bank = $urandom % 4;
+      mark = marker(fresh(lane_old ^ 2), {$urandom, $urandom});
+      older = with_latency(op_ri(fresh(lane_old), old(bank, 3), $urandom, 6'($urandom % 10)), 6);
+      younger = with_latency(op_ri(fresh(lane_old ^ 1), old(bank, 9), $urandom, FN_XOR), 8);
+      wait_quiet();
+      read_conflicts(replays, conflicts);
+      wait_credits(depth - 1);
+      void'(push(mark));
+
+      // park waiting entries below the pair, the last ones on the younger lane
+      for (int g = 0; g < (depth - 6) / 4; g++) begin
+        for (int l = 0; l < 4; l++) fill[l] = op_ri(fresh(l), mark.dst, $urandom, 6'($urandom % 10));
+        void'(push(fill[0], fill[1], fill[2], fill[3]));
+      end
+      fill[0] = op_ri(fresh(lane_old ^ 1), mark.dst, $urandom, FN_AND);
+      fill[1] = op_ri(fresh(lane_old ^ 3), mark.dst, $urandom, FN_OR);
+      void'(push(fill[0], fill[1]));
+      n = push(older, younger);
+      rename.place_load(n + 16, $urandom % 2, mark.dst, mark.load_data);
+      wait_quiet();
+    end
+
     phase("same-bank pair loses its first read to an older pick");
     for (int cluster = 0; cluster < 2; cluster++) begin
       uop_t older;
@@ -913,6 +1225,57 @@ module koshi_iex_tb;
       if (trial % 4 == 1) push_gap(1);
       void'(push(first));
       void'(push(second, third));
+      wait_quiet();
+    end
+
+    phase("oldest entry against a stream of same-bank pairs");
+    for (int trial = 0; trial < 4; trial++) begin
+      uop_t mark;
+      uop_t oldest;
+      int lane_old;
+      int lane_pair;
+      int lane_load;
+      int bank;
+      longint n;
+      longint r;
+      lane_old = 2 * (trial % 2) + trial / 2;
+      lane_pair = lane_old ^ 1;
+      lane_load = (trial < 2) ? lane_old : (lane_old ^ 2);
+      bank = (lane_load + 1 + $urandom % 3) % 4;
+      mark = marker(fresh(lane_load), {$urandom, $urandom});
+      oldest = op_rr(fresh(lane_old), mark.dst, old(bank, 15), FN_ADD);
+      wait_quiet();
+      wait_credits(16);
+      void'(push(mark));
+      n = push(oldest);
+      for (int k = 0; k < 12; k++) begin
+        int first;
+        int second;
+        first = $urandom % 15;
+        second = (first + 1 + $urandom % 14) % 15;
+        void'(push(op_rr(fresh(lane_pair), old(bank, first), old(bank, second), 6'($urandom % 10))));
+      end
+      r = n + 4 + $urandom % 4;
+      rename.script[1].slot[0].latency = int'(r + 5 + cluster_delay(lane_load, lane_old) - n);
+      rename.place_load(r, $urandom % 2, mark.dst, mark.load_data);
+      wait_quiet();
+    end
+
+    phase("one lane fills the queue");
+    for (int lane = 0; lane < 4; lane++) begin
+      uop_t mark;
+      longint last;
+      mark = marker(fresh(lane ^ 2), {$urandom, $urandom});
+      wait_quiet();
+      wait_credits(depth);
+      void'(push(mark));
+      for (int k = 1; k < depth; k++) begin
+        uop_t u;
+        u = op_ri(fresh(lane), mark.dst, $urandom, 6'($urandom % 10));
+        if (k % 3 == 0) u = op_rr(fresh(lane), mark.dst, old(lane ^ 1), 6'($urandom % 10));
+        last = push(u);
+      end
+      rename.place_load(last + 3, $urandom % 2, mark.dst, mark.load_data);
       wait_quiet();
     end
 
@@ -1060,6 +1423,28 @@ module koshi_iex_tb;
       r = at_second + 1 + $urandom % 4;
       rename.script[1].slot[0].latency = int'(r + 7 - at_first);
       rename.script[2].slot[0].latency = int'(r + 9 - at_second);
+      rename.place_load(r, $urandom % 2, mark.dst, mark.load_data);
+      wait_quiet();
+    end
+
+    phase("marker and its dependents in one group");
+    for (int trial = 0; trial < 8; trial++) begin
+      uop_t mark;
+      uop_t near;
+      uop_t far;
+      int load_lane;
+      longint n;
+      longint r;
+      load_lane = trial % 4;
+      mark = marker(fresh(load_lane), {$urandom, $urandom});
+      near = op_ri(fresh(load_lane ^ 1), mark.dst, $urandom, 6'($urandom % 10));
+      far = op_rr(fresh(load_lane ^ 2), old(load_lane ^ 3), mark.dst, 6'($urandom % 10));
+      wait_quiet();
+      wait_credits(4);
+      n = push(mark, near, far);
+      r = n + 1 + trial / 4;
+      rename.script[0].slot[1].latency = int'(r + 6 - n);
+      rename.script[0].slot[2].latency = int'(r + 7 - n);
       rename.place_load(r, $urandom % 2, mark.dst, mark.load_data);
       wait_quiet();
     end
@@ -1237,10 +1622,13 @@ module koshi_iex_tb;
 
   // Register port
   task automatic test_regport();
-    bit [15:0] unmapped[10];
+    bit [31:0] patterns[4];
+    bit [15:0] unmapped[20];
     bit [31:0] value;
     longint low;
     longint high;
+
+    patterns = '{32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555, 32'hFFFF_FFFF};
 
     phase("every register after reset");
     expect_reg(RA_CONFIG, {16'd0, 8'd4, 8'(depth)}, "CONFIG");
@@ -1251,7 +1639,8 @@ module koshi_iex_tb;
     check_counters("after reset");
 
     phase("unmapped addresses and read-only registers");
-    unmapped = '{16'h0034, 16'h0038, 16'h003C, 16'h0050, 16'h0100, 16'hFFFC, 16'h0006, 16'h0041, 16'h8004, 16'h0013};
+    unmapped = '{16'h0034, 16'h0038, 16'h003C, 16'h0050, 16'h0100, 16'hFFFC, 16'h0006, 16'h0041, 16'h8004, 16'h0013,
+                 16'h0005, 16'h0054, 16'h0084, 16'h0204, 16'h0404, 16'h0804, 16'h1004, 16'h2004, 16'h4004, 16'h0058};
     foreach (unmapped[i]) begin
       write_reg(unmapped[i], $urandom);
       expect_reg(unmapped[i], 32'd0, "unmapped address");
@@ -1283,6 +1672,80 @@ module koshi_iex_tb;
     random_traffic(800);
     wait_quiet();
     check_counters("after traffic");
+
+    phase("counter bit patterns");
+    for (int k = 0; k < 9; k++) begin
+      bit [15:0] addr;
+      addr = RA_CNT_CYCLES + 16'(4 * k);
+      foreach (patterns[i]) begin
+        if (k == 0) begin
+          write_cycles(patterns[i]);
+          read_reg(addr, value);
+          check_cycles(value, "CNT_CYCLES pattern");
+        end else begin
+          write_reg(addr, patterns[i]);
+          expect_reg(addr, patterns[i], "counter pattern");
+        end
+      end
+    end
+    for (int l = 0; l < LANES; l++) board.issues[l] = 32'hFFFF_FFFF;
+    rename.load_holds = 32'hFFFF_FFFF;
+    rename.protocol_errors = 32'hFFFF_FFFF;
+
+    phase("error cause cleared in the cycle of a new error");
+    begin
+      uop_t mark;
+      longint r;
+      bit [31:0] written;
+      mark = marker(fresh(2), {$urandom, $urandom});
+      wait_credits(1);
+      r = push(mark) + 2;
+      rename.place_load(r, 0, mark.dst, mark.load_data);
+      rename.place_load(r, 1, {2'd2, 6'($urandom)}, {$urandom, $urandom});
+      wait_quiet();
+      expect_reg(RA_ERROR_CAUSE, 32'd4, "ERROR_CAUSE after two loads to one bank");
+      set_limit(0);
+      rename.mode = GEN_RANDOM;
+      while (rename.held > 0) @(cycle_done);
+      wait_quiet();
+
+      // stream dispatches without credit up to the cycle of the clearing write
+      error_stream_until = NEVER;
+      error_stream = 1'b1;
+      wait_cycles(5);
+      write_reg(RA_ERROR_CAUSE, 32'd5);
+      error_stream = 1'b0;
+      wait_quiet();
+      if (sample_exact) begin
+        rename.error_cause = 3'b001;
+        expect_reg(RA_ERROR_CAUSE, 32'd1, "ERROR_CAUSE cleared in the cycle of a new error");
+      end
+      write_reg(RA_ERROR_CAUSE, 32'd1);
+      rename.error_cause = 3'b000;
+      expect_reg(RA_ERROR_CAUSE, 32'd0, "ERROR_CAUSE after a clear without an error");
+      expect_reg(RA_CNT_PROTOCOL_ERROR, 32'(rename.protocol_errors), "CNT_PROTOCOL_ERROR after the error stream");
+
+      // a counter write wins over the events of its cycle
+      error_stream_until = NEVER;
+      error_stream = 1'b1;
+      wait_cycles(5);
+      written = $urandom;
+      error_stream_extra = 5;
+      write_reg(RA_CNT_PROTOCOL_ERROR, written);
+      error_stream = 1'b0;
+      error_stream_extra = 0;
+      wait_quiet();
+      if (sample_exact) begin
+        rename.protocol_errors = written + 5;
+        expect_reg(RA_CNT_PROTOCOL_ERROR, written + 5, "CNT_PROTOCOL_ERROR written in a cycle with an error");
+      end else begin
+        read_reg(RA_CNT_PROTOCOL_ERROR, value);
+        rename.protocol_errors = value;
+      end
+      write_reg(RA_ERROR_CAUSE, 32'd7);
+      rename.error_cause = 3'b000;
+      set_limit(depth);
+    end
 
     phase("counter writes");
     for (int l = 0; l < LANES; l++) begin
@@ -1415,6 +1878,52 @@ module koshi_iex_tb;
   task automatic test_resets();
     bit [31:0] value;
 
+    phase("register access in capture mode, then shift");
+    begin
+      bit ok;
+      set_limit(0);
+      wait_quiet();
+
+      // change the mode with every clock stopped
+      clk_on = 1'b0;
+      reg_clk_on = 1'b0;
+      #20;
+      test_mode = 1'b1;
+      #5;
+      test_clk_on = 1'b1;
+      u_host.access(1'b0, RA_CONFIG, 32'd0, 1, value, ok);
+      if (!ok || value != {16'd0, 8'd4, 8'(depth)}) fail($sformatf("CONFIG reads %h in capture mode", value));
+      u_host.access(1'b1, RA_CNT_REPLAY, 32'h5A5A_0F0F, 1, value, ok);
+      u_host.access(1'b0, RA_CNT_REPLAY, 32'd0, 1, value, ok);
+      if (!ok || value != 32'h5A5A_0F0F) fail($sformatf("CNT_REPLAY reads %h after a write in capture mode", value));
+
+      // shift with the functional logic between the flops
+      scan_en = 1'b1;
+      repeat (16) @(posedge test_clk);
+      scan_en = 1'b0;
+      repeat (2) @(posedge test_clk);
+      test_clk_on = 1'b0;
+      #20;
+      test_mode = 1'b0;
+      #5;
+      for (int l = 0; l < LANES; l++) begin
+        res_seen[l] = 1'b0;
+        cmp_seen[l] = 1'b0;
+      end
+      clk_on = 1'b1;
+      reg_clk_on = 1'b1;
+      fork
+        core_reset(8);
+        port_reset(5);
+      join
+      wait_port_ready();
+      wait_out_of_reset();
+      expect_reg(RA_ENTRY_LIMIT, 32'(depth), "ENTRY_LIMIT after test mode and both resets");
+      expect_reg(RA_CNT_REPLAY, 32'd0, "CNT_REPLAY after test mode and both resets");
+      expect_reg(RA_BIST_STATUS, 32'd0, "BIST_STATUS after test mode and both resets");
+      check_counters("after test mode and both resets");
+    end
+
     init_registers();
 
     phase("core reset in mid-traffic");
@@ -1473,7 +1982,7 @@ module koshi_iex_tb;
       set_limit(6 + trial);
       rename.mode = GEN_RANDOM;
       wait_cycles(50 + $urandom % 100);
-      port_reset(4);
+      port_reset(5);
       wait_port_ready();
       u_host.access(1'b0, RA_ENTRY_LIMIT, 32'd0, 0, value, ok);
       if (!ok || value != depth) fail($sformatf("ENTRY_LIMIT reads %0d right after a register-port reset", value));
@@ -1490,7 +1999,7 @@ module koshi_iex_tb;
       wait_cycles(150);
       fork
         core_reset(8);
-        port_reset(4);
+        port_reset(5);
       join
       wait_port_ready();
       u_host.access(1'b0, RA_ENTRY_LIMIT, 32'd0, 0, value, ok);
@@ -1509,7 +2018,7 @@ module koshi_iex_tb;
         begin
           @(posedge reg_req);
           repeat (k) @(negedge reg_clk);
-          port_reset(4);
+          port_reset(5);
         end
       join
       wait_port_ready();
@@ -1537,24 +2046,46 @@ module koshi_iex_tb;
       init_registers();
     end
 
-    phase("access raised during a core reset");
-    for (int k = 0; k < 3; k++) begin
-      bit ok;
+    phase("access held through a core reset, performed in its first cycle out of reset");
+    for (int k = 0; k < 10; k++) begin
       bit [31:0] seen;
+      bit [15:0] addr;
+      bit [31:0] expected;
+      int limit;
+      limit = (k == 1) ? 0 : depth;
+      set_limit(limit);
+      rename.mode = GEN_RANDOM;
+      wait_cycles(30 + $urandom % 40);
+      case (k % 5)
+        0: addr = RA_CNT_CYCLES;
+        1: addr = RA_STATUS;
+        2: addr = RA_ERROR_CAUSE;
+        3: addr = RA_BIST_STATUS;
+        default: addr = RA_CNT_PROTOCOL_ERROR;
+      endcase
+
+      // STATUS in R reads idle only when no credit is granted in R
+      expected = (addr == RA_STATUS && limit == 0) ? 32'd1 : 32'd0;
+      @(posedge reg_clk);
+      wait_cycles(5 + k % 3);
       fork
-        core_reset(8 + k * 5);
+        core_reset(8 + (k / 5) * 9);
         begin
-          wait_cycles(4);
-          u_host.access(1'b0, RA_CNT_CYCLES, 32'd0, 0, seen, ok);
+          @(negedge rst_n);
+          held_access(1'b0, addr, 32'd0, seen);
         end
       join
-      if (!ok) fail("access raised during a core reset did not complete");
-      if (u_host.ack_cycle < out_of_reset)
-        fail($sformatf("reg_ack in cycle %0d before the core left reset in %0d", u_host.ack_cycle, out_of_reset));
-      if (longint'(seen) > u_host.ack_cycle - out_of_reset)
-        fail($sformatf("CNT_CYCLES %0d read across a core reset ending in cycle %0d", seen, out_of_reset));
+      if (!sample_exact || performed() != out_of_reset)
+        fail($sformatf("access to %h held through a core reset performed in cycle %0d, first cycle out of reset %0d",
+                       addr, performed(), out_of_reset));
+      $display("register %h reads %h in cycle %0d, the first out of reset, limit %0d", addr, seen, performed(), limit);
+      if (seen !== expected)
+        fail($sformatf("register %h reads %h in the first cycle out of reset, expected %h", addr, seen, expected));
+      wait_out_of_reset();
+      if (limit == 0) set_limit(depth);
+      init_registers();
     end
-    wait_out_of_reset();
+    set_limit(depth);
 
     phase("request held during a register-port reset");
     begin
@@ -1571,6 +2102,63 @@ module koshi_iex_tb;
       wait_port_ready();
       u_host.access(1'b0, RA_CONFIG, 32'd0, 0, value, ok);
       if (!ok || value != {16'd0, 8'd4, 8'(depth)}) fail($sformatf("CONFIG reads %h after a request in reset", value));
+    end
+
+    phase("both resets in each cycle of a transfer");
+    for (int k = 0; k < 10; k++) begin
+      bit ok;
+      bit [31:0] seen;
+      set_limit(12);
+      rename.mode = GEN_RANDOM;
+      wait_cycles(20);
+
+      // write the limit in force, so that only a write performed after the resets shows
+      fork
+        u_host.access(1'b1, RA_ENTRY_LIMIT, 32'd12, 1, seen, ok);
+        begin
+          @(posedge reg_req);
+          repeat (k) @(negedge reg_clk);
+          fork
+            core_reset(8);
+            port_reset(5);
+          join
+        end
+      join
+      wait_port_ready();
+      wait_out_of_reset();
+      u_host.access(1'b0, RA_ENTRY_LIMIT, 32'd0, 0, value, ok);
+      if (!ok || value != depth) fail($sformatf("ENTRY_LIMIT reads %0d after both resets in a transfer", value));
+      check_counters("after both resets in a transfer");
+      init_registers();
+    end
+
+    phase("write held through both resets, performed once");
+    for (int k = 0; k < 3; k++) begin
+      bit [31:0] seen;
+      bit [31:0] written;
+      written = $urandom;
+      rename.mode = GEN_RANDOM;
+      wait_cycles(20);
+      fork
+        core_reset(8 + k * 30);
+        port_reset(5);
+        begin
+          @(negedge reg_rst_n);
+          #1;
+          held_access(1'b1, RA_CNT_CYCLES, written, seen);
+        end
+      join
+      wait_out_of_reset();
+      if (!sample_exact) continue;
+      if (performed() < out_of_reset || reg_cycle < port_reset_rise + 2)
+        fail($sformatf("write held through both resets performed in cycle %0d, out of reset in %0d", performed(),
+                       out_of_reset));
+      cycles_base_low = longint'(written) - 1 - performed();
+      cycles_base_high = cycles_base_low;
+      read_reg(RA_CNT_CYCLES, value);
+      check_cycles(value, "CNT_CYCLES written once through both resets");
+      check_counters("after a write held through both resets");
+      init_registers();
     end
 
     phase("traffic after the resets");
@@ -1595,14 +2183,58 @@ module koshi_iex_tb;
     zero_to = request + CYCLES + 1;
     either_from[1] = request + CYCLES + 2;
     either_to[1] = ack + CYCLES + 2;
+    bist_exact = sample_exact;
+    bist_refused_from = NEVER;
+    if (bist_exact) begin
+      bist_started = performed();
+      zero_from = bist_started + 1;
+      zero_to = bist_started + CYCLES + 1;
+      either_from = '{NEVER, NEVER};
+      either_to = '{NEVER, NEVER};
+      credit.patch_window(request, bist_started, 1'b0, 1'b0);
+      credit.patch_window(bist_started + 1, cycle, 1'b1, 1'b0);
+    end
   endtask
 
-  task automatic bist_wait(output bit [31:0] status);
+  // BIST_STATUS and the signature the model expects in cycle k of the run started in bist_started
+  function automatic bit [31:0] bist_status_at(longint k);
+    bit [31:0] status;
+    bit failed;
+    void'(bist.partial(bist.folds_before(k - bist_started - 1), failed));
+    status = 32'd0;
+    status[BS_BUSY] = k > bist_started && k <= bist_started + CYCLES;
+    status[BS_DONE] = k > bist_started + CYCLES;
+    status[BS_FAIL] = failed;
+    status[BS_REFUSED] = k > bist_refused_from;
+    return status;
+  endfunction
+
+  function automatic bit [63:0] bist_signature_at(longint k);
+    bit failed;
+    return bist.partial(bist.folds_before(k - bist_started - 1), failed);
+  endfunction
+
+  // Poll the status and both signature halves until the run is done, each against the model in its cycle
+  task automatic bist_wait(output bit [31:0] status, input bit signatures = 1'b1);
     int polls;
+    bit [31:0] half;
     polls = 0;
     forever begin
       read_reg(RA_BIST_STATUS, status);
+      $display("BIST_STATUS %h in cycle %0d of the run%s", status, performed() - bist_started,
+               (bist_exact && sample_exact) ? "" : " (not timed)");
+      if (bist_exact && sample_exact && status !== bist_status_at(performed()))
+        fail($sformatf("BIST_STATUS %h in cycle %0d of the run, model %h", status, performed() - bist_started,
+                       bist_status_at(performed())));
       if (status[BS_DONE]) break;
+      if (signatures) read_reg(polls[0] ? RA_BIST_SIGNATURE_HI : RA_BIST_SIGNATURE_LO, half);
+      if (signatures && bist_exact && sample_exact) begin
+        bit [63:0] expected;
+        expected = bist_signature_at(performed());
+        if (half !== (polls[0] ? expected[63:32] : expected[31:0]))
+          fail($sformatf("BIST signature half %h in cycle %0d of the run, model %h", half,
+                         performed() - bist_started, expected));
+      end
       polls++;
       if (polls > 200) fail("BIST did not finish");
     end
@@ -1651,20 +2283,27 @@ module koshi_iex_tb;
     bist_start();
     read_reg(RA_BIST_STATUS, status);
     if (status != 32'd1) fail($sformatf("BIST_STATUS %h after start", status));
-    read_reg(RA_STATUS, status);
-    if (status[1] != 1'b1) fail($sformatf("STATUS %h during BIST", status));
+    expect_reg(RA_STATUS, 32'd3, "STATUS during BIST");
     write_reg(RA_BIST_CONTROL, 32'd1);
+    if (sample_exact) bist_refused_from = performed();
     expect_reg(RA_BIST_STATUS, 32'd9, "BIST_STATUS after a start while busy");
     set_limit(depth);
-    port_reset(4);
+    expect_reg(RA_STATUS, 32'd3, "STATUS during BIST with the limit raised");
+    @(cycle_done);
+    void'(push(rename.junk_uop($urandom % 4), none(), none(), none(), 1'b1));
+    port_reset(5);
     wait_port_ready();
+    expect_reg(RA_STATUS, 32'd3, "STATUS during BIST after a register-port reset");
     bist_signature(signature);
     bist_wait(status);
     if (status != 32'hA) fail($sformatf("BIST_STATUS %h at the end", status));
     bist_signature(signature);
     if (signature != expected) fail($sformatf("BIST signature %h, model %h", signature, expected));
-    read_reg(RA_STATUS, status);
-    if (status[1] != 1'b0) fail($sformatf("STATUS %h after BIST", status));
+    wait_credits(1);
+    expect_reg(RA_STATUS, 32'd0, "STATUS after BIST with credits granted");
+    expect_reg(RA_ERROR_CAUSE, 32'd1, "ERROR_CAUSE after a dispatch during BIST");
+    write_reg(RA_ERROR_CAUSE, 32'd1);
+    rename.error_cause = 3'd0;
     $display("BIST signature %h", signature);
 
     phase("traffic after BIST");
@@ -1702,6 +2341,46 @@ module koshi_iex_tb;
     rename.regs.clear();
     init_registers();
     random_traffic(200);
+
+    phase("BIST start held through a core reset");
+    for (int k = 0; k < 2; k++) begin
+      bit [31:0] seen;
+      wait_quiet();
+      set_limit((k == 0) ? 0 : depth);
+      @(posedge reg_clk);
+      wait_cycles(5);
+      fork
+        core_reset(8);
+        begin
+          @(negedge rst_n);
+          held_access(1'b1, RA_BIST_CONTROL, 32'd1, seen);
+        end
+      join
+      wait_out_of_reset();
+      if (!sample_exact || performed() != out_of_reset)
+        fail($sformatf("BIST start held through a core reset performed in cycle %0d, out of reset in %0d",
+                       performed(), out_of_reset));
+
+      // the slice is idle in R only when no credit is granted in R
+      if (k == 0) begin
+        bist_exact = 1'b1;
+        bist_started = performed();
+        bist_refused_from = NEVER;
+        zero_from = bist_started + 1;
+        zero_to = bist_started + CYCLES + 1;
+        credit.patch_window(bist_started + 1, cycle, 1'b1, 1'b0);
+        bist_wait(status);
+        if (status != 32'h2) fail($sformatf("BIST_STATUS %h after a start in the first cycle out of reset", status));
+        bist_signature(signature);
+        if (signature != expected) fail($sformatf("BIST signature %h after a start out of reset, model %h", signature,
+                                                  expected));
+        set_limit(depth);
+        rename.regs.clear();
+      end else begin
+        expect_reg(RA_BIST_STATUS, 32'd8, "BIST_STATUS after a start in a cycle that grants credits");
+      end
+      init_registers();
+    end
   endtask
 
   // Memory BIST on planted faults
@@ -1719,7 +2398,7 @@ module koshi_iex_tb;
     phase("BIST on planted faults");
     reach_idle();
     bist_start();
-    bist_wait(status);
+    bist_wait(status, 1'b0);
     if (status != 32'h6) fail($sformatf("BIST_STATUS %h, expected done and fail", status));
     bist_signature(signature);
     if (signature == 64'h6F0B_529B_15D0_A6ED) fail("BIST signature equals the fault-free one");
@@ -1735,8 +2414,10 @@ module koshi_iex_tb;
     bit [63:0] signature;
     bit fail_expected;
 
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 12;
     init_registers();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < rounds; round++) begin
       phase($sformatf("random traffic round %0d", round));
       rename.p_send = 50 + $urandom % 51;
       rename.p_load = $urandom % 30;
@@ -1754,7 +2435,11 @@ module koshi_iex_tb;
       rename.bank_bias = ($urandom % 3 == 0) ? int'($urandom % 4) : -1;
       if ($urandom % 2 == 0) set_limit(4 + $urandom % (depth - 3));
       rename.mode = GEN_RANDOM;
-      wait_cycles(600 + $urandom % 600);
+      wait_cycles(800 + $urandom % 1200);
+      if ($urandom % 3 == 0) begin
+        set_limit(1 + $urandom % depth);
+        wait_cycles(200 + $urandom % 400);
+      end
       case ($urandom % 4)
         0: begin
           core_reset(8 + $urandom % 4);
@@ -1762,7 +2447,7 @@ module koshi_iex_tb;
           init_registers();
         end
         1: begin
-          port_reset(4 + $urandom % 3);
+          port_reset(5 + $urandom % 3);
           wait_port_ready();
         end
         default: ;
@@ -1770,7 +2455,8 @@ module koshi_iex_tb;
       random_traffic(300);
       wait_quiet();
       check_counters($sformatf("after round %0d", round));
-      if (round == 2) begin
+      check_replays($sformatf("after round %0d", round));
+      if (round % 5 == 2) begin
         phase("BIST between rounds");
         reach_idle();
         bist_start();
@@ -1809,6 +2495,33 @@ module koshi_iex_tb;
     reported = 0;
     first_failure = "";
     if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = NEVER;
+    clk_on = 1'b1;
+    reg_clk_on = 1'b1;
+    test_clk_on = 1'b0;
+    credit_next = 0;
+    for (int l = 0; l < LANES; l++) begin
+      res_seen[l] = 1'b0;
+      cmp_seen[l] = 1'b0;
+    end
+    rule_outstanding = 0;
+    rule_outstanding_before = 0;
+    rule_limit = 0;
+    foreach (rob_open[r]) begin
+      rob_open[r] = 1'b0;
+      result_cycle[r] = 0;
+    end
+    bist_exact = 1'b0;
+    bist_started = 0;
+    bist_refused_from = NEVER;
+    error_stream = 1'b0;
+    error_stream_extra = 0;
+    error_stream_until = NEVER;
+    request_sampled = 1'b0;
+    sample_cycle = 0;
+    sample_exact = 1'b0;
+    clk_rise = -1.0;
+    reg_rise = -2.0;
+    port_reset_clk_fall = 0;
     void'($urandom(seed));
 
     test_mode = 1'b0;

@@ -36,6 +36,7 @@ package koshi_rename_pkg;
     longint load_holds;
     longint accepted;
     longint dropped;
+    uop_t applied[$];
     int errors;
     string first_error;
 
@@ -86,6 +87,7 @@ package koshi_rename_pkg;
       script.delete();
       plan.delete();
       recent.delete();
+      applied.delete();
       held = 0;
       for (int r = 0; r < 256; r++) rob_busy[r] = 1'b0;
       rob_next = 0;
@@ -429,6 +431,7 @@ package koshi_rename_pkg;
         note_recent(u.dst);
       end
       board.expect_op(u, result, flags, cycle);
+      applied.push_back(u);
     endfunction
 
     // A completed micro-op frees its reads and its destination

@@ -17,6 +17,7 @@ package koshi_scoreboard_pkg;
     longint loads_seen;
     longint completions;
     longint pairs;
+    longint replay_room;
     int errors;
     string first_error;
     int max_age;
@@ -45,6 +46,7 @@ package koshi_scoreboard_pkg;
       loads_seen = 0;
       completions = 0;
       pairs = 0;
+      replay_room = 0;
     endfunction
 
     function void error(string text);
@@ -128,6 +130,9 @@ package koshi_scoreboard_pkg;
           issues[lane]++;
           completions++;
           if (is_pair(op[rob])) pairs++;
+
+          // every replay puts a micro-op at least two cycles later
+          replay_room += (latency - (is_pair(op[rob]) ? 7 : 6)) / 2;
           retired.push_back(op[rob]);
         end else if (res_valid[lane]) begin
           if (load_index < 0) begin

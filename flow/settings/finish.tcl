@@ -1,7 +1,11 @@
 # Finishing settings
 
-# fill every row, without decap cells, which can break spacing to the wires
-set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every row without decap cells, which can break spacing to the wires.
+# The placer fills beside each cell with the filler of its own threshold.
+set FILL_CELLS {}
+foreach vt {R L SL} {
+  lappend FILL_CELLS FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # cell layouts for the merge
 set GDS_FILES [list \

@@ -1,8 +1,14 @@
 # Floorplan settings
 
-# core size
+# The core was sized once, from the depth-30 synthesis: 6,359.8 um2 of cells
+# and 2,809.0 um2 of macros at 48% give 19,102 um2, which at 1.6 to 1 on whole
+# row pairs (0.54 um) and the 0.432 um site and macro grid is 174.528 by
+# 109.080 um. It stays fixed so that the die and the bump sites do not move
+# with the netlist.
 set CORE_UTILIZATION 0.48
 set CORE_ASPECT 1.6
+set CORE_WIDTH 174.528
+set CORE_HEIGHT 109.080
 set CORE_MARGIN_X 0.864
 set CORE_MARGIN_Y 1.08
 
@@ -11,7 +17,7 @@ set MACRO_GRID_X 0.048
 set MACRO_GRID_Y 0.048
 
 # macro columns, centre to centre, on the bump pitch
-set MACRO_COLUMN_PITCH 50.0
+set MACRO_COLUMN_PITCH 40.0
 set MACRO_STACK_GAP 1.08
 
 # Rows are cut this far around each macro. The sides take the pin channel,
@@ -35,15 +41,17 @@ set MACRO_SLOTS {
   rf1_1    {1 outer 2}
 }
 
-# M7 bands kept free for the load-store buses above
-set M7_BAND_COUNT 6
+# M7 bands kept free for the load-store buses above, one over each macro column
 set M7_BAND_SHARE [expr {1.0 / 3.0}]
 set M7_BAND_MAX_WIDTH 20.0
+set M7_OUTER_BAND_MARGIN 1.0
 
 # taps
 set TAP_DISTANCE 25
 
 # pins
 set PIN_LAYERS_H {M4 M6}
-set PIN_LAYERS_V {M5}
+set PIN_LAYER_V M5
 set PIN_CORNER_AVOIDANCE 2.0
+set PIN_EDGE_INSET 1.0
+set DISPATCH_PIN_SHARE 0.4

@@ -5,10 +5,8 @@ set RAIL_WIDTH 0.018
 set M5_STRAP {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set M6_STRAP {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
-# denser straps over the macros, whose rails are on M4
+# denser M5 straps over the macros, whose rails are on M4
 set MACRO_M5_STRAP {width 0.12 pitch 2.16 offset 0.54}
-set MACRO_M6_STRAP {width 0.288 pitch 2.7 offset 0.675}
-set MACRO_M7_STRAP {width 0.544 pitch 2.7 offset 0.5}
 set MACRO_GRID_HALO 1.0
 
 # via stacks on M7 between the bands

@@ -7,9 +7,9 @@ set ROUTE_CORNERS {slow fast}
 set ROUTE_LAYER_ADJUSTMENT 0.25
 
 # Detailed routing starts only with no overflow and setup missed by no more
-# than this after repair on the global routes. The queue's wakeup loop misses
-# by about 50 ps there, in the crowded middle third.
-set ROUTE_SETUP_LIMIT -60
+# than this after repair on the global routes, since it takes ten minutes and
+# gains 20 to 45 ps at most.
+set ROUTE_SETUP_LIMIT -20
 
 # antenna diodes, none in the PDK
 set DIODE_CELL ""
@@ -17,3 +17,7 @@ set DIODE_CELL ""
 # detailed route
 set ROUTE_END_ITERATION 64
 set ROUTE_SEED 0
+
+# extraction rules and the top layers' resistance, which the PDK's tables lack
+set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
+set TOP_LAYER_RC {M8 8.4e-3 M9 8.9e-3}
