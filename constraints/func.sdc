@@ -61,13 +61,18 @@ set_output_delay {*}$port -max 5000 $register_out
 set_output_delay {*}$port -min 0 $register_out
 
 # scan ports, west edge
-# With scan_en low the chain inputs reach only unselected scan inputs, and the
-# chain outputs are not read. They are timed against clk all the same, so no
-# exception is needed.
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# With scan_en held low the chain inputs reach only unselected scan inputs and
+# the chain outputs carry no function. The equivalence check, run with scan_en
+# at 0 and the scan ports taken off, proves that they change nothing in func
+# mode. Their shift timing is the shift mode's, and the scan shift simulation
+# checks the chains.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # register port crossings
 # The request and the acknowledge each cross through a two-flop synchronizer,
