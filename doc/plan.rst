@@ -648,9 +648,20 @@ Signals route on M1 to M7, and M8 and M9 carry only power. The top level takes
 a third of the M7 tracks for load-store buses that cross the slice, so the
 block keeps M7 routing blockages in vertical bands covering a third of its
 width (59 um of 176 um) and leaves them free in its abstract. No band is wider
-than 20 um, so at least three bands are needed. Three bands of about 19.5 um
-placed between the macro columns, one in each third, keep M7 free above the
-macros for power via stacks.
+than 20 um, so at least three bands are needed. The bands stand over the
+four macro columns, where no cells sit and the signal demand is lowest: each
+outer band runs from the core edge to 1 um past its column, and each inner
+band is 19.0 um wide, 33.3% of the width in all. M7 then stays free over the
+datapath and the queue, where the crossing buses and the wakeup loop need it,
+and the grid's M7 straps and via stacks stand between the bands.
+
+The first layout put six bands of 10 um evenly across the core, with the
+macro grid on M5 to M7. Global routing then overflowed beside both inner
+macro columns (peak 145%), because only M6 ran horizontally over the macros
+and the grid took a quarter of its tracks, and the wakeup loop missed setup
+by 156 ps. Moving the bands over the macros, keeping the macro grid to M5 and
+moving the inner columns 10 um outward to widen the middle third cured the
+overflow (see the run record "Clock tree and first routes").
 
 Power grid and bumps
 --------------------
@@ -660,9 +671,12 @@ own rails are on M4), via stacks through M7 between the bands, and M8 and M9
 straps as wide as the grid allows. Supply bumps lie on a 50 um grid with VDD
 and VSS alternating, so each rail has one bump per 5,000 um2, about four of
 each over the core. Four bump columns 50 um apart and centred on the core lie
-at x = 13, 63, 113 and 163 um, and the four macro columns are placed under
-them. The IR analysis feeds each rail at its bump sites through a landing pad
-on M9.
+at x = 13, 63, 113 and 163 um. The outer macro columns lie under the outer
+bump columns, about 8 um off their centres. The inner columns stand 40 um
+from the outer ones to widen the middle third for routing, about 22 um from
+the inner bump columns, and the M5 and M6 straps over them carry their
+current to the nearest M7 via stacks. The IR analysis feeds each rail at its
+bump sites through a 16 um landing pad on M9.
 
 The functional limit is 3% static drop per rail at 1.25 times the power of
 the testbench's four-issue workload, with every macro read and written each

@@ -19,16 +19,26 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   > $BUILD_DIR/reports/5_global_route_timing.rpt
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+# Repair setup and hold, legalize and reroute the changed nets, in rounds.
+# The hold buffers of one round and the reroute can cost setup that the next
+# round wins back.
+for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0
+  detailed_placement
+  check_placement -verbose
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route: repair round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  if {[worst_slack -max] >= 0} {
+    break
+  }
+}
 set setup [worst_slack -max]
 if {$setup < $ROUTE_SETUP_LIMIT} {
   error "route: setup misses by [format %.1f $setup] ps on the global routes, more than [expr {-$ROUTE_SETUP_LIMIT}] ps"

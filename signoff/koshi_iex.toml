@@ -95,3 +95,9 @@ reason = "four-phase request and acknowledge levels, each through a two-flop syn
 scheme = "qualified"
 from = ["u_control.u_regport.access_addr", "u_control.u_regport.access_wdata", "u_control.u_regport.access_write", "u_control.u_regport.read_hold"]
 reason = "held stable from before the request (or acknowledge) level is raised until after it is seen, and sampled only under the synchronized level"
+
+# Supply bumps on a 50 um grid, VDD and VSS alternating, each fed through
+# points on M9 under a 16 um landing pad (written by the floorplan stage)
+[power]
+sources.VDD = [["M9", 10.864, 74.620], ["M9", 10.864, 78.620], ["M9", 10.864, 82.620], ["M9", 10.864, 86.620], ["M9", 16.864, 74.620], ["M9", 16.864, 78.620], ["M9", 16.864, 82.620], ["M9", 16.864, 86.620], ["M9", 58.864, 24.620], ["M9", 58.864, 28.620], ["M9", 58.864, 32.620], ["M9", 58.864, 36.620], ["M9", 64.864, 24.620], ["M9", 64.864, 28.620], ["M9", 64.864, 32.620], ["M9", 64.864, 36.620], ["M9", 70.864, 24.620], ["M9", 70.864, 28.620], ["M9", 70.864, 32.620], ["M9", 70.864, 36.620], ["M9", 106.864, 74.620], ["M9", 106.864, 78.620], ["M9", 106.864, 82.620], ["M9", 106.864, 86.620], ["M9", 112.864, 74.620], ["M9", 112.864, 78.620], ["M9", 112.864, 82.620], ["M9", 112.864, 86.620], ["M9", 118.864, 74.620], ["M9", 118.864, 78.620], ["M9", 118.864, 82.620], ["M9", 118.864, 86.620], ["M9", 160.864, 24.620], ["M9", 160.864, 28.620], ["M9", 160.864, 32.620], ["M9", 160.864, 36.620], ["M9", 166.864, 24.620], ["M9", 166.864, 28.620], ["M9", 166.864, 32.620], ["M9", 166.864, 36.620]]
+sources.VSS = [["M9", 7.864, 24.620], ["M9", 7.864, 28.620], ["M9", 7.864, 32.620], ["M9", 7.864, 36.620], ["M9", 13.864, 24.620], ["M9", 13.864, 28.620], ["M9", 13.864, 32.620], ["M9", 13.864, 36.620], ["M9", 19.864, 24.620], ["M9", 19.864, 28.620], ["M9", 19.864, 32.620], ["M9", 19.864, 36.620], ["M9", 55.864, 74.620], ["M9", 55.864, 78.620], ["M9", 55.864, 82.620], ["M9", 55.864, 86.620], ["M9", 61.864, 74.620], ["M9", 61.864, 78.620], ["M9", 61.864, 82.620], ["M9", 61.864, 86.620], ["M9", 67.864, 74.620], ["M9", 67.864, 78.620], ["M9", 67.864, 82.620], ["M9", 67.864, 86.620], ["M9", 109.864, 24.620], ["M9", 109.864, 28.620], ["M9", 109.864, 32.620], ["M9", 109.864, 36.620], ["M9", 115.864, 24.620], ["M9", 115.864, 28.620], ["M9", 115.864, 32.620], ["M9", 115.864, 36.620], ["M9", 157.864, 74.620], ["M9", 157.864, 78.620], ["M9", 157.864, 82.620], ["M9", 157.864, 86.620], ["M9", 163.864, 74.620], ["M9", 163.864, 78.620], ["M9", 163.864, 82.620], ["M9", 163.864, 86.620], ["M9", 169.864, 74.620], ["M9", 169.864, 78.620], ["M9", 169.864, 82.620], ["M9", 169.864, 86.620]]

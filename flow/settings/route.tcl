@@ -7,9 +7,13 @@ set ROUTE_CORNERS {slow fast}
 set ROUTE_LAYER_ADJUSTMENT 0.25
 
 # Detailed routing starts only with no overflow and setup missed by no more
-# than this after repair on the global routes, since it takes ten minutes and
-# gains 20 to 45 ps at most.
-set ROUTE_SETUP_LIMIT -20
+# than this after repair on the global routes. Extraction after detailed
+# routing has read 20 to 40 ps better than the global-route estimate here, and
+# the ECO stage repairs what is left.
+set ROUTE_SETUP_LIMIT -40
+
+# rounds of repair and reroute on the global routes
+set ROUTE_REPAIR_ROUNDS 3
 
 # antenna diodes, none in the PDK
 set DIODE_CELL ""
