@@ -3,8 +3,17 @@
 source [file join [file dirname [info script]] load.tcl]
 source $FLOW_DIR/settings/route.tcl
 source $FLOW_DIR/settings/eco.tcl
-read_stage 5_route $ROUTE_CORNERS
+
+# One round per mode, each in a session of its own: the flow's constraints
+# first, then the shift and capture modes, whose test_clk budgets at the
+# register port the flow's constraints do not hold.
+set round $::env(ECO_ROUND)
+lassign [dict get $ECO_ROUNDS $round] start sdc
+read_stage $start $ROUTE_CORNERS
 set ::clock_tree_built 1
+if {$sdc ne ""} {
+  set ::env(FLOW_SDC) $sdc
+}
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -28,10 +37,10 @@ proc time_extracted {name} {
 }
 
 # time the routed layout
-lassign [time_extracted 5_eco_before] setup hold
+lassign [time_extracted ${round}_before] setup hold
 if {$setup >= $ECO_SETUP_MARGIN && $hold >= $ECO_HOLD_MARGIN} {
   puts "eco: nothing to repair"
-  write_stage 5_eco
+  write_stage $round
 } else {
   # note every cell's master and place
   set before {}
@@ -84,16 +93,16 @@ if {$setup >= $ECO_SETUP_MARGIN && $hold >= $ECO_HOLD_MARGIN} {
   }
   puts "eco: [dict size $nets] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $BUILD_DIR/reports/5_eco_drc.rpt -droute_end_iter $ROUTE_END_ITERATION \
+  detailed_route -output_drc $BUILD_DIR/reports/${round}_drc.rpt -droute_end_iter $ROUTE_END_ITERATION \
     -or_seed $ROUTE_SEED -verbose 1
-  check_antennas -report_file $BUILD_DIR/reports/antenna_eco.rpt
+  check_antennas -report_file $BUILD_DIR/reports/antenna_${round}.rpt
   check_macros
   check_supplies
-  write_stage 5_eco
+  write_stage $round
 
   # time the repaired layout
-  time_extracted 5_eco
-  set report $BUILD_DIR/reports/5_eco_timing.rpt
+  time_extracted $round
+  set report $BUILD_DIR/reports/${round}_timing.rpt
   report_checks -path_delay max -group_path_count 5 > $report
   report_checks -path_delay min -group_path_count 5 >> $report
 }

@@ -17,7 +17,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tc
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl
-ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
 ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
@@ -36,7 +36,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage $(1) started"
 	@start=$$(date +%s); \
-	if $(PNR) flow/$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	if $(3) $(PNR) flow/$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
 	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
 	  tail -20 $(FLOW_BUILD)/logs/$(1).log; echo "stage $(1) failed"; exit 1; \
@@ -95,8 +95,11 @@ $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.def &: $(FLOW_BUILD)/stamps/rout
 $(FLOW_BUILD)/stamps/eco.sha: $(ECO_INPUTS) flow-force
 	$(call content_stamp,$(ECO_INPUTS))
 $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.def &: $(FLOW_BUILD)/stamps/eco.sha
-	$(call run_stage,5_eco,eco.tcl)
-	@grep -E "^eco:|DRT-.*violations" $(FLOW_BUILD)/logs/5_eco.log | tail -8
+	$(call run_stage,5_eco_flow,eco.tcl,ECO_ROUND=5_eco_flow)
+	$(call run_stage,5_eco_shift,eco.tcl,ECO_ROUND=5_eco_shift)
+	$(call run_stage,5_eco,eco.tcl,ECO_ROUND=5_eco)
+	@grep -hE "^eco:|DRT-.*violations" $(FLOW_BUILD)/logs/5_eco_flow.log $(FLOW_BUILD)/logs/5_eco_shift.log \
+	  $(FLOW_BUILD)/logs/5_eco.log | tail -12
 
 $(FLOW_BUILD)/stamps/finish.sha: $(FINISH_INPUTS) flow-force
 	$(call content_stamp,$(FINISH_INPUTS))

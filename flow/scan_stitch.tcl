@@ -134,18 +134,10 @@ for {set group 0} {$group < $SCAN_GROUPS} {incr group} {
     set chain [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # End the chain on a flop with a reset that is no synchronizer stage, so
-    # that scan_out is known in func mode once the core reset has acted.
+    # keep a synchronizer stage off the chain end
     set last [expr {[llength $chain] - 1}]
-    set index -1
-    foreach pattern [list $RESET_FLOP {.}] {
-      for {set index $last} {$index >= 0} {incr index -1} {
-        set name [[lindex $chain $index] getName]
-        if {![regexp -nocase $SYNC_FLOP $name] && [regexp $pattern $name]} {
-          break
-        }
-      }
-      if {$index >= 0} {
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![regexp -nocase $SYNC_FLOP [[lindex $chain $index] getName]]} {
         break
       }
     }
