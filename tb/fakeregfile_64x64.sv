@@ -38,16 +38,29 @@ module fakeregfile_64x64 (
     return target;
   endfunction
 
-  // Match the end of this instance path, on a name boundary
+  // Drop the escapes that a flattened netlist puts into instance names
+  function automatic string plain_path(input string raw);
+    string plain;
+    plain = "";
+    for (int i = 0; i < raw.len(); i++) begin
+      if (raw[i] != "\\" && raw[i] != " ")
+        plain = {plain, string'(raw[i])};
+    end
+    return plain;
+  endfunction
+
+  // Match the end of this instance path, on a name boundary. A flattened
+  // netlist may also carry the whole wrapper path as one name behind "u_".
   function automatic bit is_this(input string path, input string name);
+    string forms [4];
     string own;
     int start;
-    own = {name, ".u_ram"};
-    for (int pass = 0; pass < 2; pass++) begin
+    forms = '{{name, ".u_ram"}, name, {"u_", name, ".u_ram"}, {"u_", name}};
+    foreach (forms[k]) begin
+      own = forms[k];
       start = path.len() - own.len();
       if (start >= 0 && path.substr(start, path.len() - 1) == own && (start == 0 || path[start - 1] == "."))
         return 1;
-      own = name;
     end
     return 0;
   endfunction
@@ -66,7 +79,7 @@ module fakeregfile_64x64 (
       stuck_mask[a] = '0;
       stuck_value[a] = '0;
     end
-    path = $sformatf("%m");
+    path = plain_path($sformatf("%m"));
     if ($value$plusargs("ram_fault=%s", text)) begin
       text = {text, ":"};
       count = 0;
