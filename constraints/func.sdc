@@ -70,8 +70,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # the chain outputs carry no function. The equivalence check, run with scan_en
 # at 0 and the scan ports taken off, proves that they change nothing in func
 # mode. Their shift timing is the shift mode's, and the scan shift simulation
-# checks the chains.
-set_false_path -from [get_ports scan_in*]
+# checks the chains. The inputs keep a bound of one test-clock period, since
+# chain 0 starts on a reg_clk flop and so crosses from clk, and the hold buffers
+# that shift needs on them would break the one-period bound of that crossing.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # register port crossings
