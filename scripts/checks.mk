@@ -163,3 +163,17 @@ check-slvt-fault:
 check-bist-netlist-fault:
 	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/bist/check.log 'BIST fail flag set' -- \
 	  $(CHECK_SUBMAKE) check-bist-netlist CHECK_RUN=faults/bist "CHECK_PLUSARGS=$$(cat $(CHECK_CASES)/bist_stuck_bits.plusargs)"
+
+# The floorplan and scan target check on a layout with a pin on the wrong edge
+.PHONY: check-targets-fault
+check-targets-fault: $(FLOW_BUILD)/3_place.def
+	@mkdir -p $(CHECK_FAULTS)/targets
+	@python3 tests/cases/targets_pin_north.py $(FLOW_BUILD)/3_place.def $(CHECK_FAULTS)/targets/3_place.def
+	@if $(PYTHON) flow/check_targets.py --def $(CHECK_FAULTS)/targets/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
+	    --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings > $(CHECK_FAULTS)/targets/check.log 2>&1; then \
+	  echo "targets fault: the check passed a layout with reg_ack on the north edge"; exit 1; \
+	elif grep -q "reg_ack" $(CHECK_FAULTS)/targets/check.log; then \
+	  grep -m1 "reg_ack" $(CHECK_FAULTS)/targets/check.log; echo "targets fault: failed as expected"; \
+	else \
+	  tail -3 $(CHECK_FAULTS)/targets/check.log; echo "targets fault: failed for another reason"; exit 1; \
+	fi
