@@ -727,6 +727,17 @@ Latency                             6 cycles, 7 for a same-bank pair, limit 7
 The port budgets hold against the mean clock arrival at the port registers.
 Hold is closed at the slow and fast corners in every mode.
 
-The trial synthesis sets the cell count, the scan flop count per group, the
-SLVT share and the die size, and the placed trial netlist sets the loop
-slacks. These figures are filled in here when those runs are recorded.
+The trial synthesis set the depth at 30 (47,926 cells, 5,553 flops). The
+final netlist of the second whole sign-off run has 1,485, 1,445, 1,301 and
+1,320 scan flops in groups 0 to 3 (26.8% at most), an SLVT share of 8.9%,
+a die of 176.256 by 111.240 um around a core of 174.528 by 109.080 um, and
+meets setup and hold in every mode at both corners. The run records give
+the figures and the paths.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that holds idle low while credits are
+granted (the last change to ``rtl/``). Any later change to the function is
+made as an ECO: the frozen RTL and scripts stay as they are, and the change
+is a patch applied to a copy with its own sign-off configuration.
