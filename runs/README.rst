@@ -33,7 +33,7 @@ estimates.
      - \-
      - \-
      - 6,284 (depth 30)
-     - `Queue depth trial synthesis <synth_depth.rst>`_
+     - `Queue depth trial synthesis <synth_depth.rst>`__
    * - 2
      - 0a676b0
      - placement, depth 32
@@ -43,7 +43,7 @@ estimates.
      - \-
      - \-
      - 6,700
-     - `First placement <02_first_placement.rst>`_
+     - `First placement <02_first_placement.rst>`__
    * - 3
      - 68ffc36
      - clock tree, depth 30
@@ -53,7 +53,7 @@ estimates.
      - \-
      - \-
      - 6,360 before the tree
-     - `Clock tree and first routes <03_clock_tree_and_route.rst>`_
+     - `Clock tree and first routes <03_clock_tree_and_route.rst>`__
    * - 4
      - 68ffc36
      - global route, depth 30
@@ -63,8 +63,39 @@ estimates.
      - peak 145%
      - \-
      - \-
-     - `Clock tree and first routes <03_clock_tree_and_route.rst>`_
+     - `Clock tree and first routes <03_clock_tree_and_route.rst>`__
+   * - 5
+     - not committed
+     - global route, layout A
+     - \-
+     - \-
+     - \-
+     - failed, peak 167%
+     - \-
+     - \-
+     - `Routing closure <04_routing_closure.rst>`__
+   * - 6
+     - ecbe807
+     - routed, ECO, GDS (layout B); whole sign-off at d4ff3d2
+     - +8.9 (flow, extracted); sign-off setup +20
+     - 0
+     - +2.7 (flow); sign-off -78 in shift
+     - none short of tracks, peak 121%
+     - 0
+     - 7,766
+     - `Routing closure <04_routing_closure.rst>`__, `First whole sign-off run <05_first_signoff.rst>`__
+   * - 7
+     - f9d119c
+     - routed, ECO per mode, GDS, views; whole sign-off
+     - +29.6 (flow, extracted); sign-off setup +41.1
+     - 0
+     - +7.5 (flow); sign-off hold +15.3
+     - none short of tracks
+     - 0
+     - 7,948
+     - `Second whole sign-off run <06_second_signoff.rst>`__
 
-The picture ``layout.png`` is made by ``make place-picture`` (the script
-``flow/picture.tcl``) from the placed database of run 3 and reduced to 640
-pixels wide for the repository.
+The picture ``layout.png`` is made by ``make final-picture`` (the script
+``flow/picture.tcl``) from the final database of run 7 and reduced to 640
+pixels wide for the repository. ``signoff.csv`` holds the main figures of
+the last whole sign-off run, written by the sign-off command's ``--record``.
