@@ -19,7 +19,8 @@ in the middle third and a cluster on each side.
 **Status: not signed off.** The RTL is frozen at commit 79e81c5. The last
 whole run of the sign-off command (run 7, commit f9d119c) passed every check
 but static IR drop (27 checks passed, IR failed); the project's own
-four-state reset check misses on the scan outputs. Both stand in
+four-state reset check misses on the scan outputs, and shift hold is not
+fixed on the scan-in pins alone as the plan asks. These stand in
 [signoff/pending](signoff/pending) with their causes.
 
 ## Targets and results
