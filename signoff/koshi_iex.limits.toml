@@ -105,3 +105,9 @@ macro_mw.fakeregfile_64x64 = 1.8
 [[goal]]
 figure = "bench_issues_per_cycle"
 min = 4.0
+
+# Outline at 48% starting utilization, 1.6 to 1, from the synthesis at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 19500.0
+max = 19700.0
