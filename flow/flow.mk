@@ -7,7 +7,8 @@ FLOW_SDC ?= constraints/flow.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON ?= python3
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER
+VIEWS_DIR ?= build/views
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR
 
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
@@ -20,7 +21,8 @@ ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tc
 ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
 ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
-VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_COMMON) flow/views.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
+VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt \
+  $(FLOW_COMMON) flow/views.tcl flow/abstract.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt flow/check_targets.py $(wildcard flow/settings/*.tcl)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -44,6 +46,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner flow-force
+.PHONY: views-faults views-lef-fault
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -56,7 +59,7 @@ route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
-views: $(FLOW_BUILD)/views/koshi_iex_slow.lib $(FLOW_BUILD)/views/koshi_iex_fast.lib
+views: $(VIEWS_DIR)/koshi_iex_slow.lib $(VIEWS_DIR)/koshi_iex_fast.lib $(VIEWS_DIR)/reports/lef_check.rpt
 
 $(FLOW_BUILD)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) flow-force
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -116,14 +119,35 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/stamps/final_picture.sha
 
 # Each corner's views come from a session of its own, so that no corner's
 # delays leak into another's model.
-$(FLOW_BUILD)/stamps/views.sha: $(VIEW_INPUTS) flow-force
+$(VIEWS_DIR)/stamps/views.sha: $(VIEW_INPUTS) flow-force
 	$(call content_stamp,$(VIEW_INPUTS))
-$(FLOW_BUILD)/views/koshi_iex_%.lib: $(FLOW_BUILD)/stamps/views.sha
-	@mkdir -p $(@D)
-	@VIEW_CORNER=$* $(MAKE) --no-print-directory view-corner VIEW_CORNER=$*
+$(VIEWS_DIR)/koshi_iex_%.lib: $(VIEWS_DIR)/stamps/views.sha
+	@$(MAKE) --no-print-directory view-corner VIEW_CORNER=$*
 view-corner:
 	$(call run_stage,views_$(VIEW_CORNER),views.tcl)
 	@grep -E "^views:" $(FLOW_BUILD)/logs/views_$(VIEW_CORNER).log
+
+# abstract, scan definition and copies of the layout, netlist and constraints
+$(VIEWS_DIR)/koshi_iex.lef $(VIEWS_DIR)/koshi_iex_scan.txt &: $(VIEWS_DIR)/stamps/views.sha
+	$(call run_stage,abstract,abstract.tcl)
+	@grep -E "^(abstract|scan):" $(FLOW_BUILD)/logs/abstract.log
+
+# check the abstract against the layout
+$(VIEWS_DIR)/reports/lef_check.rpt: $(VIEWS_DIR)/koshi_iex.lef $(FLOW_BUILD)/6_final.def scripts/check_lef.py
+	@mkdir -p $(@D)
+	@set -o pipefail; $(PYTHON) scripts/check_lef.py --lef $< --def $(FLOW_BUILD)/6_final.def | tee $@.new
+	@mv $@.new $@
+
+# each view check on its bad input
+VIEW_FAULTS := $(VIEWS_DIR)/faults
+
+views-faults: views-lef-fault
+
+views-lef-fault: $(VIEWS_DIR)/koshi_iex.lef
+	@mkdir -p $(VIEW_FAULTS)
+	@$(PYTHON) tests/cases/lef_band_closed.py $< $(VIEW_FAULTS)/koshi_iex.lef
+	@scripts/check_expect_failure.sh $(VIEW_FAULTS)/lef_check.log 'obstructions over the band' -- \
+	  $(PYTHON) scripts/check_lef.py --lef $(VIEW_FAULTS)/koshi_iex.lef --def $(FLOW_BUILD)/6_final.def
 
 $(FLOW_BUILD)/stamps/picture.sha: $(PICTURE_INPUTS) flow-force
 	$(call content_stamp,$(PICTURE_INPUTS))

@@ -1,17 +1,19 @@
-# Koshi-IEX hand-off views
+# Koshi-IEX corner views
 
 source [file join [file dirname [info script]] load.tcl]
 source $FLOW_DIR/settings/views.tcl
+set_thread_count $VIEW_THREADS
 set corner $::env(VIEW_CORNER)
-set views $BUILD_DIR/views
-file mkdir $views
+set views $::env(VIEWS_DIR)
+file mkdir $views $BUILD_DIR/reports
 read_stage 6_final [list $corner]
 
 # Drop the port drivers from the constraints, since a timing model would
-# count the driver's delay into every arc from a port.
+# count the driver's delay into every arc from a port. Both corner sessions
+# write the same file, so each writes a copy of its own and renames it.
 set source [open $VIEW_SDC]
 set sdc $views/$DESIGN.sdc
-set target [open $sdc w]
+set target [open $sdc.$corner w]
 foreach line [split [read $source] "\n"] {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $target $line
@@ -19,44 +21,31 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+file rename -force $sdc.$corner $sdc
 
-# time the routed layout
-set ::clock_tree_built 1
-source $PLATFORM_DIR/setRC.tcl
-dict for {layer resistance} $TOP_LAYER_RC {
-  set_layer_rc -layer $layer -resistance $resistance
+# Give the vias the PDK's resistance before extracting, since the extraction
+# rules leave them at none.
+set tech [ord::get_db_tech]
+dict for {layer ohms} $VIA_RESISTANCE {
+  [$tech findLayer $layer] setResistance $ohms
 }
+
+# extract the routed layout
+puts "views: $corner extraction"
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $views/${DESIGN}_$corner.spef
 read_spef $views/${DESIGN}_$corner.spef
+
+# time it in the functional mode
+set ::clock_tree_built 1
 read_checked_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# report
 set report $BUILD_DIR/reports/6_final_$corner.rpt
 report_checks -path_delay max -group_path_count 5 > $report
 report_checks -path_delay min -group_path_count 5 >> $report
 report_clock_skew >> $report
 puts "views: $corner worst setup [format %.1f [worst_slack -max]] ps, worst hold [format %.1f [worst_slack -min]] ps"
-report_tns
 
 # write the timing model
 write_timing_model -corner $corner -library_name ${DESIGN}_$corner $views/${DESIGN}_$corner.lib
-
-# abstract and copies
-if {$corner eq "slow"} {
-  # Drop the band blockages in this session only, or the abstract would
-  # close the bands to the buses that they are kept for.
-  set m7 [[ord::get_db_tech] findLayer M7]
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
-  write_abstract_lef $views/$DESIGN.lef
-  file copy -force $BUILD_DIR/6_final.gds $BUILD_DIR/6_final.v $BUILD_DIR/scan_chains.txt $views
-  foreach file $VIEW_SDC_COPIES {
-    file copy -force $file $views/[file tail $file]
-  }
-}
 puts "views: $corner written"
