@@ -46,7 +46,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner flow-force
-.PHONY: views-faults views-lef-fault
+.PHONY: views-faults views-lef-fault views-model-fault
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -59,7 +59,7 @@ route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
-views: $(VIEWS_DIR)/koshi_iex_slow.lib $(VIEWS_DIR)/koshi_iex_fast.lib $(VIEWS_DIR)/reports/lef_check.rpt
+views: $(VIEWS_DIR)/reports/lef_check.rpt $(VIEWS_DIR)/reports/models.rpt
 
 $(FLOW_BUILD)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) flow-force
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -138,16 +138,46 @@ $(VIEWS_DIR)/reports/lef_check.rpt: $(VIEWS_DIR)/koshi_iex.lef $(FLOW_BUILD)/6_f
 	@set -o pipefail; $(PYTHON) scripts/check_lef.py --lef $< --def $(FLOW_BUILD)/6_final.def | tee $@.new
 	@mv $@.new $@
 
+# Time the ports flat and through each corner's model, and hold every port
+# slack of the model to the flat one within the tolerance.
+VIEW_CORNERS := slow fast
+VIEW_MODEL_TOLERANCE := 3
+VIEW_TIMING_DIR := $(VIEWS_DIR)/reports/timing
+define port_timing
+	@echo "models: $(2) port timing at the $(1) corner"
+	@mkdir -p $(VIEW_TIMING_DIR)
+	@TIMING_CORNER=$(1) TIMING_KIND=$(2) TIMING_MODEL=$(3) TIMING_OUT=$(4) \
+	  $(PNR) scripts/port_timing.tcl > $(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/reports/models.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/koshi_iex_$(corner).lib) \
+    scripts/port_timing.tcl scripts/compare_models.py
+	$(call port_timing,slow,flat,,$(VIEW_TIMING_DIR)/flat_slow.tsv)
+	$(call port_timing,slow,model,$(VIEWS_DIR)/koshi_iex_slow.lib,$(VIEW_TIMING_DIR)/model_slow.tsv)
+	$(call port_timing,fast,flat,,$(VIEW_TIMING_DIR)/flat_fast.tsv)
+	$(call port_timing,fast,model,$(VIEWS_DIR)/koshi_iex_fast.lib,$(VIEW_TIMING_DIR)/model_fast.tsv)
+	@$(PYTHON) scripts/compare_models.py --tolerance $(VIEW_MODEL_TOLERANCE) --report $@.new \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv $(VIEW_TIMING_DIR)/model_$(corner).tsv)
+	@mv $@.new $@
+
 # each view check on its bad input
 VIEW_FAULTS := $(VIEWS_DIR)/faults
 
-views-faults: views-lef-fault
+views-faults: views-lef-fault views-model-fault
 
 views-lef-fault: $(VIEWS_DIR)/koshi_iex.lef
 	@mkdir -p $(VIEW_FAULTS)
 	@$(PYTHON) tests/cases/lef_band_closed.py $< $(VIEW_FAULTS)/koshi_iex.lef
 	@scripts/check_expect_failure.sh $(VIEW_FAULTS)/lef_check.log 'obstructions over the band' -- \
 	  $(PYTHON) scripts/check_lef.py --lef $(VIEW_FAULTS)/koshi_iex.lef --def $(FLOW_BUILD)/6_final.def
+
+views-model-fault: $(VIEWS_DIR)/reports/models.rpt
+	@mkdir -p $(VIEW_FAULTS)
+	@$(PYTHON) tests/cases/model_setup_doctored.py $(VIEWS_DIR)/koshi_iex_slow.lib $(VIEW_FAULTS)/koshi_iex_slow.lib
+	$(call port_timing,slow,model,$(VIEW_FAULTS)/koshi_iex_slow.lib,$(VIEW_FAULTS)/model_slow.tsv)
+	@scripts/check_expect_failure.sh $(VIEW_FAULTS)/models.log 'over the .* ps tolerance' -- \
+	  $(PYTHON) scripts/compare_models.py --tolerance $(VIEW_MODEL_TOLERANCE) --report $(VIEW_FAULTS)/models.rpt \
+	  --corner slow $(VIEW_TIMING_DIR)/flat_slow.tsv $(VIEW_FAULTS)/model_slow.tsv
 
 $(FLOW_BUILD)/stamps/picture.sha: $(PICTURE_INPUTS) flow-force
 	$(call content_stamp,$(PICTURE_INPUTS))
