@@ -59,7 +59,7 @@ route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
-views: $(VIEWS_DIR)/reports/lef_check.rpt $(VIEWS_DIR)/reports/models.rpt
+views: $(VIEWS_DIR)/reports/lef_check.rpt $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/reports/integration_tables.rst
 
 $(FLOW_BUILD)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) flow-force
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -159,6 +159,16 @@ $(VIEWS_DIR)/reports/models.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/k
 	@$(PYTHON) scripts/compare_models.py --tolerance $(VIEW_MODEL_TOLERANCE) --report $@.new \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv $(VIEW_TIMING_DIR)/model_$(corner).tsv)
 	@mv $@.new $@
+
+# Tabulate ports, bands, bumps and port register clocks for the integration
+# notes, with the bumps of the floorplan IR stage where it has run.
+VIEW_BUMPS := $(foreach net,VDD VSS,$(if $(wildcard $(FLOW_BUILD)/reports/$(net).vsrc),--bumps $(net) $(FLOW_BUILD)/reports/$(net).vsrc))
+$(VIEWS_DIR)/reports/integration_tables.rst: $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/koshi_iex.lef \
+    scripts/integration_tables.py
+	@$(PYTHON) scripts/integration_tables.py --lef $(VIEWS_DIR)/koshi_iex.lef --def $(FLOW_BUILD)/6_final.def $(VIEW_BUMPS) \
+	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv) > $@.new
+	@mv $@.new $@
+	@echo "views: integration tables in $@"
 
 # each view check on its bad input
 VIEW_FAULTS := $(VIEWS_DIR)/faults

@@ -64,17 +64,63 @@ proc reaches_macro {port direction} {
   return 0
 }
 
+# Return the rising clock edge's arrival at a register clock pin, early and
+# late, as the timer reports it.
+proc clock_arrival {pin} {
+  global arrivals
+  set name [get_full_name $pin]
+  if {![info exists arrivals($name)]} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> clock early late]} {
+      error "port timing: no rising clock arrival at $name"
+    }
+    set arrivals($name) [list $clock $early $late]
+  }
+  return $arrivals($name)
+}
+
+# Return the clock, the number of registers, the earliest and latest clock
+# arrival and the mean of the midpoints at the registers behind a port.
+proc port_registers {port direction} {
+  if {$direction eq "input"} {
+    set cells [get_cells -of_objects [get_fanout -from $port -endpoints_only -flat]]
+    set pins [get_pins -of_objects $cells -filter "name == CLK"]
+  } else {
+    set pins [get_fanin -to $port -startpoints_only -flat]
+    set pins [lsearch -all -inline -glob [lmap pin $pins {expr {[string match */CLK [get_full_name $pin]] ? $pin : {}}}] ?*]
+  }
+  if {[llength $pins] == 0} {
+    return [list - 0 - - -]
+  }
+  set early {}
+  set late {}
+  set middle 0.0
+  foreach pin $pins {
+    lassign [clock_arrival $pin] clock first last
+    lappend early $first
+    lappend late $last
+    set middle [expr {$middle + ($first + $last) / 2}]
+  }
+  return [list $clock [llength $pins] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+    [format %.3f [expr {$middle / [llength $pins]}]]]
+}
+
 # the worst setup and hold slack of every port
 set stream [open $output w]
-puts $stream "port\tdirection\tsetup_ps\thold_ps\tmacro"
+puts $stream "port\tdirection\tsetup_ps\thold_ps\tmacro\tclock\tregisters\tearliest_ps\tlatest_ps\tmean_ps"
 set count 0
 foreach object [get_ports *] {
   set port [get_full_name $object]
   set direction [get_property $object direction]
   set setup [get_property $object slack_max]
   set hold [get_property $object slack_min]
-  set macro [expr {$kind eq "flat" && $direction ne "inout" ? [reaches_macro $object $direction] : 0}]
-  puts $stream "$port\t$direction\t$setup\t$hold\t$macro"
+  set macro 0
+  set registers [list - - - - -]
+  if {$kind eq "flat" && $direction ne "inout" && $port ni {clk reg_clk test_clk}} {
+    set macro [reaches_macro $object $direction]
+    set registers [port_registers $object $direction]
+  }
+  puts $stream "$port\t$direction\t$setup\t$hold\t$macro\t[join $registers \t]"
   incr count
 }
 close $stream
