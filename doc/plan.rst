@@ -544,6 +544,29 @@ Chains ``4g`` to ``4g+3`` form group ``g`` and carry exactly the registers of
 the chains by location inside each group. In the RTL ``scan_in`` is unused and
 ``scan_out`` is tied to 0.
 
+Every chain ends on a register with a synchronous reset, so that
+``scan_out`` is known in func mode once the resets have acted. The layout
+picks that register after detailed placement and only rewires the links
+through it, because reordering the chains before the timing-driven placement
+moved cells and cost setup at global route. For a chain that does not already
+end on such a register, it takes the one of the group that adds the least wire
+between the chain's last flop and its ``scan_out`` path, from the same chain or
+from a longer chain of the group, so the chains of a group still differ by at
+most one flop.
+
+=========== ===================================================================
+Mode        ``scan_out[c]`` shows
+=========== ===================================================================
+``func``    The last register of chain ``c``, or its complement. It is known
+            from the first cycle out of reset.
+``shift``   Chain data. The bit of the last flop appears after each edge that
+            clocks group ``c / 4``, and a bit from ``scan_in[c]`` arrives after
+            as many of those edges as the chain is long.
+``capture`` The last register of chain ``c`` as it captures its functional
+            input on each ``test_clk`` edge, which is that register's part of
+            the test response.
+=========== ===================================================================
+
 Staggered shift
 ---------------
 

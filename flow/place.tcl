@@ -19,6 +19,11 @@ estimate_parasitics -placement
 # repair slew, load and fanout
 repair_design
 detailed_placement
+
+# end each chain on a flop with a reset, then write the chain file
+source $FLOW_DIR/scan_ends.tcl
+
+# check the placed layout
 check_macros
 check_placement -verbose
 check_supplies

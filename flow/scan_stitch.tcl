@@ -182,15 +182,8 @@ foreach net [lsort -unique $tie_nets] {
 }
 
 # connect scan_in, QN to SI, and the last QN to scan_out
-set chain_file [open $BUILD_DIR/scan_chains.txt w]
-puts $chain_file "# Scan chains after placement"
-puts $chain_file "# Each stage shifts SI to QN, so the bit inverts at every flop."
-puts $chain_file "# chain NUMBER group GROUP length LENGTH in PORT out PORT, then its flops from scan in to scan out"
-for {set group 0} {$group < $SCAN_GROUPS} {incr group} {
-  set gates [lsort [dict keys [dict filter $gate_names value $group]]]
-  puts $chain_file "group $group chains [expr {$group * $chains_per_group}]-[expr {($group + 1) * $chains_per_group - 1}] gates [join $gates { }]"
-}
 set chain 0
+set scan_chains {}
 foreach entry $chain_list {
   lassign $entry group flops
   set scan_in [port_net "scan_in\[$chain\]"]
@@ -199,7 +192,7 @@ foreach entry $chain_list {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
-  puts $chain_file "chain $chain group $group length [llength $flops] in scan_in\[$chain\] out scan_out\[$chain\]"
+  set names {}
   foreach inst $flops {
     set si [$inst findITerm SI]
     $si disconnect
@@ -209,10 +202,10 @@ foreach entry $chain_list {
       set net [odb::dbNet_create $block "[$inst getName]_scan"]
       [$inst findITerm QN] connect $net
     }
-    puts $chain_file "  [$inst getName]"
+    lappend names [$inst getName]
   }
   [port_net "scan_out\[$chain\]"] connect $net
+  lappend scan_chains [list $group $names]
   puts "scan: chain $chain of group $group, [llength $flops] flops"
   incr chain
 }
-close $chain_file

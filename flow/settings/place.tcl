@@ -17,6 +17,9 @@ set SCAN_PORT_GROUP 0
 # flops of synchronizers never end a chain
 set SYNC_FLOP {sync}
 
+# flops with a synchronous reset, as synthesis names them, end the chains
+set RESET_FLOP {\$_SDFF}
+
 # loops reported after placement: name, start and end cells
 set LOOP_REPORTS {
   wakeup_select {u_issue.u_queue.*} {u_issue.u_queue.*}
