@@ -23,13 +23,6 @@ close $source
 close $target
 file rename -force $sdc.$corner $sdc
 
-# Give the vias the PDK's resistance before extracting, since the extraction
-# rules leave them at none.
-set tech [ord::get_db_tech]
-dict for {layer ohms} $VIA_RESISTANCE {
-  [$tech findLayer $layer] setResistance $ohms
-}
-
 # extract the routed layout
 puts "views: $corner extraction"
 extract_parasitics -ext_model_file $EXTRACTION_RULES
