@@ -69,3 +69,19 @@ OPENROAD ?= openroad
 # netlist simulation for the project's own checks, four states from unknown:
 # $(call NETLIST_SIM,TOP,FILE_LIST,PLUSARGS)
 NETLIST_SIM = poppy sim -nospecify --threads 4 --build-threads 4 -f $(2) --top $(1) $(3)
+
+# the same with routed delays, from one or more SDF files applied in turn, writing every timing
+# check violation to a report: $(call NETLIST_SIM_TIMED,TOP,FILE_LIST,PLUSARGS,min|max,SDF_FILES,REPORT)
+NETLIST_SIM_TIMED = poppy sim --threads 4 --build-threads 4 -f $(2) --top $(1) \
+  $(foreach sdf,$(5),-sdf $(4):$(1).dut=$(sdf)) -tchk_report $(6) $(3)
+
+# succeeds when the log shows every cell, path, wire and check of each SDF file applied:
+# $(call NETLIST_SIM_ANNOTATED,LOG)
+NETLIST_SIM_ANNOTATED = ( grep -q '^\[sdf\] ' $(1) && ! grep '^\[sdf\] ' $(1) | grep -qvE '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT [0-9]+ \([0-9]+ applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;' )
+
+# one line a violation, INSTANCE CHECK and the rest, failing on a report it can't read:
+# $(call NETLIST_SIM_VIOLATIONS,REPORT)
+NETLIST_SIM_VIOLATION_HEADER := t	instance	cell	check	t_ref	t_event	limit	short_by
+NETLIST_SIM_VIOLATIONS = awk -F'\t' 'NR == 1 && $$0 != "$(NETLIST_SIM_VIOLATION_HEADER)" { print "unread violation report " FILENAME; exit 1 } \
+  NR > 1 { print $$2 " " $$4 " at " $$1 " ps, short by " $$8 " ps" } \
+  END { if (NR == 0) { print "no violation report " FILENAME; exit 1 } }' $(1)
