@@ -5,11 +5,12 @@ OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# inputs, the final layout when there is one
+# inputs, the final layout
 CHECKS_DIR ?= build/checks
 CHECK_RUN ?= main
-CHECK_NETLIST ?= $(firstword $(wildcard build/flow/6_final.v) build/flow/3_place.v)
-CHECK_DEF ?= $(firstword $(wildcard build/flow/6_final.def) build/flow/3_place.def)
+CHECK_NETLIST ?= build/flow/6_final.v
+CHECK_DEF ?= build/flow/6_final.def
+CHECK_PARASITICS ?= $(VIEWS_DIR)
 CHECK_CHAINS ?= build/flow/scan_chains.txt
 CHECK_BUMPS ?= build/flow/reports/bump_sources.toml
 CHECK_SYNTH_NETLIST ?= build/synth/koshi_iex.v
@@ -29,8 +30,10 @@ define check_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: check-own check-scan check-xreset check-shift-ir check-slvt check-bist-netlist check-simulator check-force
-.PHONY: check-own-faults check-scan-fault check-xreset-fault check-shift-ir-fault check-slvt-fault check-bist-netlist-fault
+.PHONY: check-own check-scan check-scan-timed check-xreset check-shift-ir check-slvt check-bist-netlist check-bist-timed
+.PHONY: check-simulator check-force
+.PHONY: check-own-faults check-scan-fault check-scan-timed-fault check-xreset-fault check-shift-ir-fault check-slvt-fault
+.PHONY: check-bist-netlist-fault check-bist-timed-fault
 
 check-force:
 
@@ -41,13 +44,15 @@ $(CHECK_CELLS): scripts/check_netlist_cells.sh
 	@scripts/check_netlist_cells.sh $(@D)
 
 # all own checks, each run even when one before it fails
+CHECK_OWN := check-scan check-scan-timed check-xreset check-shift-ir check-slvt check-bist-netlist check-bist-timed
+
 check-own:
-	@failed=""; for target in check-scan check-xreset check-shift-ir check-slvt check-bist-netlist; do \
+	@failed=""; for target in $(CHECK_OWN); do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	[ -z "$$failed" ] || echo "own checks failed:$$failed"; \
-	echo "own checks: $$(( 5 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	echo "own checks: $$(( $(words $(CHECK_OWN)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]
 
 # scan shift through every chain
@@ -114,10 +119,12 @@ check-slvt:
 # memory BIST over the register port
 BIST_DIR := $(CHECK_RUN_DIR)/bist
 
+BIST_FILES = '-f $(CHECK_CELLS)' rtl/koshi_pkg.sv model/koshi_bist_model_pkg.sv tb/fakeregfile_64x64.sv \
+  tb/koshi_tb_regport.sv $(CHECK_NETLIST) tb/netlist/koshi_bist_netlist_tb.sv
+
 check-bist-netlist: $(CHECK_CELLS) | check-simulator
 	@mkdir -p $(BIST_DIR)
-	@printf '%s\n' '-f $(CHECK_CELLS)' rtl/koshi_pkg.sv model/koshi_bist_model_pkg.sv tb/fakeregfile_64x64.sv \
-	  tb/koshi_tb_regport.sv $(CHECK_NETLIST) tb/netlist/koshi_bist_netlist_tb.sv > $(BIST_DIR)/files.f
+	@printf '%s\n' $(BIST_FILES) > $(BIST_DIR)/files.f
 	@echo "bist: March C- on $(CHECK_NETLIST), log in $(BIST_DIR)/sim.log"
 	@timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM,koshi_bist_netlist_tb,$(BIST_DIR)/files.f,$(CHECK_PLUSARGS)) \
 	  > $(BIST_DIR)/sim.log 2>&1; status=$$?; \
@@ -125,17 +132,94 @@ check-bist-netlist: $(CHECK_CELLS) | check-simulator
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BIST_DIR)/sim.log; then echo "bist: passed"; \
 	else echo "bist: FAILED (status $$status)"; exit 1; fi
 
+# scan shift and BIST with the routed delays
+# The slow corner's late delays stand for setup and the fast corner's early
+# ones for hold. Timing check violations are reported, not turned into
+# unknowns, and each one fails the check.
+CHECK_TIMED_CORNERS ?= slow fast
+CHECK_SDF_EXTRA ?=
+TIMED_DIR := $(CHECK_RUN_DIR)/timed
+TIMED_SDF_DIR ?= $(CHECK_RUN_DIR)/sdf
+TIMED_TRIPLET_slow := max
+TIMED_TRIPLET_fast := min
+
+# The first flop of each two-flop synchronizer samples an asynchronous input,
+# so its violations are listed but allowed.
+TIMED_ASYNC_FIRST := _sync\.first\$$
+
+# Sample 1.1 ns after each test-clock edge. At the slow corner the group clocks
+# reach the flops up to 0.61 ns and the scan outputs change up to 0.90 ns
+# after the edge, and the group clocks fall 1.25 ns after it.
+TIMED_SCAN_PLUSARGS := +seed=1 +settle_ns=1.1
+
+# Start the core clock 5 ns late, so that the inputs set at time zero settle
+# through the routed delays before its first edge.
+TIMED_BIST_PLUSARGS := +clk_start_ns=5
+
+# Write each corner's delays from the final layout and its parasitics, keeping
+# the checks of a scan flop's D, SI and SE inputs only while each is selected.
+.PRECIOUS: $(TIMED_SDF_DIR)/%.sdf.sha
+$(TIMED_SDF_DIR)/%.sdf.sha: check-force
+	$(call check_stamp,$(CHECK_DEF) $(CHECK_PARASITICS)/koshi_iex_$*.spef flow/settings/common.tcl \
+	  scripts/netlist_sdf.tcl scripts/sdf_selected_checks.py)
+
+$(TIMED_SDF_DIR)/%.sdf: $(TIMED_SDF_DIR)/%.sdf.sha
+	@echo "timed: $* delays of $(CHECK_DEF), log in $(TIMED_SDF_DIR)/$*.log"
+	@rm -f $@
+	@SDF_CORNER=$* SDF_THREADS=4 SDF_DEF=$(CHECK_DEF) SDF_SPEF=$(CHECK_PARASITICS)/koshi_iex_$*.spef SDF_OUT=$@.timer \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_splash -exit scripts/netlist_sdf.tcl > $(TIMED_SDF_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(TIMED_SDF_DIR)/$*.log; echo "timed: no $* delays"; exit 1; }
+	@$(PYTHON) scripts/sdf_selected_checks.py $@.timer $@.new
+	@rm $@.timer; mv $@.new $@
+
+# Run one bench at each corner and judge it: $(call timed_run,NAME,TOP,FILE_LIST,PLUSARGS)
+define timed_run
+	@failed=0; for pair in $(foreach corner,$(CHECK_TIMED_CORNERS),$(corner):$(TIMED_TRIPLET_$(corner))); do \
+	  corner=$${pair%%:*}; triplet=$${pair#*:}; \
+	  [ -n "$$triplet" ] || { echo "$(1) timed: no delay triplet for the $$corner corner"; failed=1; continue; }; \
+	  run=$(TIMED_DIR)/$(1)_$$corner; rm -f $$run.log $$run.violations; \
+	  echo "$(1) timed: $(CHECK_NETLIST) with the $$corner delays ($$triplet), log in $$run.log"; \
+	  start=$$(date +%s); \
+	  timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM_TIMED,$(2),$(3),$(4),$$triplet,$(TIMED_SDF_DIR)/$$corner.sdf $(CHECK_SDF_EXTRA),$$run.violations) \
+	    > $$run.log 2>&1; status=$$?; \
+	  echo "$(1) timed: $$corner simulation ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep -E '^(FIGURE|BENCH)' $$run.log; grep -E '^ERROR' $$run.log | head -10; \
+	  verdict=passed; \
+	  if ! $(call NETLIST_SIM_ANNOTATED,$$run.log); then \
+	    echo "$(1) timed: the $$corner delays were not all applied"; verdict=FAILED; fi; \
+	  if ! rows=$$($(call NETLIST_SIM_VIOLATIONS,$$run.violations) 2>&1); then \
+	    echo "$(1) timed: $$rows"; verdict=FAILED; rows=""; fi; \
+	  allowed=$$(printf '%s\n' "$$rows" | grep -cE '^\S*$(TIMED_ASYNC_FIRST)'); \
+	  others=$$(printf '%s\n' "$$rows" | grep -vE '^\S*$(TIMED_ASYNC_FIRST)' | grep -c .); \
+	  printf '%s\n' "$$rows" | grep -E '^\S*$(TIMED_ASYNC_FIRST)' | sed 's/^/  allowed: /'; \
+	  printf '%s\n' "$$rows" | grep -vE '^\S*$(TIMED_ASYNC_FIRST)' | grep . | head -10 | sed 's/^/  violation: /'; \
+	  echo "FIGURE $(1)_timed_$${corner}_violations $$others (and $$allowed on synchronizer first flops)"; \
+	  [ $$others -eq 0 ] || verdict=FAILED; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$run.log; then verdict=FAILED; fi; \
+	  echo "$(1) timed: $$corner $$verdict"; [ $$verdict = passed ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+endef
+
+check-scan-timed: $(SCAN_DIR)/sim.log $(foreach corner,$(CHECK_TIMED_CORNERS),$(TIMED_SDF_DIR)/$(corner).sdf) | check-simulator
+	@mkdir -p $(TIMED_DIR)
+	$(call timed_run,scan,koshi_scan_tb,$(SCAN_DIR)/files.f,$(TIMED_SCAN_PLUSARGS))
+
+check-bist-timed: $(CHECK_CELLS) $(foreach corner,$(CHECK_TIMED_CORNERS),$(TIMED_SDF_DIR)/$(corner).sdf) | check-simulator
+	@mkdir -p $(TIMED_DIR)
+	@printf '%s\n' $(BIST_FILES) > $(TIMED_DIR)/bist_files.f
+	$(call timed_run,bist,koshi_bist_netlist_tb,$(TIMED_DIR)/bist_files.f,$(TIMED_BIST_PLUSARGS) $(CHECK_PLUSARGS))
+
 # each check on its bad input
 CHECK_SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_OWN_FAULTS := $(addsuffix -fault,$(CHECK_OWN))
 
 check-own-faults:
-	@failed=""; for target in check-scan-fault check-xreset-fault check-shift-ir-fault check-slvt-fault \
-	    check-bist-netlist-fault; do \
+	@failed=""; for target in $(CHECK_OWN_FAULTS); do \
 	  echo "=== $$target"; \
 	  $(CHECK_SUBMAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	[ -z "$$failed" ] || echo "checks that did not fail as expected:$$failed"; \
-	echo "own check faults: $$(( 5 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	echo "own check faults: $$(( $(words $(CHECK_OWN_FAULTS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]
 
 check-scan-fault:
@@ -163,6 +247,19 @@ check-slvt-fault:
 check-bist-netlist-fault:
 	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/bist/check.log 'BIST fail flag set' -- \
 	  $(CHECK_SUBMAKE) check-bist-netlist CHECK_RUN=faults/bist "CHECK_PLUSARGS=$$(cat $(CHECK_CASES)/bist_stuck_bits.plusargs)"
+
+# The timed faults reuse the delays of the main run at the slow corner.
+check-scan-timed-fault: $(TIMED_SDF_DIR)/slow.sdf
+	@mkdir -p $(CHECK_FAULTS)/scan_timed
+	@$(PYTHON) $(CHECK_CASES)/scan_clock_pin_late.py $(CHECK_CHAINS) $(CHECK_NETLIST) $(CHECK_FAULTS)/scan_timed/late.sdf
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/scan_timed/check.log 'scan_out\[5\]' -- \
+	  $(CHECK_SUBMAKE) check-scan-timed CHECK_RUN=faults/scan_timed CHECK_TIMED_CORNERS=slow TIMED_SDF_DIR=$(TIMED_SDF_DIR) \
+	  CHECK_SDF_EXTRA=$(CHECK_FAULTS)/scan_timed/late.sdf
+
+check-bist-timed-fault: $(TIMED_SDF_DIR)/slow.sdf
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/bist_timed/check.log 'bist_timed_slow_violations [1-9]' -- \
+	  $(CHECK_SUBMAKE) check-bist-timed CHECK_RUN=faults/bist_timed CHECK_TIMED_CORNERS=slow TIMED_SDF_DIR=$(TIMED_SDF_DIR) \
+	  "CHECK_PLUSARGS=$$(cat $(CHECK_CASES)/bist_core_clock_fast.plusargs)"
 
 # The floorplan and scan target check on a layout with a pin on the wrong edge
 .PHONY: check-targets-fault

@@ -30,6 +30,7 @@ module koshi_bist_netlist_tb;
   logic [31:0] reg_rdata;
   longint cycle;
   real clk_period;
+  real clk_start;
 
   koshi_iex dut (
     .clk(clk),
@@ -77,8 +78,9 @@ module koshi_bist_netlist_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.111;
+    if (!$value$plusargs("clk_start_ns=%f", clk_start)) clk_start = 0.2;
     clk = 1'b0;
-    #0.2;
+    #(clk_start);
     forever begin
       #(clk_period / 2.0) clk = 1'b1;
       #(clk_period - clk_period / 2.0) clk = 1'b0;

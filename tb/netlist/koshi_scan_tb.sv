@@ -5,7 +5,6 @@
 module koshi_scan_tb;
 
   localparam real TEST_PERIOD = 2.5;
-  localparam real SETTLE = 0.2;
   localparam int GROUPS = 4;
 
   logic test_clk;
@@ -62,6 +61,7 @@ module koshi_scan_tb;
   int window;
   int edges;
   int seed;
+  real settle;
   string vcd;
   bit pattern [CHAINS][];
   int checked [CHAINS];
@@ -113,6 +113,7 @@ module koshi_scan_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("settle_ns=%f", settle)) settle = 0.2;
     if (!$value$plusargs("window=%d", window)) window = 400;
     if (!$value$plusargs("vcd=%s", vcd)) vcd = "";
     void'($urandom(seed));
@@ -161,7 +162,7 @@ module koshi_scan_tb;
 
       // sample after the edge
       @(posedge test_clk);
-      #(SETTLE);
+      #(settle);
       for (int g = 0; g < GROUPS; g++) begin
         int clocked;
         clocked = group_clocked(g);
@@ -210,7 +211,7 @@ module koshi_scan_tb;
 
       // no group clock may stay high into the low phase
       @(negedge test_clk);
-      #(SETTLE);
+      #(settle);
       for (int g = 0; g < GROUPS; g++)
         if (group_clocked(g) != 0 || group_clock_unknown(g)) begin
           clock_errors++;

@@ -41,8 +41,8 @@ run that decided something.
 | SLVT share | at most 28% of cells | 8.9% of the final netlist (check-slvt) | met |
 | Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 6.17% VDD, 4.80% VSS at 103 mW | **open** |
 | Shift static IR | 3%, at most 30% of scan flops switching | 0.24%, 13.8% switching (check-shift-ir) | met |
-| Scan | 16 chains in 4 groups, staggered shift | every chain shifts, each group on its own edge (check-scan) | met |
-| Memory BIST on the final netlist | passes | signature 6F0B529B15D0A6ED, no fail (check-bist-netlist) | met |
+| Scan | 16 chains in 4 groups, staggered shift | every chain shifts, each group on its own edge (check-scan), also with the routed delays at SS and FF and no timing check violation (check-scan-timed on the layout of run 7) | met |
+| Memory BIST on the final netlist | passes | signature 6F0B529B15D0A6ED, no fail (check-bist-netlist), the same with the routed delays at SS and FF and no timing check violation outside the synchronizers' first flops (check-bist-timed on the layout of run 7) | met |
 | Four-state reset | no control output unknown after reset | controls known; 7 scan outputs unknown in func (check-xreset) | **open** |
 | Outline | 1.6 to 1 at 48% starting utilization | die 176.256 x 111.240 um, core 174.528 x 109.080 um, 48.2% | met |
 | DRC, LVS, routing | clean | 0 violations | met |
@@ -66,8 +66,15 @@ the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`
 | `make bench` | The twelve testbench runs on the RTL |
 | `make synth` | Synthesis to `build/synth/koshi_iex.v` |
 | `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds, GDS and the hand-off views |
-| `make check-own` | Scan shift, four-state reset, shift IR, SLVT share and BIST on the final netlist |
+| `make check-own` | Scan shift and BIST on the final netlist without delays and with the routed delays, four-state reset, shift IR and SLVT share |
 | `make check-own-faults` | Each own check on its bad input in `tests/cases/`, passing only if each fails |
+
+The timed scan shift and BIST checks annotate the final netlist with the
+delays of the final layout and the parasitics of the hand-off views, read at
+their late values at the slow corner and their early values at the fast
+corner. Any timing check violation fails them, except on the first flop of a
+two-flop synchronizer, whose input is asynchronous. The checks on a scan
+flop's data, scan and enable inputs count only while that input is selected.
 
 Each layout stage reruns only when the content of its inputs changes.
 `build/` is made afresh, so a clean checkout rebuilds every result.
