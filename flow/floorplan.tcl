@@ -96,9 +96,10 @@ foreach inst $macros {
   puts "macro $name as $role at [dbu_to_um $x] [dbu_to_um $y] $column_orient($cluster,$column)"
 }
 
-# Reserve the M7 bands over the macro columns, where M7 serves only power.
-# The outer bands end just past their column, so that M7 straps come close to
-# the outer macros, and the inner bands take the rest of the share.
+# Reserve the M7 bands for the load-store buses beside the macro columns,
+# so that M7 power straps can come down onto the macros. An outer column
+# has one band on its inner side, an inner column one on each side, and
+# the six bands share a third of the width equally.
 set columns {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -108,17 +109,18 @@ set columns [lmap {key column} [lsort -integer -stride 2 -index 0 $columns] {set
 if {[llength $columns] != 4} {
   error "expected 4 macro columns, found [llength $columns]"
 }
-set margin [um $M7_OUTER_BAND_MARGIN]
-set outer_bands [list [list 0 [expr {[lindex $columns 0 1] + $margin}]] \
-  [list [expr {[lindex $columns 3 0] - $margin}] $die_w]]
-set inner_w [expr {(round($die_w * $M7_BAND_SHARE) - [lindex $outer_bands 0 1] - $die_w + [lindex $outer_bands 1 0]) / 2}]
-set bands [list [lindex $outer_bands 0]]
-foreach column [lrange $columns 1 2] {
+set band_w [expr {round($die_w * $M7_BAND_SHARE / 6.0)}]
+set band_gap [um $M7_BAND_GAP]
+set bands {}
+foreach column $columns side {east both both west} {
   lassign $column x1 x2
-  set centre [expr {($x1 + $x2) / 2}]
-  lappend bands [list [expr {$centre - $inner_w / 2}] [expr {$centre + $inner_w / 2}]]
+  if {$side in {west both}} {
+    lappend bands [list [expr {$x1 - $band_gap - $band_w}] [expr {$x1 - $band_gap}]]
+  }
+  if {$side in {east both}} {
+    lappend bands [list [expr {$x2 + $band_gap}] [expr {$x2 + $band_gap + $band_w}]]
+  }
 }
-lappend bands [lindex $outer_bands 1]
 set m7 [[ord::get_db_tech] findLayer M7]
 set band_total 0
 foreach band $bands {

@@ -13,7 +13,7 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
 PDN_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/settings/pdn.tcl
-IR_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_COMMON) flow/ir_floorplan.tcl flow/settings/ir.tcl
+IR_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_COMMON) flow/ir_floorplan.tcl flow/settings/ir.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/settings/place.tcl
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
@@ -38,7 +38,7 @@ define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage $(1) started"
 	@start=$$(date +%s); \
-	if $(3) $(PNR) flow/$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	if $(3) $(or $(4),$(PNR)) flow/$(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
 	  echo "stage $(1) done in $$(( $$(date +%s) - start )) s"; \
 	else \
 	  tail -20 $(FLOW_BUILD)/logs/$(1).log; echo "stage $(1) failed"; exit 1; \
@@ -74,7 +74,7 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/stamps/pdn.sha
 $(FLOW_BUILD)/stamps/ir_floorplan.sha: $(IR_INPUTS) flow-force
 	$(call content_stamp,$(IR_INPUTS))
 $(FLOW_BUILD)/reports/ir_floorplan.rpt: $(FLOW_BUILD)/stamps/ir_floorplan.sha
-	$(call run_stage,ir_floorplan,ir_floorplan.tcl)
+	$(call run_stage,ir_floorplan,ir_floorplan.tcl,,$(OPENROAD) -no_splash -exit)
 	@grep -E "worst drop|ir_drop_pct" $@
 
 $(FLOW_BUILD)/stamps/place.sha: $(PLACE_INPUTS) flow-force

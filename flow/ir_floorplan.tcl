@@ -2,25 +2,34 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $FLOW_DIR/settings/ir.tcl
-read_stage 2_pdn
+# The sign-off's solver reads the layout as DEF, so this stage does too.
+set def $BUILD_DIR/3_place.def
+if {[info exists ::env(IR_DEF)]} {
+  set def $::env(IR_DEF)
+}
+read_lef $TECH_LEF
+foreach lef [concat $CELL_LEFS [list $MACRO_LEF]] {
+  read_lef $lef
+}
+read_def $def
 set block [ord::get_db_block]
+set tech [$block getTech]
 set dbu [$block getDbUnitsPerMicron]
-source $PLATFORM_DIR/setRC.tcl
-dict for {layer resistance} $TOP_LAYER_RC {
-  set_layer_rc -layer $layer -resistance $resistance
+set out $BUILD_DIR/reports
+if {[info exists ::env(IR_OUT)]} {
+  set out $::env(IR_OUT)
+}
+file mkdir $out
+
+# use the kit's sheet and cut resistances
+dict for {layer ohms} $GRID_RESISTANCE {
+  [$tech findLayer $layer] setResistance $ohms
 }
 
-# spread the cells for their currents
-global_placement -density $IR_PLACE_DENSITY -skip_io
-detailed_placement
-
-# give each cell its share of the logic power, each macro its own
-set core [$block getCoreArea]
-set core_area_mm2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu * 1e-6}]
-set logic_power [expr {$LOGIC_POWER_DENSITY * $core_area_mm2}]
-set cell_area 0.0
+# sort the instances
 set cells {}
 set macros {}
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -30,28 +39,63 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-foreach inst $cells {
-  set master [$inst getMaster]
-  set share [expr {double([$master getWidth]) * [$master getHeight] / $cell_area}]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$IR_POWER_SCALE * $logic_power * $share}]
+
+# Give each cell its power: from a power report where one is given,
+# else the logic power spread by cell area. Macros draw their workload
+# figure at their centre, as the sign-off check counts them.
+set total_power 0.0
+if {[info exists ::env(IR_POWER)]} {
+  set report [open $::env(IR_POWER)]
+  gets $report
+  set given {}
+  while {[gets $report line] >= 0} {
+    set fields [split $line "\t"]
+    dict set given [lindex $fields 0] [lindex $fields 5]
+  }
+  close $report
+  foreach inst [concat $cells $macros] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $given $name]} {
+      continue
+    }
+    set power [dict get $given $name]
+    if {[[$inst getMaster] isBlock]} {
+      set power [expr {$power + $MACRO_POWER - $MACRO_LIBERTY_POWER}]
+    }
+    if {$power > 0} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $power
+      set total_power [expr {$total_power + $power}]
+    }
+  }
+} else {
+  set powers [open $out/instances.tsv w]
+  puts $powers "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set power [expr {$LOGIC_POWER * [$master getWidth] * [$master getHeight] / $cell_area}]
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    puts $powers "[string map {\\ {}} [$inst getName]]\t[$master getName]\t0\t0\t0\t$power"
+  }
+  foreach inst $macros {
+    set_pdnsim_inst_power -inst [$inst getName] -power $MACRO_POWER
+    puts $powers "[string map {\\ {}} [$inst getName]]\t[[$inst getMaster] getName]\t0\t0\t0\t$MACRO_POWER"
+  }
+  close $powers
+  set total_power [expr {$LOGIC_POWER + [llength $macros] * $MACRO_POWER}]
 }
-foreach inst $macros {
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$IR_POWER_SCALE * $MACRO_POWER}]
-}
-set total_power [expr {$IR_POWER_SCALE * ($logic_power + [llength $macros] * $MACRO_POWER)}]
-puts [format "IR power: logic %.1f mW, macros %.1f mW, times %.2f gives %.1f mW" \
-  [expr {1e3 * $logic_power}] [expr {1e3 * [llength $macros] * $MACRO_POWER}] $IR_POWER_SCALE [expr {1e3 * $total_power}]]
+puts [format "IR power: %.1f mW, %d macros" [expr {1e3 * $total_power}] [llength $macros]]
 
 # lay the bump sites over the core
+set core [$block getCoreArea]
+set die [$block getDieArea]
 set pitch [um $BUMP_PITCH]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set die [$block getDieArea]
 set bumps {}
 for {set i -8} {$i <= 8} {incr i} {
   for {set j -8} {$j <= 8} {incr j} {
-    set x [expr {$centre_x + $pitch / 2 + $i * $pitch}]
-    set y [expr {$centre_y + $pitch / 2 + $j * $pitch}]
+    set x [expr {$centre_x + [um $BUMP_OFFSET_X] + $i * $pitch}]
+    set y [expr {$centre_y + [um $BUMP_OFFSET_Y] + $j * $pitch}]
     if {$x < [$die xMin] || $x > [$die xMax] || $y < [$die yMin] || $y > [$die yMax]} {
       continue
     }
@@ -60,82 +104,150 @@ for {set i -8} {$i <= 8} {incr i} {
   }
 }
 
-# write the sources: one pad a bump, and points on the M9 straps under it
-set m9 [[ord::get_db_tech] findLayer M9]
+# find the feed points: the M9 straps under each pad
+set m9 [$tech findLayer M9]
 set half_pad [expr {[um $BUMP_PAD] / 2}]
-set sources [open $BUILD_DIR/reports/bump_sources.toml w]
-puts $sources "# Bump sites: M9 points under a $BUMP_PAD um landing pad"
+set points [dict create]
 foreach net_name [list $POWER_NET $GROUND_NET] {
-  set volts [expr {$net_name eq $POWER_NET ? $SUPPLY_VOLTAGE : 0.0}]
-  set vsrc [open $BUILD_DIR/reports/$net_name.vsrc w]
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire getTechLayer] eq $m9} {
-        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        lappend straps [list [$wire xMin] [$wire xMax]]
       }
     }
   }
-  set points {}
+  set straps [lsort -unique $straps]
+  dict set points $net_name {}
   foreach bump $bumps {
     lassign $bump net x y
     if {$net ne $net_name} {
       continue
     }
-    puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" [dbu_to_um $x] [dbu_to_um $y] $BUMP_PAD $volts]
     puts "bump $net at [dbu_to_um $x] [dbu_to_um $y]"
-    foreach strap [lsort -unique -integer $straps] {
-      if {abs($strap - $x) > $half_pad} {
+    foreach strap $straps {
+      lassign $strap strap_low strap_high
+      set strap_x [expr {($strap_low + $strap_high) / 2}]
+      if {abs($strap_x - $x) > $half_pad} {
         continue
       }
-      foreach dy {-6 -2 2 6} {
+      set half [expr {($strap_high - $strap_low) / 2}]
+      foreach dy $BUMP_POINT_OFFSETS {
         set point_y [expr {$y + [um $dy]}]
         if {$point_y > [$core yMin] && $point_y < [$core yMax]} {
-          lappend points [format {["M9", %.3f, %.3f]} [dbu_to_um $strap] [dbu_to_um $point_y]]
+          dict lappend points $net_name [list $strap_x $point_y $half]
         }
       }
     }
   }
+}
+
+# write the bump sites and the feed points for the sign-off configuration
+foreach net_name [list $POWER_NET $GROUND_NET] {
+  set volts [expr {$net_name eq $POWER_NET ? $SUPPLY_VOLTAGE : 0.0}]
+  set vsrc [open $out/$net_name.vsrc w]
+  foreach bump $bumps {
+    lassign $bump net x y
+    if {$net eq $net_name} {
+      puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" [dbu_to_um $x] [dbu_to_um $y] $BUMP_PAD $volts]
+    }
+  }
   close $vsrc
-  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+set sources [open $out/bump_sources.toml w]
+puts $sources "# Bump sites: M9 points under a $BUMP_PAD um landing pad"
+dict for {net_name list} $points {
+  set entries {}
+  foreach point $list {
+    lassign $point x y
+    lappend entries [format {["M9", %.3f, %.3f]} [dbu_to_um $x] [dbu_to_um $y]]
+  }
+  puts $sources "sources.$net_name = \[[join $entries {, }]\]"
 }
 close $sources
 
+# Feed each net at its points only: its M9 pins become plain straps, and
+# a square of strap width at each point becomes the pin.
+foreach net_name [list $POWER_NET $GROUND_NET] {
+  set net [$block findNet $net_name]
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+      }
+      odb::dbBPin_destroy $pin
+    }
+  }
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq ""} {
+    set port [odb::dbBTerm_create $net ${net_name}_bumps]
+  }
+  set pin [odb::dbBPin_create $port]
+  foreach point [dict get $points $net_name] {
+    lassign $point x y half
+    odb::dbBox_create $pin $m9 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+  }
+  $pin setPlacementStatus FIRM
+}
+
 # solve each rail
-set report [open $BUILD_DIR/reports/ir_floorplan.rpt w]
-puts $report [format "power_mw %.2f (%.2f times the estimate)" [expr {1e3 * $total_power}] $IR_POWER_SCALE]
+set report [open $out/ir_floorplan.rpt w]
+puts $report [format "power_mw %.2f" [expr {1e3 * $total_power}]]
 puts $report "bumps [llength $bumps], pitch $BUMP_PITCH um, pad $BUMP_PAD um"
 set worst 0.0
 foreach net_name [list $POWER_NET $GROUND_NET] {
-  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq $POWER_NET ? $SUPPLY_VOLTAGE : 0.0}]
-  analyze_power_grid -net $net_name -vsrc $BUILD_DIR/reports/$net_name.vsrc \
-    -voltage_file $BUILD_DIR/reports/$net_name.voltage.csv
+  set volts [expr {$net_name eq $POWER_NET ? $SUPPLY_VOLTAGE : 0.0}]
+  foreach other [list $POWER_NET $GROUND_NET] {
+    set_pdnsim_net_voltage -net $other -voltage [expr {$other eq $POWER_NET ? $SUPPLY_VOLTAGE : 0.0}]
+  }
+  analyze_power_grid -net $net_name -voltage_file $out/$net_name.voltage.csv
+  if {[info exists ::env(IR_SPICE)]} {
+    write_pg_spice -net $net_name $out/$net_name.sp
+  }
+
+  # worst drop, and each macro's
   set drop 0.0
-  set csv [open $BUILD_DIR/reports/$net_name.voltage.csv]
+  set where ""
+  set macro_drops {}
+  set csv [open $out/$net_name.voltage.csv]
   gets $csv
   while {[gets $csv line] >= 0} {
-    set volts [lindex [split $line ,] end]
-    if {![string is double -strict $volts]} {
-      continue
+    set fields [split $line ,]
+    set value [lindex $fields end]
+    if {![string is double -strict $value]} {
+      error "unparsed line in $net_name.voltage.csv: $line"
     }
-    set pin_drop [expr {$net_name eq $POWER_NET ? $SUPPLY_VOLTAGE - $volts : $volts}]
-    set drop [expr {max($drop, $pin_drop)}]
+    set pin_drop [expr {abs($volts - $value)}]
+    if {$pin_drop > $drop} {
+      set drop $pin_drop
+      set where [lrange $fields 0 4]
+    }
+    set name [string map {\\ {}} [lindex $fields 0]]
+    if {[string match *u_ram $name]} {
+      lappend macro_drops [list $name [expr {1e3 * $pin_drop}]]
+    }
   }
   close $csv
   set percent [expr {100.0 * $drop / $SUPPLY_VOLTAGE}]
   set worst [expr {max($worst, $percent)}]
-  puts $report [format "%s worst drop %.2f mV, %.2f%% at %.2f times power, %.2f%% at the estimate" \
-    $net_name [expr {1e3 * $drop}] $percent $IR_POWER_SCALE [expr {$percent / $IR_POWER_SCALE}]]
-}
+  puts $report [format "%s worst drop %.2f mV, %.2f%% at %s" $net_name [expr {1e3 * $drop}] $percent [join $where]]
+  foreach entry [lsort -real -decreasing -index 1 $macro_drops] {
+    puts $report [format "%s macro %s %.2f mV" $net_name {*}$entry]
+  }
 
-# note how far each macro column lies from a bump column
-foreach inst $macros {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set offset [expr {abs(($x - $centre_x - $pitch / 2) % $pitch)}]
-  set offset [expr {min($offset, $pitch - $offset)}]
-  puts $report [format "macro %s centre %.2f um, %.2f um from a bump column" [$inst getName] [dbu_to_um $x] [dbu_to_um $offset]]
+  # drop maps by layer
+  if {[info exists ::env(IR_MAPS)]} {
+    gui::set_heatmap IRDrop Net $net_name
+    gui::set_heatmap IRDrop GridX $IR_MAP_BIN
+    gui::set_heatmap IRDrop GridY $IR_MAP_BIN
+    foreach layer $IR_MAP_LAYERS {
+      gui::set_heatmap IRDrop Layer $layer
+      gui::set_heatmap IRDrop rebuild
+      gui::dump_heatmap IRDrop $out/$net_name.$layer.map.csv
+    }
+  }
 }
 puts $report [format "ir_drop_pct %.2f limit %.2f %s" $worst $IR_LIMIT_PCT [expr {$worst <= $IR_LIMIT_PCT ? "met" : "MISSED"}]]
 close $report
-puts "IR drop [format %.2f $worst]% at $IR_POWER_SCALE times power, limit $IR_LIMIT_PCT%"
+puts "IR drop [format %.2f $worst]% at the workload power, limit $IR_LIMIT_PCT%"

@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid core -layer M5 {*}[dict_options $M5_STRAP]
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $M6_STRAP]
 
-# place M7 straps in the gaps between the reserved bands
+# Place M7 straps in the gaps between the reserved bands and the macro
+# columns, which get denser straps of their own.
 set m7 [[ord::get_db_tech] findLayer M7]
 set bands {}
 foreach obstruction [$block getObstructions] {
@@ -28,7 +29,13 @@ foreach obstruction [$block getObstructions] {
     lappend bands [list [$box xMin] [$box xMax]]
   }
 }
-set bands [lsort -integer -index 0 $bands]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $MACRO_MASTER} {
+    set box [$inst getBBox]
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set bands [lsort -unique -integer -index 0 $bands]
 set core [$block getCoreArea]
 set clearance [um $M7_BAND_CLEARANCE]
 set pitch [um $M7_STRAP_PITCH]
@@ -68,13 +75,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $CUT_PITCH_M6_M7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $CUT_PITCH_M7_M8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $CUT_PITCH_M8_M9
 
-# Join the macros' M4 rails to the core's M6 straps through dense M5 straps.
-# The core's M6 runs on over the macros, and no M7 lies over them, since the
-# bands keep M7 free there.
+# Feed each macro from dense M7 straps over it, down through M6 and dense
+# M5 straps to its M4 rails. M6 keeps the core's pitch over the macros,
+# since the signals that cross a column run there.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $MACRO_MASTER -halo $MACRO_GRID_HALO
 add_pdn_stripe -grid macro -layer M5 {*}[dict_options $MACRO_M5_STRAP]
+add_pdn_stripe -grid macro -layer M6 {*}[dict_options $MACRO_M6_STRAP]
+add_pdn_stripe -grid macro -layer M7 {*}[dict_options $MACRO_M7_STRAP]
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
+add_pdn_connect -grid macro -layers {M6 M7} -cut_pitch $CUT_PITCH_M6_M7
+add_pdn_connect -grid macro -layers {M7 M8} -cut_pitch $CUT_PITCH_M7_M8
 
 pdngen -failed_via_report $BUILD_DIR/reports/pdn_failed_vias.rpt
 check_power_grid -net $POWER_NET

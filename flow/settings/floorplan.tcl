@@ -41,10 +41,11 @@ set MACRO_SLOTS {
   rf1_1    {1 outer 2}
 }
 
-# M7 bands kept free for the load-store buses above, one over each macro column
+# M7 bands kept free for the load-store buses above, beside the macro
+# columns; the gap leaves room for the macro grid's edge straps
 set M7_BAND_SHARE [expr {1.0 / 3.0}]
 set M7_BAND_MAX_WIDTH 20.0
-set M7_OUTER_BAND_MARGIN 1.0
+set M7_BAND_GAP 0.5
 
 # taps
 set TAP_DISTANCE 25
