@@ -55,17 +55,15 @@ if {[info exists ::env(IR_POWER)]} {
   close $report
   foreach inst [concat $cells $macros] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![dict exists $given $name]} {
-      continue
+    set power 0.0
+    if {[dict exists $given $name]} {
+      set power [dict get $given $name]
     }
-    set power [dict get $given $name]
     if {[[$inst getMaster] isBlock]} {
       set power [expr {$power + $MACRO_POWER - $MACRO_LIBERTY_POWER}]
     }
-    if {$power > 0} {
-      set_pdnsim_inst_power -inst [$inst getName] -power $power
-      set total_power [expr {$total_power + $power}]
-    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    set total_power [expr {$total_power + $power}]
   }
 } else {
   set powers [open $out/instances.tsv w]
