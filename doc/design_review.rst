@@ -191,3 +191,96 @@ and D1 to D4 during implementation. The last column names the testbench run
        check it.
      - ``test=loads`` keeps the rule (returns at least one cycle after the
        marker). No run breaks it on purpose.
+
+Floorplan and power-grid change
+===============================
+
+These findings concern the change that moves the M7 bands beside the macro
+columns, feeds the macros from dense M5 and M7 straps, widens M8 and M9 to
+2.0 um and takes the bump grid to three rows. They were worked from the
+change and the figures of run 7, before any flow run of it. The last two
+columns give what was then done and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - High
+     - The three-row bump map holds for one offset of the chip's 50 um bump
+       grid only. The block is 111.24 um tall and 176.256 um wide, so it
+       gets three rows only when a row lies within 11.24 um of its south
+       edge, and four columns only within 26.26 um of its west edge. Each of
+       the 96 instances sees its own offset unless the core tile pitch is a
+       multiple of 50 um. The top and bottom rows lie 5.62 um inside the die
+       and their pads overhang it by 2.38 um, so they feed the neighbours
+       too. The die covers 7.84 bump sites of the grid, against 12 counted.
+       A sheet estimate of the 2.0 um M8 and M9 straps, scaled to the
+       17.7 mV top-grid leg of run 7, gives about 11 mV at the chosen
+       offset, 14.3 mV at the bump sites of run 7 and 28 mV at the worst
+       offset found (two rows, three columns), against 16.8 mV (2.4% of
+       0.7 V) for all legs together.
+     - Not fixed in the grid: M8 and M9 are already at the rule deck's
+       widest strap. The integration notes now require every instance to be
+       placed with the bump grid on the block's sites (a tile pitch that is
+       a multiple of 50 um), or the static IR check to be rerun with the
+       chip's bump sites.
+     - Open as a requirement on the chip. Run record "Static IR drop".
+   * - F2
+     - High
+     - The bands now lie over 37.8 um of standard-cell rows (6.3 um beside
+       each side of a column) against 5.3 um in run 7. The macro grid takes
+       76% of M7 over the columns, and its 0.176 um gaps hold a signal wire
+       in at most one gap of four. The M7 width open to the block's signals
+       falls from 117.5 um to 84.1 um of the die, and M5 over the macros
+       keeps about half its tracks against three quarters before. Cluster 0
+       loses M7 over 12.6 um of the 23.4 um of rows between its columns,
+       and the middle third over 12.6 um of 70 um, where the crossing buses
+       and the wakeup loop run. The first layout, with six 10 um bands and a
+       macro grid on M5 to M7, overflowed to 145% beside the inner columns
+       and missed the wakeup loop by 156 ps. No global route of the new
+       floorplan is shown.
+     - None needed. Layout D of the run record "Static IR drop" (the frozen
+       netlist) routed globally with no edge short of tracks and +7.9 ps
+       after repair, and in detail with no violation and +42.1 ps
+       extracted.
+     - Layout D, and the final layout's whole sign-off run.
+   * - F3
+     - Medium
+     - The integration notes still describe one band over each macro
+       column, laid from ``M7_OUTER_BAND_MARGIN``, which the change removes,
+       and the eight bump sites of run 7. A top-level designer who plans
+       the load-store buses from them expects two bands of 19.0 um and two
+       of 10.2 and 10.5 um, while the block now leaves six bands of 9.79 um.
+     - Fixed. The integration notes' sections "M7 bands" and "Power and
+       bumps" describe the six bands, the grid and the bump sites, and
+       their tables come from the final layout.
+     - Integration notes.
+   * - F4
+     - Low
+     - Six bands have twelve edges. With M7 tracks at 0.064 um and the
+       0.032 um spacing that a top-level wire needs to the abstract's
+       obstruction at each edge, a 9.792 um band holds 151 wires. The six
+       hold 906 of the 2,754 M7 tracks of the die (32.9%), short of the
+       third (918).
+     - Fixed. Each band is laid as its sixth of the third of the tracks
+       plus one track at each edge, 155 tracks (9.92 um).
+     - The final layout's floorplan check.
+   * - F5
+     - Low
+     - Three figures given for the change do not add up. The split of run 7
+       (9.3 + 17.7 + 17.7 mV = 44.7 mV) is 6.39% of 0.7 V, while the check
+       read 6.17% (43.2 mV), so the split counts about 1.5 mV that the
+       check does not. A band that starts 0.5 um from the macro covers
+       3.5 um of the 4 um halo and 6.3 um of rows, not 5.3 um. The bump
+       columns lie at x = 13.128, 63.128, 113.128 and 163.128 um (core
+       centre 88.128 um plus the 25 um offset), not at 13.86 to 163.86 um.
+     - Fixed in the plan and the run record. The split solves the grid
+       network itself and came within 3.1 mV of the check's terminal drops,
+       which the run record states.
+     - Run record "Static IR drop".

@@ -670,13 +670,15 @@ Routing layers
 Signals route on M1 to M7, and M8 and M9 carry only power. The top level takes
 a third of the M7 tracks for load-store buses that cross the slice, so the
 block keeps M7 routing blockages in vertical bands covering a third of its
-width (59 um of 176 um) and leaves them free in its abstract. No band is wider
-than 20 um, so at least three bands are needed. The bands stand over the
-four macro columns, where no cells sit and the signal demand is lowest: each
-outer band runs from the core edge to 1 um past its column, and each inner
-band is 19.0 um wide, 33.3% of the width in all. M7 then stays free over the
-datapath and the queue, where the crossing buses and the wakeup loop need it,
-and the grid's M7 straps and via stacks stand between the bands.
+width and leaves them free in its abstract. No band is wider than 20 um.
+There are six bands of 9.92 um (155 M7 tracks, 59.52 um in all), each 0.5 um
+from a macro column: one on the inner side of each outer column and one on each side of
+each inner column. A band covers the column's 4 um pin channel, where no cells
+sit, and about 6.4 um of rows beyond it. Each band holds its sixth of a
+third of the die's 2,754 M7 tracks and one more track at each edge, which
+the spacing to the block's own wires beside it takes. M7 over the macros then carries the
+macros' power, and M7 over the rest of the datapath and the queue stays free
+for the block's own signals.
 
 The first layout put six bands of 10 um evenly across the core, with the
 macro grid on M5 to M7. Global routing then overflowed beside both inner
@@ -684,32 +686,44 @@ macro columns (peak 145%), because only M6 ran horizontally over the macros
 and the grid took a quarter of its tracks, and the wakeup loop missed setup
 by 156 ps. Moving the bands over the macros, keeping the macro grid to M5 and
 moving the inner columns 10 um outward to widen the middle third cured the
-overflow (see the run record "Clock tree and first routes").
+overflow (see the run record "Routing closure"). The bands over the macros
+then fed the macros over 6 to 12 um of M6 from the first M7 strap beyond
+each band, the largest part of the static drop (see the run record "Static
+IR drop"), so the bands now stand beside the columns. M6 over the macros
+keeps the core's pitch, so the horizontal capacity over the columns is as
+it was.
 
 Power grid and bumps
 --------------------
 
-The grid uses M1 and M2 rails, M5 and M6 straps (dense over the macros, whose
-own rails are on M4), via stacks through M7 between the bands, and M8 and M9
-straps as wide as the grid allows. Supply bumps lie on a 50 um grid with VDD
-and VSS alternating, so each rail has one bump per 5,000 um2, about four of
-each over the core. Four bump columns 50 um apart and centred on the core lie
-at x = 13, 63, 113 and 163 um. The outer macro columns lie under the outer
-bump columns, about 8 um off their centres. The inner columns stand 40 um
-from the outer ones to widen the middle third for routing, about 22 um from
-the inner bump columns, and the M5 and M6 straps over them carry their
-current to the nearest M7 via stacks. The IR analysis feeds each rail at its
-bump sites through a 16 um landing pad on M9.
+The grid uses M1 and M2 rails, M5 and M6 straps, M7 straps between the bands
+and over the macros, and M8 and M9 straps of 2.0 um at a 6 um pitch for each
+rail, which is the rule deck's widest strap at its spacing for that width
+(33% of each layer for each rail). Each macro draws all its current through
+the 18 rails of each supply on M4, so the macro grid is dense: M5 straps of
+0.12 um every 1.08 um for each rail, M6 straps at the core's pitch, and M7
+straps of 0.544 um every 1.44 um for each rail, with vias at every crossing.
+
+Supply bumps lie on a 50 um grid with VDD and VSS alternating. The grid is
+placed so that it has three rows (y = 5.6, 55.6 and 105.6 um) and four
+columns (x = 13.1, 63.1, 113.1 and 163.1 um), six bumps for each rail. The
+outer macro columns lie under the outer bump columns, about 8 um off their
+centres, and the inner columns about 18 um from the inner bump columns. The
+middle macro of each outer column is about 50 um from the nearest bump of
+one rail, which sets the worst drop. The IR analysis feeds each rail at its
+bump sites, at points every 2 um on each of its M9 straps under the 16 um
+pad.
 
 The functional limit is 3% static drop per rail at 1.25 times the power of
 the testbench's four-issue workload, with every macro read and written each
 cycle. Static drop scales with current, so the limit at the workload power is
-3% / 1.25 = 2.4%. The block has one level, so it takes the whole limit. Each
-macro counts 1.8 mW at full rate, 21.6 mW for the twelve, which is an
-estimate because the macro model carries no power. At about 3 W/mm2 the core
-draws about 58 mW (estimate), and a plain grid with the kit's stock straps
-drops about 7%. The grid is therefore sized by a static IR run at 1.25 times
-the estimated power on the floorplan, before placement.
+3% / 1.25 = 2.4%. The block has one level, so it takes the whole limit. The
+requirements count each macro at 1.8 mW at full rate, as an estimate. The
+kit's Liberty view of the macro does carry internal power, 5.04 mW for each
+macro at the workload, and the sign-off adds the 1.8 mW to it, so each macro
+draws 6.84 mW (9.8 mA) and the twelve draw 82 mW of the 102.7 mW workload
+power (run 7). The grid is sized with the flow's IR stage, which solves it as
+the sign-off's IR check does, at that power, on the placed layout.
 
 Clock tree
 ----------

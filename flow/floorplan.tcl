@@ -99,7 +99,9 @@ foreach inst $macros {
 # Reserve the M7 bands for the load-store buses beside the macro columns,
 # so that M7 power straps can come down onto the macros. An outer column
 # has one band on its inner side, an inner column one on each side, and
-# the six bands share a third of the width equally.
+# the six bands share a third of the M7 tracks equally. A band loses a
+# track at each edge to the spacing from the block's own wires, so each
+# band is two tracks wider than its share.
 set columns {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -109,7 +111,9 @@ set columns [lmap {key column} [lsort -integer -stride 2 -index 0 $columns] {set
 if {[llength $columns] != 4} {
   error "expected 4 macro columns, found [llength $columns]"
 }
-set band_w [expr {round($die_w * $M7_BAND_SHARE / 6.0)}]
+set m7_pitch [[[ord::get_db_tech] findLayer M7] getPitch]
+set band_tracks [expr {int(ceil(ceil($die_w * $M7_BAND_SHARE / $m7_pitch) / 6.0)) + 2}]
+set band_w [expr {$band_tracks * $m7_pitch}]
 set band_gap [um $M7_BAND_GAP]
 set bands {}
 foreach column $columns side {east both both west} {

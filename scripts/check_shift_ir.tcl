@@ -82,10 +82,12 @@ read_liberty $LIB_DIR/$MACRO_MASTER.lib
 read_def $::env(IR_DEF)
 read_sdc $repository/constraints/shift.sdc
 source $PLATFORM_DIR/setRC.tcl
-dict for {layer resistance} $TOP_LAYER_RC {
-  set_layer_rc -layer $layer -resistance $resistance
-}
 estimate_parasitics -placement
+
+# solve the grid with the kit's sheet and cut resistances
+foreach {layer ohms} $GRID_RESISTANCE {
+  [[[ord::get_db_block] getTech] findLayer $layer] setResistance $ohms
+}
 
 # annotate the shift activity
 progress "reading the activity in $::env(IR_VCD)"
