@@ -23,6 +23,8 @@ FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds
 ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt \
   $(FLOW_COMMON) flow/views.tcl flow/abstract.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
+CLOCK_REPORT_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt constraints/func.sdc constraints/shift.sdc \
+  $(FLOW_COMMON) flow/clock_report.tcl flow/clocks.tcl flow/settings/clock_report.tcl flow/settings/cts.tcl flow/settings/views.tcl
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt flow/check_targets.py $(wildcard flow/settings/*.tcl)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -45,7 +47,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner flow-force
+.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner clock-report flow-force
 .PHONY: views-faults views-lef-fault views-model-fault
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -60,6 +62,7 @@ eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
 final-picture: $(FLOW_BUILD)/6_final.png
 views: $(VIEWS_DIR)/reports/lef_check.rpt $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/reports/integration_tables.rst
+clock-report: $(FLOW_BUILD)/reports/clock_slow.rpt $(FLOW_BUILD)/reports/clock_fast.rpt
 
 $(FLOW_BUILD)/stamps/floorplan.sha: $(FLOORPLAN_INPUTS) flow-force
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
@@ -116,6 +119,13 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/stamps/final_picture.sha
 	@echo "picture of the routed layout"
 	@PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/final_picture.log 2>&1
+
+# Each corner's clock report comes from a session of its own.
+$(FLOW_BUILD)/stamps/clock_report.sha: $(CLOCK_REPORT_INPUTS) flow-force
+	$(call content_stamp,$(CLOCK_REPORT_INPUTS))
+$(FLOW_BUILD)/reports/clock_%.rpt: $(FLOW_BUILD)/stamps/clock_report.sha
+	$(call run_stage,clock_report_$*,clock_report.tcl,CLOCK_CORNER=$*)
+	@grep -E "^(clock|scan group)|pins, .* mean" $@
 
 # Each corner's views come from a session of its own, so that no corner's
 # delays leak into another's model.
