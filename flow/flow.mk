@@ -18,7 +18,10 @@ PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tc
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl
-ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl
+ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl \
+  $(ECO_REPAIR_HOOK)
+ECO_REPORT_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_flow.odb $(wildcard constraints/*.sdc) $(FLOW_COMMON) \
+  flow/eco_report.tcl flow/settings/route.tcl flow/settings/eco.tcl
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
 ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
 VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt \
@@ -58,8 +61,8 @@ place-picture: $(FLOW_BUILD)/3_place.png
 layout-place: place ir-floorplan place-picture check-targets
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_eco.odb
-finish: $(FLOW_BUILD)/6_final.gds
+eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/eco_hold.rpt
+finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/eco_hold.rpt
 final-picture: $(FLOW_BUILD)/6_final.png
 views: $(VIEWS_DIR)/reports/lef_check.rpt $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/reports/integration_tables.rst
 clock-report: $(FLOW_BUILD)/reports/clock_slow.rpt $(FLOW_BUILD)/reports/clock_fast.rpt
@@ -102,10 +105,20 @@ $(FLOW_BUILD)/stamps/eco.sha: $(ECO_INPUTS) flow-force
 	$(call content_stamp,$(ECO_INPUTS))
 $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco.def &: $(FLOW_BUILD)/stamps/eco.sha
 	$(call run_stage,5_eco_flow,eco.tcl,ECO_ROUND=5_eco_flow)
-	$(call run_stage,5_eco_shift,eco.tcl,ECO_ROUND=5_eco_shift)
+	$(call run_stage,5_eco_capture,eco.tcl,ECO_ROUND=5_eco_capture)
 	$(call run_stage,5_eco,eco.tcl,ECO_ROUND=5_eco)
-	@grep -hE "^eco:|DRT-.*violations" $(FLOW_BUILD)/logs/5_eco_flow.log $(FLOW_BUILD)/logs/5_eco_shift.log \
+	@grep -hE "^eco:|DRT-.*violations" $(FLOW_BUILD)/logs/5_eco_flow.log $(FLOW_BUILD)/logs/5_eco_capture.log \
 	  $(FLOW_BUILD)/logs/5_eco.log | tail -12
+
+# The hold report times each database and mode in a session of its own.
+$(FLOW_BUILD)/stamps/eco_report.sha: $(ECO_REPORT_INPUTS) flow-force
+	$(call content_stamp,$(ECO_REPORT_INPUTS))
+$(FLOW_BUILD)/reports/eco_hold.rpt: $(FLOW_BUILD)/stamps/eco_report.sha
+	$(call run_stage,eco_report_flow_func,eco_report.tcl,REPORT_STAGE=5_eco_flow REPORT_MODE=func)
+	$(call run_stage,eco_report_shift,eco_report.tcl,REPORT_STAGE=5_eco REPORT_MODE=shift)
+	$(call run_stage,eco_report_capture,eco_report.tcl,REPORT_STAGE=5_eco REPORT_MODE=capture)
+	$(call run_stage,eco_report_func,eco_report.tcl,REPORT_STAGE=5_eco REPORT_MODE=func)
+	@sed -n '/^Functional timing/,/^Ends behind test-mode hold cells: end/p' $@ | head -n -1
 
 $(FLOW_BUILD)/stamps/finish.sha: $(FINISH_INPUTS) flow-force
 	$(call content_stamp,$(FINISH_INPUTS))
