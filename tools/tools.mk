@@ -66,6 +66,10 @@ equiv: $(EQ_NETLIST)
 PNR ?= laypnr -threads 8 -no_splash -exit
 OPENROAD ?= openroad
 
+# the router's own options for the ECO's repair steps
+ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
+export ECO_REPAIR_HOOK
+
 # netlist simulation for the project's own checks, four states from unknown:
 # $(call NETLIST_SIM,TOP,FILE_LIST,PLUSARGS)
 NETLIST_SIM = poppy sim -nospecify --threads 4 --build-threads 4 -f $(2) --top $(1) $(3)
