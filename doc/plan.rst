@@ -578,6 +578,34 @@ when ``test_mode`` and ``scan_en`` are not both 1, or when the phase equals
 0. Each group shifts at 100 MHz, and the groups are 2.5 ns apart. Shift hold
 is fixed on the scan-in pins alone, so no functional path gets a hold buffer.
 
+Hold repair in the test modes
+-----------------------------
+
+The routed layout is repaired in one round per mode, in this order:
+
+* The functional round uses the flow's constraints and may pad any end.
+* The capture round times the functional paths on ``test_clk``, so it may pad
+  functional ends as well. It pads only the ends that miss the margin, since
+  the router's repair otherwise also pads ends that meet it, and it moves no
+  cells, so the clock tree that all modes share stays as built.
+* The shift round comes last and pads only the scan-in pins: every ``SI``
+  pin, and every pin that a ``scan_in`` port reaches through buffers and
+  inverters. The router's hold repair takes no list of ends, so the round
+  picks the pins that miss, puts hold cells in front of them at their flops,
+  and checks each pass on the extracted wires.
+
+The register-port inputs reach their core-side registers too early in both
+test modes, because they are timed on ``test_clk`` from the mean register
+arrival while those registers are clocked later. The capture round pads
+them, which also meets their hold in shift. The clock-tree stage repairs
+hold under the flow's constraints, with ``test_mode`` and ``scan_en`` free,
+on the paths from the ports, the scan-in pins and the scan enable. Most of
+its buffers on functional ends are needed for functional hold, and the rest
+stand on ends with ample functional setup slack. The ECO writes a hold
+report with every end behind a test-mode hold cell, its functional setup
+slack, and the functional WNS with and without the test-mode rounds. The
+figures are in the run record "Shift hold on the scan-in pins".
+
 Group shares and shift power
 ----------------------------
 

@@ -79,6 +79,8 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/stamps/pdn.sha
 
 $(FLOW_BUILD)/stamps/ir_floorplan.sha: $(IR_INPUTS) flow-force
 	$(call content_stamp,$(IR_INPUTS))
+# The IR stage solves in OpenROAD, as the sign-off's IR check does, so
+# that the two model the macros' current alike.
 $(FLOW_BUILD)/reports/ir_floorplan.rpt: $(FLOW_BUILD)/stamps/ir_floorplan.sha
 	$(call run_stage,ir_floorplan,ir_floorplan.tcl,,$(OPENROAD) -no_splash -exit)
 	@grep -E "worst drop|ir_drop_pct" $@

@@ -39,6 +39,8 @@ for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
     break
   }
 }
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  > $BUILD_DIR/reports/5_global_route_repaired_timing.rpt
 set setup [worst_slack -max]
 if {$setup < $ROUTE_SETUP_LIMIT} {
   error "route: setup misses by [format %.1f $setup] ps on the global routes, more than [expr {-$ROUTE_SETUP_LIMIT}] ps"

@@ -8,9 +8,10 @@ set ROUTE_LAYER_ADJUSTMENT 0.25
 
 # Detailed routing starts only with no overflow and setup missed by no more
 # than this after repair on the global routes. Extraction after detailed
-# routing has read 20 to 40 ps better than the global-route estimate here, and
-# the ECO stage repairs what is left.
-set ROUTE_SETUP_LIMIT -40
+# routing has read 34 to 62 ps better than the global-route estimate on the
+# grid with the bands beside the macro columns (+7.9 to +42.1 ps and -44.1 to
+# +17.6 ps on two layouts), and the ECO stage repairs what is left.
+set ROUTE_SETUP_LIMIT -50
 
 # rounds of repair and reroute on the global routes
 set ROUTE_REPAIR_ROUNDS 3
