@@ -60,8 +60,9 @@ if {$mode eq "func"} {
   close $file
   puts "eco report: func setup slack of [dict size $slacks] ends written"
 }
+# The script runs at the top level of the session, where return is refused.
 if {$stage ne $final || $mode ne "func"} {
-  return
+  exit 0
 }
 
 proc read_summary {path} {
