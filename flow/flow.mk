@@ -186,10 +186,11 @@ $(VIEWS_DIR)/reports/models.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/k
 	@mv $@.new $@
 
 # Tabulate ports, bands, bumps and port register clocks for the integration
-# notes, with the bumps of the floorplan IR stage where it has run.
-VIEW_BUMPS := $(foreach net,VDD VSS,$(if $(wildcard $(FLOW_BUILD)/reports/$(net).vsrc),--bumps $(net) $(FLOW_BUILD)/reports/$(net).vsrc))
+# notes, with the bumps that the floorplan IR stage writes. The stage is a
+# prerequisite, since the bump files are only known once it has run.
+VIEW_BUMPS := $(foreach net,VDD VSS,--bumps $(net) $(FLOW_BUILD)/reports/$(net).vsrc)
 $(VIEWS_DIR)/reports/integration_tables.rst: $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/koshi_iex.lef \
-    scripts/integration_tables.py
+    scripts/integration_tables.py $(FLOW_BUILD)/reports/ir_floorplan.rpt
 	@$(PYTHON) scripts/integration_tables.py --lef $(VIEWS_DIR)/koshi_iex.lef --def $(FLOW_BUILD)/6_final.def $(VIEW_BUMPS) \
 	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv) > $@.new
 	@mv $@.new $@
