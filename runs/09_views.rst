@@ -1,6 +1,13 @@
 Hand-off views
 ==============
 
+The hand-off views were first written for the run-7 layout, when the view
+scripts were reworked, and then for the final layout, run 9. This record
+gives both.
+
+Views of run 7
+--------------
+
 This run wrote the hand-off views of the run-7 layout with the view
 scripts at commit 5b748fa, from a copy of the run-7 final database, DEF,
 netlist, GDS and chain file. ``make views`` took 34 s on 4 threads: the
@@ -9,7 +16,7 @@ parasitics in a session of its own, then the abstract check, the port
 timing flat and through each model, and the integration tables.
 
 Abstract
---------
+~~~~~~~~
 
 The earlier view script wrote the abstract with one obstruction a shape.
 Between the bands M7 then showed only the block's straps and wires, so the
@@ -30,7 +37,7 @@ their layout layers at the die edge, 29 ``VDD`` and 29 ``VSS`` shapes on
 M9, no obstruction over the four bands.
 
 Scan definition
----------------
+~~~~~~~~~~~~~~~
 
 The chains traced in the database equal the chain file. The phase counter
 (``u_clock.phase[1:0]``) was found as the only register in the fan-in of the
@@ -40,7 +47,7 @@ and the register-port gate (87), the other groups on their own gate. Chains
 0, 4, 8 and 12 to 15 pass their bit through upright, the others inverted.
 
 Models against flat timing
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each model was read into the router's timer inside a top that wires every
 port straight to the model, and timed with ``koshi_iex.sdc``. The routed
@@ -83,7 +90,7 @@ failed the comparison as it should::
     models: FAILED, 3 errors
 
 Parasitics
-----------
+~~~~~~~~~~
 
 The shipped parasitics are the flow's extraction with the PDK's rules,
 which the sign-off command reads as well, because the models are written
@@ -93,7 +100,7 @@ byte the same, so it was dropped. The rules have one process corner, and
 the slow and fast files differ only in node numbering and rounding.
 
 ========================  ============================  ======================
-Item                      Run-7 views                   This run
+Item                      Earlier view scripts          Scripts at 5b748fa
 ========================  ============================  ======================
 Folder                    ``build/flow/views``          ``build/views``
                                                         (``VIEWS_DIR``)
@@ -108,7 +115,7 @@ Parasitics                flow extraction               the same file
 ========================  ============================  ======================
 
 Not checked
------------
+~~~~~~~~~~~
 
 The models were read back only by the timer that wrote them. OpenSTA
 read the slow model with the same slack on the ports that were looked at,
@@ -116,5 +123,118 @@ but it cannot serve as the flat reference, since it leaves registers behind
 a clock gate with its enable held at 1 unclocked. The abstract was not
 tried in a top-level route, and only the functional mode has a model. The
 GDS is copied as the finish stage wrote it, and DRC and LVS stay with the
-sign-off run. The band and bump figures are those of run 7 and will change
-with the grid rework.
+sign-off run. The band and bump figures of these views are those of run 7,
+which the grid rework changed.
+
+Views of the final layout
+-------------------------
+
+``make views`` wrote the views of run 9, the layout that the flow made at
+commit 582fab0, into ``build/views`` in the same make run as the layout,
+after the floorplan IR stage. The abstract and the scan definition took a
+session of 5 s, and each corner's model and parasitics a session of 7 s.
+The view scripts are unchanged since run 7.
+
+Abstract
+~~~~~~~~
+
+The grid rework moved the M7 bands beside the macro columns, so the
+abstract now leaves six bands of 9.92 um open and has seven full-height M7
+obstructions between and beside them. The check against the DEF passed::
+
+    lef: build/views/koshi_iex.lef, 176.256 x 111.24 um, 997 pins
+    lef: 995 signal pins checked against the layout
+    lef: VDD has 29 shapes on M9
+    lef: VSS has 29 shapes on M9
+    lef: M7 band 9.724 to 19.644 um, 0 obstructions over it
+    lef: M7 band 30.188 to 40.108 um, 0 obstructions over it
+    lef: M7 band 49.468 to 59.388 um, 0 obstructions over it
+    lef: M7 band 116.588 to 126.508 um, 0 obstructions over it
+    lef: M7 band 135.868 to 145.788 um, 0 obstructions over it
+    lef: M7 band 156.332 to 166.252 um, 0 obstructions over it
+    lef: passed
+
+Scan definition
+~~~~~~~~~~~~~~~
+
+The chains traced in the routed database equal the chain file. The phase
+counter (``u_clock.phase[1:0]``) again opens group ``g`` on edges ``4k+g``,
+and the groups hang on the same gates with the same flops as in run 7
+(1,485, 1,445, 1,301 and 1,320). The longest chain is still 372 bits.
+Chains 0, 7, 8 and 12 to 15 pass their bit through upright and the others
+invert it, where run 7 had chain 4 upright in place of chain 7. The
+project's scan check shifted random patterns through every chain of the
+final netlist with no mismatch.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models were compared as in run 7, with ``koshi_iex.sdc`` at both
+corners and a tolerance of 3 ps on the setup and the hold slack of every
+port. Every port lies within 1.16 ps. The slacks lie below the sign-off's by
+the mean clock arrival, which the sign-off run of run 9 read as 404 ps for
+``clk`` at the slow corner.
+
+======  ======================  =======================  ======================  ==========  ==================
+Corner  Ports                   Setup (ps),              Hold (ps),              Largest     At port
+                                flat / model             flat / model            difference
+                                                                                 (ps)
+======  ======================  =======================  ======================  ==========  ==================
+slow    dispatch                -140.70 / -141.52        -269.30 / -269.30       0.82        ``disp_credit[1]``
+slow    load return             585.99 / 585.99          -265.34 / -265.34       0.01        ``ld_data[93]``
+slow    results and completion  -274.70 / -275.34        473.16 / 472.80         1.16        ``res_data[174]``
+slow    register port           4281.39 / 4281.17        -174.12 / -174.12       0.81        ``reg_rdata[27]``
+fast    dispatch                235.67 / 235.12          -167.94 / -167.94       0.55        ``disp_credit[1]``
+fast    load return             582.54 / 582.54          -168.63 / -168.63       0.01        ``ld_data[73]``
+fast    results and completion  119.12 / 118.74          256.33 / 256.14         0.71        ``res_tag[29]``
+fast    register port           4613.63 / 4613.45        -111.87 / -111.87       0.51        ``reg_rdata[6]``
+======  ======================  =======================  ======================  ==========  ==================
+
+What rests on the typical-only macro view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison marks a port group as an estimate when a path of one of its
+ports starts or ends at a macro. No group is marked at either corner, so no
+port arc of the models rests on the macro view. The minimum period of
+``clk`` in the models, 1,093 ps at the slow corner and 684 ps at the fast
+corner, is set by internal paths through the macros and is an estimate, as
+are the macro power and the static IR figures that the integration notes
+give with the views.
+
+Integration tables
+~~~~~~~~~~~~~~~~~~
+
+``make views`` wrote the port, band and clock-arrival tables but no bump
+table. The make variable that passes the bump files to the table script is
+expanded when make reads the flow, and in this make run the floorplan IR
+stage wrote those files only later. The make run before it had stopped at
+the ECO hold report, ahead of that stage. The bump table of the integration
+notes was therefore made by running the table script by hand on the IR
+stage's bump files of run 9, and its other tables are the same, line for
+line, as those that ``make views`` wrote. The flow now builds the tables
+after the IR stage and always passes the bump files (commit bc80514),
+and ``make views`` then wrote the bump table as well, equal to the one made
+by hand.
+
+===========================  ==========================  ============================
+Item                         Run-7 views                 Run-9 views
+===========================  ==========================  ============================
+M7 bands                     four, 10.224 to 19.012 um,  six of 9.920 um,
+                             58.752 um in all            59.520 um in all
+M7 obstructions              three, full height          seven, full height
+Signal pins checked          995                         995
+Bumps in the tables          eight, two rows             twelve, three rows (by hand)
+Model against flat           1.12 ps at most             1.16 ps at most
+Slow ``clk`` minimum period  1,081 ps                    1,093 ps
+Upright chains               0, 4, 8, 12 to 15           0, 7, 8, 12 to 15
+===========================  ==========================  ============================
+
+Not checked
+~~~~~~~~~~~
+
+The bad cases of the abstract check and of the model comparison were not
+run again on the views of run 9. The models were again read back only by
+the timer that wrote them, the abstract was not tried in a top-level route,
+and only the functional mode has a model. DRC and LVS of the GDS passed in
+the sign-off run of run 9, DRC on 44 of the die's 216 windows and LVS by
+tracing the metal to the cells' pins, since the PDK has no LVS deck.

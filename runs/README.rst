@@ -94,8 +94,29 @@ estimates.
      - 0
      - 7,948
      - `Second whole sign-off run <06_second_signoff.rst>`__
+   * - 8
+     - 844630a
+     - routed, ECO, GDS (layout D, new grid); sign-off power and IR only
+     - +7.9 (global route after repair); +42.1 (flow, extracted)
+     - 0
+     - +4.3 (flow)
+     - none short of tracks
+     - 0
+     - \-
+     - `Static IR drop <10_static_ir.rst>`__, run 9 supersedes its clock record
+   * - 9
+     - 582fab0
+     - routed, ECO per mode, GDS, views (final layout); whole sign-off
+     - -44.1 (global route after repair); +17.6 (flow, extracted); sign-off setup +26.3
+     - 0
+     - +6.2 (flow, before the ECO); sign-off hold +2.3
+     - none short of tracks
+     - 0
+     - 7,897
+     - `Closure run <12_closure.rst>`__, `Shift hold on the scan-in pins <08_shift_hold.rst>`__,
+       `Clock tree of the final layout <11_clock_tree.rst>`__, `Hand-off views <09_views.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``) from the final database of run 7 and reduced to 640
+``flow/picture.tcl``) from the final database of run 9 and reduced to 640
 pixels wide for the repository. ``signoff.csv`` holds the main figures of
 the last whole sign-off run, written by the sign-off command's ``--record``.
