@@ -31,7 +31,7 @@ early: $(FLOW_BUILD)/3_place.def
 ci:
 	scripts/run_checks.sh ci-bench synth layout-place equiv early
 
-.PHONY: layout slack signoff
+.PHONY: layout slack signoff ir-reports
 
 # the whole layout, GDS and hand-off views
 layout: finish final-picture ir-floorplan views clock-report
@@ -40,9 +40,18 @@ layout: finish final-picture ir-floorplan views clock-report
 slack: $(FLOW_BUILD)/6_final.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack -j 8
 
-# every stage from the sources, the whole sign-off run, then the project's own checks
+# every stage from the sources, the whole sign-off run, the project's own
+# checks, then the IR reports of both modes beside the hand-off views
 signoff: synth layout
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory ir-reports || status=1; \
 	exit $$status
+
+# the functional report from the sign-off run's IR check, the shift report
+# from the project's shift IR check
+SIGNOFF_OUT ?= build/signoff/koshi_iex
+ir-reports:
+	$(PYTHON) scripts/ir_reports.py --signoff $(SIGNOFF_OUT) --shift $(CHECK_RUN_DIR)/shift_ir \
+	  --scan-log $(CHECK_RUN_DIR)/scan/sim.log --out $(VIEWS_DIR)/ir
