@@ -110,7 +110,7 @@ def functional(args, commit, lines):
     items = {item["name"]: item for item in checks["ir"].get("items", [])}
     lines.append("Functional static IR drop")
     lines.append(f"  source: the sign-off run in {args.signoff}, verdict: {report.get('verdict', 'none')}")
-    lines.append(f"  commit of the build: {commit}")
+    lines.append(f"  checkout: commit {commit} (make signoff builds, judges and writes this in one checkout)")
     lines.append(f"  workload power: {figures['power_mw']:.3f} mW, of it in the macros {figures['macro_power_mw']:.3f} mW")
     lines.append(f"  IR check: {checks['ir'].get('status', 'none')}")
     for net in NETS:
@@ -150,7 +150,7 @@ def shift(args, commit, lines):
     power = search(r"^shift IR: shift power ([0-9.]+) mW", log, log_path)
     lines.append("Shift static IR drop")
     lines.append(f"  source: the project's shift IR check in {args.shift}, on the activity of {args.scan_log}")
-    lines.append(f"  commit of the build: {commit}")
+    lines.append(f"  checkout: commit {commit} (make signoff builds, judges and writes this in one checkout)")
     lines.append(f"  pattern: pseudo-random bits from seed {header.group(5)} shifted through all {header.group(1)} chains "
                  f"({header.group(2)} scan flops, longest chain {header.group(3)}) over {header.group(4)} test-clock edges, "
                  "each group on its own edge of four")
