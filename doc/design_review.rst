@@ -284,3 +284,74 @@ columns give what was then done and the run that covers it.
        network itself and came within 3.1 mV of the check's terminal drops,
        which the run record states.
      - Run record "Static IR drop".
+
+Closure findings
+================
+
+These findings came from reading the landed layout, constraints and run
+records after run 7, before the closure work; nothing was run for them. The
+last two columns give what was done and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Finding
+     - Outcome
+     - Covered by
+   * - C1
+     - High
+     - The M7 bands covered all four macro columns, the bumps formed a
+       checkerboard on two rows that left each outer register-file bank far
+       from one net's bumps, and M8 and M9 held about 27% of each layer per
+       net. The floorplan IR stage read about half of the sign-off figure,
+       so it could not steer the choices. Run 7 read 6.17% (VDD) and 4.80%
+       (VSS) against 2.4%.
+     - Fixed. The IR stage now solves the grid as the sign-off check does
+       (6.16% against 6.17% on run 7). The bands moved beside the macro
+       columns, the macros are fed from dense M5 and M7 straps, M8 and M9
+       are 2.0 um at a 6 um pitch, and the bumps lie on three rows (cases
+       F1 to F5 above). The final layout reads 1.99% (VDD) and 1.67% (VSS)
+       in the sign-off IR check.
+     - Run records "Static IR drop" and "Closure run" (run 9).
+   * - C2
+     - High
+     - Seven scan outputs were unknown in ``func`` after reset, because
+       their chains ended on datapath flops without a reset.
+     - Fixed. After detailed placement the flow moves a flop with a reset
+       to the tail of each chain, so only the last link changes. The
+       four-state reset check passes unchanged: 0 failures of 3,880 checks
+       on run 9.
+     - ``make check-own`` on run 9, run record "Closure run".
+   * - C3
+     - Medium
+     - Test-mode hold repair reached functional endpoints, and its cost to
+       functional setup was not measured.
+     - Fixed. The ECO repairs in three rounds: functional, capture (ends
+       that miss only, no cell moved), and shift on the scan-in pins alone.
+       Its hold report gives every end behind a test-mode cell with its
+       functional setup slack. On run 9 the test-mode rounds change the
+       functional WNS by 0.0 ps (+17.6 ps), the shift round adds no cell,
+       and the 50 ends that the capture round pads keep more than 4.5 ns of
+       functional slack.
+     - Run record "Shift hold on the scan-in pins" (run 9).
+   * - C4
+     - Medium
+     - ``make signoff`` had not run in one piece from a clean checkout, so
+       no figure in the README came from one.
+     - Run. ``make signoff`` ran in one piece from a clean checkout with
+       ``build/`` linked to an empty cache folder, at commit 708536f, and
+       ended in SIGNOFF PASS with all seven own checks passing. It ran
+       again at the release commit.
+     - Run record "Release 1.0".
+   * - C5
+     - Low
+     - No run record gave the clock tree's insertion delays and skews.
+     - Fixed. The flow's clock report gives the insertion and skew of each
+       clock and scan group at both corners, the macro clock lead against
+       its target and the arrival at the port registers. The macro clock
+       lead is within its target at the fast corner (59.6 ps) and not at
+       the slow one (110.0 ps); the sign-off timing is met with it.
+     - Run record "Clock tree of the final layout" (run 9).

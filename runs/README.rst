@@ -114,7 +114,8 @@ estimates.
      - 0
      - 7,897
      - `Closure run <12_closure.rst>`__, `Shift hold on the scan-in pins <08_shift_hold.rst>`__,
-       `Clock tree of the final layout <11_clock_tree.rst>`__, `Hand-off views <09_views.rst>`__
+       `Clock tree of the final layout <11_clock_tree.rst>`__, `Hand-off views <09_views.rst>`__,
+       `Release 1.0 <13_release.rst>`__ (``make signoff`` from clean checkouts: the same figures)
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
 ``flow/picture.tcl``) from the final database of run 9 and reduced to 640

@@ -12,44 +12,72 @@ full scan in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 7: the twelve macros in four
-columns under the M7 bands that the top level keeps for its buses, the queue
-in the middle third and a cluster on each side.
+The picture is the routed layout of run 9, the final layout: the twelve
+macros in four columns, each with an M7 band beside it that the top level
+keeps for its buses, the queue in the middle third and a cluster on each
+side.
 
-**Status: not signed off.** The RTL is frozen at commit 79e81c5. The last
-whole run of the sign-off command (run 7, commit f9d119c) passed every check
-but static IR drop (27 checks passed, IR failed); the project's own
-four-state reset check misses on the scan outputs, and shift hold is not
-fixed on the scan-in pins alone as the plan asks. These stand in
-[signoff/pending](signoff/pending) with their causes.
+**Status: signed off; release 1.0 is the commit tagged `release-1.0`**
+([doc/release.rst](doc/release.rst)). The RTL is frozen at commit 79e81c5.
+The final layout, run 9, is the flow at commit 582fab0. `make signoff` from
+a clean checkout at commit 708536f ended in SIGNOFF PASS at koshi_iex, and
+all seven of the project's own checks passed; the verdicts of the clean run
+and of the release run at the release commit are in
+[runs/13_release.rst](runs/13_release.rst). Nothing is listed in
+[signoff/pending](signoff/pending). What stays open outside the sign-off is
+listed under "Open" below.
 
 ## Targets and results
 
-Figures come from run 7 (the sign-off command at commit f9d119c on the
-layout made by the flow at commit 1f953cd) unless the row names another run.
-[runs/README.rst](runs/README.rst) has the runs table and a record of each
-run that decided something.
+Figures come from run 9: the layout that the flow made at commit 582fab0,
+judged by the sign-off command with the configuration of that commit (run
+record [Closure run](runs/12_closure.rst)), unless the row names another
+run. [runs/README.rst](runs/README.rst) has the runs table and a record of
+each run that decided something.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Throughput on independent work | 4.0 issues a cycle | 4.000 (`test=workload`) | met |
 | Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted on every such micro-op in the bench | met |
-| Clock at SS, 0.63 V, 100 C | 1.111 ns | setup slack +41.1 ps at SS, every mode and corner | met |
-| Hold, slow and fast corners, every mode | 0 ps or more, 8 ps uncertainty | hold slack +15.3 ps | met |
+| Clock at SS, 0.63 V, 100 C | 1.111 ns | setup slack +26.3 ps at SS, the worst of every mode and corner | met |
+| Hold, slow and fast corners, every mode | 0 ps or more, 8 ps uncertainty | hold slack +2.3 ps (shift, FF); func +16.6 ps, capture +11.9 ps | met |
 | Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | constraints checked by the sign-off sdc check; port register skew within the limit (clocks 30 of 30) | met |
 | Cells | about 48,000 | 47,735 after synthesis at depth 30 | met |
-| SLVT share | at most 28% of cells | 8.9% of the final netlist (check-slvt) | met |
-| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 6.17% VDD, 4.80% VSS at 103 mW | **open** |
-| Shift static IR | 3%, at most 30% of scan flops switching | 0.24%, 13.8% switching (check-shift-ir) | met |
-| Scan | 16 chains in 4 groups, staggered shift | every chain shifts, each group on its own edge (check-scan), also with the routed delays at SS and FF and no timing check violation (check-scan-timed on the layout of run 7) | met |
-| Memory BIST on the final netlist | passes | signature 6F0B529B15D0A6ED, no fail (check-bist-netlist), the same with the routed delays at SS and FF and no timing check violation outside the synchronizers' first flops (check-bist-timed on the layout of run 7) | met |
-| Four-state reset | no control output unknown after reset | controls known; 7 scan outputs unknown in func (check-xreset) | **open** |
-| Outline | 1.6 to 1 at 48% starting utilization | die 176.256 x 111.240 um, core 174.528 x 109.080 um, 48.2% | met |
+| SLVT share | at most 28% of cells | 3.52% of the final netlist (check-slvt) | met |
+| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99% VDD, 1.67% VSS at 102.3 mW (estimate: typical-only macro view) | met |
+| Shift static IR | 3%, at most 30% of scan flops switching | 0.245% VDD, 0.192% VSS at 5.70 mW, 13.78% switching (check-shift-ir) | met |
+| Shift hold on the scan-in pins, no functional setup lost | closed | shift round needs no cell; functional WNS +17.6 ps with and without the test-mode rounds ([record](runs/08_shift_hold.rst)) | met |
+| Scan | 16 chains in 4 groups, staggered shift | every chain shifts, each group on its own edge (check-scan), also with the routed delays at SS and FF and no timing check violation (check-scan-timed) | met |
+| Memory BIST on the final netlist | passes | signature 6F0B529B15D0A6ED, no fail (check-bist-netlist), the same with the routed delays at SS and FF and no timing check violation outside the synchronizers' first flops (check-bist-timed) | met |
+| Four-state reset | no control output unknown after reset | 0 failures of 3,880 checks, scan outputs included (check-xreset) | met |
+| Outline | 1.6 to 1 at 48% starting utilization | die 176.256 x 111.240 um (19,606.7 um2), core 174.528 x 109.080 um, 48.2% | met |
 | DRC, LVS, routing | clean | 0 violations | met |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 26 of 30 and 19 of 20 | met |
 
 The macro views are typical only, so every figure that rests on them
 (paths through the macros, macro power and the IR drop) is an estimate.
+
+## Open
+
+- The static IR figures hold for bump rows 5.62 um above the block's south
+  edge and bump columns 13.13 um from its west edge; the integration notes
+  require the chip to place every instance on those sites, or to rerun the
+  IR check with its own sites.
+- The macro clock lead is 110.0 ps at the slow corner against the plan's
+  50 ps within 15 ps (59.6 ps at the fast corner is within); the sign-off
+  timing is met with it ([record](runs/11_clock_tree.rst)).
+- Shift hold at the fast corner has 2.3 ps of margin, at the register-port
+  input `reg_wdata[4]`.
+- The IR check counts each macro at 6.84 mW: the 5.04 mW of the macro
+  view's internal power at the workload and the 1.8 mW per macro that the
+  limits file adds. The limits file also plans 96,000 cells where the
+  specification says about 48,000; the design's 47,735 is within 1.5 times
+  either.
+- Capture power is not measured, and the timing models were read back only
+  by the timer that wrote them.
+- Four of the 30 mutants over all modules and one of the 20 in control
+  logic survive the testbench (the bars of 26 and 14 are met); no better
+  test has yet been written for them. The sign-off run's notes name them.
 
 ## Building
 
@@ -57,7 +85,10 @@ You need the machine's `signoff` command, which is the project's sign-off,
 OpenROAD, KLayout, Verilator and the tools that [tools/README.rst](tools/README.rst)
 names for synthesis, placement and routing, simulation and equivalence, with
 the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`
-(`/opt/orfs/flow` by default).
+(`/opt/orfs/flow` by default). The drop split and maps of the static IR
+records (`scripts/ir_split.py`, run by hand) need Python's scipy and
+matplotlib. `build/` is best a link to a folder under `/var/cache`, so that a
+checkout starts from an empty build.
 
 | Command | What it does |
 |---|---|
@@ -65,7 +96,9 @@ the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`
 | `make signoff` | Every stage from the sources to GDS and views, the whole sign-off run, then the project's own checks |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make synth` | Synthesis to `build/synth/koshi_iex.v` |
-| `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds, GDS and the hand-off views |
+| `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds and their hold report, GDS, the hand-off views in `build/views` and the clock report |
+| `make views` | The hand-off views from the final database: GDS, netlist, LEF abstract, Liberty and SPEF of each corner, SDC of each mode, scan definition, with the abstract check and the comparison of each model with flat timing |
+| `make ir-reports` | The IR reports of both modes in `build/views/ir`: the functional one from the sign-off run's IR check with a drop map of each net, the shift one from the shift IR check; part of `make signoff` |
 | `make check-own` | Scan shift and BIST on the final netlist without delays and with the routed delays, four-state reset, shift IR and SLVT share |
 | `make check-own-faults` | Each own check on its bad input in `tests/cases/`, passing only if each fails |
 
@@ -85,7 +118,7 @@ Each layout stage reruns only when the content of its inputs changes.
 |---|---|
 | `rtl/` | The RTL, one module per file |
 | `tb/`, `model/` | The testbench, the macro model and the reference model; `tb/netlist/` holds the netlist benches of the own checks |
-| `doc/` | Specification (`plan.rst`), interface, integration notes, design review |
+| `doc/` | Specification (`plan.rst`), interface, integration notes, design review, release notes |
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/`, `tests/cases/` | The project's own checks and their bad inputs |
