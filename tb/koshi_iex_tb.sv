@@ -405,6 +405,20 @@ module koshi_iex_tb;
       fail($sformatf("reg_ack unknown in reg_clk cycle %0d", reg_cycle));
   end
 
+  // Check the four-phase order outside a register-port reset
+  //
+  // Sampled at the rising reg_clk edge, where reg_ack still holds the value of the last edge. An acknowledge
+  // that rose while the port took a low request answers no request of the host.
+  bit ack_before;
+  bit req_before;
+
+  always @(posedge reg_clk) begin
+    if (started && reg_cycle > port_reset_rise + 3 && reg_ack === 1'b1 && !ack_before && !req_before)
+      fail($sformatf("reg_ack rose with reg_req low, reg_clk cycle %0d", reg_cycle));
+    ack_before = reg_ack === 1'b1;
+    req_before = reg_req === 1'b1;
+  end
+
   // Rules of the design review as concurrent assertions
   //
   // They are sampled three quarters into each clk cycle, where the inputs driven at the falling edge and the
@@ -659,6 +673,23 @@ module koshi_iex_tb;
     int old;
     @(negedge reg_clk);
     #0.1;
+    port_reset_assert(old);
+    repeat (length) @(negedge reg_clk);
+    #0.1;
+    port_reset_release(old);
+  endtask
+
+  // Register-port reset pulse that spans one rising reg_clk edge
+  task automatic port_reset_pulse(real before_ns, real after_ns);
+    int old;
+    @(negedge reg_clk);
+    #(reg_period / 2.0 - before_ns);
+    port_reset_assert(old);
+    #(before_ns + after_ns);
+    port_reset_release(old);
+  endtask
+
+  task automatic port_reset_assert(output int old);
     reg_rst_n = 1'b0;
     port_reset_fall = reg_cycle;
     port_reset_rise = NEVER - 8;
@@ -666,8 +697,9 @@ module koshi_iex_tb;
     old = entry_limit;
     limit_low = (old < depth) ? old : depth;
     limit_high = (old < depth) ? depth : old;
-    repeat (length) @(negedge reg_clk);
-    #0.1;
+  endtask
+
+  task automatic port_reset_release(int old);
     reg_rst_n = 1'b1;
     port_reset_rise = reg_cycle;
     credit.patch_limit(port_reset_clk_fall, port_reset_clk_fall + 2, old);
@@ -2102,6 +2134,26 @@ module koshi_iex_tb;
       wait_port_ready();
       u_host.access(1'b0, RA_CONFIG, 32'd0, 0, value, ok);
       if (!ok || value != {16'd0, 8'd4, 8'(depth)}) fail($sformatf("CONFIG reads %h after a request in reset", value));
+    end
+
+    // The core side performs the request within the reg_clk cycle after the pulse, and the port reset must
+    // still hide that acknowledge.
+    phase("register-port reset pulse under a held request");
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] seen;
+      fork
+        port_reset_pulse(1.0, 0.5 + 0.5 * k);
+        begin
+          @(negedge reg_rst_n);
+          #0.5;
+          held_access(1'b0, RA_CONFIG, 32'd0, seen);
+        end
+      join
+      repeat (8) @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b after a request cut by a port reset pulse", reg_ack));
+      if (seen != {16'd0, 8'd4, 8'(depth)})
+        fail($sformatf("CONFIG reads %h through a register-port reset pulse", seen));
+      expect_reg(RA_ENTRY_LIMIT, 32'(depth), "ENTRY_LIMIT after a register-port reset pulse");
     end
 
     phase("both resets in each cycle of a transfer");
