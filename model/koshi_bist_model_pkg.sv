@@ -18,13 +18,6 @@ package koshi_bist_model_pkg;
     return {m[62:0], 1'b0} ^ (m[63] ? MISR_TAPS : 64'd0);
   endfunction
 
-  function automatic bit [63:0] background(int row);
-    bit [63:0] p;
-    p = SEED;
-    for (int i = 0; i < row; i++) p = lfsr_step(p);
-    return p;
-  endfunction
-
   // Macro index from an instance name or number
   function automatic int macro_index(string name);
     string names[WORDS];
@@ -42,6 +35,8 @@ package koshi_bist_model_pkg;
   class koshi_bist_model;
     bit [63:0] stuck_mask[WORDS][ROWS];
     bit [63:0] stuck_value[WORDS][ROWS];
+    int victim[WORDS][ROWS];
+    bit [63:0] victim_mask[WORDS][ROWS];
     int faults;
 
     function new();
@@ -49,6 +44,8 @@ package koshi_bist_model_pkg;
         for (int a = 0; a < ROWS; a++) begin
           stuck_mask[i][a] = 64'd0;
           stuck_value[i][a] = 64'd0;
+          victim[i][a] = -1;
+          victim_mask[i][a] = 64'd0;
         end
       faults = 0;
     endfunction
@@ -88,27 +85,71 @@ package koshi_bist_model_pkg;
       end
     endfunction
 
+    // Let every write of the aggressor row invert one bit of the victim row
+    function void couple(int macro, int aggressor, int row, int position);
+      victim[macro][aggressor] = row;
+      victim_mask[macro][aggressor][position] = 1'b1;
+      faults++;
+    endfunction
+
+    // Read coupling faults in the form instance,aggressor,victim,bit[:instance,...]
+    function void couple_from_text(string text);
+      string field[4];
+      int count;
+      text = {text, ":"};
+      count = 0;
+      field[0] = "";
+      for (int i = 0; i < text.len(); i++) begin
+        if (text[i] == "," && count < 3) begin
+          count++;
+          field[count] = "";
+        end else if (text[i] == ":") begin
+          if (count == 3 && macro_index(field[0]) >= 0 && field[1].atoi() < ROWS && field[2].atoi() < ROWS
+              && field[1].atoi() != field[2].atoi() && field[3].atoi() < 64)
+            couple(macro_index(field[0]), field[1].atoi(), field[2].atoi(), field[3].atoi());
+          count = 0;
+          field[0] = "";
+        end else begin
+          field[count] = {field[count], string'(text[i])};
+        end
+      end
+    endfunction
+
     // Signature and fail flag after the first folds reads of M1 to M5
     function bit [63:0] partial(int folds, output bit fail);
+      bit [63:0] memory[WORDS][ROWS];
+      bit [63:0] pattern[ROWS];
       bit [63:0] m;
       bit [63:0] expected;
       bit [63:0] word;
       int row;
       int done;
+      pattern[0] = SEED;
+      for (int a = 1; a < ROWS; a++) pattern[a] = lfsr_step(pattern[a - 1]);
       m = 64'd0;
       fail = 1'b0;
       done = 0;
-      for (int element = 1; element <= 5; element++)
+
+      // M0 writes only, M5 reads only, and each row is read before it is written
+      for (int element = 0; element <= 5; element++)
         for (int k = 0; k < ROWS; k++) begin
-          if (done >= folds) return m;
           row = (element == 3 || element == 4) ? ROWS - 1 - k : k;
-          expected = (element == 2 || element == 4) ? ~background(row) : background(row);
-          for (int i = 0; i < WORDS; i++) begin
-            word = (expected & ~stuck_mask[i][row]) | stuck_value[i][row];
-            if (word != expected) fail = 1'b1;
-            m = misr_step(m) ^ word;
+          if (element > 0) begin
+            if (done >= folds) return m;
+            expected = (element == 2 || element == 4) ? ~pattern[row] : pattern[row];
+            for (int i = 0; i < WORDS; i++) begin
+              word = (memory[i][row] & ~stuck_mask[i][row]) | stuck_value[i][row];
+              if (word != expected) fail = 1'b1;
+              m = misr_step(m) ^ word;
+            end
+            done++;
           end
-          done++;
+          if (element < 5) begin
+            for (int i = 0; i < WORDS; i++) begin
+              memory[i][row] = (element == 1 || element == 3) ? ~pattern[row] : pattern[row];
+              if (victim[i][row] >= 0) memory[i][victim[i][row]] ^= victim_mask[i][row];
+            end
+          end
         end
       return m;
     endfunction

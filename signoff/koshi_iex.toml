@@ -58,6 +58,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# BIST on a coupling fault, where the final read-only element must write nothing
+[[extra_bench]]
+top = "koshi_iex_tb"
+files = ["tb/fakeregfile_64x64.sv", "model/koshi_model_pkg.sv", "model/koshi_bist_model_pkg.sv", "tb/koshi_tb_pkg.sv", "tb/koshi_scoreboard_pkg.sv", "tb/koshi_rename_pkg.sv", "tb/koshi_tb_regport.sv", "tb/koshi_iex_tb.sv"]
+plusargs = ["+test=bist_fault +ram_coupling=6,12,40,17:2,50,3,60"]
+
 # Lane L writes only bank L, so bits 7:6 of its result tag are the lane number
 [[allow]]
 what = "constant_output"

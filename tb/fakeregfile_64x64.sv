@@ -17,6 +17,8 @@ module fakeregfile_64x64 (
   logic [63:0] memory [WORDS];
   logic [63:0] stuck_mask [WORDS];
   logic [63:0] stuck_value [WORDS];
+  int victim [WORDS];
+  logic [63:0] victim_mask [WORDS];
 
   // Accept an instance index (0..11) or a path such as g_copy[0].g_bank[1].u_bank
   function automatic string instance_name(input string target);
@@ -73,11 +75,14 @@ module fakeregfile_64x64 (
   int count;
   int row;
   int position;
+  string coupling_text;
 
   initial begin
     for (int a = 0; a < WORDS; a++) begin
       stuck_mask[a] = '0;
       stuck_value[a] = '0;
+      victim[a] = -1;
+      victim_mask[a] = '0;
     end
     path = plain_path($sformatf("%m"));
     if ($value$plusargs("ram_fault=%s", text)) begin
@@ -108,6 +113,34 @@ module fakeregfile_64x64 (
         end
       end
     end
+
+    // Plant coupling faults: +ram_coupling=<instance>,<aggressor row>,<victim row>,<bit>[:...]
+    // Every write of the aggressor row inverts that bit of the victim row.
+    if ($value$plusargs("ram_coupling=%s", coupling_text)) begin
+      coupling_text = {coupling_text, ":"};
+      count = 0;
+      field[0] = "";
+      for (int i = 0; i < coupling_text.len(); i++) begin
+        if (coupling_text[i] == "," && count < 3) begin
+          count++;
+          field[count] = "";
+        end else if (coupling_text[i] == ":") begin
+          row = field[1].atoi();
+          position = field[3].atoi();
+          if (count == 3 && row < WORDS && field[2].atoi() < WORDS && field[2].atoi() != row && position < 64
+              && is_this(path, instance_name(field[0]))) begin
+            victim[row] = field[2].atoi();
+            victim_mask[row][position] = 1'b1;
+            $display("fakeregfile_64x64: %s writes of row %0d invert bit %0d of row %0d", path, row, position,
+                     victim[row]);
+          end
+          count = 0;
+          field[0] = "";
+        end else begin
+          field[count] = {field[count], string'(coupling_text[i])};
+        end
+      end
+    end
   end
 
   // Read port
@@ -123,8 +156,11 @@ module fakeregfile_64x64 (
 
   // Write port
   always @(posedge wclk) begin
-    if (wen_in)
+    if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (victim[waddr_in] >= 0)
+        memory[victim[waddr_in]] <= memory[victim[waddr_in]] ^ victim_mask[waddr_in];
+    end
   end
 
 endmodule

@@ -2442,7 +2442,7 @@ module koshi_iex_tb;
     bit [63:0] expected;
     bit fail_expected;
 
-    if (bist.faults == 0) fail("no fault planted (+ram_fault)");
+    if (bist.faults == 0) fail("no fault planted (+ram_fault or +ram_coupling)");
     expected = bist.signature(fail_expected);
     if (!fail_expected || expected == 64'h6F0B_529B_15D0_A6ED)
       fail($sformatf("model signature %h fail %0d with %0d faults", expected, fail_expected, bist.faults));
@@ -2593,6 +2593,7 @@ module koshi_iex_tb;
     rename = new(board, credit);
     bist = new();
     if ($value$plusargs("ram_fault=%s", fault_text)) bist.plant_from_text(fault_text);
+    if ($value$plusargs("ram_coupling=%s", fault_text)) bist.couple_from_text(fault_text);
 
     depth = 32;
     entry_limit = 32;
