@@ -344,7 +344,8 @@ last two columns give what was done and the run that covers it.
      - Run. ``make signoff`` ran in one piece from a clean checkout with
        ``build/`` linked to an empty cache folder, at commit 708536f, and
        ended in SIGNOFF PASS with all seven own checks passing. It ran
-       again at the release commit.
+       again at the release commit 293e25c with the same verdicts, and the
+       release run of the sign-off command on that build passed.
      - Run record "Release 1.0".
    * - C5
      - Low

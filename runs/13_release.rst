@@ -31,7 +31,33 @@ modes came with commit d8f6fc8.
 Clean checkout at the release commit
 ------------------------------------
 
-The release commit is the one tagged ``release-1.0``. The verdicts of
-``make signoff`` from a clean checkout of it, and of
-``signoff run signoff/koshi_iex.toml --release`` on that build, are
-recorded in the commit that follows it.
+The release commit is 293e25c, tagged ``release-1.0``. A fresh clone of
+it, with ``build/`` linked to an empty folder, ran ``make signoff`` in one
+piece from 13:35 to 14:22 UTC, with exit code 0::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+
+It then wrote the IR reports of both modes in ``build/views/ir``, with the
+bump table now in the integration tables. On that build,
+``signoff run signoff/koshi_iex.toml --release -j 8`` ran from 14:30 to
+15:08 UTC, with exit code 0::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures were again those of run 9 (setup +26.3 ps, hold +2.3 ps,
+1.9907% and 1.6661% of drop, 102.345 mW), and the record check passed 18
+of 18 items. The summary lines of both runs, the last lines of the own
+checks and both IR reports are in ``excerpts/release_1.0.txt``.
+
+What stays open
+---------------
+
+Nothing is on the pending list. Outside the sign-off, the release notes
+list what stays open: the bump-site requirement on the chip, the macro
+clock lead at the slow corner (110.0 ps against 50 ps within 15 ps), the
+2.3 ps shift hold margin at ``reg_wdata[4]``, the estimates that rest on
+the typical-only macro views, capture power, and the mutants that survived
+at the release (2, 3, 16 and 19 of 30, 104 of the 20 in control logic).
+Commits after the release add tests for mutants 19 and 104 (run record
+"Surviving mutants after release 1.0").

@@ -119,5 +119,7 @@ estimates.
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
 ``flow/picture.tcl``) from the final database of run 9 and reduced to 640
-pixels wide for the repository. ``signoff.csv`` holds the main figures of
+pixels wide for the repository. The record "Surviving mutants after release 1.0" (``14_mutants.rst``)
+covers testbench work after the release, with no layout run.
+``signoff.csv`` holds the main figures of
 the last whole sign-off run, written by the sign-off command's ``--record``.

@@ -20,10 +20,14 @@ side.
 **Status: signed off; release 1.0 is the commit tagged `release-1.0`**
 ([doc/release.rst](doc/release.rst)). The RTL is frozen at commit 79e81c5.
 The final layout, run 9, is the flow at commit 582fab0. `make signoff` from
-a clean checkout at commit 708536f ended in SIGNOFF PASS at koshi_iex, and
-all seven of the project's own checks passed; the verdicts of the clean run
-and of the release run at the release commit are in
-[runs/13_release.rst](runs/13_release.rst). Nothing is listed in
+a clean checkout of the release commit (293e25c) ended in SIGNOFF PASS at
+koshi_iex with all seven of the project's own checks passing, and
+`signoff run signoff/koshi_iex.toml --release` on that build ended in
+SIGNOFF PASS ([runs/13_release.rst](runs/13_release.rst)). The commits after
+the release add testbench tests for two surviving mutants and their record;
+they were judged with the sign-off command's bench, coverage and mutants
+checks only, and the layout and its sign-off are those of the release.
+Nothing is listed in
 [signoff/pending](signoff/pending). What stays open outside the sign-off is
 listed under "Open" below.
 
@@ -75,9 +79,12 @@ The macro views are typical only, so every figure that rests on them
   either.
 - Capture power is not measured, and the timing models were read back only
   by the timer that wrote them.
-- Four of the 30 mutants over all modules and one of the 20 in control
-  logic survive the testbench (the bars of 26 and 14 are met); no better
-  test has yet been written for them. The sign-off run's notes name them.
+- At the release, four of the 30 mutants over all modules and one of the
+  20 in control logic survived the testbench (the bars of 26 and 14 are
+  met). Since then, new tests catch mutants 19 and 104 (104 by an extra
+  bench run, which a release does not count), and mutants 2, 3 and 16 are
+  argued, from the RTL, to be uncatchable
+  ([record](runs/14_mutants.rst)).
 
 ## Building
 
