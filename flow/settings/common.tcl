@@ -2,7 +2,12 @@
 
 set DESIGN koshi_iex
 set PLATFORM_DIR $::env(PLATFORM_DIR)
+# Threads are pinned so that runs repeat; FLOW_THREADS sets another count
+# for a trial beside other runs.
 set THREADS 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set THREADS $::env(FLOW_THREADS)
+}
 
 # kit files
 set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
