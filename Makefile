@@ -31,7 +31,7 @@ early: $(FLOW_BUILD)/3_place.def
 ci:
 	scripts/run_checks.sh ci-bench synth layout-place equiv early
 
-.PHONY: layout slack signoff ir-reports
+.PHONY: layout slack signoff ir-reports python-deps python-deps-fault
 
 # the whole layout, GDS and hand-off views
 layout: finish final-picture ir-floorplan views clock-report
@@ -40,9 +40,9 @@ layout: finish final-picture ir-floorplan views clock-report
 slack: $(FLOW_BUILD)/6_final.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack -j 8
 
-# every stage from the sources, the whole sign-off run, the project's own
+# the Python packages first, then every stage from the sources, the whole sign-off run, the project's own
 # checks, then the IR reports of both modes beside the hand-off views
-signoff: synth layout
+signoff: python-deps synth layout
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
@@ -55,3 +55,14 @@ SIGNOFF_OUT ?= build/signoff/koshi_iex
 ir-reports:
 	$(PYTHON) scripts/ir_reports.py --signoff $(SIGNOFF_OUT) --shift $(CHECK_RUN_DIR)/shift_ir \
 	  --scan-log $(CHECK_RUN_DIR)/scan/sim.log --out $(VIEWS_DIR)/ir
+
+# Python packages of the scripts, installed where missing; the fault run must
+# fail on a package that cannot be installed
+PYTHON_PACKAGES := scripts/python_packages.txt
+python-deps:
+	@scripts/python_deps.sh $(PYTHON) $(PYTHON_PACKAGES)
+
+python-deps-fault:
+	@if scripts/python_deps.sh $(PYTHON) tests/cases/python_package_missing.txt; then \
+	  echo "python-deps: passed on a missing package"; exit 1; \
+	else echo "python-deps: failed on the missing package, as it must"; fi
