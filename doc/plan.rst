@@ -594,17 +594,17 @@ The routed layout is repaired in one round per mode, in this order:
   picks the pins that miss, puts hold cells in front of them at their flops,
   and checks each pass on the extracted wires.
 
-The register-port inputs reach their core-side registers too early in both
-test modes, because they are timed on ``test_clk`` from the mean register
-arrival while those registers are clocked later. The capture round pads
-them, which also meets their hold in shift. The clock-tree stage repairs
-hold under the flow's constraints, with ``test_mode`` and ``scan_en`` free,
-on the paths from the ports, the scan-in pins and the scan enable. Most of
-its buffers on functional ends are needed for functional hold, and the rest
-stand on ends with ample functional setup slack. The ECO writes a hold
-report with every end behind a test-mode hold cell, its functional setup
-slack, and the functional WNS with and without the test-mode rounds. The
-figures are in the run record "Shift hold on the scan-in pins".
+The register-port registers are clocked with the rest of group 0 in both
+test modes (see `Clock tree`_), so the register-port inputs, which are timed
+on ``test_clk`` from the mean register arrival, need no padding for the test
+modes. The clock-tree stage repairs hold under the flow's constraints, with
+``test_mode`` and ``scan_en`` free, on the paths from the ports, the scan-in
+pins and the scan enable. Most of its buffers on functional ends are needed
+for functional hold, and the rest stand on ends with ample functional setup
+slack. The ECO writes a hold report with every end behind a test-mode hold
+cell, its functional setup slack, and the functional WNS with and without
+the test-mode rounds. The figures are in the run records "Shift hold on the
+scan-in pins" and "Release 1.1 clocks".
 
 Group shares and shift power
 ----------------------------
@@ -762,8 +762,38 @@ it can be, so its tree stays short. Group 0 is cluster 0 with the control
 block, group 3 cluster 1 with the load data registers, group 1 the queue in
 the middle, and group 2 the dispatch and RF logic around it.
 The macros have a hold requirement of about 50 ps at their pins. Their clock
-is built to arrive about that much earlier than the registers' clock, which
-saves hold buffers at the macro inputs and helps the read path.
+is built to arrive 50 ps earlier than the registers' mean arrival of
+``clk``, within 15 ps, at both SS and FF, which saves hold buffers at the
+macro inputs and helps the read path. A lead made of cell delay grows with
+the corner, by about 1.85 times from FF to SS in the tree's LVT cells, so a
+lead set on one corner leaves the other outside the window (110 ps at SS
+against 59.6 ps at FF on the layout of release 1.0). The macro branch is
+therefore built of RVT buffers, which slow about 1.9 times from FF to SS, and
+the registers are delayed behind the core multiplexer by SLVT buffers, which
+slow about 1.7 times. The tree stage chooses how many steps of each to put
+in so that the lead is right at both corners; routing adds about 20 to 25 ps
+to the lead estimated on placement wires, and the stage aims that much
+lower. What the lead buys is given per corner in the run record "Release 1.1
+clocks": the macro input hold at FF and the setup of the write and read
+paths at SS.
+
+The register-port multiplexer and gate stand beside the core multiplexer
+and the group gates, and ``test_clk`` reaches both multiplexers from one
+buffer. The register-port root then carries its own balancing delays: after
+its multiplexer, which act in every mode, and ahead of it on its ``reg_clk``
+or ``test_clk`` inputs, which act in one mode alone. The stage sets them so
+that the register-port registers arrive within 20 ps of the core registers'
+mean in func and of group 0's mean in the test modes, at both corners. In
+release 1.0 the port root was placed among its registers, and the tree
+builder, which balances ``test_clk`` over both roots while the port branch is
+still shallow, delayed the port multiplexer's ``test_clk`` input by four
+stages; the port's own delay then added to it, so the port registers lagged
+group 0 by 118 ps at SS in shift. No RTL change is needed for this.
+
+Targets, from the flow's clock report on the routed layout at SS and FF: in
+shift, each scan group's skew within 30 ps and the register-port registers
+within 20 ps of group 0's mean; in func, the port registers within 20 ps of
+the core mean; the macro clock lead within 50 +- 15 ps.
 
 Budgets
 =======
@@ -773,6 +803,8 @@ Item                                Figure
 ==================================  ==========================================
 Period, setup and hold uncertainty  1,111 ps, 33 ps, 8 ps, with a 5% derate
                                     early and late
+Block hold margin                   6 ps beyond the uncertainty, every mode,
+                                    SS and FF
 Wakeup and select loop              970 ps of 1,078 ps at SS, with SLVT on the
                                     loop
 ALU loop                            about 550 ps (estimate)
@@ -790,7 +822,12 @@ Latency                             6 cycles, 7 for a same-bank pair, limit 7
 ==================================  ==========================================
 
 The port budgets hold against the mean clock arrival at the port registers.
-Hold is closed at the slow and fast corners in every mode.
+Hold is closed at the slow and fast corners in every mode with a block
+margin of 6 ps beyond the 8 ps hold uncertainty: the sign-off's worst hold
+slack is at least +6 ps in every mode at SS and FF. Flat chip-level timing
+has read hold inside a block 4 to 6 ps worse than the block alone, and the
+margin covers that. The routed ECO aims 2 ps past it, since its hold has
+come within 2 ps of the sign-off's.
 
 The trial synthesis set the depth at 30 (47,926 cells, 5,553 flops). The
 final netlist of the second whole sign-off run has 1,485, 1,445, 1,301 and

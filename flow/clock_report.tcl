@@ -44,6 +44,23 @@ proc insertion {pin corner} {
   return [list $clock [expr {$arrival - $edge}]]
 }
 
+# Return the worst setup slack of the paths that start at the cells.
+proc worst_slack_from {cells} {
+  tee -variable text -quiet [list report_checks -path_delay max -from $cells -format end -group_path_count 1]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s([-0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "clock report: no path from the macros in\n$text"
+  }
+  return $worst
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -126,6 +143,25 @@ foreach pin [macro_pins] {
 report_line [format "macro clock lead: %d pins, %.1f to %.1f ps, mean %.1f ps against %.1f ps, %d within %.1f to %.1f ps" \
   [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [mean $leads] $MACRO_CLOCK_LEAD \
   $within $low $high]
+
+# What the lead buys: the worst slacks of the macro paths, hold and setup
+# into the macro inputs (write and read addresses, write data) and setup
+# from the macros' outputs (read data)
+set macro_cells [get_cells -filter "ref_name == $MACRO_MASTER" *]
+set macro_inputs {}
+foreach pin [get_pins -of_objects $macro_cells -filter "direction == input"] {
+  if {[get_property $pin clocks] eq "" && [get_property $pin slack_max] ne "INF"} {
+    lappend macro_inputs $pin
+  }
+}
+if {[llength $macro_inputs] == 0} {
+  error "clock report: no timed macro input"
+}
+set hold [tcl::mathfunc::min {*}[lmap pin $macro_inputs {get_property $pin slack_min}]]
+set setup [tcl::mathfunc::min {*}[lmap pin $macro_inputs {get_property $pin slack_max}]]
+set read [worst_slack_from $macro_cells]
+report_line [format "macro paths: %d timed inputs, worst hold %.1f ps and setup %.1f ps into them, worst setup from the macro outputs %.1f ps" \
+  [llength $macro_inputs] $hold $setup $read]
 
 # Trace the registers one register deep from each port group, the capturing
 # ones behind inputs and the launching ones behind outputs.
@@ -215,6 +251,7 @@ close $file
 if {[dict size $groups] == 0} {
   error "clock report: no chain flops in $BUILD_DIR/scan_chains.txt"
 }
+set port_pins {}
 foreach group [lsort -integer [dict keys $groups]] {
   set by_clock [insertions_by_clock [dict get $groups $group] $corner]
   set delays [concat {*}[dict values $by_clock]]
@@ -224,6 +261,16 @@ foreach group [lsort -integer [dict keys $groups]] {
       set delays [dict get $by_clock $clock]
       report_line "scan group $group in $mode: [llength $delays] flops on $clock, [spread $delays]"
     }
+  }
+  # the register-port registers against the mean of the group's other flops
+  if {[dict exists $by_clock shift_clk_reg]} {
+    set port [dict get $by_clock shift_clk_reg]
+    set others [concat {*}[lmap clock [dict keys $by_clock] {
+      expr {$clock eq "shift_clk_reg" ? {} : [dict get $by_clock $clock]}}]]
+    set others_mean [mean $others]
+    report_line [format "scan group %s in %s: register-port flops %.1f to %.1f ps from the other flops' mean, mean %+.1f ps" \
+      $group $mode [expr {[tcl::mathfunc::min {*}$port] - $others_mean}] \
+      [expr {[tcl::mathfunc::max {*}$port] - $others_mean}] [expr {[mean $port] - $others_mean}]]
   }
 }
 

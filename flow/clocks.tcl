@@ -176,35 +176,84 @@ proc lead_macro_clock {mux gate macro_pins lead tolerance} {
     -location $gate_location -buffer_name macro_clock_root -net_name macro_clock_root
   estimate_parasitics -placement
 
-  # Delay the macros or the registers until the smaller lead over the corners
-  # is right. The registers are delayed between the multiplexer and the tree.
+  # Delay the macros, the registers or both. Each round finds the numbers of
+  # macro and register steps that bring the corner farthest from its aim
+  # nearest to it, by the change of one step seen so far, puts them in and
+  # measures again; the corners differ in what a step of each kind adds.
+  global REGISTER_DELAY_BUFFER MACRO_DELAY_STEP REGISTER_DELAY_STEP MACRO_CLOCK_ROUTE_RISE
   set registers [register_clock_pins]
   set pins [lmap iterm $macro_pins {sta_pin $iterm}]
-  for {set step 0} {$step < 16} {incr step} {
-    set gaps {}
-    foreach corner [sta::scenes] {
-      set name [$corner name]
-      set gap [expr {[mean_arrival $registers clk $name] - [mean_arrival $pins clk $name]}]
-      puts [format "macro clock: lead %.1f ps at %s" $gap $name]
-      lappend gaps $gap
+  set corners [lmap corner [sta::scenes] {$corner name}]
+  set step_macro [dict map {corner step} $MACRO_DELAY_STEP {expr {-$step}}]
+  set step_register $REGISTER_DELAY_STEP
+  set targets [dict map {corner rise} $MACRO_CLOCK_ROUTE_RISE {expr {$lead - $rise}}]
+  set leads [macro_leads $registers $pins $corners]
+  dict for {corner value} $leads {
+    puts [format "macro clock: lead %.1f ps at %s before the steps, aiming at %.1f ps" $value $corner \
+      [dict get $targets $corner]]
+  }
+  set made 0
+  for {set round 0} {$round < 4} {incr round} {
+    set best {0 0}
+    set best_error [lead_error $leads $targets]
+    for {set macros 0} {$macros <= 8} {incr macros} {
+      for {set steps 0} {$steps <= 12} {incr steps} {
+        set error [lead_error [dict map {corner value} $leads {expr {$value + $macros * [dict get $step_macro $corner] \
+          + $steps * [dict get $step_register $corner]}}] $targets]
+        if {$error < $best_error - 1.0} {
+          set best [list $macros $steps]
+          set best_error $error
+        }
+      }
     }
-    set gap [tcl::mathfunc::min {*}$gaps]
-    if {$gap > $lead + $tolerance} {
-      insert_buffer -buffer_cell $MACRO_DELAY_BUFFER -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
-        -location $gate_location -buffer_name macro_clock_delay$step -net_name macro_clock_delay$step
-    } elseif {$gap < $lead - $tolerance} {
-      delay_root $mux $gate register_clock_delay$step
-    } else {
+    lassign $best macros steps
+    if {$macros + $steps == 0} {
       break
     }
+    for {set index 0} {$index < $macros} {incr index} {
+      insert_buffer -buffer_cell $MACRO_DELAY_BUFFER -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
+        -location $gate_location -buffer_name macro_clock_delay$made -net_name macro_clock_delay$made
+      incr made
+    }
+    for {set index 0} {$index < $steps} {incr index} {
+      delay_root $mux $gate register_clock_delay$made $REGISTER_DELAY_BUFFER
+      incr made
+    }
     estimate_parasitics -placement
+    set before $leads
+    set leads [macro_leads $registers $pins $corners]
+    set seen [dict map {corner value} $leads {expr {$value - [dict get $before $corner]}}]
+    if {$steps == 0} {
+      set step_macro [dict map {corner value} $seen {expr {$value / $macros}}]
+    } elseif {$macros == 0} {
+      set step_register [dict map {corner value} $seen {expr {$value / $steps}}]
+    }
+    puts [format "macro clock: round %d adds %d macro and %d register steps, lead now %s" $round $macros $steps \
+      [join [lmap {corner value} $leads {format "%.1f ps at %s" $value $corner}] ", "]]
   }
-  puts [format "macro clock: lead %.1f ps at the nearer corner, %.1f ps at the other" $gap [tcl::mathfunc::max {*}$gaps]]
+  if {[lead_error $leads $targets] > $tolerance} {
+    puts "macro clock: WARNING lead outside its aim +- $tolerance ps at a corner"
+  }
+  dict for {corner value} $leads {
+    puts [format "macro clock: lead %.1f ps at %s" $value $corner]
+  }
+}
+
+# Return the macro clock lead over the registers' mean at each corner.
+proc macro_leads {registers pins corners} {
+  set leads {}
+  foreach corner $corners {
+    dict set leads $corner [expr {[mean_arrival $registers clk $corner] - [mean_arrival $pins clk $corner]}]
+  }
+  return $leads
+}
+
+proc lead_error {leads targets} {
+  return [tcl::mathfunc::max {*}[lmap {corner value} $leads {expr {abs($value - [dict get $targets $corner])}}]]
 }
 
 # Put a delay between a root multiplexer and all it drives but one cell.
-proc delay_root {mux kept name} {
-  global MACRO_DELAY_BUFFER
+proc delay_root {mux kept name cell} {
   set loads {}
   foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $kept} {
@@ -212,29 +261,190 @@ proc delay_root {mux kept name} {
     }
   }
   lassign [$mux getLocation] x y
-  insert_buffer -buffer_cell $MACRO_DELAY_BUFFER -load_pins $loads -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+  insert_buffer -buffer_cell $cell -load_pins $loads -location [list [dbu_to_um $x] [dbu_to_um $y]] \
     -buffer_name $name -net_name $name
 }
 
-# Delay the register-port root until its registers meet the core registers'
-# mean arrival, since test_clk times paths between the two in capture.
-proc balance_port_clock {mux tolerance} {
+# Balance the register-port registers against the core's: against the core
+# registers' mean of clk in func and group 0's mean of test_clk in the test
+# modes, at both corners. Three delays serve: after the port multiplexer
+# (both modes), ahead of it on its reg_clk pins (func alone) and ahead of it
+# on its test_clk pins (test modes alone). Each step takes the one that
+# brings the worst of the four gaps nearest to zero, by the change that each
+# kind last made, until none brings it nearer.
+proc balance_port_clock {mux func_pins test_pins chain_file} {
+  global PORT_CLOCK_TARGET PORT_DELAY_BUFFER PORT_DELAY_STEP
   set registers [register_clock_pins]
   set port_registers {}
+  set core_registers {}
   foreach pin $registers {
     if {[clock_arrival $pin reg_clk slow] ne ""} {
       lappend port_registers $pin
+    } else {
+      lappend core_registers $pin
     }
   }
-  for {set step 0} {$step < 16} {incr step} {
-    set gap [expr {[mean_arrival $registers clk slow] - [mean_arrival $port_registers reg_clk slow]}]
-    puts [format "port clock: %d registers %.1f ps ahead of the core at slow" [llength $port_registers] $gap]
-    if {$gap < $tolerance} {
+  set group_registers {}
+  foreach pin [group_clock_pins $chain_file 0] {
+    if {[lsearch -exact $port_registers $pin] < 0} {
+      lappend group_registers $pin
+    }
+  }
+  set corners [lmap corner [sta::scenes] {$corner name}]
+  set change {}
+  foreach corner $corners {
+    set step [dict get $PORT_DELAY_STEP $corner]
+    dict set change root [list func $corner] [expr {-$step}]
+    dict set change root [list test $corner] [expr {-$step}]
+    dict set change func [list func $corner] [expr {-$step}]
+    dict set change func [list test $corner] 0.0
+    dict set change test [list func $corner] 0.0
+    dict set change test [list test $corner] [expr {-$step}]
+  }
+  set gaps [port_gaps $core_registers $group_registers $port_registers $corners]
+  lassign [$mux getLocation] x y
+  set location [list [dbu_to_um $x] [dbu_to_um $y]]
+  for {set step 0} {$step < 32} {incr step} {
+    set worst [worst_gap $gaps]
+    set best ""
+    foreach kind {root func test} {
+      set error [worst_gap [dict map {key value} $gaps {expr {$value + [dict get $change $kind $key]}}]]
+      if {$error < $worst - 0.5 && ($best eq "" || $error < $best_error)} {
+        set best $kind
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
       break
     }
-    delay_root $mux "" port_clock_delay$step
+    set name port_clock_${best}_delay$step
+    switch $best {
+      root {
+        delay_root $mux "" $name $PORT_DELAY_BUFFER
+      }
+      func {
+        insert_buffer -buffer_cell $PORT_DELAY_BUFFER -load_pins [mux_pins $mux $func_pins] -location $location \
+          -buffer_name $name -net_name $name
+      }
+      test {
+        insert_buffer -buffer_cell $PORT_DELAY_BUFFER -load_pins [mux_pins $mux $test_pins] -location $location \
+          -buffer_name $name -net_name $name
+      }
+    }
     estimate_parasitics -placement
+    set before $gaps
+    set gaps [port_gaps $core_registers $group_registers $port_registers $corners]
+    dict set change $best [dict map {key value} $gaps {expr {$value - [dict get $before $key]}}]
+    puts "port clock: step $step delays the $best side"
   }
+  if {[worst_gap $gaps] > $PORT_CLOCK_TARGET} {
+    puts "port clock: WARNING a gap is over $PORT_CLOCK_TARGET ps"
+  }
+}
+
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $gaps] {expr {abs($value)}}]]
+}
+
+# Return the sta pins of a cell's inputs by their names in the cell.
+proc mux_pins {inst names} {
+  return [lmap name $names {sta_pin [$inst findITerm $name]}]
+}
+
+# Return the names of a cell's inputs that a port's net reaches.
+proc port_inputs {inst port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+      lappend names [[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "$port reaches no input of [$inst getName]"
+  }
+  return $names
+}
+
+# Hang the port multiplexer's test_clk inputs on the net that drives the core
+# multiplexer's, and remove the buffers left without a load. The tree builder
+# balances test_clk over both roots by delaying the port branch, which is
+# shallow while the tree is built; the port's own delays balance it after.
+proc join_test_clock {core_mux core_pins port_mux port_pins} {
+  set net [[$core_mux findITerm [lindex $core_pins 0]] getNet]
+  set old {}
+  foreach name $port_pins {
+    set iterm [$port_mux findITerm $name]
+    lappend old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set removed 0
+  set nets [lsort -unique $old]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach old_net $nets {
+      if {[llength [$old_net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set driver ""
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || ![[$driver getMaster] isCore] || \
+          ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      incr removed
+      lappend next $input
+    }
+    set nets [lsort -unique $next]
+  }
+  puts "test clock: [$port_mux getName] hung on [$net getName], $removed buffers removed"
+}
+
+# Return how far the port registers' mean arrival lies before the core's, by
+# mode and corner: clk against reg_clk in func, test_clk in the test modes.
+proc port_gaps {core_registers group_registers port_registers corners} {
+  set gaps {}
+  foreach corner $corners {
+    set gap [expr {[mean_arrival $core_registers clk $corner] - [mean_arrival $port_registers reg_clk $corner]}]
+    dict set gaps [list func $corner] $gap
+    puts [format "port clock: %d registers %.1f ps ahead of the core in func at %s" [llength $port_registers] $gap $corner]
+    set gap [expr {[mean_arrival $group_registers test_clk $corner] - [mean_arrival $port_registers test_clk $corner]}]
+    dict set gaps [list test $corner] $gap
+    puts [format "port clock: %d registers %.1f ps ahead of group 0 in the test modes at %s" \
+      [llength $port_registers] $gap $corner]
+  }
+  return $gaps
+}
+
+# Return the clock pins of one scan group's flops, as the chain file lists them.
+proc group_clock_pins {chain_file wanted} {
+  set pins {}
+  set group ""
+  set file [open $chain_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain \d+ group (\d+)} $line -> group]} {
+      continue
+    }
+    if {$group eq $wanted && [regexp {^\s+(\S+)$} $line -> flop]} {
+      lappend pins [get_pins "$flop/CLK"]
+    }
+  }
+  close $file
+  if {[llength $pins] == 0} {
+    error "no flops of group $wanted in $chain_file"
+  }
+  return $pins
 }
 
 # Return every hold end but the scan inputs of the flops and the scan outputs.

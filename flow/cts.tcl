@@ -48,11 +48,15 @@ foreach gate $group_gates {
   incr index
 }
 
-# place the register-port root amid its registers
-lassign [sink_centre [[$port_gate findITerm GCLK] getNet]] port_x port_y
-place_on_row $port_mux $port_x [expr {$port_y + 2 * $row_h}]
-place_on_row $port_gate $port_x $port_y
+# Put the register-port root and gate beside the core's. test_clk then
+# reaches both multiplexers together, so the delay that balances reg_clk in
+# func balances test_clk in the test modes too.
+place_on_row $port_mux [expr {$centre_x - 2 * $pitch}] $centre_y
+place_on_row $port_gate [expr {$centre_x + round(2.5 * $pitch)}] $gate_y
 detailed_placement
+set core_test_pins [port_inputs $core_mux test_clk]
+set port_test_pins [port_inputs $port_mux test_clk]
+set port_func_pins [port_inputs $port_mux reg_clk]
 
 # Take the macro gate and its macros off the tree, which would otherwise
 # clock them with the registers, and hang them on the root once it stands.
@@ -77,7 +81,8 @@ foreach iterm $macro_pins {
 }
 [$macro_gate findITerm CLK] connect [[$core_mux findITerm Y] getNet]
 lead_macro_clock $core_mux $macro_gate $macro_pins $MACRO_CLOCK_LEAD $MACRO_CLOCK_TOLERANCE
-balance_port_clock $port_mux $PORT_CLOCK_TOLERANCE
+join_test_clock $core_mux $core_test_pins $port_mux $port_test_pins
+balance_port_clock $port_mux $port_func_pins $port_test_pins $BUILD_DIR/scan_chains.txt
 detailed_placement
 
 # time against the tree

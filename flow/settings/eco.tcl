@@ -1,8 +1,13 @@
 # Routed ECO settings
 
 # slack that the repair on extracted wires aims for
+# The block keeps 6 ps of hold beyond the 8 ps uncertainty for chip-level
+# timing, which has read hold inside a block 4 to 6 ps worse than the block
+# alone. This stage's hold has come within 2 ps of the sign-off's on the
+# routed layouts (run 9: 0.8 against 2.3 ps in shift, 16.9 against 16.6 ps in
+# func), so it aims 2 ps past that.
 set ECO_SETUP_MARGIN 0
-set ECO_HOLD_MARGIN 3
+set ECO_HOLD_MARGIN 8
 
 # rounds: database written, database read, constraints in place of the flow's, ends repaired
 set ECO_ROUNDS {}
