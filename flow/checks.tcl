@@ -11,10 +11,69 @@ proc read_checked_sdc {path} {
   puts "check: every name in [file tail $path] matches"
 }
 
-# Stop on unclocked registers, unconstrained endpoints and stray generated clocks.
+# Cells that the constraint check sets apart, each pattern with its reason.
+# A pin is set apart only when its cell matches and has every output open,
+# so a spare that an ECO puts to use is checked as any other cell.
+set CHECK_SET_APART {
+  spare_* "unused spare cells for metal-only ECOs, inputs tied, outputs open"
+}
+
+proc set_apart_reason {inst_name} {
+  global CHECK_SET_APART
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  foreach {pattern reason} $CHECK_SET_APART {
+    if {![string match $pattern $inst_name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        return ""
+      }
+    }
+    return "$pattern: $reason"
+  }
+  return ""
+}
+
+# Stop on unclocked registers, unconstrained endpoints and stray generated
+# clocks, but for the pins of cells set apart.
 proc check_constrained {} {
   tee -variable setup_log {check_setup -verbose -no_clock -unconstrained_endpoints -generated_clocks}
-  if {[regexp {Warning} $setup_log]} {
+  set findings 0
+  set apart [dict create]
+  set header ""
+  set listed 0
+  foreach line [concat [split $setup_log "\n"] [list "Warning: end"]] {
+    if {[string match Warning* $line]} {
+      if {$header ne "" && $listed == 0} {
+        puts "check: $header"
+        incr findings
+      }
+      set header $line
+      set listed 0
+      continue
+    }
+    set pin [string trim $line]
+    if {$pin eq "" || $header eq ""} {
+      continue
+    }
+    incr listed
+    set reason [set_apart_reason [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$reason eq ""} {
+      if {[incr findings] <= 10} {
+        puts "check: $pin, from \"$header\""
+      }
+    } else {
+      dict lappend apart $reason $pin
+    }
+  }
+  dict for {reason pins} $apart {
+    puts "check: [llength $pins] pins set apart ($reason), such as [lindex $pins 0]"
+  }
+  if {$findings > 0} {
     error "check: the constraints leave registers unclocked or endpoints untimed"
   }
   puts "check: every register clocked and every endpoint constrained"

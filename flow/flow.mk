@@ -8,13 +8,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON ?= python3
 VIEWS_DIR ?= build/views
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR
+SPARE_SETTINGS ?=
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR SPARE_SETTINGS
 
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
 PDN_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/settings/pdn.tcl
 IR_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_COMMON) flow/ir_floorplan.tcl flow/settings/ir.tcl
-PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/settings/place.tcl
+PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/spares.tcl \
+  flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl $(SPARE_SETTINGS)
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl
@@ -87,9 +89,10 @@ $(FLOW_BUILD)/reports/ir_floorplan.rpt: $(FLOW_BUILD)/stamps/ir_floorplan.sha
 
 $(FLOW_BUILD)/stamps/place.sha: $(PLACE_INPUTS) flow-force
 	$(call content_stamp,$(PLACE_INPUTS))
-$(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt &: $(FLOW_BUILD)/stamps/place.sha
+$(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/spare_cells.txt &: \
+    $(FLOW_BUILD)/stamps/place.sha
 	$(call run_stage,3_place,place.tcl)
-	@grep -E "^(wns|tns|worst slack)" $(FLOW_BUILD)/logs/3_place.log
+	@grep -E "^(wns|tns|worst slack|spares: [0-9]|spares: farthest)" $(FLOW_BUILD)/logs/3_place.log
 
 $(FLOW_BUILD)/stamps/cts.sha: $(CTS_INPUTS) flow-force
 	$(call content_stamp,$(CTS_INPUTS))

@@ -14,6 +14,7 @@ buffer_ports
 
 # place for timing
 global_placement -timing_driven -density $PLACE_DENSITY
+source $FLOW_DIR/spares.tcl
 estimate_parasitics -placement
 
 # repair slew, load and fanout
