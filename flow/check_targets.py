@@ -7,14 +7,17 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+import check_settings  # noqa: E402
+
 
 def read_settings(folder):
     settings = {}
     for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
         for line in open(path):
-            match = re.match(r"\s*set\s+(\w+)\s+([^\s{}\[\]]+)\s*$", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^{}]*\}|[^\s{}\[\]]+)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -115,6 +118,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--floorplan-report", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares", required=True, help="spare cell list of the placement")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -142,14 +146,27 @@ def main():
     start = float(report["utilization_pct"])
     check.expect(abs(start - target) <= 1.0, f"starting utilization {start:.1f}% against {target:.0f}%")
     macros = {name: value for name, value in design["components"].items() if value[0] == settings["MACRO_MASTER"]}
+    instances = {name: (value[0], {}) for name, value in design["components"].items()}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst in instances:
+                instances[inst][1][pin] = net
+    apart = check_settings.set_apart(instances)
+    for line in check_settings.summary(apart):
+        print(f"      {line}")
     area = 0.0
-    for master, _, _, _ in design["components"].values():
+    apart_area = 0.0
+    for name, (master, _, _, _) in design["components"].items():
         width, height = sizes.get(master, (0.0, 0.0))
-        area += width * height
+        if name in apart:
+            apart_area += width * height
+        else:
+            area += width * height
     core_area = (core_x2 - core_x1) * (core_y2 - core_y1) / dbu / dbu
     placed = 100 * area / core_area
     limit = 100 * float(settings["PLACE_DENSITY"])
-    check.expect(target <= placed <= limit, f"placed utilization {placed:.1f}% between {target:.0f}% and {limit:.0f}%")
+    check.expect(target <= placed <= limit, f"placed utilization {placed:.1f}% between {target:.0f}% and {limit:.0f}%, "
+                 f"and {100 * apart_area / core_area:.1f}% more in cells set apart")
 
     # macros: count, grid, orientation, columns and halos
     check.expect(len(macros) == 12, f"{len(macros)} macros")
@@ -282,6 +299,61 @@ def main():
                 break
         wired = end == chain["out"] and traced == [unescape(flop) for flop in chain["flops"]]
         check.expect(wired, f"chain {chain['number']} wired from {chain['in']} through {len(traced)} flops to {end}")
+
+    # spare islands as placed
+    islands = {}
+    listed = {}
+    for line in open(args.spares):
+        words = line.split()
+        if words[:1] == ["island"]:
+            islands[int(words[1])] = []
+        elif words and not line.startswith("#") and islands:
+            islands[max(islands)].append(words[0])
+            listed[words[0]] = words[1]
+    found = {name: value for name, value in design["components"].items() if unescape(name) in listed}
+    check.expect(islands and len(found) == len(listed) and all(value[0] == listed[unescape(name)] for name, value in found.items()),
+                 f"{len(found)} of {len(listed)} listed spare cells in {len(islands)} islands placed as listed")
+    unused = [name for name in found if name in apart]
+    check.expect(len(unused) == len(found), f"{len(unused)} of {len(found)} spare cells unused and set apart")
+    standard = sum(1 for master, _, _, _ in design["components"].values()
+                   if sizes.get(master + ":class", "").split()[:1] == ["CORE"]
+                   and sizes.get(master + ":class", "").split()[1:2] not in (["WELLTAP"], ["SPACER"]))
+    share = 100 * len(found) / max(standard, 1)
+    check.expect(float(settings["SPARE_SHARE_MIN"]) <= share <= float(settings["SPARE_SHARE_MAX"]),
+                 f"spare cells {share:.2f}% of {standard} standard cells, between {settings['SPARE_SHARE_MIN']}% and {settings['SPARE_SHARE_MAX']}%")
+
+    def centre(name):
+        master, x, y, _ = design["components"][name]
+        width, height = sizes[master]
+        return (x / dbu + width / 2, y / dbu + height / 2)
+    by_name = {unescape(name): name for name in found}
+    centres = []
+    spread = 0.0
+    for members in islands.values():
+        points = [centre(by_name[member]) for member in members if member in by_name]
+        if not points:
+            continue
+        xs, ys = [p[0] for p in points], [p[1] for p in points]
+        centres.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+        spread = max(spread, max(xs) - min(xs) + max(ys) - min(ys))
+    register = re.compile(settings["SPARE_REGISTER_MASTERS"])
+    reach = float(settings["SPARE_REACH"])
+    worst, worst_name, total, count = 0.0, "", 0.0, 0
+    for name, (master, _, _, _) in design["components"].items():
+        if not register.search(master) or unescape(name) in listed or not centres:
+            continue
+        x, y = centre(name)
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        total += nearest
+        count += 1
+        if nearest > worst:
+            worst, worst_name = nearest, unescape(name)
+    check.expect(count and worst <= reach, f"every one of {count} registers within {reach} um of a spare island, "
+                 f"{total / max(count, 1):.2f} um on average, farthest {worst:.2f} um ({worst_name})")
+    print(f"      legalized islands span up to {spread:.2f} um, width and height added")
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    spare_flops = [name for name in listed if listed[name].startswith("SDF")]
+    check.expect(not chained.intersection(spare_flops), f"{len(spare_flops)} spare flops on no chain")
 
     print(f"{check.passes} passed, {check.failures} failed")
     return 1 if check.failures else 0

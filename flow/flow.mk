@@ -30,7 +30,8 @@ VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)
   $(FLOW_COMMON) flow/views.tcl flow/abstract.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
 CLOCK_REPORT_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt constraints/func.sdc constraints/shift.sdc \
   $(FLOW_COMMON) flow/clock_report.tcl flow/clocks.tcl flow/settings/clock_report.tcl flow/settings/cts.tcl flow/settings/views.tcl
-CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt flow/check_targets.py $(wildcard flow/settings/*.tcl)
+CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/spare_cells.txt flow/check_targets.py \
+  scripts/check_settings.py $(wildcard flow/settings/*.tcl)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new contents and never on new dates.
@@ -227,6 +228,6 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/stamps/picture.sha
 
 check-targets: $(CHECK_INPUTS)
 	$(PYTHON) flow/check_targets.py --def $(FLOW_BUILD)/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
-	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt
 
 flow-force:

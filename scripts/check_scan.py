@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_netlist  # noqa: E402
+import check_settings  # noqa: E402
 
 GROUPS = 4
 
@@ -81,12 +82,20 @@ def prepare(arguments):
     print(f"scan: {len(chains)} chains in {arguments.chains}")
 
     scan_flops = sum(len(entry['flops']) for entry in chains)
-    swapped = sum(1 for cell, _ in netlist.instances.values() if cell.startswith('SDF'))
+    apart = check_settings.set_apart(netlist.instances)
+    for line in check_settings.summary(apart):
+        print(f"scan: {line}")
+    spare_flops = sorted(name for name in apart if netlist.instances[name][0].startswith('SDF'))
+    print(f"scan: {len(spare_flops)} scan flops set apart stay off the chains")
+    swapped = sum(1 for name, (cell, _) in netlist.instances.items() if cell.startswith('SDF') and name not in apart)
     if swapped != scan_flops:
         check_netlist.fail(f"netlist has {swapped} scan flops, chains hold {scan_flops}")
     seen = set()
     for entry in chains:
         entry['invert'] = trace_chain(netlist, drivers, entry)
+        chained = apart.keys() & set(entry['flops'])
+        if chained:
+            check_netlist.fail(f"chain {entry['chain']} holds {sorted(chained)[0]}, which is set apart")
         repeated = seen.intersection(entry['flops'])
         if repeated:
             check_netlist.fail(f"chain {entry['chain']} repeats {sorted(repeated)[0]}")

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_netlist  # noqa: E402
+import check_settings  # noqa: E402
 
 THRESHOLD = re.compile(r'_ASAP7_75t_(R|L|SL)$')
 
@@ -18,22 +19,30 @@ def share(path):
         netlist = check_netlist.Netlist(path)
     except check_netlist.NetlistError as error:
         check_netlist.fail(str(error))
+    apart = check_settings.set_apart(netlist.instances)
     counts = {'R': 0, 'L': 0, 'SL': 0}
+    apart_counts = {'R': 0, 'L': 0, 'SL': 0}
     physical = 0
     others = {}
-    for cell, number in netlist.cell_counts().items():
+    for name, (cell, _) in netlist.instances.items():
         found = THRESHOLD.search(cell)
         if not found:
-            others[cell] = others.get(cell, 0) + number
+            others[cell] = others.get(cell, 0) + 1
         elif check_netlist.PHYSICAL.match(cell):
-            physical += number
+            physical += 1
+        elif name in apart:
+            apart_counts[found.group(1)] += 1
         else:
-            counts[found.group(1)] += number
+            counts[found.group(1)] += 1
     cells = sum(counts.values())
     if cells == 0:
         check_netlist.fail(f"{path} holds no standard cell")
     for cell, number in sorted(others.items()):
         print(f"slvt: {number} instances of {cell} are not standard cells and are not counted")
+    for line in check_settings.summary(apart):
+        print(f"slvt: {line}, not counted")
+    if apart:
+        print(f"slvt: cells set apart: RVT {apart_counts['R']}, LVT {apart_counts['L']}, SLVT {apart_counts['SL']}")
     print(f"slvt: {cells} standard cells ({physical} tap, fill and decap cells not counted): "
           f"RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}")
     return 100.0 * counts['SL'] / cells, cells

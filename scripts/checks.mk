@@ -267,10 +267,22 @@ check-targets-fault: $(FLOW_BUILD)/3_place.def
 	@mkdir -p $(CHECK_FAULTS)/targets
 	@python3 tests/cases/targets_pin_north.py $(FLOW_BUILD)/3_place.def $(CHECK_FAULTS)/targets/3_place.def
 	@if $(PYTHON) flow/check_targets.py --def $(CHECK_FAULTS)/targets/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
-	    --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings > $(CHECK_FAULTS)/targets/check.log 2>&1; then \
+	    --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
+	    > $(CHECK_FAULTS)/targets/check.log 2>&1; then \
 	  echo "targets fault: the check passed a layout with reg_ack on the north edge"; exit 1; \
 	elif grep -q "reg_ack" $(CHECK_FAULTS)/targets/check.log; then \
 	  grep -m1 "reg_ack" $(CHECK_FAULTS)/targets/check.log; echo "targets fault: failed as expected"; \
 	else \
 	  tail -3 $(CHECK_FAULTS)/targets/check.log; echo "targets fault: failed for another reason"; exit 1; \
 	fi
+
+# The spare cell stage on settings that set the islands too far apart, placed
+# afresh from the power grid in a folder of its own
+.PHONY: check-spares-fault
+SPARE_FAULT_DIR := $(CHECK_FAULTS)/spares
+check-spares-fault: $(FLOW_BUILD)/2_pdn.odb
+	@mkdir -p $(SPARE_FAULT_DIR)/logs $(SPARE_FAULT_DIR)/reports
+	@ln -sf $(abspath $(FLOW_BUILD)/2_pdn.odb) $(SPARE_FAULT_DIR)/2_pdn.odb
+	@scripts/check_expect_failure.sh $(SPARE_FAULT_DIR)/check.log 'farther than' -- \
+	  env FLOW_BUILD=$(SPARE_FAULT_DIR) SPARE_SETTINGS=$(CHECK_CASES)/spares_pitch_too_large.tcl $(PNR) flow/place.tcl
+	@grep -E '^spares: (grid|[0-9]|farthest)' $(SPARE_FAULT_DIR)/check.log
