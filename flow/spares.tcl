@@ -342,7 +342,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     continue
   }
-  if {[$master getType] eq "CORE"} {
+  if {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     incr standard
   }
   if {![regexp $SPARE_REGISTER_MASTERS [$master getName]] || [string match spare_* [$inst getName]]} {
