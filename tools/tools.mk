@@ -70,6 +70,20 @@ OPENROAD ?= openroad
 ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
 export ECO_REPAIR_HOOK
 
+# Metal-only ECO on the spare cells of a routed layout, from an edit list:
+# make spare-eco SPARE_ECO_EDITS=FILE
+SPARE_ECO_DB ?= $(FLOW_BUILD)/6_final.odb
+SPARE_ECO_EDITS ?=
+SPARE_ECO_OUT ?= build/spare_eco
+.PHONY: spare-eco
+spare-eco:
+	@[ -n "$(SPARE_ECO_EDITS)" ] || { echo "spare eco: SPARE_ECO_EDITS names no edit list"; exit 1; }
+	@mkdir -p $(SPARE_ECO_OUT)
+	@echo "spare eco: $(SPARE_ECO_EDITS) on $(SPARE_ECO_DB), log in $(SPARE_ECO_OUT)/eco.log"
+	@SPARE_ECO_DB=$(SPARE_ECO_DB) SPARE_ECO_EDITS=$(SPARE_ECO_EDITS) SPARE_ECO_OUT=$(SPARE_ECO_OUT) \
+	  $(PNR) tools/spare_eco.tcl > $(SPARE_ECO_OUT)/eco.log 2>&1 || { tail -20 $(SPARE_ECO_OUT)/eco.log; exit 1; }
+	@grep -E "^spare eco:" $(SPARE_ECO_OUT)/eco.log
+
 # netlist simulation for the project's own checks, four states from unknown:
 # $(call NETLIST_SIM,TOP,FILE_LIST,PLUSARGS)
 NETLIST_SIM = poppy sim -nospecify --threads 4 --build-threads 4 -f $(2) --top $(1) $(3)
