@@ -1,5 +1,6 @@
 # Spare cell islands
 
+# read the settings, and a trial's override
 source $FLOW_DIR/settings/floorplan.tcl
 source $FLOW_DIR/settings/spares.tcl
 if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
@@ -9,6 +10,7 @@ if {[info exists ::env(SPARE_SETTINGS)] && $::env(SPARE_SETTINGS) ne ""} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# stop on spares placed before
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     error "spares: [$inst getName] is already in the design"
@@ -86,7 +88,6 @@ puts "spares: [dict size $free] row heights, $macros macros and $blockages place
 
 # share the island's cells among its rows, widest first
 set cells {}
-set tie_levels {}
 foreach {name master count level} $SPARE_MIX {
   set cell_master [$db findMaster $master]
   if {$cell_master eq "NULL"} {
@@ -100,7 +101,6 @@ foreach {name master count level} $SPARE_MIX {
   for {set index 0} {$index < $count} {incr index} {
     lappend cells [list ${name}_$index $cell_master $level]
   }
-  lappend tie_levels $level
 }
 lappend cells [list tie_high [$db findMaster $SPARE_TIE_HIGH] -]
 lappend cells [list tie_low [$db findMaster $SPARE_TIE_LOW] -]

@@ -27,7 +27,9 @@ set SPARE_REGISTER_MASTERS {^(SDF|DFF)}
 # Each island holds this mix: name, master, count and the level its inputs
 # are tied to. NAND2 inputs are tied high and all others low, so that a NAND2
 # or NOR2 with one input moved is an inverter at once. LVT keeps the SLVT
-# share as it is and gives a fix on a fast path a fast gate.
+# share as it is and gives a fix on a fast path a fast gate. The flop is RVT,
+# because it carries no dont_touch and the clock tree stage's repair turns
+# an unclocked LVT flop into RVT.
 set SPARE_MIX {
   nand2 NAND2x1_ASAP7_75t_L 2 high
   nor2  NOR2x1_ASAP7_75t_L  2 low
@@ -37,7 +39,7 @@ set SPARE_MIX {
   oai22 OAI22x1_ASAP7_75t_L 1 low
   xor2  XOR2x1_ASAP7_75t_L  1 low
   ao22  AO22x1_ASAP7_75t_L  1 low
-  flop  SDFHx1_ASAP7_75t_L  1 low
+  flop  SDFHx1_ASAP7_75t_R  1 low
 }
 set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L
 set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
