@@ -765,6 +765,95 @@ The macros have a hold requirement of about 50 ps at their pins. Their clock
 is built to arrive about that much earlier than the registers' clock, which
 saves hold buffers at the macro inputs and helps the read path.
 
+Spare cells
+-----------
+
+Once the base layers are frozen, a functional fix can be made only in
+metal, by rewiring cells that are already placed. The layout therefore
+carries spare cells from its first tape-out, in small islands spread over
+the rows. They are placed after the timing-driven global placement and
+before repair and legalization, so the placer legalizes them with the
+design's cells. The stage is ``flow/spares.tcl`` with its settings in
+``flow/settings/spares.tcl``.
+
+Every register must lie within 20 um of an island, measured from the
+register's centre to the island's centre as Manhattan distance, which is
+about the length of the wire an ECO adds. On a square grid of pitch ``p``
+no point is farther than ``p`` from a grid point, so a grid of at most
+20 um meets the limit wherever rows are free. The core of 174.5 by 109.1 um
+takes 9 by 6 points at 19.4 by 18.2 um, which leaves at most 18.8 um. A
+point over a macro or its halo takes the nearest free site, within 10 um.
+Most fixes are expected in the control block, the register port and the
+queue, so each gets islands of its own, on a grid centred on the centroid of
+its cells: 16 um for ``u_control``, 6 um for ``u_control.u_regport`` and
+14 um for ``u_issue.u_queue``. A square of such a grid takes an island only
+when it holds at least 40 of the hierarchy's cells (10 for the register
+port) and no island lies within 5 um.
+
+Each island is two rows high and 3.0 um wide and holds the cells below.
+The PDK has no multiplexer cell, so an AO22 with a spare inverter on its
+select stands in for one.
+
+==========  ==========  =====  ========
+Cell        Master      Count  Inputs
+==========  ==========  =====  ========
+NAND2       NAND2x1     2      high
+NOR2        NOR2x1      2      low
+Inverter    INVx2       2      low
+Buffer      BUFx2       1      low
+AOI22       AOI22x1     1      low
+OAI22       OAI22x1     1      low
+XOR2        XOR2x1      1      low
+AO22        AO22x1      1      low
+Scan flop   SDFHx1      1      low
+Tie high    TIEHIx1     1
+Tie low     TIELOx1     1
+==========  ==========  =====  ========
+
+The gates are LVT and the flop RVT, so the SLVT share does not move. Every
+input is tied through the island's own tie cells, and every output is left
+open. NAND2 inputs are tied high and the others low, so that a NAND2 or
+NOR2 with one input moved is an inverter at once. The gates, the tie cells
+and the tie nets are ``dont_touch``, so that repair neither sizes nor
+removes them. The flop is not, because a ``dont_touch`` flop stops the
+clock tree stage. The clock tree stage's repair then turns an LVT flop into
+RVT, so the flop is RVT from the start.
+
+The spare flop has its clock, data, scan input and scan enable tied low and
+is on no scan chain. It holds no state until an ECO uses it, and a chain
+through it would only lengthen the shift. An ECO that uses it must either
+stitch it into a chain of the group whose clock it takes, or list it as off
+the chain with its reason, since the scan check counts every scan flop in
+use.
+
+Spare cells are counted apart from the design's cells. The stage writes
+``spare_cells.txt`` beside the placed database, with each island's centre
+and cells, and every own check and table sets a cell apart by the listed
+entry ``spare_*`` ("unused spare cells for metal-only ECOs, inputs tied,
+outputs open"), and only while its outputs are open. A spare that an ECO
+puts to use is therefore counted and checked as a design cell. The stage
+stops when a register lies beyond the limit or when the spares are not 1%
+to 2% of the standard cells. The target check measures the islands again
+on the legalized layout.
+
+The figures below are from the layout that the flow made at commit 90f2166
+in the spare cell trial build.
+
+===============================================  =====================
+Item                                             Figure
+===============================================  =====================
+Islands (grid, control, register port, queue)    76 (54, 6, 1, 15)
+Spare cells                                      1,064, 14 an island
+Share at placement                               1.89% of 56,230 cells
+Share of the final layout                        1.71% of 62,187 cells
+Largest register distance, placed and legalized  18.4 um and 18.4 um
+Mean register distance, all registers            7.6 um
+Mean register distance, control block            5.7 um
+Mean register distance, register port            3.6 um
+Mean register distance, queue                    6.6 um
+Largest legalized island, width plus height      4.3 um
+===============================================  =====================
+
 Budgets
 =======
 
