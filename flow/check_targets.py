@@ -313,6 +313,8 @@ def main():
     found = {name: value for name, value in design["components"].items() if unescape(name) in listed}
     check.expect(islands and len(found) == len(listed) and all(value[0] == listed[unescape(name)] for name, value in found.items()),
                  f"{len(found)} of {len(listed)} listed spare cells in {len(islands)} islands placed as listed")
+    unlisted = [name for name in apart if unescape(name) not in listed]
+    check.expect(not unlisted, f"every cell set apart is listed ({len(unlisted)} unlisted{', such as ' + unlisted[0] if unlisted else ''})")
     unused = [name for name in found if name in apart]
     check.expect(len(unused) == len(found), f"{len(unused)} of {len(found)} spare cells unused and set apart")
     standard = sum(1 for master, _, _, _ in design["components"].values()

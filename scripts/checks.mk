@@ -276,6 +276,17 @@ check-targets-fault: $(FLOW_BUILD)/3_place.def
 	  tail -3 $(CHECK_FAULTS)/targets/check.log; echo "targets fault: failed for another reason"; exit 1; \
 	fi
 
+# The target check on a spare list that keeps six islands, whose other cells
+# the layout then holds unlisted
+.PHONY: check-targets-spares-fault
+check-targets-spares-fault: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/spare_cells.txt
+	@mkdir -p $(CHECK_FAULTS)/targets_spares
+	@$(PYTHON) tests/cases/spares_islands_dropped.py $(FLOW_BUILD)/spare_cells.txt $(CHECK_FAULTS)/targets_spares/spare_cells.txt
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/targets_spares/check.log 'FAIL  every one of .* registers within' -- \
+	  $(PYTHON) flow/check_targets.py --def $(FLOW_BUILD)/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(CHECK_FAULTS)/targets_spares/spare_cells.txt
+	@grep -E '^FAIL' $(CHECK_FAULTS)/targets_spares/check.log
+
 # The spare cell stage on settings that set the islands too far apart, placed
 # afresh from the power grid in a folder of its own
 .PHONY: check-spares-fault
