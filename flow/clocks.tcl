@@ -130,11 +130,14 @@ proc mean_arrival {pins clock corner} {
   return [expr {$sum / $count}]
 }
 
+# Return the clock pins of the registers, but for the unused spare flops set
+# apart by the stage checks, whose clock pins are tied.
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
-    if {[string match SDF* $cell] || [string match DFF* $cell]} {
+    if {([string match SDF* $cell] || [string match DFF* $cell]) && \
+        [set_apart_reason [get_full_name [$pin instance]]] eq ""} {
       lappend pins $pin
     }
   }
