@@ -538,7 +538,7 @@ Scan
 Every register except the shift phase counter (``u_clock.phase``) is on one
 of 16 scan chains. The counter stays a plain flop because it sequences the
 group clocks while the chains shift, and it is cleared whenever ``scan_en``
-is 0.
+is 0. The unused spare flops are on no chain either (see `Spare cells`_).
 Chains ``4g`` to ``4g+3`` form group ``g`` and carry exactly the registers of
 ``gclk[g]``, with the register-port registers in group 0. The layout stitches
 the chains by location inside each group. In the RTL ``scan_in`` is unused and
