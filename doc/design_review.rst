@@ -356,3 +356,77 @@ last two columns give what was done and the run that covers it.
        lead is within its target at the fast corner (59.6 ps) and not at
        the slow one (110.0 ps); the sign-off timing is met with it.
      - Run record "Clock tree of the final layout" (run 9).
+
+Release 1.1 findings
+====================
+
+H1 to H5 came from reading release 1.0 (commit 293e25c) and one clean build
+of the main line after it (commit efdaaf3). H6 and after came from a review
+of the release 1.1 change (the clock structure, the macro clock branch and
+the spare cells) by a reviewer who had no part in it and was given only the
+requirements, the plan and the change, with the clock reports before and
+after and the spare-cell stage's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - High
+     - Shift hold at FF had 2.3 ps of slack on ``reg_wdata[4]`` into the
+       register port, less than the 4 to 6 ps by which chip-level timing
+       reads hold inside a block worse. The 87 register-port registers lagged
+       group 0 by 118 ps (SS) and 68 ps (FF) in shift, because the tree
+       builder delayed the port multiplexer's ``test_clk`` inputs by four
+       stages and the port's balancing delay came on top; ``test_clk`` skew
+       was 133.8 ps.
+     - Fixed in the clock tree stage, with no RTL change: the port root
+       stands beside the core root, both multiplexers take ``test_clk``
+       from one buffer, and the port is balanced by delays after its
+       multiplexer and ahead of it in one mode alone. The plan states a
+       block hold margin of 6 ps beyond the uncertainty, and the ECO aims
+       8 ps. On run 12 the port flops are 1.3 ps (SS) and 6.0 ps (FF) from
+       group 0's mean in shift, the largest group skew is 14.5 ps, and the
+       sign-off's worst hold is given in the run record "Release 1.1".
+     - Run records "Release 1.1 clocks" and "Release 1.1" (run 12).
+   * - H2
+     - Medium
+     - The macro clock lead was 110.0 ps at SS against the plan's
+       50 +- 15 ps, met only at FF (59.6 ps), because a lead of LVT cell
+       delay grows about 1.85 times from FF to SS.
+     - Fixed: the macro branch is RVT and the registers' delays SLVT, whose
+       delays scale differently, and the stage picks their numbers so that
+       both corners land in the window after routing. Run 12: 42.8 ps (SS)
+       and 44.4 ps (FF), every pin within 35 to 65 ps.
+     - Run record "Release 1.1 clocks" (run 12).
+   * - H3
+     - Medium
+     - The layout had no spare cells, so no functional fix could be made in
+       metal alone after the base layers are frozen.
+     - Fixed: 76 islands of 14 cells (1,064 cells, under 2% of the cells)
+       placed by query after global placement, every register within
+       20 um of one, denser over the control block, the register port and
+       the queue; counted apart by one listed entry in every own check;
+       a metal-only ECO procedure in the integration notes and the tools.
+     - Plan, section "Spare cells"; run record "Release 1.1" (run 12).
+   * - H4
+     - Low
+     - The README and the release notes named release 1.0 by a tag, which
+       does not land with the main line, so a reader could not find it.
+     - Fixed: each release is named by its commit (1.0 is 293e25c).
+     - README and release notes.
+   * - H5
+     - Medium
+     - ``make signoff`` stopped in the IR reports with no matplotlib after a
+       passing sign-off, since nothing installed it and the README named it
+       only for a hand-run script.
+     - Fixed: ``make python-deps`` checks every Python package that the
+       scripts import, installs what is missing, and fails naming each that
+       cannot be installed; it runs first in ``make signoff``.
+       ``make python-deps-fault`` shows it failing on such a package.
+     - Run record "Release 1.1".

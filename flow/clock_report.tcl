@@ -28,6 +28,22 @@ proc report_line {text} {
   puts $text
 }
 
+# Keep a target's verdict for the end of the report. A setting can be
+# overridden from the environment, which the fault run does.
+set verdicts {}
+proc target_limit {name} {
+  global $name
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return [set $name]
+}
+proc target {text value limit} {
+  global verdicts
+  lappend verdicts [format "target: %s %.1f ps against %.1f ps, %s" $text $value $limit \
+    [expr {$value <= $limit ? "met" : "missed"}]]
+}
+
 # Return the one clock at a clock pin and its insertion delay, the arrival
 # midway between early and late less the edge that starts the clock.
 proc insertion {pin corner} {
@@ -143,6 +159,8 @@ foreach pin [macro_pins] {
 report_line [format "macro clock lead: %d pins, %.1f to %.1f ps, mean %.1f ps against %.1f ps, %d within %.1f to %.1f ps" \
   [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [mean $leads] $MACRO_CLOCK_LEAD \
   $within $low $high]
+target "macro clock lead, largest distance of a pin from $MACRO_CLOCK_LEAD ps:" \
+  [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $MACRO_CLOCK_LEAD)}}]] $MACRO_CLOCK_TOLERANCE
 
 # What the lead buys: the worst slacks of the macro paths, hold and setup
 # into the macro inputs (write and read addresses, write data) and setup
@@ -205,6 +223,10 @@ dict for {group setting} $PORT_GROUPS {
     error "clock report: registers of the $group ports are not all on $clock"
   }
   report_line "port registers, $group: [llength $delays] on $clock, [spread $delays]"
+  if {$clock eq "reg_clk"} {
+    target "register-port registers in func, farthest from the core mean:" \
+      [tcl::mathfunc::max {*}[lmap delay $delays {expr {abs($delay - $core_mean)}}]] [target_limit CLOCK_TARGET_PORT_FUNC]
+  }
   report_line [format "port registers, %s: %.1f to %.1f ps from the core mean, mean %+.1f ps" $group \
     [expr {[tcl::mathfunc::min {*}$delays] - $core_mean}] [expr {[tcl::mathfunc::max {*}$delays] - $core_mean}] \
     [expr {[mean $delays] - $core_mean}]]
@@ -256,6 +278,8 @@ foreach group [lsort -integer [dict keys $groups]] {
   set by_clock [insertions_by_clock [dict get $groups $group] $corner]
   set delays [concat {*}[dict values $by_clock]]
   report_line "scan group $group in $mode: [llength $delays] flops on [join [lsort [dict keys $by_clock]] { and }], [spread $delays]"
+  target "scan group $group skew in $mode:" [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}] \
+    [target_limit CLOCK_TARGET_GROUP_SKEW]
   if {[dict size $by_clock] > 1} {
     foreach clock [lsort [dict keys $by_clock]] {
       set delays [dict get $by_clock $clock]
@@ -271,13 +295,31 @@ foreach group [lsort -integer [dict keys $groups]] {
     report_line [format "scan group %s in %s: register-port flops %.1f to %.1f ps from the other flops' mean, mean %+.1f ps" \
       $group $mode [expr {[tcl::mathfunc::min {*}$port] - $others_mean}] \
       [expr {[tcl::mathfunc::max {*}$port] - $others_mean}] [expr {[mean $port] - $others_mean}]]
+    target "register-port flops in $mode, farthest from the mean of group $group's others:" \
+      [tcl::mathfunc::max {*}[lmap delay $port {expr {abs($delay - $others_mean)}}]] [target_limit CLOCK_TARGET_PORT_SHIFT]
   }
 }
 
+# the targets last
+if {[llength $verdicts] != 7} {
+  error "clock report: [llength $verdicts] targets judged, 7 expected"
+}
+foreach verdict $verdicts {
+  report_line $verdict
+}
+set missed [llength [lsearch -all $verdicts "*, missed"]]
+report_line "targets: [expr {[llength $verdicts] - $missed}] met, $missed missed"
+
 # write the report whole, so that a failed run leaves none
 set report $BUILD_DIR/reports/clock_$corner.rpt
+if {[info exists ::env(CLOCK_REPORT_PATH)]} {
+  set report $::env(CLOCK_REPORT_PATH)
+}
 set stream [open $report.new w]
 puts $stream [join $lines "\n"]
 close $stream
 file rename -force $report.new $report
 puts "clock report: $corner written to $report"
+if {$missed > 0} {
+  error "clock report: $missed targets missed at the $corner corner"
+}

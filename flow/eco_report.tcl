@@ -298,11 +298,27 @@ lappend lines ""
 # every mode on the final database
 lappend lines "Every mode on $final (ps)"
 lappend lines [format "  %-8s %10s %10s %10s %10s  %s" mode "setup SS" "setup FF" "hold SS" "hold FF" "worst hold end"]
+set worst_hold ""
 foreach other {func shift capture} {
   set figures [expr {$other eq "func" ? $with : [read_summary $BUILD_DIR/reports/eco_timing_${final}_$other.txt]}]
   lappend lines [format "  %-8s %10.1f %10.1f %10.1f %10.1f  %s" $other [dict get $figures setup_slow] \
     [dict get $figures setup_fast] [dict get $figures hold_slow] [dict get $figures hold_fast] [dict get $figures hold_end]]
+  foreach corner $ROUTE_CORNERS {
+    set hold [dict get $figures hold_$corner]
+    if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+      set worst_hold [list $hold $other $corner]
+    }
+  }
 }
+# The block keeps its hold margin in every mode at both corners.
+set block_margin $BLOCK_HOLD_MARGIN
+if {[info exists ::env(BLOCK_HOLD_MARGIN)]} {
+  set block_margin $::env(BLOCK_HOLD_MARGIN)
+}
+lassign $worst_hold margin_hold margin_mode margin_corner
+set margin_met [expr {$margin_hold >= $block_margin}]
+lappend lines [format "  block hold margin: worst hold %.1f ps (%s, %s) against %.1f ps, %s" $margin_hold $margin_mode $margin_corner \
+  $block_margin [expr {$margin_met ? "met" : "missed"}]]
 lappend lines ""
 
 # hold cells of the test-mode rounds and their ends
@@ -412,7 +428,14 @@ lappend lines "  and for functional ends whether func hold needs them, with thei
 set lines [concat $lines [lsort $tree_table]]
 
 set path $BUILD_DIR/reports/eco_hold.rpt
+if {[info exists ::env(ECO_REPORT_PATH)]} {
+  set path $::env(ECO_REPORT_PATH)
+}
 set file [open $path w]
 puts $file [join $lines \n]
 close $file
 puts "eco report: written to $path"
+if {!$margin_met} {
+  error [format "eco report: worst hold %.1f ps in %s at %s, under the block hold margin of %.1f ps" $margin_hold \
+    $margin_mode $margin_corner $block_margin]
+}

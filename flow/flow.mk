@@ -55,6 +55,30 @@ endef
 
 .PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner clock-report flow-force
 .PHONY: views-faults views-lef-fault views-model-fault
+.PHONY: eco-report-fault clock-report-fault flow-faults
+
+# the flow's own target checks, each on a bad setting
+flow-faults: eco-report-fault clock-report-fault views-faults
+
+# The clock report must fail on a target that the layout misses.
+clock-report-fault: $(FLOW_BUILD)/reports/clock_slow.rpt
+	@mkdir -p $(FLOW_BUILD)/reports/faults
+	@if CLOCK_TARGET_GROUP_SKEW=5 CLOCK_REPORT_PATH=$(FLOW_BUILD)/reports/faults/clock_slow.rpt CLOCK_CORNER=slow \
+	    $(PNR) flow/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_fault.log 2>&1; then \
+	  echo "clock report: passed a group skew target of 5 ps"; exit 1; \
+	elif grep -q "targets missed" $(FLOW_BUILD)/logs/clock_report_fault.log; then \
+	  grep -h "missed" $(FLOW_BUILD)/logs/clock_report_fault.log | head -6; \
+	else tail -5 $(FLOW_BUILD)/logs/clock_report_fault.log; echo "clock report: failed for another reason"; exit 1; fi
+
+# The hold report must fail on a block margin that the layout does not keep.
+eco-report-fault: $(FLOW_BUILD)/reports/eco_hold.rpt
+	@mkdir -p $(FLOW_BUILD)/reports/faults
+	@if BLOCK_HOLD_MARGIN=30 ECO_REPORT_PATH=$(FLOW_BUILD)/reports/faults/eco_hold.rpt REPORT_STAGE=5_eco REPORT_MODE=func \
+	    $(PNR) flow/eco_report.tcl > $(FLOW_BUILD)/logs/eco_report_fault.log 2>&1; then \
+	  echo "eco report: passed a block hold margin of 30 ps"; exit 1; \
+	elif grep -q "under the block hold margin" $(FLOW_BUILD)/logs/eco_report_fault.log; then \
+	  grep -h "under the block hold margin" $(FLOW_BUILD)/logs/eco_report_fault.log | head -1; \
+	else tail -5 $(FLOW_BUILD)/logs/eco_report_fault.log; echo "eco report: failed for another reason"; exit 1; fi
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb

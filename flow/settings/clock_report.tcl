@@ -8,3 +8,12 @@ dict set PORT_GROUPS dispatch {clk {disp_valid* disp_uop* disp_credit*}}
 dict set PORT_GROUPS "load return" {clk {ld_valid* ld_tag* ld_data*}}
 dict set PORT_GROUPS "results and completion" {clk {res_valid* res_tag* res_data* cmp_valid* cmp_rob* cmp_status*}}
 dict set PORT_GROUPS "register port" {reg_clk {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}}
+
+# Targets on the routed layout at each corner, from the plan: each scan
+# group's skew in shift, the register-port flops from the mean of group 0's
+# other flops in shift and from the core registers' mean in func (every
+# flop), and the macro clock lead at every macro pin (MACRO_CLOCK_LEAD and
+# MACRO_CLOCK_TOLERANCE of the clock tree settings). A miss fails the report.
+set CLOCK_TARGET_GROUP_SKEW 30
+set CLOCK_TARGET_PORT_SHIFT 20
+set CLOCK_TARGET_PORT_FUNC 20

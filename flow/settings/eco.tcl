@@ -6,8 +6,9 @@
 # alone. This stage's hold has come within 2 ps of the sign-off's on the
 # routed layouts (run 9: 0.8 against 2.3 ps in shift, 16.9 against 16.6 ps in
 # func), so it aims 2 ps past that.
+set BLOCK_HOLD_MARGIN 6
 set ECO_SETUP_MARGIN 0
-set ECO_HOLD_MARGIN 8
+set ECO_HOLD_MARGIN [expr {$BLOCK_HOLD_MARGIN + 2}]
 
 # rounds: database written, database read, constraints in place of the flow's, ends repaired
 set ECO_ROUNDS {}
