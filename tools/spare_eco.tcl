@@ -171,8 +171,26 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+file delete -force $out/drc.rpt
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $ROUTE_END_ITERATION -or_seed $ROUTE_SEED -verbose 1
-check_antennas -report_file $out/antenna.rpt
+tee -variable antenna_log [list check_antennas -report_file $out/antenna.rpt]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+  error "spare eco: the antenna check gave no count"
+}
+if {$antenna_nets > 0} {
+  error "spare eco: $antenna_nets nets break the antenna rule, see $out/antenna.rpt"
+}
+
+# every touched net with two pins or more must carry a wire again
+set unrouted {}
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "spare eco: [llength $unrouted] touched nets have no wire, such as [lindex $unrouted 0]"
+}
 
 # no cell may have moved, changed or come and gone
 set changed 0
@@ -186,11 +204,11 @@ foreach inst [$block getInsts] {
 if {$changed > 0 || [llength [$block getInsts]] != [dict size $before]} {
   error "spare eco: $changed cells moved, changed or added, and the ECO is metal-only"
 }
-set violations 0
-if {[file exists $out/drc.rpt]} {
-  set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.rpt]]]]
+if {![file exists $out/drc.rpt]} {
+  error "spare eco: the router wrote no violation report"
 }
-puts "spare eco: no cell moved, $violations routing violations"
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.rpt]]]]
+puts "spare eco: no cell moved, $violations routing violations, no antenna violation, every touched net routed"
 if {$violations > 0} {
   error "spare eco: $violations routing violations, see $out/drc.rpt"
 }
