@@ -815,10 +815,12 @@ takes 9 by 6 points at 19.4 by 18.2 um, which leaves at most 18.8 um. A
 point over a macro or its halo takes the nearest free site, within 10 um.
 Most fixes are expected in the control block, the register port and the
 queue, so each gets islands of its own, on a grid centred on the centroid of
-its cells: 16 um for ``u_control``, 6 um for ``u_control.u_regport`` and
-14 um for ``u_issue.u_queue``. A square of such a grid takes an island only
-when it holds at least 40 of the hierarchy's cells (10 for the register
-port) and no island lies within 5 um.
+its registers: 16 um for ``u_control``, 6 um for ``u_control.u_regport``
+and 14 um for ``u_issue.u_queue``. A square of such a grid takes an island
+only when it holds at least 40 of the hierarchy's registers (10 for the
+register port) and no island lies within 5 um. The flat netlist keeps the
+hierarchy's name on its registers alone, so the registers stand for the
+hierarchy's logic.
 
 Each island is two rows high and 3.0 um wide and holds the cells below.
 The PDK has no multiplexer cell, so an AO22 with a spare inverter on its
@@ -851,10 +853,10 @@ RVT, so the flop is RVT from the start.
 
 The spare flop has its clock, data, scan input and scan enable tied low and
 is on no scan chain. It holds no state until an ECO uses it, and a chain
-through it would only lengthen the shift. An ECO that uses it must either
-stitch it into a chain of the group whose clock it takes, or list it as off
-the chain with its reason, since the scan check counts every scan flop in
-use.
+through it would only lengthen the shift. An ECO that uses it must stitch
+it into a chain of the group whose clock it takes, since the scan check
+counts every scan flop in use and sets a spare apart only while its outputs
+are open.
 
 Spare cells are counted apart from the design's cells. The stage writes
 ``spare_cells.txt`` beside the placed database, with each island's centre
