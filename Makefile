@@ -34,7 +34,7 @@ ci:
 .PHONY: layout slack signoff ir-reports python-deps python-deps-fault
 
 # the whole layout, GDS and hand-off views
-layout: finish final-picture ir-floorplan views clock-report
+layout: finish final-picture ir-floorplan views clock-report check-targets-final
 
 # setup, hold and electrical checks on the routed layout
 slack: $(FLOW_BUILD)/6_final.def

@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--floorplan-report", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--spares", required=True, help="spare cell list of the placement")
+    parser.add_argument("--final", action="store_true",
+                        help="the routed layout, whose fill cells leave the placed utilization unmeasured")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -165,8 +167,11 @@ def main():
     core_area = (core_x2 - core_x1) * (core_y2 - core_y1) / dbu / dbu
     placed = 100 * area / core_area
     limit = 100 * float(settings["PLACE_DENSITY"])
-    check.expect(target <= placed <= limit, f"placed utilization {placed:.1f}% between {target:.0f}% and {limit:.0f}%, "
-                 f"and {100 * apart_area / core_area:.1f}% more in cells set apart")
+    if args.final:
+        print(f"skip  placed utilization: the routed layout holds fill cells ({placed:.1f}% with them)")
+    else:
+        check.expect(target <= placed <= limit, f"placed utilization {placed:.1f}% between {target:.0f}% and {limit:.0f}%, "
+                     f"and {100 * apart_area / core_area:.1f}% more in cells set apart")
 
     # macros: count, grid, orientation, columns and halos
     check.expect(len(macros) == 12, f"{len(macros)} macros")

@@ -53,7 +53,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: floorplan pdn ir-floorplan place place-picture check-targets layout-place cts route eco finish final-picture views view-corner clock-report flow-force
+.PHONY: floorplan pdn ir-floorplan place place-picture check-targets check-targets-final layout-place cts route eco finish final-picture views view-corner clock-report flow-force
 .PHONY: views-faults views-lef-fault views-model-fault
 .PHONY: eco-report-fault clock-report-fault flow-faults
 
@@ -249,6 +249,14 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/stamps/picture.sha
 	@echo "picture of the placed layout"
 	@PICTURE_DEF=$(FLOW_BUILD)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+# The spare islands and the chains again on the routed layout, which is the
+# one that an ECO starts from.
+check-targets-final: $(FLOW_BUILD)/6_final.def $(CHECK_INPUTS)
+	$(PYTHON) flow/check_targets.py --final --def $(FLOW_BUILD)/6_final.def --chains $(FLOW_BUILD)/scan_chains.txt \
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
+	  > $(FLOW_BUILD)/reports/targets_final.rpt || { grep -v "^ok" $(FLOW_BUILD)/reports/targets_final.rpt; exit 1; }
+	@grep -E "spare|island|passed" $(FLOW_BUILD)/reports/targets_final.rpt
 
 check-targets: $(CHECK_INPUTS)
 	$(PYTHON) flow/check_targets.py --def $(FLOW_BUILD)/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
