@@ -868,8 +868,10 @@ stops when a register lies beyond the limit or when the spares are not 1%
 to 2% of the standard cells. The target check measures the islands again
 on the legalized layout.
 
-The figures below are from the layout that the flow made at commit 90f2166
-in the spare cell trial build.
+The figures below are from the final layout, run 12, the flow at commit
+eb6f592: the spare-cell stage's report on the placed layout, and the target
+check on the placed and on the routed layout (``make check-targets`` and
+``make check-targets-final``).
 
 ===============================================  =====================
 Item                                             Figure
@@ -877,14 +879,21 @@ Item                                             Figure
 Islands (grid, control, register port, queue)    76 (54, 6, 1, 15)
 Spare cells                                      1,064, 14 an island
 Share at placement                               1.89% of 56,230 cells
-Share of the final layout                        1.71% of 62,187 cells
-Largest register distance, placed and legalized  18.4 um and 18.4 um
+Share of the routed layout                       1.67% of 63,604 cells
+Largest register distance, placed and routed     18.4 um and 18.4 um
 Mean register distance, all registers            7.6 um
 Mean register distance, control block            5.7 um
 Mean register distance, register port            3.6 um
 Mean register distance, queue                    6.6 um
-Largest legalized island, width plus height      4.3 um
+Largest island, width plus height, placed        4.3 um
+Largest island, width plus height, routed        8.0 um
 ===============================================  =====================
+
+The spares are placed, not fixed, so the clock tree stage's and the
+repairs' legalization may move them; the routed layout is therefore
+measured again. Against the trial without spares (run 11), the spares cost
+33 ps of setup at global route after repair (-8.1 against +24.8 ps) and
+14.6 ps on the routed layout (+25.7 against +40.3 ps).
 
 Budgets
 =======
