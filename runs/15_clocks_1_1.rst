@@ -94,7 +94,8 @@ What the lead buys
 
 Worst slacks of the macro paths in func, from the clock report: hold and
 setup into the macro inputs (addresses, write enables, write data) and
-setup from the macro outputs (read data).
+setup from the macro outputs (read data). They rest on the typical-only
+macro view and are estimates.
 
 =============================  ===============  ===============
 Path (ps)                      Run 9 (SS / FF)  Run 12 (SS / FF)
