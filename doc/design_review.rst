@@ -392,7 +392,7 @@ after and the spare-cell stage's report.
        block hold margin of 6 ps beyond the uncertainty, and the ECO aims
        8 ps. On run 12 the port flops are 1.3 ps (SS) and 6.0 ps (FF) from
        group 0's mean in shift, the largest group skew is 14.5 ps, and the
-       sign-off's worst hold is given in the run record "Release 1.1".
+       sign-off's worst hold is +17.5 ps (shift and capture, FF).
      - Run records "Release 1.1 clocks" and "Release 1.1" (run 12).
    * - H2
      - Medium
@@ -430,3 +430,87 @@ after and the spare-cell stage's report.
        cannot be installed; it runs first in ``make signoff``.
        ``make python-deps-fault`` shows it failing on such a package.
      - Run record "Release 1.1".
+   * - H6
+     - High
+     - No layout carried the clock change, the spares and the 8 ps ECO aim
+       together, and none had hold figures, so the shift hold fix was
+       unproven; the change also moves the register-port flops level with
+       group 0 in shift, which takes 55 to 70 ps of hold from the chain
+       links between them.
+     - Run: run 12 carries all of it. The sign-off's worst hold is +17.5 ps
+       (shift and capture at FF), +24.8 ps in func, and the ECO's shift
+       round needed no cell.
+     - Run record "Release 1.1" (run 12).
+   * - H7
+     - Medium
+     - The 6 ps block margin was only an aim of the ECO; on run 9 the ECO
+       had ended 2.2 ps short of its own aim and the flow went on.
+     - Fixed: the ECO hold report fails when any mode at SS or FF is under
+       the margin. ``make eco-report-fault`` shows it failing on a 30 ps
+       margin.
+     - ``make layout`` on run 12 (12.6 ps against 6 ps, met).
+   * - H8
+     - Medium
+     - The clock stages only warn on a miss; the port balance has no
+       allowance for routing and one delay cell, which cannot change the
+       gap between corners, so a layout with a larger routing shift could
+       break the 20 ps targets unseen.
+     - Fixed in part: the clock report now judges each target of the plan
+       at both corners and fails on a miss (``make clock-report-fault``).
+       No allowance or second cell was added, since run 12's routed gaps
+       are 6.8 ps at most against 20 ps; a miss now stops the flow.
+     - Run record "Release 1.1 clocks" (run 12).
+   * - H9
+     - Medium
+     - The metal-only ECO's steps 6 and 7 are done by hand, so a clean
+       ``make signoff`` rebuilds the unpatched layout, and the target check
+       never sees a patched one.
+     - Open: the integration notes require the first ECO to commit its edit
+       list and RTL change and to make the patched layout a stage of the
+       flow with its own sign-off configuration.
+     - Integration notes, section "Metal-only ECO on spare cells".
+   * - H10
+     - Medium
+     - ``make spare-eco`` passed with no violation report, with antenna
+       violations and with a touched net left unrouted.
+     - Fixed: each of those now stops it. The inverter pair still routes
+       clean on run 12. The new stops were not seen to fail on a bad input.
+     - ``make spare-eco`` with ``tests/eco/spare_inverter_pair.edit`` on
+       run 12.
+   * - H11
+     - Low
+     - The plan offered to list a used spare flop as off the chains, but the
+       checks set apart only spares with open outputs, so the scan check
+       would fail on it.
+     - Fixed in the plan and the integration notes: a used spare flop must
+       be stitched.
+     - Plan, section "Spare cells".
+   * - H12
+     - Medium
+     - The spares had not been through the sign-off, which sees them as
+       design cells: 76 unclocked flops, 912 open outputs and tie nets of
+       about 25 loads each.
+     - Run: the sign-off of run 12 passed with no entry for the spares,
+       electrical and constrained checks included.
+     - Run record "Release 1.1" (run 12).
+   * - H13
+     - Low
+     - The spare reach was measured on the placed layout only, while later
+       legalizations move the unfixed spares (1.6 um of margin).
+     - Fixed: ``make check-targets-final`` measures the routed layout too:
+       18.42 um at most on run 12, with islands spread to 8.0 um.
+     - ``make layout`` on run 12.
+   * - H14
+     - Low
+     - The dense spare regions are found from the hierarchy's registers, not
+       its cells, because the flat netlist names only registers.
+     - Fixed in the plan's text; the query is kept.
+     - Plan, section "Spare cells".
+   * - H15
+     - Low
+     - The plan's scan section still put every register but the phase
+       counter on a chain; the macro-path slacks were not marked as
+       estimates; the integration notes kept run 9's clock arrivals; some
+       spare figures came from a trial layout.
+     - Fixed: each text now gives run 12 and marks the estimates.
+     - Plan, integration notes, run record "Release 1.1 clocks".

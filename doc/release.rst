@@ -1,13 +1,115 @@
-=====================
-Koshi-IEX release 1.0
-=====================
+====================
+Koshi-IEX releases
+====================
 
-Release 1.0 is the commit tagged ``release-1.0``. It hands Koshi-IEX to
+Each release is named by its commit on the main line.
+
+Release 1.1
+===========
+
+Release 1.1 is the commit whose message begins "Release 1.1", the first
+commit after 3258f63 that changes these notes; the run record "Release 1.1"
+gives its hash with the verdicts of its clean build. It hands the same
+frozen RTL (commit 79e81c5) to chip integration, from the same floorplan,
+M7 bands and bump map as release 1.0, with a new clock structure and spare
+cells. Release 1.0, commit 293e25c, stays buildable from its commit.
+
+What changed and why
+--------------------
+
+* Register-port clock in the test modes. In 1.0 the 87 register-port
+  registers lagged group 0 by 118 ps (SS) and 68 ps (FF) in shift, which
+  left 2.3 ps of shift hold at FF. The tree builder had delayed the port
+  multiplexer's ``test_clk`` inputs while the port branch was still
+  shallow, and the port's balancing delay added to that. The port root
+  now stands beside the core root, both multiplexers take ``test_clk``
+  from one buffer, and the port root is balanced by delays that act in
+  both modes or in one. No RTL changed.
+* Block hold margin. The plan states 6 ps of hold beyond the 8 ps
+  uncertainty, in every mode at SS and FF, for flat chip-level timing. The
+  routed ECO aims 8 ps and its hold report fails under 6 ps.
+* Macro clock lead. A lead of LVT cell delay grows 1.85 times from FF to
+  SS, so 1.0's lead was 110.0 ps at SS. The macro branch is now RVT and
+  the registers' delays SLVT, in numbers that put the routed lead inside
+  50 +- 15 ps at both corners.
+* Spare cells. 76 islands of 14 cells (1,064 cells) for metal-only ECOs,
+  every register within 20 um of one, with the ECO procedure in the
+  integration notes and ``make spare-eco``. The own checks count the
+  spares apart by one listed entry.
+* Build dependencies. ``make signoff`` first checks the Python packages
+  that the scripts import, installs what is missing, and fails naming any
+  that cannot be installed (``make python-deps``).
+* Checks on the plan's targets. The clock report fails on a missed clock
+  target, and the target check also measures the routed layout.
+
+Figures before and after
+------------------------
+
+Release 1.0 is run 9; release 1.1 is run 12, the flow at commit eb6f592,
+judged by a whole sign-off run (run records "Release 1.1 clocks" and
+"Release 1.1").
+
+============================================  =============  =============
+Figure                                        1.0 (run 9)    1.1 (run 12)
+============================================  =============  =============
+Setup slack, worst of every mode (SS)         +26.3 ps       +40.7 ps
+Hold slack, worst of every mode and corner    +2.3 ps        +17.5 ps
+Register-port flops from group 0, shift       +118.3 ps      -1.3 ps (SS),
+                                              (SS)           -6.0 ps (FF)
+Largest scan group skew, shift (SS)           123.9 ps       14.5 ps
+Macro clock lead, SS / FF                     110.0 / 59.6   42.8 / 44.4
+Spare cells                                   none           1,064 in 76
+                                                             islands
+Static drop VDD / VSS                         1.99 / 1.67%   1.99 / 1.67%
+Workload power                                102.3 mW       102.8 mW
+Cell area                                     7,897 um2      8,102 um2
+Placed cells                                  61,606         63,604, of
+                                                             them 1,064
+                                                             spares
+SLVT share of the final netlist               3.52%          3.73%
+Shift drop VDD, 13.78% of flops switching     0.245%         0.211%
+============================================  =============  =============
+
+What is signed off
+------------------
+
+``make signoff`` from a clean checkout of the release commit, with
+``build/`` linked to an empty cache folder, runs every stage, the whole
+sign-off run, the project's own checks and the IR reports, and the release
+bars are then checked with ``signoff run signoff/koshi_iex.toml
+--release``. Both verdicts are in the run record "Release 1.1". Nothing is
+on the sign-off configuration's pending list.
+
+What stays open
+---------------
+
+* The static drop figures hold for the bump sites of the integration notes'
+  bump table. The chip must place every instance on those sites, or rerun
+  the IR check with its own sites.
+* The macro views are typical only, so paths through the macros, the macro
+  power and the IR drop are estimates.
+* Capture power is not measured, and the timing models were read back only
+  by the timer that wrote them.
+* The metal-only ECO's last steps (views, own checks and sign-off on the
+  patched layout) are done by hand and were not run; the first ECO is to
+  make the patched layout a stage of the flow.
+* The port balance has no allowance for routing and one delay cell; the
+  clock report stops the flow if a layout misses a clock target.
+* Mutants 2, 3 and 16 of the 30 over all modules survive the testbench
+  and are argued to be uncatchable (run record "Surviving mutants after
+  release 1.0"). Mutant 104 of the control logic is caught only by an
+  extra bench run, which a release run does not count. The whole run of
+  run 12 caught 27 of 30 and 20 of 20.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 293e25c. It hands Koshi-IEX to
 chip integration as one flat hard block, ``koshi_iex``, in ASAP7 at
 900 MHz.
 
 What 1.0 contains
-=================
+-----------------
 
 * The RTL, frozen at commit 79e81c5, with its testbench, reference model and
   macro model.
@@ -27,8 +129,8 @@ What 1.0 contains
 The final layout is run 9, the flow at commit 582fab0; later commits up to
 the release change the hand-off reports and documents, not the layout.
 
-What is signed off
-==================
+What is signed off in 1.0
+-------------------------
 
 ``make signoff`` from a clean checkout of the release commit, with
 ``build/`` linked to an empty cache folder, runs every stage, the whole
@@ -49,8 +151,8 @@ switching on one edge); and the SLVT share (3.52%). Shift hold is repaired
 on the scan-in pins alone, and the test-mode repair costs no functional
 setup.
 
-What stays open
-===============
+What stays open in 1.0
+----------------------
 
 Nothing is listed in the sign-off configuration's pending list. These
 stand outside the sign-off:

@@ -70,18 +70,18 @@ run 10. Both were trials without spare cells, from the placement of the
 release 1.0 flow. Run 12 is the final layout, at commit eb6f592, with the
 spare cells.
 
-=====================================  =============  =============  =============  =============
-Figure (routed, SS / FF, ps)           Run 9          Run 10         Run 11         Run 12
-=====================================  =============  =============  =============  =============
-Macro lead at the tree stage           \-             62.9 / 39.8    23.0 / 27.8    20.6 / 25.4
-Macro lead, routed                     110.0 / 59.6   87.6 / 59.9    46.4 / 47.6    42.8 / 44.4
-Port flops from group 0, shift         +118.3 / +67.7 -8.1 / -9.4    +13.7 / +1.6   -1.3 / -6.0
-Port flops from the core mean, func    -10.8 / -6.3   -5.5 / +4.0    +7.4 / +11.7   -2.6 / +2.4
-Group 0 skew, shift                    123.9 / 74.1   13.2 / 14.4    20.8 / 13.0    12.9 / 13.7
-Largest group skew, shift              123.9 / 74.1   20.8 / 18.8    27.4 / 24.6    14.5 / 13.7
-``test_clk`` skew, shift               133.8 / 83.7   25.4 / 24.9    30.6 / 32.0    24.6 / 20.1
-``clk`` register mean, func            408.7 / 228.6  427.8 / 243.5  504.1 / 289.8  498.5 / 285.0
-=====================================  =============  =============  =============  =============
+=====================================  ===============  ===============  ===============  ===============
+Figure (routed, SS / FF, ps)           Run 9            Run 10           Run 11           Run 12
+=====================================  ===============  ===============  ===============  ===============
+Macro lead at the tree stage           \-               62.9 / 39.8      23.0 / 27.8      20.6 / 25.4
+Macro lead, routed                     110.0 / 59.6     87.6 / 59.9      46.4 / 47.6      42.8 / 44.4
+Port flops from group 0, shift         +118.3 / +67.7   -8.1 / -9.4      +13.7 / +1.6     -1.3 / -6.0
+Port flops from the core mean, func    -10.8 / -6.3     -5.5 / +4.0      +7.4 / +11.7     -2.6 / +2.4
+Group 0 skew, shift                    123.9 / 74.1     13.2 / 14.4      20.8 / 13.0      12.9 / 13.7
+Largest group skew, shift              123.9 / 74.1     20.8 / 18.8      27.4 / 24.6      14.5 / 13.7
+``test_clk`` skew, shift               133.8 / 83.7     25.4 / 24.9      30.6 / 32.0      24.6 / 20.1
+``clk`` register mean, func            408.7 / 228.6    427.8 / 243.5    504.1 / 289.8    498.5 / 285.0
+=====================================  ===============  ===============  ===============  ===============
 
 Targets: in shift each group's skew within 30 ps and the port flops within
 20 ps of group 0's mean; in func the port flops within 20 ps of the core
@@ -129,8 +129,21 @@ Hold
 
 The ECO's hold report on run 12 reads func 25.5 ps, shift 12.6 ps and
 capture 16.4 ps at FF, and 25.7 ps of functional WNS at SS with and without
-the test-mode rounds. The sign-off figures of run 12 are in the run record
-"Release 1.1".
+the test-mode rounds. The sign-off run of run 12 reads, in ps:
+
+=======  ========  ========  ========  ========
+Mode     Setup SS  Setup FF  Hold SS   Hold FF
+=======  ========  ========  ========  ========
+func     +40.7     +344.3    +62.7     +24.8
+shift    +1,009.8  +1,061.2  +46.6     +17.5
+capture  +1,009.8  +1,061.2  +45.1     +17.5
+=======  ========  ========  ========  ========
+
+Every hold slack keeps the 6 ps block margin beyond the 8 ps uncertainty.
+Run 9 read +2.3 ps in shift at FF, at ``reg_wdata[4]``; run 12's worst
+shift hold is +17.5 ps, from ``read_hold[14]`` to ``reg_rdata[14]`` inside
+the register port. The run record
+"Release 1.1" gives the whole sign-off run.
 
 What was not run
 ----------------

@@ -116,10 +116,40 @@ estimates.
      - `Closure run <12_closure.rst>`__, `Shift hold on the scan-in pins <08_shift_hold.rst>`__,
        `Clock tree of the final layout <11_clock_tree.rst>`__, `Hand-off views <09_views.rst>`__,
        `Release 1.0 <13_release.rst>`__ (``make signoff`` from clean checkouts: the same figures)
+   * - 10
+     - uncommitted: d7d1e94 without the lowered aim and the search
+     - routed, ECO per mode, GDS, clock report; no spare cells
+     - +22.9 (global route after repair); +35.8 (flow, extracted)
+     - 0
+     - +12.0 (flow, before the ECO)
+     - none short of tracks
+     - 0
+     - \-
+     - `Release 1.1 clocks <15_clocks_1_1.rst>`__
+   * - 11
+     - d7d1e94
+     - routed, ECO per mode, GDS, clock report; no spare cells; sign-off slack, electrical and clocks
+     - +24.8 (global route after repair); +40.3 (flow, extracted); sign-off setup +49.6
+     - 0
+     - +11.0 (flow, after the ECO); sign-off hold +21.2
+     - none short of tracks
+     - 0
+     - \-
+     - `Release 1.1 clocks <15_clocks_1_1.rst>`__
+   * - 12
+     - eb6f592
+     - routed, ECO per mode, GDS, views, with spare cells (final layout of release 1.1); whole sign-off
+     - -8.1 (global route after repair); +25.7 (flow, extracted); sign-off setup +40.7
+     - 0
+     - +8.0 (flow, func round); +12.6 (flow, every mode at FF); sign-off hold +17.5
+     - none short of tracks
+     - 0
+     - 8,102, the 1,064 spare cells included
+     - `Release 1.1 clocks <15_clocks_1_1.rst>`__, `Release 1.1 <16_release_1_1.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``) from the final database of run 9 and reduced to 640
-pixels wide for the repository. The record "Surviving mutants after release 1.0" (``14_mutants.rst``)
+``flow/picture.tcl``) from the final database of run 12 and reduced to 640
+pixels wide and 64 colours for the repository. The record "Surviving mutants after release 1.0" (``14_mutants.rst``)
 covers testbench work after the release, with no layout run.
 ``signoff.csv`` holds the main figures of
 the last whole sign-off run, written by the sign-off command's ``--record``.

@@ -1,0 +1,58 @@
+Release 1.1
+===========
+
+This record gives the sign-off runs of release 1.1: the whole sign-off run
+of run 12 in the work tree, then ``make signoff`` from a clean checkout of
+the release commit and the release run of the sign-off command on that
+build. A clean checkout is a fresh clone of the repository beside the
+project, with ``build/`` linked by hand to an empty folder under
+``/var/cache``, so that every stage runs from the sources.
+
+Whole sign-off run of run 12
+----------------------------
+
+Run 12 is the layout that ``make layout`` made at commit eb6f592, with the
+spare cells, the new clock structure and the 8 ps ECO aim. ``make layout``
+ran again at commit a8dad8a, whose settings file of the ECO names the block
+margin, and wrote a final DEF and netlist equal byte for byte to the first.
+On it, ``signoff run signoff/koshi_iex.toml -j 8 --record`` ran from 19:20
+to 20:13 UTC on 2026-12-23 with exit code 0::
+
+    SIGNOFF PASS koshi_iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the run's figures to ``signoff.csv``, so the record
+check was not compared in this run. Then ``make check-own`` ended with
+"own checks: 7 passed, 0 failed" and ``make ir-reports`` wrote both IR
+reports. The summary, the worst path of each mode, corner and check, the
+drops and the own checks' figures are in ``excerpts/signoff_run12.txt``.
+
+==========================================  ================================
+Figure                                      Run 12
+==========================================  ================================
+Setup slack, worst (func, SS)               +40.7 ps
+Hold slack, worst (shift and capture, FF)   +17.5 ps
+Hold slack, func at FF                      +24.8 ps
+Static drop VDD / VSS                       1.9933% (13.95 mV) / 1.667%
+                                            (11.67 mV)
+Workload power, of it in the macros         102.790 mW, 82.231 mW
+Cell area, placed cells                     8,101.89 um2, 63,604 (1,064
+                                            spare cells among them)
+Wire length, vias                           708,554 um, 854,905
+DRC, router violations                      0, 0
+Lines, branches                             100%, 100%
+Mutants, all modules and control logic      27 of 30, 20 of 20
+Shift drop VDD / VSS, shift power           0.211% / 0.157%, 5.740 mW
+Scan flops switching at most                13.78%
+SLVT share of the design cells              3.73% of 62,540
+BIST signature                              6F0B529B15D0A6ED
+Four-state reset                            0 failures of 3,880 checks
+==========================================  ================================
+
+The mutant figures count the extra bench run of the configuration, which
+catches mutant 104; a release run counts only the design's own runs.
+
+Clean checkout of the release commit
+------------------------------------
+
+The clean-checkout runs of the release commit follow in a later commit of
+this record, which names the release commit's hash.

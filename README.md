@@ -12,51 +12,54 @@ full scan in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 9, the final layout: the twelve
-macros in four columns, each with an M7 band beside it that the top level
-keeps for its buses, the queue in the middle third and a cluster on each
-side.
+The picture is the routed layout of run 12, the final layout of release
+1.1: the twelve macros in four columns, each with an M7 band beside it that
+the top level keeps for its buses, the queue in the middle third and a
+cluster on each side.
 
-**Status: signed off; release 1.0 is the commit tagged `release-1.0`**
-([doc/release.rst](doc/release.rst)). The RTL is frozen at commit 79e81c5.
-The final layout, run 9, is the flow at commit 582fab0. `make signoff` from
-a clean checkout of the release commit (293e25c) ended in SIGNOFF PASS at
-koshi_iex with all seven of the project's own checks passing, and
-`signoff run signoff/koshi_iex.toml --release` on that build ended in
-SIGNOFF PASS ([runs/13_release.rst](runs/13_release.rst)). The commits after
-the release add testbench tests for two surviving mutants and their record;
-they were judged with the sign-off command's bench, coverage and mutants
-checks only, and the layout and its sign-off are those of the release.
-Nothing is listed in
-[signoff/pending](signoff/pending). What stays open outside the sign-off is
-listed under "Open" below.
+**Status: release 1.1, signed off** ([doc/release.rst](doc/release.rst)).
+Release 1.1 is the commit whose message begins "Release 1.1", the first
+after 3258f63 that changes the release notes; the run record
+[Release 1.1](runs/16_release_1_1.rst) names its hash with the verdicts of
+`make signoff` from a clean checkout of it and of
+`signoff run signoff/koshi_iex.toml --release` on that build. Release 1.0
+is commit 293e25c. The RTL is frozen at commit 79e81c5. The final layout,
+run 12, is the flow at commit eb6f592; its whole sign-off run in the work
+tree ended in SIGNOFF PASS with 28 checks passing, and all seven of the
+project's own checks passed ([excerpt](runs/excerpts/signoff_run12.txt)).
+Nothing is listed in [signoff/pending](signoff/pending). What stays open
+outside the sign-off is listed under "Open" below.
 
 ## Targets and results
 
-Figures come from run 9: the layout that the flow made at commit 582fab0,
-judged by the sign-off command with the configuration of that commit (run
-record [Closure run](runs/12_closure.rst)), unless the row names another
-run. [runs/README.rst](runs/README.rst) has the runs table and a record of
-each run that decided something.
+Figures come from run 12: the layout that the flow made at commit eb6f592,
+judged by the sign-off command with the configuration of commit e426ebe,
+unchanged since, and by the project's own checks and the flow's reports on
+the same layout, unless the row names another run.
+[runs/README.rst](runs/README.rst) has the runs table and a record of each
+run that decided something.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | Measured (run 12, commit eb6f592) | Status |
 |---|---|---|---|
 | Throughput on independent work | 4.0 issues a cycle | 4.000 (`test=workload`) | met |
 | Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted on every such micro-op in the bench | met |
-| Clock at SS, 0.63 V, 100 C | 1.111 ns | setup slack +26.3 ps at SS, the worst of every mode and corner | met |
-| Hold, slow and fast corners, every mode | 0 ps or more, 8 ps uncertainty | hold slack +2.3 ps (shift, FF); func +16.6 ps, capture +11.9 ps | met |
+| Clock at SS, 0.63 V, 100 C | 1.111 ns | setup slack +40.7 ps at SS, the worst of every mode and corner | met |
+| Hold, slow and fast corners, every mode | 0 ps or more with 8 ps uncertainty, and the plan's 6 ps block margin | worst +17.5 ps (shift and capture, FF); func +24.8 ps | met |
 | Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | constraints checked by the sign-off sdc check; port register skew within the limit (clocks 30 of 30) | met |
-| Cells | about 48,000 | 47,735 after synthesis at depth 30 | met |
-| SLVT share | at most 28% of cells | 3.52% of the final netlist (check-slvt) | met |
-| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99% VDD, 1.67% VSS at 102.3 mW (estimate: typical-only macro view) | met |
-| Shift static IR | 3%, at most 30% of scan flops switching | 0.245% VDD, 0.192% VSS at 5.70 mW, 13.78% switching (check-shift-ir) | met |
-| Shift hold on the scan-in pins, no functional setup lost | closed | shift round needs no cell; functional WNS +17.6 ps with and without the test-mode rounds ([record](runs/08_shift_hold.rst)) | met |
+| Register-port clock | in shift within 20 ps of group 0's mean, each group's skew within 30 ps; in func within 20 ps of the core mean | 2.1 ps (SS) and 6.8 ps (FF) at most from group 0's mean, group skew 14.5 ps at most; 3.4 ps at most from the core mean ([record](runs/15_clocks_1_1.rst)) | met |
+| Macro clock lead | 50 ps within 15 ps, SS and FF | 42.8 ps (SS), 44.4 ps (FF) mean, every pin within | met |
+| Cells | about 48,000 | 47,735 after synthesis at depth 30; 63,604 placed, of them 1,064 spare cells | met |
+| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 76 islands, 1,064 cells, 1.67% of the routed layout's cells, every register within 18.42 um (check-targets-final) | met |
+| SLVT share | at most 28% of cells | 3.73% of the final netlist's 62,540 design cells (check-slvt) | met |
+| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99% VDD, 1.67% VSS at 102.8 mW (estimate: typical-only macro view) | met |
+| Shift static IR | 3%, at most 30% of scan flops switching | 0.211% VDD, 0.157% VSS at 5.74 mW, 13.78% switching (check-shift-ir) | met |
+| Shift hold on the scan-in pins, no functional setup lost | closed | no test-mode round needs a cell; functional WNS +25.7 ps with and without the test-mode rounds (ECO hold report) | met |
 | Scan | 16 chains in 4 groups, staggered shift | every chain shifts, each group on its own edge (check-scan), also with the routed delays at SS and FF and no timing check violation (check-scan-timed) | met |
 | Memory BIST on the final netlist | passes | signature 6F0B529B15D0A6ED, no fail (check-bist-netlist), the same with the routed delays at SS and FF and no timing check violation outside the synchronizers' first flops (check-bist-timed) | met |
 | Four-state reset | no control output unknown after reset | 0 failures of 3,880 checks, scan outputs included (check-xreset) | met |
 | Outline | 1.6 to 1 at 48% starting utilization | die 176.256 x 111.240 um (19,606.7 um2), core 174.528 x 109.080 um, 48.2% | met |
 | DRC, LVS, routing | clean | 0 violations | met |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 26 of 30 and 19 of 20 | met |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 20 of 20 in the whole run, which counts the extra bench run | met |
 
 The macro views are typical only, so every figure that rests on them
 (paths through the macros, macro power and the IR drop) is an estimate.
@@ -67,11 +70,6 @@ The macro views are typical only, so every figure that rests on them
   edge and bump columns 13.13 um from its west edge; the integration notes
   require the chip to place every instance on those sites, or to rerun the
   IR check with its own sites.
-- The macro clock lead is 110.0 ps at the slow corner against the plan's
-  50 ps within 15 ps (59.6 ps at the fast corner is within); the sign-off
-  timing is met with it ([record](runs/11_clock_tree.rst)).
-- Shift hold at the fast corner has 2.3 ps of margin, at the register-port
-  input `reg_wdata[4]`.
 - The IR check counts each macro at 6.84 mW: the 5.04 mW of the macro
   view's internal power at the workload and the 1.8 mW per macro that the
   limits file adds. The limits file also plans 96,000 cells where the
@@ -79,12 +77,16 @@ The macro views are typical only, so every figure that rests on them
   either.
 - Capture power is not measured, and the timing models were read back only
   by the timer that wrote them.
-- At the release, four of the 30 mutants over all modules and one of the
-  20 in control logic survived the testbench (the bars of 26 and 14 are
-  met). Since then, new tests catch mutants 19 and 104 (104 by an extra
-  bench run, which a release does not count), and mutants 2, 3 and 16 are
-  argued, from the RTL, to be uncatchable
-  ([record](runs/14_mutants.rst)).
+- The metal-only ECO's last steps (views, own checks and sign-off on the
+  patched layout) are done by hand and were not run on any patched layout;
+  the first ECO is to make the patched layout a stage of the flow.
+- The register-port balance has no allowance for routing and one delay
+  cell; the clock report stops the flow when a layout misses a clock target.
+- Mutants 2, 3 and 16 of the 30 over all modules survive the testbench
+  and are argued, from the RTL, to be uncatchable
+  ([record](runs/14_mutants.rst)). Mutant 104 of the control logic is
+  caught only by an extra bench run, which a release run does not count
+  (the bars of 26 and 14 are met either way).
 
 ## Building
 
@@ -92,21 +94,30 @@ You need the machine's `signoff` command, which is the project's sign-off,
 OpenROAD, KLayout, Verilator and the tools that [tools/README.rst](tools/README.rst)
 names for synthesis, placement and routing, simulation and equivalence, with
 the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`
-(`/opt/orfs/flow` by default). The drop split and maps of the static IR
-records (`scripts/ir_split.py`, run by hand) need Python's scipy and
-matplotlib. `build/` is best a link to a folder under `/var/cache`, so that a
-checkout starts from an empty build.
+(`/opt/orfs/flow` by default). The scripts import three Python packages
+beyond the standard library, listed in
+[scripts/python_packages.txt](scripts/python_packages.txt): matplotlib (the
+drop maps of `make ir-reports`, part of `make signoff`), and numpy and scipy
+(the drop split of `scripts/ir_split.py`, run by hand). `make python-deps`,
+the first step of `make signoff`, checks them, installs a missing one with
+pip, and fails naming any that cannot be installed. `build/` is best a link
+to a folder under `/var/cache`, so that a checkout starts from an empty
+build.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants through the sign-off command; synthesis; the flow through placement with its hard checks, floorplan IR and the floorplan and scan target check; equivalence of the placed netlist with the RTL; the early sign-off run on the placed layout |
-| `make signoff` | Every stage from the sources to GDS and views, the whole sign-off run, then the project's own checks |
+| `make signoff` | The Python packages, every stage from the sources to GDS and views, the whole sign-off run, the project's own checks and the IR reports |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make synth` | Synthesis to `build/synth/koshi_iex.v` |
 | `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds and their hold report, GDS, the hand-off views in `build/views` and the clock report |
 | `make views` | The hand-off views from the final database: GDS, netlist, LEF abstract, Liberty and SPEF of each corner, SDC of each mode, scan definition, with the abstract check and the comparison of each model with flat timing |
 | `make ir-reports` | The IR reports of both modes in `build/views/ir`: the functional one from the sign-off run's IR check with a drop map of each net, the shift one from the shift IR check; part of `make signoff` |
 | `make check-own` | Scan shift and BIST on the final netlist without delays and with the routed delays, four-state reset, shift IR and SLVT share |
+| `make python-deps`, `make python-deps-fault` | The Python packages of the scripts, installed where missing; the fault run must fail on a package that cannot be installed |
+| `make check-targets-final` | The spare islands and the chains on the routed layout; part of `make layout` |
+| `make flow-faults` | The ECO hold report, the clock report and the views checks, each on a bad setting, passing only if each fails |
+| `make spare-eco SPARE_ECO_EDITS=FILE` | A metal-only ECO on the spare cells of the final layout (integration notes, section "Metal-only ECO on spare cells") |
 | `make check-own-faults` | Each own check on its bad input in `tests/cases/`, passing only if each fails |
 
 The timed scan shift and BIST checks annotate the final netlist with the
