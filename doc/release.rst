@@ -7,9 +7,8 @@ Each release is named by its commit on the main line.
 Release 1.1
 ===========
 
-Release 1.1 is the commit whose message begins "Release 1.1", the first
-commit after 3258f63 that changes these notes; the run record "Release 1.1"
-gives its hash with the verdicts of its clean build. It hands the same
+Release 1.1 is commit afca54a; the run record "Release 1.1" gives the
+verdicts of its clean build. It hands the same
 frozen RTL (commit 79e81c5) to chip integration, from the same floorplan,
 M7 bands and bump map as release 1.0, with a new clock structure and spare
 cells. Release 1.0, commit 293e25c, stays buildable from its commit.

@@ -54,5 +54,27 @@ catches mutant 104; a release run counts only the design's own runs.
 Clean checkout of the release commit
 ------------------------------------
 
-The clean-checkout runs of the release commit follow in a later commit of
-this record, which names the release commit's hash.
+The release commit is afca54a. A fresh clone of it, with ``build/``
+linked to an empty folder under ``/var/cache``, ran ``make signoff`` in one
+piece from 20:53 to 22:04 UTC on 2026-12-23: the Python packages,
+synthesis, the layout through GDS, the views, the clock report and the
+target checks, the whole sign-off run, the project's own checks and the IR
+reports. It ended with exit code 0 and these verdicts::
+
+    python-deps: all 3 packages of scripts/python_packages.txt importable by python3
+      block hold margin: worst hold 12.6 ps (shift, fast) against 6.0 ps, met
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+
+Its final DEF and netlist are byte for byte those of run 12, and every
+sign-off figure equals run 12's (setup +40.7 ps, hold +17.5 ps, 102.79 mW,
+drop 1.9933% and 1.667%); the record check passed 18 of 18 items against
+``signoff.csv``. The clock report met its 7 targets at each corner, and
+the target check of the routed layout passed 85 of 85 items.
+
+CI, ``.ci/run`` with an empty ``HOME`` in another fresh clone of the
+release commit, passed in about 11 minutes ("checks: 5 passed, 0 failed").
+
+On the clean build, ``signoff run signoff/koshi_iex.toml --release -j 8
+--out build/signoff/release`` started at 21:54 UTC, once the sign-off run
+of ``make signoff`` had ended; its verdict follows below when it ends.
