@@ -76,5 +76,13 @@ CI, ``.ci/run`` with an empty ``HOME`` in another fresh clone of the
 release commit, passed in about 11 minutes ("checks: 5 passed, 0 failed").
 
 On the clean build, ``signoff run signoff/koshi_iex.toml --release -j 8
---out build/signoff/release`` started at 21:54 UTC, once the sign-off run
-of ``make signoff`` had ended; its verdict follows below when it ends.
+--out build/signoff/release`` ran from 21:54 to 22:49 UTC, started once the
+sign-off run of ``make signoff`` had ended, with exit code 0::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``make signoff``, and the record check passed
+18 of 18 items. Counting the design's own bench runs alone, as a release
+does, the mutants are 27 of 30 (survivors 2, 3 and 16) and 19 of 20 in the
+control logic (survivor 104), against bars of 26 and 14. The summary lines
+of both runs are in ``excerpts/release_1.1.txt``.

@@ -20,7 +20,8 @@ cluster on each side.
 **Status: release 1.1, signed off** ([doc/release.rst](doc/release.rst)).
 Release 1.1 is commit afca54a. `make signoff` from a clean checkout of it
 ended with exit code 0, SIGNOFF PASS (29 passed) and all seven own checks
-passing ([record](runs/16_release_1_1.rst)). Release 1.0
+passing, and `signoff run signoff/koshi_iex.toml --release` on that build
+ended in SIGNOFF PASS (29 passed) ([record](runs/16_release_1_1.rst)). Release 1.0
 is commit 293e25c. The RTL is frozen at commit 79e81c5. The final layout,
 run 12, is the flow at commit eb6f592; its whole sign-off run in the work
 tree ended in SIGNOFF PASS with 28 checks passing, and all seven of the
