@@ -173,12 +173,13 @@ dict for {name net} $touched {
 global_route -end_incremental
 file delete -force $out/drc.rpt
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $ROUTE_END_ITERATION -or_seed $ROUTE_SEED -verbose 1
-tee -variable antenna_log [list check_antennas -report_file $out/antenna.rpt]
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  error "spare eco: the antenna check gave no count"
-}
-if {$antenna_nets > 0} {
-  error "spare eco: $antenna_nets nets break the antenna rule, see $out/antenna.rpt"
+# The kit gives no antenna rules, so there is no antenna check to stop on.
+
+# A fault hook may damage the routed result here, so that each stop below
+# is seen to fail.
+if {[info exists ::env(SPARE_ECO_HOOK)] && $::env(SPARE_ECO_HOOK) ne ""} {
+  puts "spare eco: fault hook $::env(SPARE_ECO_HOOK)"
+  source $::env(SPARE_ECO_HOOK)
 }
 
 # every touched net with two pins or more must carry a wire again
@@ -208,7 +209,7 @@ if {![file exists $out/drc.rpt]} {
   error "spare eco: the router wrote no violation report"
 }
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $out/drc.rpt]]]]
-puts "spare eco: no cell moved, $violations routing violations, no antenna violation, every touched net routed"
+puts "spare eco: no cell moved, $violations routing violations, every touched net routed"
 if {$violations > 0} {
   error "spare eco: $violations routing violations, see $out/drc.rpt"
 }

@@ -39,7 +39,9 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(wildcard design.js
 
 # equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(firstword $(wildcard build/flow/3_place.v) $(SYNTH_NETLIST))
-EQ_DIR := build/eq
+EQ_DIR ?= build/eq
+# lines CELL NAME that name an ECO's spare flops after their registers
+EQ_RENAME_FILE ?=
 EQ_DROPPED_CELLS := TAPCELL* FILLER* DECAP*
 
 equiv: $(EQ_NETLIST)
@@ -50,7 +52,8 @@ equiv: $(EQ_NETLIST)
 	  $(if $(SYNTH_DEPTH),-G DEPTH=$(SYNTH_DEPTH)) --findings $$real/in/ref.found \
 	  -o $$real/in/ref.v $(SYNTH_RTL) > $$real/ref.log 2>&1 || { tail -5 $$real/ref.log; exit 1; }; \
 	python3 tools/eqcheck/netlist_copy.py $(EQ_NETLIST) $$real/in/net.v --top koshi_iex \
-	  --remove-port scan_out $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cells '$(cell)'); \
+	  --remove-port scan_out $(foreach cell,$(EQ_DROPPED_CELLS),--drop-cells '$(cell)') \
+	  $(if $(EQ_RENAME_FILE),--rename-file $(EQ_RENAME_FILE)); \
 	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $$real/in/ref.found; then golden_x=dont_care; fi; \
 	libraries=$$(printf "'%s', " $(SYNTH_LIBS)); libraries="[$${libraries%, }]"; \
 	sed -e "s|@LIBRARIES@|$$libraries|" -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck/job.yaml > $$real/job.yaml; \
@@ -75,12 +78,14 @@ export ECO_REPAIR_HOOK
 SPARE_ECO_DB ?= $(FLOW_BUILD)/6_final.odb
 SPARE_ECO_EDITS ?=
 SPARE_ECO_OUT ?= build/spare_eco
+# a script that damages the routed result, for the stage's fault runs
+SPARE_ECO_HOOK ?=
 .PHONY: spare-eco
 spare-eco:
 	@[ -n "$(SPARE_ECO_EDITS)" ] || { echo "spare eco: SPARE_ECO_EDITS names no edit list"; exit 1; }
 	@mkdir -p $(SPARE_ECO_OUT)
 	@echo "spare eco: $(SPARE_ECO_EDITS) on $(SPARE_ECO_DB), log in $(SPARE_ECO_OUT)/eco.log"
-	@SPARE_ECO_DB=$(SPARE_ECO_DB) SPARE_ECO_EDITS=$(SPARE_ECO_EDITS) SPARE_ECO_OUT=$(SPARE_ECO_OUT) \
+	@SPARE_ECO_DB=$(SPARE_ECO_DB) SPARE_ECO_EDITS=$(SPARE_ECO_EDITS) SPARE_ECO_OUT=$(SPARE_ECO_OUT) SPARE_ECO_HOOK=$(SPARE_ECO_HOOK) \
 	  $(PNR) tools/spare_eco.tcl > $(SPARE_ECO_OUT)/eco.log 2>&1 || { tail -20 $(SPARE_ECO_OUT)/eco.log; exit 1; }
 	@grep -E "^spare eco:" $(SPARE_ECO_OUT)/eco.log
 

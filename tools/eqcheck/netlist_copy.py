@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-cells", action="append", default=[])
+    parser.add_argument("--rename-file", help="lines CELL NAME: give an instance its register's name in the golden")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -43,6 +44,26 @@ def main():
         regex = re.compile(r"^\s*%s\s+[^;]*;\s*\n" % pattern.replace("*", r"[A-Za-z0-9_]*"), re.M)
         body, count = regex.subn("", body)
         dropped += count
+
+    # name spare flops that an ECO put to use after the registers they implement,
+    # so that the search pairs them; the registers stay free in the proof
+    pairs = []
+    if args.rename_file:
+        for line in open(args.rename_file):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                sys.exit("netlist_copy: %s: not CELL NAME: %s" % (args.rename_file, line.strip()))
+            pairs.append(words)
+        if not pairs:
+            sys.exit("netlist_copy: %s names no cell" % args.rename_file)
+    for old, new in pairs:
+        body, count = re.subn(r"(^\s*\w+\s+)%s(?=\s*\()" % re.escape(old), lambda m: m.group(1) + "\\%s " % new, body,
+                              flags=re.M)
+        if count != 1:
+            sys.exit("netlist_copy: %d instances named %s" % (count, old))
+        print("netlist_copy: %s named %s" % (old, new))
 
     with open(args.copy, "w") as copy:
         copy.write(text[:head.start()] + header + body + text[end:])
