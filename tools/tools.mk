@@ -40,6 +40,8 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(wildcard design.js
 # equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(firstword $(wildcard build/flow/3_place.v) $(SYNTH_NETLIST))
 EQ_DIR ?= build/eq
+# files of the equivalence step, for the stamps of the stages that run it
+EQUIV_FILES := $(wildcard tools/eqcheck/*) tools/tools.mk
 # lines CELL NAME that name an ECO's spare flops after their registers
 EQ_RENAME_FILE ?=
 EQ_DROPPED_CELLS := TAPCELL* FILLER* DECAP*
