@@ -7,9 +7,10 @@ SIGNOFF_CONFIG := signoff/koshi_iex.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
 
-.PHONY: all bench mutants early ci ci-bench
+.PHONY: all bench mutants early ci ci-bench eco-bench
 
 all: synth layout-place
 
@@ -27,9 +28,13 @@ ci-bench:
 early: $(FLOW_BUILD)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
 
+# the patched copy of release 1.2: the patch applies and its bench passes
+eco-bench: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
 # the checks that run on every landing
 ci:
-	scripts/run_checks.sh ci-bench synth layout-place equiv early
+	scripts/run_checks.sh ci-bench eco-bench synth layout-place equiv early
 
 .PHONY: layout slack signoff ir-reports python-deps python-deps-fault
 
@@ -40,13 +45,17 @@ layout: finish final-picture ir-floorplan views clock-report check-targets-final
 slack: $(FLOW_BUILD)/6_final.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack -j 8
 
-# the Python packages first, then every stage from the sources, the whole sign-off run, the project's own
-# checks, then the IR reports of both modes beside the hand-off views
-signoff: python-deps synth layout
+# the Python packages first, then every stage from the sources of release 1.1
+# and of its ECO, release 1.2; for each layout the whole sign-off run, the
+# project's own checks and the IR reports of both modes beside its views
+signoff: python-deps synth layout eco-views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory ir-reports || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-ir-reports ECO_IR_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # the functional report from the sign-off run's IR check, the shift report

@@ -514,3 +514,176 @@ after and the spare-cell stage's report.
        spare figures came from a trial layout.
      - Fixed: each text now gives run 12 and marks the estimates.
      - Plan, integration notes, run record "Release 1.1 clocks".
+
+Release 1.2 findings
+====================
+
+E1 to E4 came from reading release 1.1 (commit afca54a): the README, the
+release notes, the design review, the run records of the 1.1 clocks and of
+release 1.1, the integration notes' ECO procedure, the tools guide's ECO
+section, the control RTL and the layout picture. No flow or sign-off was run
+for that reading. E5 and after came from a review of the release 1.2 ECO by
+a reviewer who had no part in it and was given only the interface
+specification and the plan with its section on the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - High
+     - The ECO procedure ended by hand: the patched files were copied over
+       the release build, and views, own checks and sign-off followed by
+       hand. A clean ``make signoff`` rebuilt only the unpatched layout, and
+       no patched layout had been through views, own checks or sign-off.
+     - ``make eco`` is a stage: it applies the patch to a copy of the
+       sources, synthesizes the copy, moves the spare pins by the committed
+       edit list on ``build/flow/6_final.odb``, proves the result equal to
+       the patched RTL, traces the chain file, and builds the views, the
+       clock report, the target check, the own checks and the IR reports of
+       the patched layout. ``make signoff`` runs it and signs off both
+       layouts, each with its own configuration.
+     - ``make signoff`` from a clean checkout of the release commit; run
+       record "Release 1.2".
+   * - E2
+     - Medium
+     - The stops of ``make spare-eco`` for a missing violation report and a
+       touched net left unrouted had never been seen to fail on a bad input.
+     - ``make eco-faults`` runs the stage on a routed result that a hook
+       damages (report deleted, a touched net's wires destroyed, a used
+       spare moved one site) and on an edit list that feeds read data bit 17
+       the wrong decode. Each stop must fail with its own message, the last
+       in the equivalence step.
+     - ``make eco-faults``.
+   * - E3
+     - Low
+     - ``make spare-eco`` stopped on an antenna violation, but the kit has
+       no antenna rules, so the stop could not fail.
+     - The stop is gone. The script and the tools guide say that the kit
+       gives it nothing to judge, as the sign-off's antenna check does.
+     - Tools guide, section "Metal-only ECO on spare cells".
+   * - E4
+     - Medium
+     - The register clock insertion is 498.5 ps at SS, 45% of the period,
+       with nine SLVT delays behind the core multiplexer, and the tree stage
+       adds 3,764 hold buffers, about 6% of the cells. Reconvergence
+       pessimism removal takes the common part out of timing, but the clock
+       network's power and the OCV on the divergent part were never given.
+     - Open, for a later power and area release: the base layers are frozen
+       in release 1.2. The clock network's share of the workload power is
+       CLOCK_SHARE_TEXT
+     - Run record "Release 1.2".
+   * - E5
+     - Medium
+     - The spare flop's clock leaf ``clknet_leaf_8__006322_`` was not shown
+       to be a ``clk`` branch. On ``reg_clk`` the one-cycle access would set
+       the bit about once in nine unmapped accesses.
+     - Checked: the leaf clocks ``read_hold``, which the RTL clocks on
+       ``clk``, and lies on group 0's branch. The clock report of the
+       patched layout counts the spare flop among ``clk``'s register pins
+       and group 0's scan flops, and the sign-off times it on ``clk``.
+     - ``make eco-views`` (clock report); sign-off of the patched layout.
+   * - E6
+     - Medium
+     - If ``read_hold`` were a ``reg_clk`` register, bit 3 would reach it
+       unsynchronized and a read followed by a core reset could return a
+       wrong or metastable bit.
+     - Checked: ``read_hold`` loads on ``clk`` in the access cycle, as for
+       bits 0 to 2, and the crossing check finds the same qualified
+       structure as before.
+     - Sign-off crossings check; patched bench ``test=regport`` and
+       ``test=resets``.
+   * - E7
+     - Medium
+     - The new chain link from the spare flop to ``read_hold[5]`` is a
+       same-leaf link, of the kind that needed a hold cell in release 1.1,
+       and the spare's clock pin also shortens the old link into it.
+     - The link takes the spare buffer of island 60. The sign-off's worst
+       hold in shift, over every end and so over both links, is
+       SHIFT_HOLD_TEXT, and chain 3 shifts its 372 flops with the routed
+       delays at SS and FF with no timing check violation.
+     - Sign-off slack; ``make eco-checks`` (check-scan, check-scan-timed).
+   * - E8
+     - Medium
+     - If the write net of the clear were the held ``reg_write`` level and
+       not the access strobe, the clear would act without the
+       synchronized request, or from a parked bus.
+     - Checked: ``_013878_`` evaluates to the access strobe AND the held
+       write bit, over every value of the request, done, reset and address
+       registers (``scripts/eco_functions.py``), and the equivalence step
+       proves the new register's next state.
+     - ``make eco-equiv``; sign-off crossings and equiv checks.
+   * - E9
+     - Medium
+     - If the access net did not carry the core reset, an unmapped access
+       just before a reset would leave bit 3 set after ``R``.
+     - Checked: ``_006850_`` is the request level AND not done AND both
+       resets released, so the set term is 0 in reset.
+     - ``make eco-equiv``; patched bench, core reset in mid-traffic.
+   * - E10
+     - Low
+     - Twenty existing nets are extended to islands 59 and 60. Those whose
+       drivers lie far away (``net7332`` 29.6 um, ``_020114_`` 28.7 um,
+       ``_012696_`` 27.4 um, ``net3038`` 24.5 um, and the page decodes
+       ``net4920`` and ``_008771_``, which already ran from their drivers
+       at the south edge to the decode beside the islands) could break slew,
+       capacitance or setup.
+     - The reach limit is kept for the cells that the spares drive (7.3 um
+       at most). The extended inputs are judged by the sign-off's electrical
+       and slack checks, which pass on the patched layout.
+     - Sign-off electrical and slack.
+   * - E11
+     - Low
+     - Signals could route on M1, and the old inverters' M1 segments would
+       then have to change.
+     - Checked: neither the start nor the patched DEF has an M1 wire; M1
+       carries only the landings of V1 vias, which the frozen check counts
+       as M1 changes. The configuration therefore holds M8, M9, V7 and V8
+       unchanged and relies on ``base_layers`` for the cells.
+     - Sign-off frozen check; run record "Release 1.2".
+   * - E12
+     - Medium
+     - The unmapped decode is correct only if ``_012702_`` (0x30),
+       ``_012688_`` (page 0x40), ``_012717_`` and ``_012696_`` are full
+       decodes. Addresses such as 0x0031, 0x1030, 0x8044, 0x0001 and 0x000D
+       would show it.
+     - Checked: each net was evaluated over all 65,536 addresses. 0x30,
+       ``CONFIG`` and ``ERROR_CAUSE`` are full decodes, and page 0x40 enters
+       the AOI22 only ANDed with alignment (``_008771_``) and passes the
+       bits 15:8 test inside ``_012688_``. The equivalence step proves the
+       whole decode.
+     - ``make eco-equiv``; patched bench, unmapped address classes.
+   * - E13
+     - Low
+     - If ``net3038`` were write data bit 3 and not its complement, a write
+       of 1 would clear bit 3 and a write of 8 would not.
+     - Checked: ``net3038`` evaluates to the complement of
+       ``access_wdata[3]``.
+     - ``make eco-equiv``; patched bench, clear of bit 3.
+   * - E14
+     - Low
+     - The plan recorded only the check that fails before the edit, not a
+       proof after it.
+     - ``make eco-equiv`` proves the patched netlist equal to the patched
+       RTL, and the sign-off's equiv and rtl checks pass on it.
+     - ``make eco-equiv``; sign-off.
+   * - E15
+     - Low
+     - The interface specification gave ``CONFIG`` as ``0x00120420``, which
+       assumes a depth of 32, but ``DEPTH`` is 30.
+     - Fixed: ``0x0012041E``.
+     - Interface specification, section "Release number"; patched bench.
+   * - E16
+     - Low
+     - The test-mode hold report and the clock targets need a rerun on the
+       patched layout.
+     - ``make eco-views`` runs the clock report with its targets and the
+       target check on the patched layout. The ECO hold report belongs to
+       the flow's routed ECO stage and was not rerun; the sign-off judges
+       hold in every mode instead.
+     - ``make eco-views``; sign-off slack.

@@ -315,13 +315,15 @@ Register map
 Registers are 32 bits at byte addresses. An address that is not in the table,
 including one that is not a multiple of 4, reads 0 and ignores writes. Every
 access is acknowledged. Bits not listed read 0 and ignore writes. A write to
-a read-only register is ignored.
+a read-only register is ignored. From release 1.2, such an unmapped access,
+read or write, also sets ``ERROR_CAUSE`` bit 3 (see `Unmapped accesses`_).
 
 ======  ==================  ======  ===========  ==============================
 Addr    Name                Access  Reset        Bits
 ======  ==================  ======  ===========  ==============================
 0x0000  CONFIG              RO                   [7:0] ``DEPTH``, [15:8] 4
-                                                 (lanes)
+                                                 (lanes), [23:16] release
+                                                 (from release 1.2)
 0x0004  ENTRY_LIMIT         RW      ``DEPTH``    [7:0] limit on credits
                                     (reg reset)  outstanding. Only write bits
                                                  7:0 are kept, and a value
@@ -331,7 +333,9 @@ Addr    Name                Access  Reset        Bits
 0x000C  ERROR_CAUSE         RW1C    0            [0] dispatch without credit,
                                                  [1] two micro-ops for one
                                                  lane, [2] two loads to one
-                                                 bank
+                                                 bank, [3] unmapped
+                                                 register access (from
+                                                 release 1.2)
 0x0010  CNT_CYCLES          RW      0            Core cycles out of reset
 0x0014  CNT_ISSUE_0         RW      0            Confirmed issues of lane 0
 0x0018  CNT_ISSUE_1         RW      0            Confirmed issues of lane 1
@@ -393,6 +397,44 @@ cycle ``j``.
 
 ``ERROR_CAUSE`` bits are sticky. Writing 1 to a bit clears it, and writing 0
 leaves it.
+
+Release number
+--------------
+
+From release 1.2, ``CONFIG`` bits [23:16] give the release of the layout: the
+major number in [23:20] and the minor number in [19:16]. Release 1.2 reads
+``0x12`` there, so ``CONFIG`` reads ``0x0012041E`` with ``DEPTH`` at 30.
+Releases 1.0 and 1.1 read 0 in these bits. Each later metal ECO changes the
+number, so that software can tell metal revisions apart.
+
+Unmapped accesses
+-----------------
+
+From release 1.2, ``ERROR_CAUSE`` bit 3 records a register access, read or
+write, to an address that is not in the register map. Every address outside
+the table counts: one beyond the last register (``0x0050`` and up, and
+``0x0034`` to ``0x003C``), one between registers that is not a multiple of 4
+(``0x0001``, ``0x0006``), and any address with a bit above bit 6 set.
+Reads of the write-only ``BIST_CONTROL`` and writes to read-only registers
+are mapped accesses and do not set it.
+
+* The access itself behaves as in earlier releases: a read returns 0, a
+  write changes nothing, and it is acknowledged.
+* The bit is set at the end of the ``clk`` cycle in which the access is
+  performed, so a read of ``ERROR_CAUSE`` that follows the access sees it.
+* It is write-one-to-clear like bits 0 to 2. A write of ``ERROR_CAUSE`` is
+  itself a mapped access, so a clear and an unmapped access never fall in one
+  cycle, and an unmapped access performed after the clear sets the bit again.
+* It is cleared by the core reset and kept through a register-port reset
+  alone.
+* It is no protocol error: ``CNT_PROTOCOL_ERROR`` does not add for it, and
+  it does not touch bits 0 to 2, which go on recording their own errors
+  beside it.
+* An unmapped request that waits through a core reset is performed in
+  ``R`` at the earliest (see `Core reset`_) and then sets the bit, after the
+  reset has cleared it. One that is held high through a register-port reset
+  is performed again as a new request in ``W`` or later and sets the bit
+  again if it was cleared meanwhile.
 
 Accesses that meet an update
 ----------------------------
@@ -586,6 +628,21 @@ Outcomes where requests meet
      - The read returns the old value
    * - ``ERROR_CAUSE`` clear and the same error in one cycle
      - The bit stays set
+   * - Unmapped register access (from release 1.2)
+     - Reads 0 or ignores the write, is acknowledged, and sets
+       ``ERROR_CAUSE`` bit 3. ``CNT_PROTOCOL_ERROR`` does not add.
+   * - Clear of ``ERROR_CAUSE`` bit 3, then an unmapped access
+     - The clear empties the bit, and the access sets it again at the end of
+       its own cycle
+   * - Unmapped access and an error of bits 0 to 2 in one cycle
+     - Both bits are set, and only the error of bits 0 to 2 adds to
+       ``CNT_PROTOCOL_ERROR``
+   * - Unmapped access held through a core reset
+     - Performed once in ``R`` or later, after the reset has cleared bit 3,
+       and sets it
+   * - Unmapped access held through a register-port reset
+     - Performed once more in ``W`` or later as a new request, setting bit 3
+       again; bit 3 itself is not reset
    * - ``ENTRY_LIMIT`` change with credits outstanding
      - Credits sent stay valid, new grants follow the new limit
    * - ``ENTRY_LIMIT`` write or register-port reset during BIST

@@ -943,3 +943,113 @@ The RTL is frozen at the commit that holds idle low while credits are
 granted (the last change to ``rtl/``). Any later change to the function is
 made as an ECO: the frozen RTL and scripts stay as they are, and the change
 is a patch applied to a copy with its own sign-off configuration.
+
+Release 1.2 metal ECO
+=====================
+
+Release 1.2 adds two register-port functions to release 1.1 in metal alone:
+the release number in ``CONFIG`` bits [23:16] (``0x12``) and ``ERROR_CAUSE``
+bit 3, which records an access to an address outside the register map. The
+interface specification, sections "Release number" and "Unmapped accesses",
+defines both. Release 1.1's placement, cells, M1 and supply grid are frozen,
+so the change is built from the spare cells of islands 59 and 60, which lie
+beside the read-data registers of the register port and the address decode
+of ``u_control``.
+
+The RTL change stands as the patch ``eco/koshi_iex_eco1.patch`` against the
+frozen sources. It adds the package constant ``RELEASE``, the register
+``error_unmapped`` and a decode of the seventeen mapped addresses to
+``koshi_control``, and the two fields to the read multiplexer. The patch also
+holds the testbench and model changes.
+
+Points of the change
+--------------------
+
+The equivalence check of release 1.1's routed netlist against the patched
+RTL, with the patched synthesis as hints, ends not equivalent. It names
+``reg_rdata[17]`` as the first output that differs and the new register as
+the golden register without a partner. Its list of 4,643 differing points
+follows from the register pairing that fails once the new register has no
+partner, so it does not locate logic. The cones were therefore evaluated
+over the address, write, data bit 3, request, done and reset registers
+(``scripts/eco_functions.py``), which gave these points and the existing
+nets that serve them.
+
+======================================  ======================================
+Point in the 1.1 netlist                Change
+======================================  ======================================
+``read_hold[17]`` and ``[20]``, data    OR the ``CONFIG`` decode (net
+input B2 of their AO32 multiplexers     ``_012717_`` is its complement) into
+(``_062631_``, ``_062652_``)            the read data
+``read_hold[3]``, B2 of ``_062533_``    OR bit 3 under the ``ERROR_CAUSE``
+                                        decode (``_012696_`` is its
+                                        complement) into the read data
+New register ``error_unmapped``         Spare flop with next state
+                                        ``(core out of reset and bit and not
+                                        clear) or (access and unmapped)``
+======================================  ======================================
+
+The unmapped decode reuses the synthesized page decodes: ``_012685_``
+(address bits 15:4 clear), ``_012688_`` (page 0x40), ``_008052_`` and
+``_008053_`` (pages 0x10 and 0x20 below bit 8), ``net4920`` (bits 15:8
+clear), ``_008771_`` (word aligned) and ``_012702_`` (address 0x30). An
+address is mapped when it is word aligned and in pages 0x00, 0x10, 0x20 or
+0x40, or is 0x30. The access (``_006850_``) already holds the synchronized
+request, so the new register samples the register-port address only under
+the qualifier of the existing crossing. The clear uses the write
+(``_013878_``), the ``ERROR_CAUSE`` decode (``_012695_``) and write data bit
+3 (``net3038``, inverted), and the core reset is ``net7332`` (1 out of
+reset).
+
+Spare cells of the ECO
+----------------------
+
+The edit list ``eco/koshi_iex_eco1.edit`` uses 13 spare cells and the tie-high
+of island 59. Every cell lies within 7.3 um of the cells it drives (origins,
+Manhattan distance), against the 20 um reach that the islands are spaced for.
+
+======  =============  =====================================================
+Island  Cells          Function
+======  =============  =====================================================
+60      flop           ``error_unmapped``, QN output
+60      AO22           next state
+60      NOR2, NOR2     clear of bit 3, bit kept unless cleared
+60      NAND2          write of ``ERROR_CAUSE``, inverted
+60      AOI22, NAND2   pages 0x10 to 0x2F, all mapped pages
+60      OAI22          read data bit 3
+60      BUF            scan chain link after the spare flop, for hold
+59      NOR2           pages 0x00 and 0x40, inverted
+59      AOI22          unmapped (its B2 tied high)
+59      NAND2, NAND2   read data bits 17 and 20
+======  =============  =====================================================
+
+A first mapping took the flop from island 54 beside ``error_cause``. Two of
+its cells then drove cells 28.1 and 32.1 um away, beyond the reach, so the
+flop and its logic moved to island 60.
+
+The old data inverters of the three read-data bits (``_062532_``,
+``_062630_``, ``_062651_``) keep their place and drive nothing, because no
+cell may be removed.
+
+Clock and scan of the spare flop
+--------------------------------
+
+The spare flop takes ``clknet_leaf_8__006322_``, the group 0 leaf that
+clocks ``read_hold[3]`` and ``read_hold[5]``, and the scan enable net
+``net8082`` of the same registers. It joins chain 3 between them: its scan
+input takes the hold buffer that fed ``read_hold[5]``, and its QN drives
+``read_hold[5]``'s scan input through the spare buffer. Chain 3 grows from
+371 to 372 flops and group 0 from 1,485 to 1,486. The ECO stage traces the
+chain file from the patched netlist (``scripts/scan_chains_traced.py``), and
+the abstract writes the scan definition from it.
+
+Frozen layout
+-------------
+
+The ECO's sign-off configuration compares the patched layout with release
+1.1's routed layout as ``make`` rebuilds it. It keeps placement, base
+layers (cells, fill and M1), pins, pin order, outline, ports and the clock
+tree, with the spare flop as the one new clock sink. Only the wiring layers
+M2 to M7 and vias V1 to V6 may change, as the integration notes allow. No
+cell is added, removed, moved or resized, and at most 60 nets are rerouted:
+the edit list touches 40 nets, and the router may rework a few beside them.

@@ -53,7 +53,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: floorplan pdn ir-floorplan place place-picture check-targets check-targets-final layout-place cts route eco finish final-picture views view-corner clock-report flow-force
+.PHONY: floorplan pdn ir-floorplan place place-picture check-targets check-targets-final layout-place cts route route-eco finish final-picture views view-corner clock-report flow-force
 .PHONY: views-faults views-lef-fault views-model-fault
 .PHONY: eco-report-fault clock-report-fault flow-faults
 
@@ -88,7 +88,7 @@ place-picture: $(FLOW_BUILD)/3_place.png
 layout-place: place ir-floorplan place-picture check-targets
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/eco_hold.rpt
+route-eco: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/eco_hold.rpt
 finish: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/eco_hold.rpt
 final-picture: $(FLOW_BUILD)/6_final.png
 views: $(VIEWS_DIR)/reports/lef_check.rpt $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/reports/integration_tables.rst

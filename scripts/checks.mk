@@ -14,6 +14,8 @@ CHECK_PARASITICS ?= $(VIEWS_DIR)
 CHECK_CHAINS ?= build/flow/scan_chains.txt
 CHECK_BUMPS ?= build/flow/reports/bump_sources.toml
 CHECK_SYNTH_NETLIST ?= build/synth/koshi_iex.v
+# folder of the bench, model and package sources with a trailing slash, a patched copy for an ECO
+CHECK_SOURCES ?=
 CHECK_PLUSARGS ?=
 CHECK_SIM_TIMEOUT ?= 300
 CHECK_IR_TIMEOUT ?= 540
@@ -57,7 +59,7 @@ check-own:
 
 # scan shift through every chain
 SCAN_DIR := $(CHECK_RUN_DIR)/scan
-SCAN_INPUTS := $(CHECK_NETLIST) $(CHECK_CHAINS) tb/netlist/koshi_scan_tb.sv tb/fakeregfile_64x64.sv \
+SCAN_INPUTS := $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_SOURCES)tb/netlist/koshi_scan_tb.sv $(CHECK_SOURCES)tb/fakeregfile_64x64.sv \
   scripts/check_scan.py scripts/check_netlist.py
 
 $(SCAN_DIR)/inputs.sha: check-force
@@ -67,8 +69,8 @@ $(SCAN_DIR)/sim.log: $(SCAN_DIR)/inputs.sha $(CHECK_CELLS) | check-simulator
 	@rm -f $@ $(SCAN_DIR)/shift.vcd
 	@$(PYTHON) scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	  --cells $(CHECKS_DIR)/cells --out $(SCAN_DIR)
-	@printf '%s\n' '-f $(CHECK_CELLS)' tb/fakeregfile_64x64.sv $(CHECK_NETLIST) '+incdir+$(SCAN_DIR)' \
-	  tb/netlist/koshi_scan_tb.sv > $(SCAN_DIR)/files.f
+	@printf '%s\n' '-f $(CHECK_CELLS)' $(CHECK_SOURCES)tb/fakeregfile_64x64.sv $(CHECK_NETLIST) '+incdir+$(SCAN_DIR)' \
+	  $(CHECK_SOURCES)tb/netlist/koshi_scan_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scan: shifting $(CHECK_NETLIST), log in $@"
 	@start=$$(date +%s); \
 	timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM,koshi_scan_tb,$(SCAN_DIR)/files.f,+vcd=$(SCAN_DIR)/shift.vcd +seed=1) \
@@ -86,8 +88,8 @@ XRESET_DIR := $(CHECK_RUN_DIR)/xreset
 
 check-xreset: $(CHECK_CELLS) | check-simulator
 	@mkdir -p $(XRESET_DIR)
-	@printf '%s\n' '-f $(CHECK_CELLS)' tb/fakeregfile_64x64.sv tb/koshi_tb_regport.sv $(CHECK_NETLIST) \
-	  tb/netlist/koshi_xreset_tb.sv > $(XRESET_DIR)/files.f
+	@printf '%s\n' '-f $(CHECK_CELLS)' $(CHECK_SOURCES)tb/fakeregfile_64x64.sv $(CHECK_SOURCES)tb/koshi_tb_regport.sv \
+	  $(CHECK_NETLIST) $(CHECK_SOURCES)tb/netlist/koshi_xreset_tb.sv > $(XRESET_DIR)/files.f
 	@failed=0; for test in reset shift_entry; do \
 	  echo "xreset: $$test on $(CHECK_NETLIST) from an unknown state, log in $(XRESET_DIR)/$$test.log"; \
 	  timeout $(CHECK_SIM_TIMEOUT) $(call NETLIST_SIM,koshi_xreset_tb,$(XRESET_DIR)/files.f,+test=$$test) \
@@ -119,8 +121,9 @@ check-slvt:
 # memory BIST over the register port
 BIST_DIR := $(CHECK_RUN_DIR)/bist
 
-BIST_FILES = '-f $(CHECK_CELLS)' rtl/koshi_pkg.sv model/koshi_bist_model_pkg.sv tb/fakeregfile_64x64.sv \
-  tb/koshi_tb_regport.sv $(CHECK_NETLIST) tb/netlist/koshi_bist_netlist_tb.sv
+BIST_FILES = '-f $(CHECK_CELLS)' $(CHECK_SOURCES)rtl/koshi_pkg.sv $(CHECK_SOURCES)model/koshi_bist_model_pkg.sv \
+  $(CHECK_SOURCES)tb/fakeregfile_64x64.sv $(CHECK_SOURCES)tb/koshi_tb_regport.sv $(CHECK_NETLIST) \
+  $(CHECK_SOURCES)tb/netlist/koshi_bist_netlist_tb.sv
 
 check-bist-netlist: $(CHECK_CELLS) | check-simulator
 	@mkdir -p $(BIST_DIR)
