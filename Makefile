@@ -47,14 +47,19 @@ slack: $(FLOW_BUILD)/6_final.def
 
 # the Python packages first, then every stage from the sources of release 1.1
 # and of its ECO, release 1.2; for each layout the whole sign-off run, the
-# project's own checks and the IR reports of both modes beside its views
+# project's own checks and the IR reports of both modes beside its views.
+# The ECO's sign-off run goes beside the others, with its output printed
+# once it ends.
+ECO_SIGNOFF_LOG := build/signoff/koshi_iex_$(ECO_NAME).log
 signoff: python-deps synth layout eco-views
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	@mkdir -p $(dir $(ECO_SIGNOFF_LOG)); status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 6 > $(ECO_SIGNOFF_LOG) 2>&1 & eco_run=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory ir-reports || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 || status=1; \
+	wait $$eco_run || status=1; \
+	cat $(ECO_SIGNOFF_LOG); \
 	$(MAKE) --no-print-directory eco-ir-reports ECO_IR_SIGNOFF=$(ECO_SIGNOFF_OUT) || status=1; \
 	exit $$status
 

@@ -575,8 +575,13 @@ specification and the plan with its section on the ECO.
        pessimism removal takes the common part out of timing, but the clock
        network's power and the OCV on the divergent part were never given.
      - Open, for a later power and area release: the base layers are frozen
-       in release 1.2. The clock network's share of the workload power is
-       CLOCK_SHARE_TEXT
+       in release 1.2. The sign-off's power check of the patched layout
+       (run 14) puts the clock tree's buffers, the macro branch, the
+       register-side delays and the clock gates at 3.49 mW of the cells'
+       81.19 mW at the workload, 4.3% (3.4% of the 102.8 mW that adds the
+       limits' macro power). The flops' clock pins lie inside the flops'
+       7.56 mW and are not split out, and the OCV on the divergent part is
+       not measured.
      - Run record "Release 1.2".
    * - E5
      - Medium
@@ -604,8 +609,9 @@ specification and the plan with its section on the ECO.
        same-leaf link, of the kind that needed a hold cell in release 1.1,
        and the spare's clock pin also shortens the old link into it.
      - The link takes the spare buffer of island 60. The sign-off's worst
-       hold in shift, over every end and so over both links, is
-       SHIFT_HOLD_TEXT, and chain 3 shifts its 372 flops with the routed
+       hold in shift is +34.6 ps into the spare's scan input and +40.1 ps
+       into ``read_hold[5]``'s at FF (+91.0 and +98.9 ps at SS), against the
+       6 ps block margin, and chain 3 shifts its 372 flops with the routed
        delays at SS and FF with no timing check violation.
      - Sign-off slack; ``make eco-checks`` (check-scan, check-scan-timed).
    * - E8

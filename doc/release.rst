@@ -4,6 +4,86 @@ Koshi-IEX releases
 
 Each release is named by its commit on the main line.
 
+Release 1.2
+===========
+
+Release 1.2 is the release commit named in the run record "Release 1.2",
+which gives the verdicts of its clean build. It is release 1.1's layout
+with a metal-only ECO on its spare cells: placement, cells, M1, the supply
+grid, pins, outline and the clock tree stay as they were, but for one new
+clock sink. Release 1.1 (commit afca54a) and release 1.0 (commit 293e25c)
+stay buildable, and ``make signoff`` rebuilds and signs off release 1.1 and
+release 1.2 from one checkout.
+
+What changed and why
+--------------------
+
+* Release number. Software must tell metal revisions apart, so ``CONFIG``
+  bits [23:16] give the release, major number first: ``0x12`` here, 0 in
+  releases 1.0 and 1.1. Each later metal ECO changes it.
+* Unmapped accesses. A register-port access, read or write, to an address
+  outside the register map now sets ``ERROR_CAUSE`` bit 3. The access still
+  reads 0 or writes nothing and is acknowledged. The bit is write-one-to-clear,
+  cleared by the core reset, kept through a register-port reset alone, and
+  not counted by ``CNT_PROTOCOL_ERROR``. The interface specification,
+  sections "Release number" and "Unmapped accesses", gives both.
+* The ECO as a stage. ``make eco`` builds the patched layout from
+  committed files (the patch and the edit list in ``eco/``) on release
+  1.1's rebuilt layout, proves it equal to the patched RTL, and gives it
+  views, own checks and IR reports. ``signoff/koshi_iex_eco1.toml`` signs it
+  off with a frozen table against release 1.1's layout. Each stop of the
+  stage is seen to fail on a bad input (``make eco-faults``).
+* The change uses 13 spare cells of islands 59 and 60 and a tie cell, each
+  within 7.3 um of the cells it drives. The spare flop holds bit 3, takes
+  group 0's clock and sits in chain 3.
+
+Figures before and after
+------------------------
+
+Release 1.1 is run 12 and release 1.2 is run 14, each judged by a whole
+sign-off run (run records "Release 1.1" and "Release 1.2").
+
+============================================  =============  =============
+Figure                                        1.1 (run 12)   1.2 (run 14)
+============================================  =============  =============
+Setup slack, worst of every mode (SS)         +40.7 ps       +40.7 ps
+Hold slack, worst of every mode and corner    +17.5 ps       +17.4 ps
+Hold slack, func at FF                        +24.8 ps       +24.8 ps
+Cells added, removed, resized, moved          \-             0, 0, 0, 0
+Nets rerouted                                 \-             50
+Spare cells unused                            1,064          1,049
+Scan flops, chain 3                           5,551, 371     5,552, 372
+Static drop VDD / VSS                         1.99 / 1.67%   1.99 / 1.67%
+Workload power                                102.8 mW       102.8 mW
+Wire length                                   708,554 um     708,736 um
+Shift drop VDD, 13.78% of flops switching     0.211%         0.211%
+============================================  =============  =============
+
+What is signed off
+------------------
+
+``make signoff`` from a clean checkout of the release commit, with
+``build/`` linked to an empty cache folder, rebuilds release 1.1, runs the
+ECO stage, and runs both sign-off configurations with the own checks and
+the IR reports of both layouts. The release bars of the patched layout are
+then checked with ``signoff run signoff/koshi_iex_eco1.toml --release``.
+Both verdicts are in the run record "Release 1.2". Nothing is on the
+pending list.
+
+What stays open
+---------------
+
+* Everything that release 1.1 left open but the ECO's manual steps: the
+  bump sites, the typical-only macro views, capture power, the port
+  balance's routing allowance, and mutants 2, 3, 16 and 104.
+* The register clock insertion (498.5 ps at SS) and its 3,764 hold buffers
+  stay, since the base layers are frozen. The clock network takes 3.49 mW
+  of the 102.8 mW workload power; the OCV on its divergent part is not
+  measured (design review, E4).
+* The frozen check lists M8, M9, V7 and V8 as kept layers. M1 is left out
+  because the check counts the landing of every new V1 via as an M1
+  change; neither layout has an M1 wire.
+
 Release 1.1
 ===========
 
@@ -90,8 +170,8 @@ What stays open
 * Capture power is not measured, and the timing models were read back only
   by the timer that wrote them.
 * The metal-only ECO's last steps (views, own checks and sign-off on the
-  patched layout) are done by hand and were not run; the first ECO is to
-  make the patched layout a stage of the flow.
+  patched layout) were done by hand and had not been run. Release 1.2
+  made them a stage of the flow.
 * The port balance has no allowance for routing and one delay cell; the
   clock report stops the flow if a layout misses a clock target.
 * Mutants 2, 3 and 16 of the 30 over all modules survive the testbench

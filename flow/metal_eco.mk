@@ -34,8 +34,8 @@ eco-force:
 # when the other fails
 eco: eco-views
 	@status=0; \
-	$(ECO_SUBMAKE) eco-checks || status=1; \
-	$(ECO_SUBMAKE) eco-ir || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-ir || status=1; \
 	exit $$status
 
 eco-src: $(ECO_SRC)/design.json
@@ -103,10 +103,10 @@ $(ECO_FLOW)/imported: $(ECO_DIR)/stamps/flow.sha $(CHECK_CELLS) $(ECO_DIR)/eq/pa
 	  || mv $(ECO_FLOW)/spare_cells.txt.new $(ECO_FLOW)/spare_cells.txt
 	@touch $@
 
-# hand-off views, clock report and target check of the patched layout, with
+# hand-off views, clock report, target check and picture of the patched layout, with
 # the spare reach of the spares still unused
 eco-views: $(ECO_FLOW)/imported
-	@$(ECO_SUBMAKE) $(ECO_AS_MADE) views clock-report check-targets-final FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS)
+	@$(ECO_SUBMAKE) $(ECO_AS_MADE) views clock-report check-targets-final final-picture FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS)
 
 # the project's own checks on the patched layout, with the patched bench sources
 eco-checks: eco-views

@@ -146,10 +146,33 @@ estimates.
      - 0
      - 8,102, the 1,064 spare cells included
      - `Release 1.1 clocks <15_clocks_1_1.rst>`__, `Release 1.1 <16_release_1_1.rst>`__
+   * - 13
+     - 3b568cc
+     - metal ECO of release 1.2 on run 12, first mapping (island 54); equivalence; sign-off logic, timing and layout groups, stopped before its clocks check
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - 8,102
+     - `Release 1.2 <17_release_1_2.rst>`__
+   * - 14
+     - 3b568cc and the release commit's changes
+     - metal ECO of release 1.2 on run 12 (islands 59 and 60), the final layout of release 1.2; whole sign-off
+     - sign-off setup +40.7
+     - 0
+     - sign-off hold +17.4
+     - \-
+     - 0
+     - 8,102, 15 spare cells in use
+     - `Release 1.2 <17_release_1_2.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``) from the final database of run 12 and reduced to 640
-pixels wide and 64 colours for the repository. The record "Surviving mutants after release 1.0" (``14_mutants.rst``)
+``flow/picture.tcl``, run by ``make eco-views`` on the patched layout) from
+the final database of run 14 and reduced to 640 pixels wide and 64 colours
+for the repository. The record "Surviving mutants after release 1.0" (``14_mutants.rst``)
 covers testbench work after the release, with no layout run.
 ``signoff.csv`` holds the main figures of
-the last whole sign-off run, written by the sign-off command's ``--record``.
+the last whole sign-off run of each configuration, written by the sign-off
+command's ``--record``: run 12 for ``koshi_iex`` and run 14 for
+``koshi_iex_eco1``.

@@ -12,44 +12,50 @@ full scan in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 12, the final layout of release
-1.1: the twelve macros in four columns, each with an M7 band beside it that
-the top level keeps for its buses, the queue in the middle third and a
-cluster on each side.
+The picture is the routed layout of run 14, release 1.2: release 1.1's
+layout with its metal-only ECO. The twelve macros stand in four columns,
+each with an M7 band beside it that the top level keeps for its buses, the
+queue fills the middle third and a cluster lies on each side.
 
-**Status: release 1.1, signed off** ([doc/release.rst](doc/release.rst)).
-Release 1.1 is commit afca54a. `make signoff` from a clean checkout of it
-ended with exit code 0, SIGNOFF PASS (29 passed) and all seven own checks
-passing, and `signoff run signoff/koshi_iex.toml --release` on that build
-ended in SIGNOFF PASS (29 passed) ([record](runs/16_release_1_1.rst)). Release 1.0
-is commit 293e25c. The RTL is frozen at commit 79e81c5. The final layout,
-run 12, is the flow at commit eb6f592; its whole sign-off run in the work
-tree ended in SIGNOFF PASS with 28 checks passing, and all seven of the
-project's own checks passed ([excerpt](runs/excerpts/signoff_run12.txt)).
-Nothing is listed in [signoff/pending](signoff/pending). What stays open
-outside the sign-off is listed under "Open" below.
+**Status: release 1.2 built and signed off in the work tree; the verdicts
+of its clean build are recorded in [runs/17_release_1_2.rst](runs/17_release_1_2.rst)**
+([doc/release.rst](doc/release.rst)). Release 1.2 adds the release number
+to `CONFIG` and `ERROR_CAUSE` bit 3 for unmapped register accesses, in
+metal alone on the spare cells of release 1.1. `make eco` builds it from
+the committed patch and edit list in [eco/](eco), and its whole sign-off
+run with `signoff/koshi_iex_eco1.toml` (run 14) ended in SIGNOFF PASS with
+29 checks passing, frozen included, and all seven own checks passed on the
+patched layout ([excerpt](runs/excerpts/signoff_run14.txt)). Release 1.1 is
+commit afca54a and release 1.0 commit 293e25c; `make signoff` rebuilds and
+signs off release 1.1 and release 1.2 from one checkout. The RTL of the
+main line is frozen at commit 79e81c5, and the ECO's RTL change stands as a
+patch. Nothing is listed in [signoff/pending](signoff/pending). What stays
+open is listed under "Open" below.
 
 ## Targets and results
 
-Figures come from run 12: the layout that the flow made at commit eb6f592,
-judged by the sign-off command with the configuration of commit e426ebe,
-unchanged since, and by the project's own checks and the flow's reports on
-the same layout, unless the row names another run.
+Figures come from run 14, release 1.2: the patched layout that `make eco`
+made from release 1.1's rebuilt layout (run 12, the flow at commit eb6f592)
+at commit 3b568cc with the changes of the release commit, judged by the
+sign-off command with `signoff/koshi_iex_eco1.toml` and by the project's
+own checks and the stage's reports on the same layout, unless the row
+names another run. Release 1.1's figures are in
+[runs/16_release_1_1.rst](runs/16_release_1_1.rst).
 [runs/README.rst](runs/README.rst) has the runs table and a record of each
 run that decided something.
 
-| Target | Specification | Measured (run 12, commit eb6f592) | Status |
+| Target | Specification | Measured (run 14) | Status |
 |---|---|---|---|
 | Throughput on independent work | 4.0 issues a cycle | 4.000 (`test=workload`) | met |
 | Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted on every such micro-op in the bench | met |
 | Clock at SS, 0.63 V, 100 C | 1.111 ns | setup slack +40.7 ps at SS, the worst of every mode and corner | met |
-| Hold, slow and fast corners, every mode | 0 ps or more with 8 ps uncertainty, and the plan's 6 ps block margin | worst +17.5 ps (shift and capture, FF); func +24.8 ps | met |
+| Hold, slow and fast corners, every mode | 0 ps or more with 8 ps uncertainty, and the plan's 6 ps block margin | worst +17.4 ps (shift and capture, FF); func +24.8 ps; the new scan links +34.6 and +40.1 ps (shift, FF) | met |
 | Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | constraints checked by the sign-off sdc check; port register skew within the limit (clocks 30 of 30) | met |
 | Register-port clock | in shift within 20 ps of group 0's mean, each group's skew within 30 ps; in func within 20 ps of the core mean | 2.1 ps (SS) and 6.8 ps (FF) at most from group 0's mean, group skew 14.5 ps at most; 3.4 ps at most from the core mean ([record](runs/15_clocks_1_1.rst)) | met |
 | Macro clock lead | 50 ps within 15 ps, SS and FF | 42.8 ps (SS), 44.4 ps (FF) mean, every pin within | met |
-| Cells | about 48,000 | 47,735 after synthesis at depth 30; 63,604 placed, of them 1,064 spare cells | met |
-| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 76 islands, 1,064 cells, 1.67% of the routed layout's cells, every register within 18.42 um (check-targets-final) | met |
-| SLVT share | at most 28% of cells | 3.73% of the final netlist's 62,540 design cells (check-slvt) | met |
+| Cells | about 48,000 | 47,761 after synthesis of the patched RTL at depth 30; 63,604 placed, of them 1,064 spare cells | met |
+| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1,049 unused after the ECO, 1.65% of the cells, every register within 18.42 um of an island with unused spares (check-targets-final on the patched layout) | met |
+| SLVT share | at most 28% of cells | 3.73% of the patched netlist's 62,555 design cells (check-slvt) | met |
 | Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99% VDD, 1.67% VSS at 102.8 mW (estimate: typical-only macro view) | met |
 | Shift static IR | 3%, at most 30% of scan flops switching | 0.211% VDD, 0.157% VSS at 5.74 mW, 13.78% switching (check-shift-ir) | met |
 | Shift hold on the scan-in pins, no functional setup lost | closed | no test-mode round needs a cell; functional WNS +25.7 ps with and without the test-mode rounds (ECO hold report) | met |
@@ -59,6 +65,9 @@ run that decided something.
 | Outline | 1.6 to 1 at 48% starting utilization | die 176.256 x 111.240 um (19,606.7 um2), core 174.528 x 109.080 um, 48.2% | met |
 | DRC, LVS, routing | clean | 0 violations | met |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 20 of 20 in the whole run, which counts the extra bench run | met |
+| Release number (release 1.2) | `CONFIG` [23:16] reads 0x12 | 0x0012041E read in the patched bench, on the RTL and on both netlists (bench, gatesim) | met |
+| Unmapped accesses (release 1.2) | `ERROR_CAUSE` bit 3, write one to clear, core reset only, not a protocol error | every unmapped class, the clear, both resets alone and in traffic, and the first cycle after each reset, in the patched bench; the patched netlist proved equal to the patched RTL (make eco, sign-off equiv and rtl) | met |
+| Metal-only ECO | no cell added, removed, resized or moved; at most 60 nets rerouted; spares within reach of what they drive | 0, 0, 0, 0; 50 nets; 13 spare cells and a tie cell of islands 59 and 60, each within 7.3 um of the cells it drives (frozen check, eco_edit_report) | met |
 
 The macro views are typical only, so every figure that rests on them
 (paths through the macros, macro power and the IR drop) is an estimate.
