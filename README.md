@@ -85,9 +85,13 @@ The macro views are typical only, so every figure that rests on them
   either.
 - Capture power is not measured, and the timing models were read back only
   by the timer that wrote them.
-- The metal-only ECO's last steps (views, own checks and sign-off on the
-  patched layout) are done by hand and were not run on any patched layout;
-  the first ECO is to make the patched layout a stage of the flow.
+- The register clock insertion (498.5 ps at SS) and its 3,764 hold buffers
+  stay, since the base layers are frozen; the clock network takes 3.49 mW
+  of the 102.8 mW workload power, and the OCV on its divergent part is not
+  measured.
+- The ECO's frozen check keeps M8, M9, V7 and V8. M1 is not listed because
+  the check counts the landing of each new V1 via as an M1 change; neither
+  layout has an M1 wire.
 - The register-port balance has no allowance for routing and one delay
   cell; the clock report stops the flow when a layout misses a clock target.
 - Mutants 2, 3 and 16 of the 30 over all modules survive the testbench
@@ -114,8 +118,10 @@ build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants through the sign-off command; synthesis; the flow through placement with its hard checks, floorplan IR and the floorplan and scan target check; equivalence of the placed netlist with the RTL; the early sign-off run on the placed layout |
-| `make signoff` | The Python packages, every stage from the sources to GDS and views, the whole sign-off run, the project's own checks and the IR reports |
+| `make ci` | The test command: lock, design, bench, coverage and mutants through the sign-off command; the patched copy of release 1.2 with its bench (`make eco-bench`); synthesis; the flow through placement with its hard checks, floorplan IR and the floorplan and scan target check; equivalence of the placed netlist with the RTL; the early sign-off run on the placed layout |
+| `make signoff` | The Python packages, every stage of release 1.1 from the sources to GDS and views, the ECO stage of release 1.2, and for each layout the whole sign-off run, the project's own checks and the IR reports |
+| `make eco` | Release 1.2 from `build/flow/6_final.odb`: the patched sources, their synthesis, the spare edit, the equivalence proof, the traced chains, views, clock report, target check, own checks and IR reports of the patched layout, in `build/eco1` |
+| `make eco-faults` | Each stop of the ECO stage on its bad input (missing violation report, unrouted touched net, moved cell, an edit list that changes the function), passing only if each fails |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make synth` | Synthesis to `build/synth/koshi_iex.v` |
 | `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds and their hold report, GDS, the hand-off views in `build/views` and the clock report |
