@@ -7,8 +7,8 @@ SIGNOFF_CONFIG := signoff/koshi_iex.toml
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/metal_eco.mk
 include scripts/checks.mk
+include flow/metal_eco.mk
 
 .PHONY: all bench mutants early ci ci-bench eco-bench
 

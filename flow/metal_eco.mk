@@ -93,12 +93,12 @@ $(ECO_FLOW)/imported: $(ECO_DIR)/stamps/flow.sha $(CHECK_CELLS) $(ECO_DIR)/eq/pa
 	    reports/bump_sources.toml; do \
 	  cmp -s $(ECO_BASE)/$$file $(ECO_FLOW)/$$file || cp $(ECO_BASE)/$$file $(ECO_FLOW)/$$file; \
 	done
-	@$(PYTHON) scripts/scan_chains_traced.py --netlist $(ECO_FLOW)/6_final.v --cells $(CHECKS_DIR)/cells \
-	  --chains $(ECO_BASE)/scan_chains.txt --out $(ECO_FLOW)/scan_chains.txt.new | grep -E "added|written"
+	@set -o pipefail; $(PYTHON) scripts/scan_chains_traced.py --netlist $(ECO_FLOW)/6_final.v --cells $(CHECKS_DIR)/cells \
+	  --chains $(ECO_BASE)/scan_chains.txt --out $(ECO_FLOW)/scan_chains.txt.new | grep -E "added|written|ERROR"
 	@cmp -s $(ECO_FLOW)/scan_chains.txt.new $(ECO_FLOW)/scan_chains.txt && rm $(ECO_FLOW)/scan_chains.txt.new \
 	  || mv $(ECO_FLOW)/scan_chains.txt.new $(ECO_FLOW)/scan_chains.txt
-	@$(PYTHON) scripts/eco_spare_list.py --netlist $(ECO_FLOW)/6_final.v --spares $(ECO_BASE)/spare_cells.txt \
-	  --out $(ECO_FLOW)/spare_cells.txt.new | grep -E "left"
+	@set -o pipefail; $(PYTHON) scripts/eco_spare_list.py --netlist $(ECO_FLOW)/6_final.v --spares $(ECO_BASE)/spare_cells.txt \
+	  --out $(ECO_FLOW)/spare_cells.txt.new | grep -E "left|ERROR"
 	@cmp -s $(ECO_FLOW)/spare_cells.txt.new $(ECO_FLOW)/spare_cells.txt && rm $(ECO_FLOW)/spare_cells.txt.new \
 	  || mv $(ECO_FLOW)/spare_cells.txt.new $(ECO_FLOW)/spare_cells.txt
 	@touch $@
