@@ -7,8 +7,8 @@ Each release is named by its commit on the main line.
 Release 1.2
 ===========
 
-Release 1.2 is the release commit named in the run record "Release 1.2",
-which gives the verdicts of its clean build. It is release 1.1's layout
+Release 1.2 is commit 95d0c97; the run record "Release 1.2" gives the
+verdicts of its clean build. It is release 1.1's layout
 with a metal-only ECO on its spare cells: placement, cells, M1, the supply
 grid, pins, outline and the clock tree stay as they were, but for one new
 clock sink. Release 1.1 (commit afca54a) and release 1.0 (commit 293e25c)

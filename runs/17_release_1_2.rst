@@ -100,6 +100,27 @@ ran on run 13 (7 passed); ``make eco`` first stopped because its sub-make
 left out the ECO's rules, and the IR report stopped on a missing plotting
 package until ``make python-deps`` installed it.
 
+Testbench of the patch
+----------------------
+
+The patched bench was written from the interface specification by an
+engineer who did not write the RTL change. All twelve runs pass in
+Verilator on the patched RTL in about 5 s of simulation. Run with
+``+keep_going`` on release 1.1's RTL, the new checks fail: every run on its
+first ``CONFIG`` read (``0000041e``), ``test=regport`` 128 times,
+``test=resets`` 48 times and ``test=random +seed=1`` in rounds 7 and 11.
+The sign-off's mutants on the patched RTL caught 27 of 30 and 20 of 20;
+the survivors over all modules are mutants 2, 3 and 16 of release 1.1, in
+the register read, dispatch and queue prefix logic, and only one drawn
+mutant fell on the new logic (the mapped-address decode), which was
+caught. Ten hand-made variants of the new logic, each in a copy of the
+RTL, were therefore run through the regport, resets, random and workload
+runs, and every one was caught: no core-reset clear, a set without the
+access gate, a clear on any write of ``ERROR_CAUSE``, a clear on data bit
+0, 0x0034 decoded as mapped, ``BIST_CONTROL`` decoded as unmapped, only
+address bits 6:0 decoded, a register-port reset that clears bit 3, a set
+on writes only, and a write of ``STATUS`` that sets bit 3.
+
 Whole sign-off run of run 14
 ----------------------------
 
@@ -152,3 +173,36 @@ Four-state reset                              0 failures of 3,880 checks
 
 The mutant figures count the extra bench run, as in release 1.1; the
 survivors over all modules are again mutants 2, 3 and 16.
+
+Clean checkout of the release commit
+------------------------------------
+
+The release commit is 95d0c97. A fresh clone of it, beside the project,
+with ``build/`` linked to an empty folder under ``/var/cache``, ran
+``make signoff`` in one piece from 02:18:57 to 03:43:42 UTC on 2026-12-24:
+the Python packages, synthesis, release 1.1's layout through GDS and
+views, the ECO stage through the patched views, then the two sign-off runs
+side by side, the own checks and the IR reports of both layouts. It ended
+with exit code 0::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    own checks: 7 passed, 0 failed
+    SIGNOFF PASS koshi_iex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check of each run passed against ``signoff.csv`` (18 of 18),
+and the frozen check of the ECO's run passed against release 1.1's layout
+as the clean build made it. The final DEF of release 1.1 and the patched
+DEF of release 1.2 equal those of runs 12 and 14 byte for byte.
+
+``signoff run signoff/koshi_iex_eco1.toml --release -j 4 --out
+build/signoff/release_eco1`` ran on the same build from 02:36:54 to
+03:43:08 UTC, started once ``make signoff`` had built the patched views,
+beside the rest of it. It ended with exit code 0::
+
+    SIGNOFF PASS koshi_iex_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+As a release counts them, without the extra bench run, the mutants were
+caught 27 of 30 and 19 of 20 (mutants 2, 3, 16 and 104 survive, as in
+release 1.1), and lines and branches were covered 100%. Both logs are cut
+in ``excerpts/release_1.2.txt``.

@@ -17,15 +17,20 @@ layout with its metal-only ECO. The twelve macros stand in four columns,
 each with an M7 band beside it that the top level keeps for its buses, the
 queue fills the middle third and a cluster lies on each side.
 
-**Status: release 1.2 built and signed off in the work tree; the verdicts
-of its clean build are recorded in [runs/17_release_1_2.rst](runs/17_release_1_2.rst)**
-([doc/release.rst](doc/release.rst)). Release 1.2 adds the release number
+**Status: release 1.2, signed off** ([doc/release.rst](doc/release.rst)).
+Release 1.2 is commit 95d0c97. `make signoff` from a clean checkout of it
+ended with exit code 0: SIGNOFF PASS for release 1.1's layout (29 passed)
+and for release 1.2's (30 passed, frozen and record included), and all
+seven own checks passing on each layout; `signoff run
+signoff/koshi_iex_eco1.toml --release` on that build ended in SIGNOFF PASS
+(30 passed) ([record](runs/17_release_1_2.rst)). Release 1.2 adds the release number
 to `CONFIG` and `ERROR_CAUSE` bit 3 for unmapped register accesses, in
 metal alone on the spare cells of release 1.1. `make eco` builds it from
 the committed patch and edit list in [eco/](eco), and its whole sign-off
-run with `signoff/koshi_iex_eco1.toml` (run 14) ended in SIGNOFF PASS with
-29 checks passing, frozen included, and all seven own checks passed on the
-patched layout ([excerpt](runs/excerpts/signoff_run14.txt)). Release 1.1 is
+run with `signoff/koshi_iex_eco1.toml` in the work tree (run 14) ended in
+SIGNOFF PASS with 29 checks passing, frozen included, and all seven own
+checks passed on the patched layout
+([excerpt](runs/excerpts/signoff_run14.txt)). Release 1.1 is
 commit afca54a and release 1.0 commit 293e25c; `make signoff` rebuilds and
 signs off release 1.1 and release 1.2 from one checkout. The RTL of the
 main line is frozen at commit 79e81c5, and the ECO's RTL change stands as a
