@@ -4,6 +4,19 @@ package koshi_model_pkg;
 
   import koshi_pkg::*;
 
+  // Release registers
+  localparam bit [7:0] RELEASE_NUMBER = 8'h13;
+  localparam int CAUSE_UNMAPPED = 3;
+
+  function automatic bit [31:0] config_word(int depth);
+    return {8'd0, RELEASE_NUMBER, 8'd4, 8'(depth)};
+  endfunction
+
+  // Addresses of the register map, including the write-only BIST_CONTROL
+  function automatic bit register_mapped(bit [15:0] addr);
+    return addr[1:0] == 2'b00 && (addr <= 16'h0030 || (addr >= 16'h0040 && addr <= 16'h004C));
+  endfunction
+
   // ALU result
   function automatic bit [63:0] alu_result(bit [5:0] func, bit [63:0] a, bit [63:0] b);
     case (func)

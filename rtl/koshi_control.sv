@@ -44,6 +44,8 @@ module koshi_control
   logic [8:0]           count_write;
   logic [8:0][31:0]     count;
   logic [ERR_KINDS-1:0] error_cause;
+  logic                 mapped;
+  logic                 error_unmapped;
   logic                 bist_start;
   logic [3:0]           bist_status;
   logic [DATA_W-1:0]    bist_signature;
@@ -88,6 +90,27 @@ module koshi_control
       error_cause <= error_cause | ev_error;
   end
 
+  // Record an access to an address outside the register map, write one to
+  // clear. A clearing write is itself mapped, so the two never meet.
+  always_comb begin
+    case (access_addr)
+      RA_CONFIG, RA_ENTRY_LIMIT, RA_STATUS, RA_ERROR_CAUSE, RA_CNT_CYCLES, RA_CNT_ISSUE0, RA_CNT_ISSUE1,
+      RA_CNT_ISSUE2, RA_CNT_ISSUE3, RA_CNT_REPLAY, RA_CNT_BANK_CONFLICT, RA_CNT_LOAD_HOLD,
+      RA_CNT_PROTOCOL_ERROR, RA_BIST_CONTROL, RA_BIST_STATUS, RA_BIST_SIGNATURE_LO,
+      RA_BIST_SIGNATURE_HI: mapped = 1'b1;
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      error_unmapped <= 1'b0;
+    else if (access && !mapped)
+      error_unmapped <= 1'b1;
+    else if (write && access_addr == RA_ERROR_CAUSE && access_wdata[ERR_UNMAPPED])
+      error_unmapped <= 1'b0;
+  end
+
   // Count events
   for (genvar k = 0; k < 9; k++) begin : g_count_write
     assign count_write[k] = write && access_addr == RA_CNT_CYCLES + 16'(4 * k);
@@ -129,10 +152,10 @@ module koshi_control
   // Read the addressed register
   always_comb begin
     case (access_addr)
-      RA_CONFIG: access_rdata = {16'd0, 8'(LANES), LIMIT_MAX};
+      RA_CONFIG: access_rdata = {8'd0, RELEASE, 8'(LANES), LIMIT_MAX};
       RA_ENTRY_LIMIT: access_rdata = {24'd0, entry_limit};
       RA_STATUS: access_rdata = {30'd0, bist_active, idle};
-      RA_ERROR_CAUSE: access_rdata = {29'd0, error_cause};
+      RA_ERROR_CAUSE: access_rdata = {28'd0, error_unmapped, error_cause};
       RA_CNT_CYCLES: access_rdata = count[0];
       RA_CNT_ISSUE0: access_rdata = count[1];
       RA_CNT_ISSUE1: access_rdata = count[2];

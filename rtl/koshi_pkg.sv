@@ -70,11 +70,15 @@ package koshi_pkg;
   localparam logic [15:0] RA_BIST_SIGNATURE_LO = 16'h0048;
   localparam logic [15:0] RA_BIST_SIGNATURE_HI = 16'h004C;
 
+  // release number in CONFIG [23:16]: major in [7:4], minor in [3:0]
+  localparam logic [7:0] RELEASE = 8'h13;
+
   // error cause bits
   localparam int ERR_NO_CREDIT = 0;
   localparam int ERR_LANE_TWICE = 1;
   localparam int ERR_LOAD_BANK = 2;
   localparam int ERR_KINDS = 3;
+  localparam int ERR_UNMAPPED = 3;
 
   // BIST status bits
   localparam int BS_BUSY = 0;

@@ -32,7 +32,7 @@ package koshi_rename_pkg;
     int rob_next;
     int recent[$];
     int protocol_errors;
-    bit [2:0] error_cause;
+    bit [3:0] error_cause;
     longint load_holds;
     longint accepted;
     longint dropped;
@@ -92,7 +92,7 @@ package koshi_rename_pkg;
       for (int r = 0; r < 256; r++) rob_busy[r] = 1'b0;
       rob_next = 0;
       protocol_errors = 0;
-      error_cause = 3'b000;
+      error_cause = 4'b0000;
       clear_counts();
     endfunction
 
@@ -106,6 +106,14 @@ package koshi_rename_pkg;
       errors++;
       if (first_error == "") first_error = text;
       $display("ERROR %s", text);
+    endfunction
+
+    // Follow an acknowledged register access. Bit 3 counts no protocol error.
+    function void register_access(bit write, bit [15:0] addr, bit [31:0] wdata);
+      if (!register_mapped(addr))
+        error_cause[CAUSE_UNMAPPED] = 1'b1;
+      else if (write && addr == RA_ERROR_CAUSE && wdata[CAUSE_UNMAPPED])
+        error_cause[CAUSE_UNMAPPED] = 1'b0;
     endfunction
 
     function bit quiet();

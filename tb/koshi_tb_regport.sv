@@ -21,6 +21,7 @@ module koshi_tb_regport (
   string first_error;
   bit busy;
   bit aborted;
+  bit hold_in_reset;
 
   initial begin
     reg_req = 1'b0;
@@ -36,6 +37,7 @@ module koshi_tb_regport (
     first_error = "";
     busy = 1'b0;
     aborted = 1'b0;
+    hold_in_reset = 1'b0;
   end
 
   function automatic void error(string text);
@@ -44,10 +46,10 @@ module koshi_tb_regport (
     $display("ERROR %s", text);
   endfunction
 
-  // Drop the request at once when the port reset asserts
+  // Drop the request at once when the port reset asserts, unless a test holds it through the reset
   always @(negedge reg_rst_n) begin
     if (busy) aborted = 1'b1;
-    reg_req = 1'b0;
+    if (!hold_in_reset) reg_req = 1'b0;
   end
 
   // Run one four-phase transfer, starting after idle reg_clk cycles
