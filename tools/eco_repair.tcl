@@ -7,5 +7,5 @@ proc repair_setup_step {margin} {
 
 # Without -hold_missed_only the repair also pads ends that meet the margin.
 proc repair_hold_step {margin} {
-  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves
+  repair_hold_with_delay_cells -hold_margin $margin -hold_missed_only -skip_cell_moves
 }
