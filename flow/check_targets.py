@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import check_settings  # noqa: E402
+import hold_cells  # noqa: E402
 
 
 def read_settings(folder):
@@ -112,6 +113,53 @@ def macro_role(name):
     return ("rf", int(numbers[0]), int(numbers[1]))
 
 
+def final_targets(check, settings, design, lefs, args, unused):
+    try:
+        cells = hold_cells.read_cells(lefs)
+    except hold_cells.CensusError as error:
+        check.expect(False, f"hold-fix census and standard-cell area not measured: {error}")
+        return
+
+    # stage layouts that the hold-fix cells are traced through
+    stage_folder = args.stages or os.path.dirname(os.path.abspath(args.def_file))
+    stages = []
+    try:
+        for stage in settings["HOLD_FIX_STAGES"].split():
+            stages.append((stage, hold_cells.component_names(os.path.join(stage_folder, stage + ".def"))))
+    except (hold_cells.CensusError, KeyError) as error:
+        check.expect(False, f"hold-fix cells by stage not traced: {error}")
+        stages = []
+
+    # hold-fix cells by cause, scan group and stage
+    try:
+        found = hold_cells.census(design, cells, args.chains, settings["HOLD_FIX_PATTERN"], stages)
+        print(f"      hold-fix cells by stage, from the layouts in {stage_folder}: "
+              + ", ".join(f"{stage} {count}" for stage, count in found["stage"].items()))
+        print("      hold-fix cells by cause: " + ", ".join(f"{cause} {found['cause'][cause]}"
+                                                      for cause in hold_cells.CAUSES if cause in found["cause"]))
+        for combination, count in sorted(found["mixed"].items()):
+            print(f"      mixed: {count} cells end at {combination}")
+        print("      scan links by group: " + ", ".join(f"group {group} {count}"
+                                                     for group, count in sorted(found["group"].items(), key=str)))
+        limit = int(settings["HOLD_FIX_CELLS_MAX"])
+        met = found["cells"] <= limit
+        check.expect(met, f"hold-fix cells {found['cells']} against at most {limit}, {'met' if met else 'missed'}")
+    except (hold_cells.CensusError, KeyError, ValueError) as error:
+        check.expect(False, f"hold-fix census not measured: {error}")
+
+    # standard-cell area against the reference release
+    try:
+        area, count = hold_cells.standard_area(design, cells, unused)
+        reference = float(settings["STD_CELL_AREA_REFERENCE"])
+        cut = float(settings["STD_CELL_AREA_CUT"])
+        ceiling = reference * (1 - cut / 100)
+        met = area <= ceiling
+        check.expect(met, f"standard-cell area {area:.2f} um2 in {count} cells, {100 * (area / reference - 1):+.2f}% against "
+                     f"the reference {reference:.2f} um2, at most {ceiling:.2f} um2 ({cut}% below), {'met' if met else 'missed'}")
+    except (hold_cells.CensusError, KeyError, ValueError, ZeroDivisionError) as error:
+        check.expect(False, f"standard-cell area not measured: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -121,6 +169,8 @@ def main():
     parser.add_argument("--spares", required=True, help="spare cell list of the placement")
     parser.add_argument("--final", action="store_true",
                         help="the routed layout, whose fill cells leave the placed utilization unmeasured")
+    parser.add_argument("--stages", help="folder of the stage layouts that the hold-fix cells are traced through "
+                        "(default: that of --def)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -361,6 +411,9 @@ def main():
     chained = {flop for chain in chains for flop in chain["flops"]}
     spare_flops = [name for name in listed if listed[name].startswith("SDF")]
     check.expect(not chained.intersection(spare_flops), f"{len(spare_flops)} spare flops on no chain")
+
+    if args.final:
+        final_targets(check, settings, design, lefs, args, set(unused))
 
     print(f"{check.passes} passed, {check.failures} failed")
     return 1 if check.failures else 0

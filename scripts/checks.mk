@@ -300,3 +300,60 @@ check-spares-fault: $(FLOW_BUILD)/2_pdn.odb
 	@scripts/check_expect_failure.sh $(SPARE_FAULT_DIR)/check.log 'farther than' -- \
 	  env FLOW_BUILD=$(SPARE_FAULT_DIR) SPARE_SETTINGS=$(CHECK_CASES)/spares_pitch_too_large.tcl $(PNR) flow/place.tcl
 	@grep -E '^spares: (grid|[0-9]|farthest)' $(SPARE_FAULT_DIR)/check.log
+
+# Workload power split of a sign-off run, and the abstract's pins against the
+# committed list
+POWER_SPLIT_RUN ?= $(SIGNOFF_OUT)
+LEF_PINS_LIST := signoff/koshi_iex_pins.txt
+
+.PHONY: power-split check-lef-pins
+power-split:
+	@$(PYTHON) scripts/power_split.py --run $(POWER_SPLIT_RUN) --netlist $(FLOW_BUILD)/6_final.v \
+	  --spares $(FLOW_BUILD)/spare_cells.txt
+
+check-lef-pins:
+	@$(PYTHON) scripts/lef_pins.py --lef $(VIEWS_DIR)/koshi_iex.lef --check $(LEF_PINS_LIST)
+
+# The hold-fix census, the area target, the power split and the pin list,
+# each on its bad input, passing only if each fails. They read the built
+# layout and views as they stand and never rebuild them.
+.PHONY: census-faults census-hold-fault census-area-fault power-split-fault lef-pins-fault
+CENSUS_FAULTS := $(CHECK_FAULTS)/census
+CENSUS_TARGETS = $(PYTHON) flow/check_targets.py --final --chains $(FLOW_BUILD)/scan_chains.txt \
+  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
+  --stages $(FLOW_BUILD)
+
+census-faults:
+	@failed=""; for target in census-hold-fault census-area-fault power-split-fault lef-pins-fault; do \
+	  echo "=== $$target"; \
+	  $(CHECK_SUBMAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	[ -z "$$failed" ] || echo "checks that did not fail as expected:$$failed"; \
+	echo "census faults: $$(( 4 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
+
+census-hold-fault:
+	@mkdir -p $(CENSUS_FAULTS)
+	@$(PYTHON) tests/cases/hold_cells_renamed.py $(FLOW_BUILD)/6_final.def $(CENSUS_FAULTS)/hold.def
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/hold.log 'FAIL  hold-fix cells [0-9]+ against at most [0-9]+, missed' -- \
+	  $(CENSUS_TARGETS) --def $(CENSUS_FAULTS)/hold.def
+	@grep -E 'hold-fix cells' $(CENSUS_FAULTS)/hold.log
+
+census-area-fault:
+	@mkdir -p $(CENSUS_FAULTS)
+	@$(PYTHON) tests/cases/std_area_added.py $(FLOW_BUILD)/6_final.def $(CENSUS_FAULTS)/area.def
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/area.log 'FAIL  standard-cell area .* missed' -- \
+	  $(CENSUS_TARGETS) --def $(CENSUS_FAULTS)/area.def
+	@grep -E 'standard-cell area' $(CENSUS_FAULTS)/area.log
+
+power-split-fault:
+	@$(PYTHON) tests/cases/power_total_dropped.py $(POWER_SPLIT_RUN) $(CENSUS_FAULTS)/power_run
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/power.log 'has no column total_w' -- \
+	  $(PYTHON) scripts/power_split.py --run $(CENSUS_FAULTS)/power_run --netlist $(FLOW_BUILD)/6_final.v \
+	  --spares $(FLOW_BUILD)/spare_cells.txt
+
+lef-pins-fault:
+	@mkdir -p $(CENSUS_FAULTS)
+	@$(PYTHON) tests/cases/lef_pins_swapped.py $(VIEWS_DIR)/koshi_iex.lef $(CENSUS_FAULTS)/koshi_iex.lef
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/lef_pins.log 'FAILED, [0-9]+ lines differ' -- \
+	  $(PYTHON) scripts/lef_pins.py --lef $(CENSUS_FAULTS)/koshi_iex.lef --check $(LEF_PINS_LIST)

@@ -1,0 +1,14 @@
+# Release targets of the routed layout
+
+# Hold-fix cells are found by name: the repair's hold buffers and the shift
+# round's scan-in cells. Each is charged to the first of these stages after
+# which it stays in every layout.
+set HOLD_FIX_PATTERN {(hold[0-9]+|scan_hold.*)}
+set HOLD_FIX_STAGES {3_place 4_cts 5_route 5_eco_flow 5_eco_capture 5_eco}
+set HOLD_FIX_CELLS_MAX 1880
+
+# Standard-cell area without macros, unused spares, taps, fill and decap
+# (um2) must come this many percent below the reference, which is release
+# 1.2's patched layout of run 14, measured by this check.
+set STD_CELL_AREA_REFERENCE 7982.81
+set STD_CELL_AREA_CUT 3
