@@ -401,11 +401,19 @@ leaves it.
 Release number
 --------------
 
-From release 1.2, ``CONFIG`` bits [23:16] give the release of the layout: the
-major number in [23:20] and the minor number in [19:16]. Release 1.2 reads
-``0x12`` there, so ``CONFIG`` reads ``0x0012041E`` with ``DEPTH`` at 30.
-Releases 1.0 and 1.1 read 0 in these bits. Each later metal ECO changes the
-number, so that software can tell metal revisions apart.
+From release 1.2, ``CONFIG`` bits [23:16] give the release of the layout,
+with the major number in [23:20] and the minor number in [19:16]. Each later
+release changes the number, a metal-only ECO included, so that software can
+tell the releases apart.
+
+=======  ==================  ===============================
+Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
+=======  ==================  ===============================
+1.0      ``0x00``            ``0x0000041E``
+1.1      ``0x00``            ``0x0000041E``
+1.2      ``0x12``            ``0x0012041E``
+1.3      ``0x13``            ``0x0013041E``
+=======  ==================  ===============================
 
 Unmapped accesses
 -----------------

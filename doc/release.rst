@@ -2,7 +2,103 @@
 Koshi-IEX releases
 ====================
 
-Each release is named by its commit on the main line.
+Each release is named by its commit on the main line, and a checkout of
+that commit rebuilds it. The main line builds only its own layout, so an
+earlier release is rebuilt from its commit and not from the main line.
+
+=======  ================  ==============================================  ====================
+Release  Commit            What ``make signoff`` builds at that commit     Run record
+=======  ================  ==============================================  ====================
+1.3      (figure pending)  Release 1.3's layout                            (figure pending)
+1.2      95d0c97           Release 1.1's layout, then release 1.2's       "Release 1.2"
+                           patched layout by the ECO stage
+1.1      afca54a           Release 1.1's layout                            "Release 1.1"
+1.0      293e25c           Release 1.0's layout                            "Release 1.0"
+=======  ================  ==============================================  ====================
+
+Rebuilding an earlier release
+-----------------------------
+
+You check out the release commit in a clone of its own, link ``build/`` to
+an empty folder under ``/var/cache`` and run ``make signoff``, which builds
+every stage from the sources of that commit and signs off what it built::
+
+    git checkout 95d0c97
+    ln -s /var/cache/koshi_1_2 build
+    make signoff
+
+The release bars are then checked with ``signoff run CONFIG --release`` on
+the same build, with the configuration that the release's section names.
+The clone needs the tools of its own time, which the tools guide of that
+commit lists.
+
+Release 1.3
+===========
+
+Release 1.3 is commit (figure pending); the run record (figure pending)
+gives the verdicts of its clean build. It is a new layout of the main line,
+whose RTL now holds release 1.2's function, and its base layers are laid
+out afresh.
+
+What changed and why
+--------------------
+
+* Release 1.2's function in the RTL. The release number in ``CONFIG``
+  [23:16] and ``ERROR_CAUSE`` bit 3 for unmapped register accesses, which
+  release 1.2 made from spare cells, are part of the RTL, the reference
+  model and the testbench. ``CONFIG`` [23:16] reads ``0x13`` (interface
+  specification, section "Release number").
+* Register clock and hold buffers. Since the base layers are no longer
+  frozen, the clock insertion, its hold buffers and the clock network's
+  power are worked on as the plan, section "Release 1.3 power and area
+  plan", gives (design review, P2). Outcome: (figure pending).
+* The ECO stage. ``make eco`` takes a metal-only ECO on release 1.3's
+  layout from an edit list alone when the function stays as it is, and
+  from a patch as well when it changes. ``make eco-faults`` shows each stop
+  of the stage failing on trial edit lists for release 1.3's own spares,
+  which ``make eco-trial-edits`` writes from the layout.
+  Release 1.2's patch, edit list and sign-off configuration stay in its
+  commit, and ``make signoff`` signs off the one main-line layout.
+
+Figures before and after
+------------------------
+
+Release 1.2 is run 14, judged by a whole sign-off run (run record "Release
+1.2"). Release 1.3 is run (figure pending).
+
+============================================  =============  ================
+Figure                                        1.2 (run 14)   1.3
+============================================  =============  ================
+Setup slack, worst of every mode (SS)         +40.7 ps       (figure pending)
+Hold slack, worst of every mode and corner    +17.4 ps       (figure pending)
+Hold slack, func at FF                        +24.8 ps       (figure pending)
+Register clock insertion (SS)                 498.5 ps       (figure pending)
+Hold buffers of the tree stage                3,764          (figure pending)
+Clock network power at the workload           3.49 mW        (figure pending)
+Workload power                                102.8 mW       (figure pending)
+Cells after synthesis                         47,761         (figure pending)
+Placed cells                                  63,604         (figure pending)
+Spare cells unused                            1,049          (figure pending)
+Static drop VDD / VSS                         1.99 / 1.67%   (figure pending)
+Shift drop VDD, 13.78% of flops switching     0.211%         (figure pending)
+SLVT share of the final netlist               3.73%          (figure pending)
+Wire length                                   708,736 um     (figure pending)
+============================================  =============  ================
+
+What is signed off
+------------------
+
+``make signoff`` from a clean checkout of the release commit, with
+``build/`` linked to an empty cache folder, runs every stage, the whole
+sign-off run, the project's own checks and the IR reports, and the release
+bars are then checked with ``signoff run signoff/koshi_iex.toml
+--release``. Both verdicts are in the run record (figure pending). On the
+pending list: (figure pending).
+
+What stays open
+---------------
+
+(figure pending)
 
 Release 1.2
 ===========
@@ -11,9 +107,10 @@ Release 1.2 is commit 95d0c97; the run record "Release 1.2" gives the
 verdicts of its clean build. It is release 1.1's layout
 with a metal-only ECO on its spare cells: placement, cells, M1, the supply
 grid, pins, outline and the clock tree stay as they were, but for one new
-clock sink. Release 1.1 (commit afca54a) and release 1.0 (commit 293e25c)
-stay buildable, and ``make signoff`` rebuilds and signs off release 1.1 and
-release 1.2 from one checkout.
+clock sink. At commit 95d0c97, ``make signoff`` rebuilds and signs off
+release 1.1 and release 1.2 from one checkout. The main line can no longer
+do so, since its RTL holds release 1.2's function and the ECO's files are
+gone from it.
 
 What changed and why
 --------------------
@@ -27,9 +124,9 @@ What changed and why
   cleared by the core reset, kept through a register-port reset alone, and
   not counted by ``CNT_PROTOCOL_ERROR``. The interface specification,
   sections "Release number" and "Unmapped accesses", gives both.
-* The ECO as a stage. ``make eco`` builds the patched layout from
-  committed files (the patch and the edit list in ``eco/``) on release
-  1.1's rebuilt layout, proves it equal to the patched RTL, and gives it
+* The ECO as a stage. At the release commit, ``make eco`` builds the
+  patched layout from committed files (the patch and the edit list in
+  ``eco/``) on release 1.1's rebuilt layout, proves it equal to the patched RTL, and gives it
   views, own checks and IR reports. ``signoff/koshi_iex_eco1.toml`` signs it
   off with a frozen table against release 1.1's layout. Each stop of the
   stage is seen to fail on a bad input (``make eco-faults``).

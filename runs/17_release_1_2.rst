@@ -30,7 +30,7 @@ points follow from the failed register pairing and do not point at logic.
 cone holds only the address, write, data bit 3, request, done and reset
 registers, over all their values, and found the data inputs of
 ``read_hold[3]``, ``[17]`` and ``[20]`` and the existing decodes that the
-plan, section "Release 1.2 metal ECO", lists.
+plan of release 1.2 (commit 95d0c97), section "Release 1.2 metal ECO", lists.
 
 Mappings
 --------
@@ -103,8 +103,8 @@ package until ``make python-deps`` installed it.
 Testbench of the patch
 ----------------------
 
-The patched bench was written from the interface specification by an
-engineer who did not write the RTL change. All twelve runs pass in
+The patched bench was written from the interface specification alone,
+without the RTL change at hand. All twelve runs pass in
 Verilator on the patched RTL in about 5 s of simulation. Run with
 ``+keep_going`` on release 1.1's RTL, the new checks fail: every run on its
 first ``CONFIG`` read (``0000041e``), ``test=regport`` 128 times,

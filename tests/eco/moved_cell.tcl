@@ -1,4 +1,15 @@
 # Fault: a spare that the edit list uses moves one site to the right
-set moved [[ord::get_db_block] findInst spare_59_nand2_0]
+set moved ""
+foreach name [lsort [dict keys $touched_cells]] {
+  if {[string match spare_* $name]} {
+    set moved [dict get $touched_cells $name]
+    break
+  }
+}
+if {$moved eq ""} {
+  error "fault hook: the edit list touches no spare"
+}
+set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 lassign [$moved getLocation] x y
-$moved setLocation [expr {$x + 54}] $y
+$moved setLocation [expr {$x + $site_width}] $y
+puts "spare eco: fault hook moved [$moved getName] by $site_width units"

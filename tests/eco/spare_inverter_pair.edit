@@ -1,5 +1,6 @@
-# Two spare inverters in series before writeback_data[56] of lane 0 in
-# cluster 1, which keeps the function
+# Two spare inverters of island 16 in series before the D pin of
+# u_execute.g_cluster[1].u_cluster.g_lane[0].u_lane.writeback_data[56]$_DFF_P_,
+# which keeps the function
 net eco_trial_mid
 net eco_trial_out
 connect spare_16_inv_0 A net766
