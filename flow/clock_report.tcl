@@ -141,10 +141,8 @@ if {[dict size $register_delays] != 2 || ![dict exists $macro_delays clk] || [di
 
 # measure the macro clock lead over the registers' mean
 set core_mean [mean [dict get $register_delays clk]]
-set low [expr {$MACRO_CLOCK_LEAD - $MACRO_CLOCK_TOLERANCE}]
-set high [expr {$MACRO_CLOCK_LEAD + $MACRO_CLOCK_TOLERANCE}]
-report_line [format "macro clock lead: target %.1f ps, tolerance %.1f ps, registers' mean %.1f ps" \
-  $MACRO_CLOCK_LEAD $MACRO_CLOCK_TOLERANCE $core_mean]
+lassign [dict get [target_limit MACRO_CLOCK_LEAD_WINDOW] $corner] low high
+report_line [format "macro clock lead: window %.1f to %.1f ps at %s, registers' mean %.1f ps" $low $high $corner $core_mean]
 set leads {}
 set within 0
 foreach pin [macro_pins] {
@@ -156,11 +154,11 @@ foreach pin [macro_pins] {
   report_line [format "macro clock lead: %s leads by %.2f ps, %s" [get_full_name $pin] $lead $verdict]
   lappend leads $lead
 }
-report_line [format "macro clock lead: %d pins, %.1f to %.1f ps, mean %.1f ps against %.1f ps, %d within %.1f to %.1f ps" \
-  [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [mean $leads] $MACRO_CLOCK_LEAD \
-  $within $low $high]
-target "macro clock lead, largest distance of a pin from $MACRO_CLOCK_LEAD ps:" \
-  [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $MACRO_CLOCK_LEAD)}}]] $MACRO_CLOCK_TOLERANCE
+report_line [format "macro clock lead: %d pins, %.1f to %.1f ps, mean %.1f ps, %d within %.1f to %.1f ps" \
+  [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] [mean $leads] $within $low $high]
+target "macro clock lead, farthest a pin lies outside $low to $high ps:" \
+  [tcl::mathfunc::max 0.0 {*}[lmap lead $leads {expr {max($low - $lead, $lead - $high)}}]] 0.0
+target "register clock insertion of clk in $mode, mean:" $core_mean [target_limit CLOCK_TARGET_INSERTION]
 
 # What the lead buys: the worst slacks of the macro paths, hold and setup
 # into the macro inputs (write and read addresses, write data) and setup
@@ -180,6 +178,8 @@ set setup [tcl::mathfunc::min {*}[lmap pin $macro_inputs {get_property $pin slac
 set read [worst_slack_from $macro_cells]
 report_line [format "macro paths: %d timed inputs, worst hold %.1f ps and setup %.1f ps into them, worst setup from the macro outputs %.1f ps" \
   [llength $macro_inputs] $hold $setup $read]
+target "macro input hold, short of [target_limit CLOCK_TARGET_MACRO_HOLD] ps by:" \
+  [expr {max(0.0, [target_limit CLOCK_TARGET_MACRO_HOLD] - $hold)}] 0.0
 
 # Trace the registers one register deep from each port group, the capturing
 # ones behind inputs and the launching ones behind outputs.
@@ -301,8 +301,8 @@ foreach group [lsort -integer [dict keys $groups]] {
 }
 
 # the targets last
-if {[llength $verdicts] != 7} {
-  error "clock report: [llength $verdicts] targets judged, 7 expected"
+if {[llength $verdicts] != 9} {
+  error "clock report: [llength $verdicts] targets judged, 9 expected"
 }
 foreach verdict $verdicts {
   report_line $verdict

@@ -145,8 +145,9 @@ proc register_clock_pins {} {
 }
 
 # Buffer the macro clock at each macro, for each side and at the gate, and
-# make the macro pins lead the registers' mean arrival by the given time.
-proc lead_macro_clock {mux gate macro_pins lead tolerance} {
+# bring the lead of the macro pins over the registers' mean arrival into its
+# window at each corner.
+proc lead_macro_clock {mux gate macro_pins window} {
   global MACRO_PIN_BUFFER MACRO_SIDE_BUFFER MACRO_ROOT_BUFFER MACRO_DELAY_BUFFER
   lassign [$gate getLocation] gate_x gate_y
   set gate_location [list [dbu_to_um $gate_x] [dbu_to_um $gate_y]]
@@ -183,13 +184,15 @@ proc lead_macro_clock {mux gate macro_pins lead tolerance} {
   # macro and register steps that bring the corner farthest from its aim
   # nearest to it, by the change of one step seen so far, puts them in and
   # measures again; the corners differ in what a step of each kind adds.
-  global REGISTER_DELAY_BUFFER MACRO_DELAY_STEP REGISTER_DELAY_STEP MACRO_CLOCK_ROUTE_RISE
+  global REGISTER_DELAY_BUFFER MACRO_DELAY_STEP REGISTER_DELAY_STEP MACRO_CLOCK_ROUTE_RISE MACRO_REGISTER_STEPS
   set registers [register_clock_pins]
   set pins [lmap iterm $macro_pins {sta_pin $iterm}]
   set corners [lmap corner [sta::scenes] {$corner name}]
   set step_macro [dict map {corner step} $MACRO_DELAY_STEP {expr {-$step}}]
   set step_register $REGISTER_DELAY_STEP
-  set targets [dict map {corner rise} $MACRO_CLOCK_ROUTE_RISE {expr {$lead - $rise}}]
+  set targets [dict map {corner rise} $MACRO_CLOCK_ROUTE_RISE {
+    expr {([tcl::mathop::+ {*}[dict get $window $corner]]) / 2.0 - $rise}
+  }]
   set leads [macro_leads $registers $pins $corners]
   dict for {corner value} $leads {
     puts [format "macro clock: lead %.1f ps at %s before the steps, aiming at %.1f ps" $value $corner \
@@ -200,7 +203,7 @@ proc lead_macro_clock {mux gate macro_pins lead tolerance} {
     set best {0 0}
     set best_error [lead_error $leads $targets]
     for {set macros 0} {$macros <= 8} {incr macros} {
-      for {set steps 0} {$steps <= 12} {incr steps} {
+      for {set steps 0} {$steps <= $MACRO_REGISTER_STEPS} {incr steps} {
         set error [lead_error [dict map {corner value} $leads {expr {$value + $macros * [dict get $step_macro $corner] \
           + $steps * [dict get $step_register $corner]}}] $targets]
         if {$error < $best_error - 1.0} {
@@ -234,8 +237,13 @@ proc lead_macro_clock {mux gate macro_pins lead tolerance} {
     puts [format "macro clock: round %d adds %d macro and %d register steps, lead now %s" $round $macros $steps \
       [join [lmap {corner value} $leads {format "%.1f ps at %s" $value $corner}] ", "]]
   }
-  if {[lead_error $leads $targets] > $tolerance} {
-    puts "macro clock: WARNING lead outside its aim +- $tolerance ps at a corner"
+  dict for {corner value} $leads {
+    lassign [dict get $window $corner] low high
+    set routed [expr {$value + [dict get $MACRO_CLOCK_ROUTE_RISE $corner]}]
+    if {$routed < $low || $routed > $high} {
+      puts [format "macro clock: WARNING lead of %.1f ps expected at %s after routing, outside %s to %s ps" \
+        $routed $corner $low $high]
+    }
   }
   dict for {corner value} $leads {
     puts [format "macro clock: lead %.1f ps at %s" $value $corner]

@@ -80,7 +80,7 @@ foreach iterm $macro_pins {
   $iterm connect $macro_net
 }
 [$macro_gate findITerm CLK] connect [[$core_mux findITerm Y] getNet]
-lead_macro_clock $core_mux $macro_gate $macro_pins $MACRO_CLOCK_LEAD $MACRO_CLOCK_TOLERANCE
+lead_macro_clock $core_mux $macro_gate $macro_pins $MACRO_CLOCK_LEAD_WINDOW
 join_test_clock $core_mux $core_test_pins $port_mux $port_test_pins
 balance_port_clock $port_mux $port_func_pins $port_test_pins $BUILD_DIR/scan_chains.txt
 detailed_placement
@@ -96,17 +96,26 @@ report_worst_slack -min
 # repair setup
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
+# Give back the setup slack beyond the recovery margin as smaller and slower
+# cells, which the workload's power and the cell area gain from.
+if {$RECOVER_POWER > 0} {
+  repair_timing -recover_power $RECOVER_POWER -setup_margin $RECOVER_SETUP_MARGIN
+  report_worst_slack -max
+}
+
 # Repair hold with margin at the scan inputs and on paths from the ports.
 # Paths from registers to every other end are taken out for this step only,
 # so that no functional path gets a buffer for margin alone.
 set functional_ends [functional_hold_ends]
 set_false_path -hold -from [all_registers] -to $functional_ends
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold_with_delay_cells -hold_margin $HOLD_MARGIN
 unset_path_exceptions -hold -from [all_registers] -to $functional_ends
 
-# Repair what still misses without margin. Capture mode clocks the port and
-# core trees from test_clk, so paths between them can miss by their derates.
-repair_timing -hold -hold_margin 0
+# Repair what still misses. Capture mode clocks the port and core trees from
+# test_clk, so paths between them can miss by their derates. A margin just
+# under zero leaves the ends that meet hold narrowly unpadded, since the
+# routed ECO pads what misses the block margin on extracted wires.
+repair_hold_with_delay_cells -hold_margin $HOLD_MARGIN_OTHERS
 detailed_placement
 check_macros
 check_placement -verbose

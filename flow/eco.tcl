@@ -28,7 +28,7 @@ proc repair_setup_step {margin} {
   repair_timing -setup -setup_margin $margin -skip_buffer_removal
 }
 proc repair_hold_step {margin} {
-  repair_timing -hold -hold_margin $margin
+  repair_hold_with_delay_cells -hold_margin $margin
 }
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
   source $::env(ECO_REPAIR_HOOK)
@@ -93,16 +93,18 @@ proc place_and_route {changed} {
     -or_seed $ROUTE_SEED -verbose 1
 }
 
-# Return the scan-in pins: the SI pin of every scan flop, and every pin that
-# a scan_in port reaches through buffers and inverters alone.
+# Return the pins that the shift round pads: the SI pin of every scan flop,
+# and every pin that a port of the round's list reaches through buffers and
+# inverters alone.
 proc scan_in_pins {} {
+  global ECO_SHIFT_PORTS
   set pins [dict create]
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin lib_pin_name] eq "SI"} {
       dict set pins [get_full_name $pin] $pin
     }
   }
-  foreach port [get_ports scan_in*] {
+  foreach port [get_ports $ECO_SHIFT_PORTS] {
     set nets [list [get_nets -of_objects $port]]
     while {[llength $nets] > 0} {
       set nets [lassign $nets net]

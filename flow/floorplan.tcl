@@ -10,6 +10,8 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $DESIGN
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $FLOW_DIR/clocks.tcl
+source $FLOW_DIR/clock_mux.tcl
 
 # measure cell and macro area
 set cell_area 0.0
@@ -253,15 +255,33 @@ proc ports_matching {pattern} {
   global ports
   return [lsearch -all -inline -regexp $ports $pattern]
 }
-set column_top [expr {$column_lly + $column_h + [um $MACRO_HALO_Y]}]
-set column_bottom [expr {$column_lly - [um $MACRO_HALO_Y]}]
-proc span {edge from to} {
-  return "$edge:[dbu_to_um $from]-[dbu_to_um $to]"
+# Place the west edge's pins where the chip has them. The register port sits
+# below the macro column and the test pins above it, as release 1.2's pin
+# placer left them; the pin list holds those places, so that a new netlist
+# keeps every pin where it was.
+set west_pins {}
+set pin_list [open $WEST_PIN_LIST]
+while {[gets $pin_list line] >= 0} {
+  if {[regexp {^pin (\S+) \S+ signal west (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "west pins: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [um $x1] [um $y1] [um $x2] [um $y2]
+    $bpin setPlacementStatus "FIRM"
+    lappend west_pins $name
+  }
 }
-set_io_pin_constraint -pin_names [ports_matching {^reg_}] -region [span left 0 $column_bottom]
-set_io_pin_constraint -pin_names [ports_matching {^(test_|scan_)}] -region [span left $column_top $die_h]
-place_pins -hor_layers $PIN_LAYERS_H -ver_layers $PIN_LAYER_V \
-  -corner_avoidance $PIN_CORNER_AVOIDANCE -min_distance 2 -min_distance_in_tracks
+close $pin_list
+set expected [ports_matching {^(reg_|test_|scan_)}]
+if {[lsort $west_pins] ne [lsort $expected]} {
+  error "west pins: the pin list places [llength $west_pins] pins, the netlist has [llength $expected] on the west edge"
+}
+puts "west pins: [llength $west_pins] placed from $WEST_PIN_LIST"
 
 # swap flops for scan flops
 source $FLOW_DIR/scan_swap.tcl

@@ -12,7 +12,8 @@ SPARE_SETTINGS ?=
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR SPARE_SETTINGS
 
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/clock_mux.tcl flow/clocks.tcl flow/scan_swap.tcl \
+  flow/settings/floorplan.tcl signoff/koshi_iex_pins.txt
 PDN_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/settings/pdn.tcl
 IR_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_COMMON) flow/ir_floorplan.tcl flow/settings/ir.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/spares.tcl \
@@ -31,7 +32,9 @@ VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)
 CLOCK_REPORT_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt constraints/func.sdc constraints/shift.sdc \
   $(FLOW_COMMON) flow/clock_report.tcl flow/clocks.tcl flow/settings/clock_report.tcl flow/settings/cts.tcl flow/settings/views.tcl
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/spare_cells.txt flow/check_targets.py \
-  scripts/check_settings.py $(wildcard flow/settings/*.tcl)
+  scripts/check_settings.py scripts/hold_cells.py $(wildcard flow/settings/*.tcl)
+# stage layouts that the hold cells of the routed layout are traced through
+CHECK_STAGES ?= $(FLOW_BUILD)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new contents and never on new dates.
@@ -60,15 +63,24 @@ endef
 # the flow's own target checks, each on a bad setting
 flow-faults: eco-report-fault clock-report-fault views-faults
 
-# The clock report must fail on a target that the layout misses.
+# The clock report must fail on each target that the layout misses: a group
+# skew of 5 ps, a mean insertion of 200 ps, a macro lead window of 60 to 65
+# ps at SS, and 40 ps of hold at the macro inputs.
+define clock_report_fault
+	@if env $(2) CLOCK_REPORT_PATH=$(FLOW_BUILD)/reports/faults/clock_$(1).rpt CLOCK_CORNER=slow \
+	    $(PNR) flow/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_fault_$(1).log 2>&1; then \
+	  echo "clock report: passed with $(2)"; exit 1; \
+	elif grep -q "$(3).*, missed" $(FLOW_BUILD)/logs/clock_report_fault_$(1).log; then \
+	  grep -h "$(3).*, missed" $(FLOW_BUILD)/logs/clock_report_fault_$(1).log | head -2; \
+	else tail -5 $(FLOW_BUILD)/logs/clock_report_fault_$(1).log; echo "clock report: failed for another reason"; exit 1; fi
+endef
+
 clock-report-fault: $(FLOW_BUILD)/reports/clock_slow.rpt
 	@mkdir -p $(FLOW_BUILD)/reports/faults
-	@if CLOCK_TARGET_GROUP_SKEW=5 CLOCK_REPORT_PATH=$(FLOW_BUILD)/reports/faults/clock_slow.rpt CLOCK_CORNER=slow \
-	    $(PNR) flow/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_fault.log 2>&1; then \
-	  echo "clock report: passed a group skew target of 5 ps"; exit 1; \
-	elif grep -q "targets missed" $(FLOW_BUILD)/logs/clock_report_fault.log; then \
-	  grep -h "missed" $(FLOW_BUILD)/logs/clock_report_fault.log | head -6; \
-	else tail -5 $(FLOW_BUILD)/logs/clock_report_fault.log; echo "clock report: failed for another reason"; exit 1; fi
+	$(call clock_report_fault,group_skew,CLOCK_TARGET_GROUP_SKEW=5,scan group . skew)
+	$(call clock_report_fault,insertion,CLOCK_TARGET_INSERTION=200,register clock insertion)
+	$(call clock_report_fault,macro_lead,'MACRO_CLOCK_LEAD_WINDOW=slow {60 65} fast {15 65}',macro clock lead)
+	$(call clock_report_fault,macro_hold,CLOCK_TARGET_MACRO_HOLD=40,macro input hold)
 
 # The hold report must fail on a block margin that the layout does not keep.
 eco-report-fault: $(FLOW_BUILD)/reports/eco_hold.rpt
@@ -255,7 +267,7 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/stamps/picture.sha
 check-targets-final: $(FLOW_BUILD)/6_final.def $(CHECK_INPUTS)
 	$(PYTHON) flow/check_targets.py --final --def $(FLOW_BUILD)/6_final.def --chains $(FLOW_BUILD)/scan_chains.txt \
 	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
-	  > $(FLOW_BUILD)/reports/targets_final.rpt || { grep -v "^ok" $(FLOW_BUILD)/reports/targets_final.rpt; exit 1; }
+	  --stages $(CHECK_STAGES) > $(FLOW_BUILD)/reports/targets_final.rpt || { grep -v "^ok" $(FLOW_BUILD)/reports/targets_final.rpt; exit 1; }
 	@grep -E "spare|island|passed" $(FLOW_BUILD)/reports/targets_final.rpt
 
 check-targets: $(CHECK_INPUTS)

@@ -56,3 +56,16 @@ proc dbu_to_um {value} {
 }
 
 set_thread_count $THREADS
+
+# Repair hold with delay cells alone. A delay cell gives two to three times
+# the delay of the smallest buffer for a little more area, so an end takes
+# one or two cells where a chain of buffers took five to nine. The buffers
+# are barred for the step and the delay cells barred again after it.
+proc repair_hold_with_delay_cells {args} {
+  global DONT_USE HOLD_DELAY_CELLS HOLD_BARRED_BUFFERS
+  set_dont_use [get_lib_cells $HOLD_BARRED_BUFFERS]
+  unset_dont_use [get_lib_cells $HOLD_DELAY_CELLS]
+  repair_timing -hold {*}$args
+  unset_dont_use [get_lib_cells $HOLD_BARRED_BUFFERS]
+  set_dont_use $DONT_USE
+}

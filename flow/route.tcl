@@ -25,7 +25,7 @@ repair_design
 # round wins back.
 for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
   repair_timing -setup
-  repair_timing -hold -hold_margin 0
+  repair_hold_with_delay_cells -hold_margin $ROUTE_HOLD_MARGIN
   detailed_placement
   check_placement -verbose
   global_route -start_incremental
@@ -41,6 +41,77 @@ for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   > $BUILD_DIR/reports/5_global_route_repaired_timing.rpt
+
+# Give cells of the faster thresholds back to RVT where every path through
+# them keeps the recovery margin. A cell of the same footprint keeps the
+# placement and the global routes. Clock cells, clock gates and spares keep
+# their threshold. Each batch is timed, and a cell whose slack then falls
+# under the margin goes back.
+proc cell_slack {inst} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set value [get_property $pin slack_max]
+    if {$value ne "INF" && $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $master -> base vt] || [string match spare_* [$inst getName]] || \
+      [string match ICG* $master] || [on_clock_net $inst]} {
+    continue
+  }
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$slower eq "NULL"} {
+    continue
+  }
+  set slack [cell_slack $inst]
+  if {$slack > $RECOVER_SETUP_MARGIN} {
+    lappend candidates [list $slack $inst $master]
+  }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+puts "route: [llength $candidates] cells of LVT or SLVT with more than $RECOVER_SETUP_MARGIN ps of setup slack"
+set kept 0
+for {set start 0} {$start < [llength $candidates]} {incr start $RECOVER_BATCH} {
+  set batch {}
+  foreach entry [lrange $candidates $start [expr {$start + $RECOVER_BATCH - 1}]] {
+    lassign $entry slack inst master
+    if {[cell_slack $inst] <= $RECOVER_SETUP_MARGIN} {
+      continue
+    }
+    regexp {^(.+)_ASAP7_75t_} $master -> base
+    replace_cell [$inst getName] ${base}_ASAP7_75t_R
+    lappend batch [list $inst $master]
+  }
+  foreach entry $batch {
+    lassign $entry inst master
+    if {[cell_slack $inst] < $RECOVER_SETUP_MARGIN} {
+      replace_cell [$inst getName] $master
+    } else {
+      incr kept
+    }
+  }
+}
+puts "route: $kept cells given back to RVT"
+report_worst_slack -max
+report_worst_slack -min
+
 set setup [worst_slack -max]
 if {$setup < $ROUTE_SETUP_LIMIT} {
   error "route: setup misses by [format %.1f $setup] ps on the global routes, more than [expr {-$ROUTE_SETUP_LIMIT}] ps"

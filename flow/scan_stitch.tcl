@@ -153,6 +153,59 @@ for {set group 0} {$group < $SCAN_GROUPS} {incr group} {
   }
 }
 
+# End every chain on a flop with a reset, so that scan_out is known after
+# reset. A chain without one trades its last flop for one of a neighbour of
+# its group, which keeps the lengths and costs one detour.
+proc resets_in {chain} {
+  global RESET_FLOP SYNC_FLOP
+  set found {}
+  set index 0
+  foreach inst $chain {
+    set name [$inst getName]
+    if {[regexp $RESET_FLOP $name] && ![regexp -nocase $SYNC_FLOP $name]} {
+      lappend found $index
+    }
+    incr index
+  }
+  return $found
+}
+
+for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
+  lassign [lindex $chain_list $chain] group flops
+  set last [expr {[llength $flops] - 1}]
+  set found [resets_in $flops]
+  if {[llength $found] > 0} {
+    continue
+  }
+  set donor ""
+  foreach offset {1 -1 2 -2 3 -3} {
+    set other [expr {$chain + $offset}]
+    if {$other < 0 || $other >= [llength $chain_list] || [lindex $chain_list $other 0] != $group} {
+      continue
+    }
+    set other_flops [lindex $chain_list $other 1]
+    set other_found [resets_in $other_flops]
+    if {[llength $other_found] < 2} {
+      continue
+    }
+    # the donor's reset flop nearest to this chain's end in the walk
+    set position [expr {$offset > 0 ? [lindex $other_found 0] : [lindex $other_found end-1]}]
+    set donor [list $other $position]
+    break
+  }
+  if {$donor eq ""} {
+    error "scan: no chain of group $group can give chain $chain a flop with a reset"
+  }
+  lassign $donor other position
+  set other_flops [lindex $chain_list $other 1]
+  set taken [lindex $other_flops $position]
+  lset other_flops $position [lindex $flops $last]
+  lset flops $last $taken
+  lset chain_list $other 1 $other_flops
+  lset chain_list $chain 1 $flops
+  puts "scan: chain $chain takes [$taken getName] from chain $other to end on a flop with a reset"
+}
+
 # free the scan outputs from their tie cells
 set tie_nets {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {

@@ -13,3 +13,18 @@ top = "koshi_iex_tb"
 files = ["tb/fakeregfile_64x64.sv", "model/koshi_model_pkg.sv", "model/koshi_bist_model_pkg.sv", "tb/koshi_tb_pkg.sv", "tb/koshi_scoreboard_pkg.sv", "tb/koshi_rename_pkg.sv", "tb/koshi_tb_regport.sv", "tb/koshi_iex_tb.sv"]
 plusargs = ["+test=bist_fault +ram_coupling=6,12,40,17:2,50,3,60"]
 
+
+# Release 1.3: a tenth of release 1.2's standard-cell power saved at the workload
+[[goal]]
+figure = "power_mw"
+max = 100.7
+
+# Release 1.3 keeps 20 ps of setup at SS in every mode
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# Release 1.3 keeps the block hold margin of 6 ps in every mode at SS and FF
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

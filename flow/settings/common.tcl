@@ -48,3 +48,7 @@ set POWER_NET VDD
 set GROUND_NET VSS
 set SITE asap7sc7p5t
 set TAP_MASTER TAPCELL_ASAP7_75t_R
+
+# hold repair: delay cells only, in RVT for the most delay per cell
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set HOLD_BARRED_BUFFERS {BUF*_ASAP7_75t_*}

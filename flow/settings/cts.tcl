@@ -3,7 +3,10 @@
 # corners loaded for repair
 set CTS_CORNERS {slow fast}
 
-# tree cells
+# Tree cells. With the root multiplexers rebuilt, LVT buffers give about
+# the insertion that SLVT ones give (250 against 243 ps at SS on placement
+# wires) for about a fifth less internal energy, 0.32 mW of the workload
+# power on one trial layout.
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
 
@@ -15,19 +18,20 @@ set CTS_MAX_SKEW 25
 set ROOT_GATE_PITCH 2.16
 set ROOT_GATE_ROWS_BELOW 4
 
-# The macros are clocked ahead of the registers' mean by about their hold time
-# at the pins, which spares hold buffers at their inputs. The lead is kept
-# within the tolerance at both corners. The macro branch is built of RVT
-# cells and the registers are delayed by SLVT cells: RVT slows about 1.9
-# times from FF to SS and SLVT about 1.7 times, so a step of each narrows the
-# gap between the corners' leads.
-set MACRO_CLOCK_LEAD 50
-set MACRO_CLOCK_TOLERANCE 15
-set MACRO_ROOT_BUFFER BUFx12_ASAP7_75t_R
-set MACRO_SIDE_BUFFER BUFx16f_ASAP7_75t_R
-set MACRO_PIN_BUFFER BUFx12_ASAP7_75t_R
+# The macros are clocked ahead of the registers' mean, which keeps hold at
+# the macro inputs without hold cells and helps the read path. The lead is
+# made on the macro branch alone, of SLVT buffers, and no register is
+# delayed for it. The branch's long wires take the same time at both
+# corners while the register tree's cells slow about 1.6 times from FF to
+# SS, so the lead at FF is about half the lead at SS, and the window is set
+# per corner (see the plan's section "Release 1.3 power and area").
+set MACRO_CLOCK_LEAD_WINDOW {slow {35 65} fast {15 65}}
+set MACRO_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set MACRO_SIDE_BUFFER BUFx16f_ASAP7_75t_SL
+set MACRO_PIN_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_DELAY_BUFFER BUFx2_ASAP7_75t_R
 set REGISTER_DELAY_BUFFER BUFx2_ASAP7_75t_SL
+set MACRO_REGISTER_STEPS 0
 
 # first guesses of a delay step at each corner (ps), taken from the Liberty
 # tables; each step's measured change replaces them
@@ -35,10 +39,9 @@ set MACRO_DELAY_STEP {slow 41 fast 21}
 set REGISTER_DELAY_STEP {slow 27 fast 16}
 
 # The routed lead has come out above the lead estimated here on placement
-# wires, by 24.7 ps at SS and 20.1 ps at FF on the first layout with this
-# branch (the registers' wires come out slower than the estimate), so the
-# tree aims this much lower.
-set MACRO_CLOCK_ROUTE_RISE {slow 25 fast 20}
+# wires, by 16.8 ps at SS and 15.4 ps at FF on the first layout with the
+# SLVT branch, so the tree aims this much lower.
+set MACRO_CLOCK_ROUTE_RISE {slow 17 fast 15}
 
 # The register-port registers are balanced against the core registers' mean
 # in func and group 0's mean in the test modes, at both corners, to within
@@ -50,3 +53,13 @@ set PORT_DELAY_STEP {slow 18 fast 10}
 # repair
 set SETUP_MARGIN 0
 set HOLD_MARGIN 15
+set HOLD_MARGIN_OTHERS -0.1
+
+# power recovery after setup repair: share of the paths and slack kept
+set RECOVER_POWER 0
+set RECOVER_SETUP_MARGIN 50
+
+# a trial's settings, read last
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+  source $::env(TRIAL_SETTINGS)
+}

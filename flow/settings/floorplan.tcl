@@ -50,9 +50,13 @@ set M7_BAND_GAP 0.5
 # taps
 set TAP_DISTANCE 25
 
-# pins
-set PIN_LAYERS_H {M4 M6}
+# pins of the north and south edges
 set PIN_LAYER_V M5
-set PIN_CORNER_AVOIDANCE 2.0
 set PIN_EDGE_INSET 1.0
 set DISPATCH_PIN_SHARE 0.4
+
+# clock root multiplexers, rebuilt without the consensus term
+set ROOT_MUX_CELL OA22x2_ASAP7_75t_SL
+
+# places of the west edge's pins, the chip's pin list as release 1.2 left it
+set WEST_PIN_LIST signoff/koshi_iex_pins.txt

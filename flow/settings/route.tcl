@@ -16,6 +16,18 @@ set ROUTE_SETUP_LIMIT -50
 # rounds of repair and reroute on the global routes
 set ROUTE_REPAIR_ROUNDS 3
 
+# Threshold recovery on the global routes: LVT and SLVT cells go back to RVT
+# where every path through them keeps this much setup slack at SS, in
+# batches that are timed before the next.
+set RECOVER_SETUP_MARGIN 40
+set RECOVER_BATCH 400
+
+# Hold repair on the global routes aims just under zero, so that ends that
+# meet hold narrowly get no cell here. Padded for coupling at margin 0, they
+# took 2,052 cells on release 1.2's layout, and the routed ECO pads those
+# that miss the block margin on extracted wires.
+set ROUTE_HOLD_MARGIN -0.1
+
 # antenna diodes, none in the PDK
 set DIODE_CELL ""
 
