@@ -10,8 +10,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is low in capture, so every flop takes its data input.
 set_case_analysis 0 [get_ports scan_en]
-# The tester holds clk and reg_clk low. The synthesized clock multiplexers keep
-# a consensus term through which they would otherwise reach the clock roots.
+# The tester holds clk and reg_clk low, as the integration notes require, so
+# that only test_clk reaches the clock roots.
 set_case_analysis 0 [get_ports {clk reg_clk}]
 
 # derates

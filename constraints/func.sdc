@@ -11,9 +11,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable stays low outside shift, so every flop takes its data input.
 set_case_analysis 0 [get_ports scan_en]
-# The test clock is held low outside test. The synthesized clock multiplexer
-# keeps a consensus term through which test_clk would otherwise reach the clock
-# roots.
+# The test clock is held low outside test, as the integration notes require,
+# so that only clk and reg_clk reach the clock roots.
 set_case_analysis 0 [get_ports test_clk]
 
 # derates

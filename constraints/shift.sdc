@@ -8,8 +8,8 @@ create_clock -name test_clk -period 2500 [get_ports test_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable selects the chains and lets the phase counter open one group a cycle.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds clk and reg_clk low. The synthesized clock multiplexers keep
-# a consensus term through which they would otherwise reach the clock roots.
+# The tester holds clk and reg_clk low, as the integration notes require, so
+# that only test_clk reaches the clock roots.
 set_case_analysis 0 [get_ports {clk reg_clk}]
 
 # Return the output pin of the one clock gate whose name matches the expression.

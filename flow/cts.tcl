@@ -68,7 +68,7 @@ foreach iterm [concat $macro_pins [$macro_gate findITerm CLK]] {
 puts "clock tree: macro gate and [llength $macro_pins] macro clock pins held off the tree"
 
 # build the trees
-clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW {*}$CTS_CLUSTER_ARGS
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
@@ -95,13 +95,6 @@ report_worst_slack -min
 
 # repair setup
 repair_timing -setup -setup_margin $SETUP_MARGIN
-
-# Give back the setup slack beyond the recovery margin as smaller and slower
-# cells, which the workload's power and the cell area gain from.
-if {$RECOVER_POWER > 0} {
-  repair_timing -recover_power $RECOVER_POWER -setup_margin $RECOVER_SETUP_MARGIN
-  report_worst_slack -max
-}
 
 # Repair hold with margin at the scan inputs and on paths from the ports.
 # Paths from registers to every other end are taken out for this step only,

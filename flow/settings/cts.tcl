@@ -3,12 +3,14 @@
 # corners loaded for repair
 set CTS_CORNERS {slow fast}
 
-# Tree cells. With the root multiplexers rebuilt, LVT buffers give about
-# the insertion that SLVT ones give (250 against 243 ps at SS on placement
-# wires) for about a fifth less internal energy, 0.32 mW of the workload
-# power on one trial layout.
-set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
+# Tree cells. LVT buffers would save about 0.3 mW of the workload power,
+# but their routed trees came out with 36 to 59 ps of skew against 30 ps
+# at most in SLVT, so the tree stays SLVT.
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+
+# sink clusters of the tree builder, its own choice by default
+set CTS_CLUSTER_ARGS {}
 
 # Skew is bounded so that the tree builder spends none of it on data paths,
 # which would move the register-port flops away from the mean arrival.
@@ -54,10 +56,6 @@ set PORT_DELAY_STEP {slow 18 fast 10}
 set SETUP_MARGIN 0
 set HOLD_MARGIN 15
 set HOLD_MARGIN_OTHERS -0.1
-
-# power recovery after setup repair: share of the paths and slack kept
-set RECOVER_POWER 0
-set RECOVER_SETUP_MARGIN 50
 
 # a trial's settings, read last
 if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {

@@ -16,12 +16,6 @@ set ROUTE_SETUP_LIMIT -50
 # rounds of repair and reroute on the global routes
 set ROUTE_REPAIR_ROUNDS 3
 
-# Threshold recovery on the global routes: LVT and SLVT cells go back to RVT
-# where every path through them keeps this much setup slack at SS, in
-# batches that are timed before the next.
-set RECOVER_SETUP_MARGIN 40
-set RECOVER_BATCH 400
-
 # Hold repair on the global routes aims just under zero, so that ends that
 # meet hold narrowly get no cell here. Padded for coupling at margin 0, they
 # took 2,052 cells on release 1.2's layout, and the routed ECO pads those
@@ -38,3 +32,8 @@ set ROUTE_SEED 0
 # extraction rules and the top layers' resistance, which the PDK's tables lack
 set EXTRACTION_RULES $PLATFORM_DIR/rcx_patterns.rules
 set TOP_LAYER_RC {M8 8.4e-3 M9 8.9e-3}
+
+# a trial's settings, read last
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+  source $::env(TRIAL_SETTINGS)
+}
