@@ -71,9 +71,11 @@ equiv: $(EQ_NETLIST)
 PNR ?= laypnr -threads 8 -no_splash -exit
 OPENROAD ?= openroad
 
-# the router's own options for the ECO's repair steps
+# the router's own options for the ECO's repair steps, and its trials for
+# the repair rounds on global routes
 ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
-export ECO_REPAIR_HOOK
+ROUTE_REPAIR_HOOK ?= tools/route_repair.tcl
+export ECO_REPAIR_HOOK ROUTE_REPAIR_HOOK
 
 # Metal-only ECO on the spare cells of a routed layout, from an edit list:
 # make spare-eco SPARE_ECO_EDITS=FILE
