@@ -20,7 +20,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tc
   flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl $(SPARE_SETTINGS)
 PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
-ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl
+ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl $(ROUTE_REPAIR_HOOK)
 ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl \
   $(ECO_REPAIR_HOOK)
 ECO_REPORT_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_flow.odb $(wildcard constraints/*.sdc) $(FLOW_COMMON) \

@@ -22,8 +22,19 @@ repair_design
 
 # Repair setup and hold, legalize and reroute the changed nets, in rounds.
 # The hold buffers of one round and the reroute can cost setup that the next
-# round wins back.
+# round wins back. A hook may open each round as a trial and take back a
+# round that leaves setup worse, which a crowded layout's reroute can do.
+proc begin_round {} {
+}
+proc end_round {before after} {
+  return 1
+}
+if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
 for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
+  set before [worst_slack -max]
+  begin_round
   repair_timing -setup
   repair_hold_with_delay_cells -hold_margin $ROUTE_HOLD_MARGIN
   detailed_placement
@@ -31,6 +42,10 @@ for {set round 1} {$round <= $ROUTE_REPAIR_ROUNDS} {incr round} {
   global_route -start_incremental
   global_route -end_incremental
   estimate_parasitics -global_routing
+  if {![end_round $before [worst_slack -max]]} {
+    puts "route: repair round $round taken back"
+    break
+  }
   puts "route: repair round $round"
   report_worst_slack -max
   report_worst_slack -min

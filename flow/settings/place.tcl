@@ -26,3 +26,8 @@ set LOOP_REPORTS {
   alu_bypass {u_execute.*result_data*} {u_execute.*result_data*}
 }
 set PATH_COUNT 5
+
+# a trial's settings, read last
+if {[info exists ::env(TRIAL_SETTINGS)] && $::env(TRIAL_SETTINGS) ne ""} {
+  source $::env(TRIAL_SETTINGS)
+}
