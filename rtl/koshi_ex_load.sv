@@ -5,7 +5,6 @@ module koshi_ex_load
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
   input  logic [1:0] ld_valid,
   input  logic [2*TAG_W-1:0] ld_tag,
   input  logic [2*DATA_W-1:0] ld_data,
@@ -22,13 +21,11 @@ module koshi_ex_load
   logic clash;
 
   logic [PORTS-1:0] stage2_valid;
-  logic [DATA_W-1:0] stage2_data [PORTS];
-  logic [PORTS-1:0] stage2_clk;
+  logic [PORTS-1:0][DATA_W-1:0] stage2_data;
   logic [LANE_W-1:0] stage2_second_lane;
 
   logic [PORTS-1:0] stage3_valid;
-  logic [DATA_W-1:0] stage3_data [PORTS];
-  logic [PORTS-1:0] stage3_clk;
+  logic [PORTS-1:0][DATA_W-1:0] stage3_data;
   logic [LANE_W-1:0] stage3_second_lane;
 
   // capture load ports
@@ -62,18 +59,11 @@ module koshi_ex_load
     end
   end
 
-  // Clock each data stage only when it takes a load, since the load ports
-  // are idle in most cycles.
-  for (genvar p = 0; p < PORTS; p++) begin : g_stage2
-    koshi_clock_gate u_gate (
-      .clk(clk),
-      .enable(port_valid[p]),
-      .test_enable(scan_en),
-      .gclk(stage2_clk[p])
-    );
-
-    always_ff @(posedge stage2_clk[p]) begin
-      stage2_data[p] <= port_data[p];
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_valid[p]) begin
+        stage2_data[p] <= port_data[p];
+      end
     end
   end
 
@@ -84,16 +74,11 @@ module koshi_ex_load
   end
 
   // advance to the OP stage
-  for (genvar p = 0; p < PORTS; p++) begin : g_stage3
-    koshi_clock_gate u_gate (
-      .clk(clk),
-      .enable(stage2_valid[p]),
-      .test_enable(scan_en),
-      .gclk(stage3_clk[p])
-    );
-
-    always_ff @(posedge stage3_clk[p]) begin
-      stage3_data[p] <= stage2_data[p];
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (stage2_valid[p]) begin
+        stage3_data[p] <= stage2_data[p];
+      end
     end
   end
 

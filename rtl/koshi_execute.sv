@@ -6,7 +6,6 @@ module koshi_execute
   input  logic [CLUSTERS-1:0] clk_cluster,
   input  logic clk_ctrl,
   input  logic core_rst,
-  input  logic scan_en,
 
   input  logic [1:0] ld_valid,
   input  logic [2*TAG_W-1:0] ld_tag,
@@ -70,7 +69,6 @@ module koshi_execute
   koshi_ex_load u_load (
     .clk(clk_ctrl),
     .rst(core_rst),
-    .scan_en(scan_en),
     .ld_valid(ld_valid),
     .ld_tag(ld_tag),
     .ld_data(ld_data),

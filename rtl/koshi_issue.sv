@@ -8,7 +8,6 @@ module koshi_issue
   input  logic clk_queue,
   input  logic clk_ctrl,
   input  logic core_rst,
-  input  logic scan_en,
 
   // dispatch
   input  logic [3:0] disp_valid,
@@ -206,7 +205,6 @@ module koshi_issue
   ) u_queue (
     .clk_queue(clk_queue),
     .core_rst(core_rst),
-    .scan_en(scan_en),
     .slot_take(slot_take),
     .slot_rank(slot_rank),
     .slot_lane(slot_lane),

@@ -7,7 +7,6 @@ module koshi_issue_queue
 ) (
   input  logic clk_queue,
   input  logic core_rst,
-  input  logic scan_en,
 
   // new entries from dispatch
   input  logic [LANES-1:0] slot_take,
@@ -89,9 +88,7 @@ module koshi_issue_queue
 
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0][1:0] entry_state;
-  logic [INFO_W-1:0] entry_info [DEPTH];
-  logic [DEPTH-1:0] info_enable;
-  logic [DEPTH-1:0] info_clk;
+  logic [DEPTH-1:0][INFO_W-1:0] entry_info;
   logic [DEPTH-1:0] entry_ready1;
   logic [DEPTH-1:0] entry_ready2;
   logic [DEPTH-1:0] entry_delay1;
@@ -329,31 +326,10 @@ module koshi_issue_queue
     end
   end
 
-  // Clock an entry's fields only while a micro-op moves into it or an
-  // insertion can land on it, up to three positions past the tail. Nothing
-  // reads the fields of an empty entry, so they may keep their old value.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      info_enable[i] = core_rst || (|take_old[i]) || (i >= int'(tail) && i < int'(tail) + SLOTS);
-    end
-  end
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_info
-    koshi_clock_gate u_gate (
-      .clk(clk_queue),
-      .enable(info_enable[i]),
-      .test_enable(scan_en),
-      .gclk(info_clk[i])
-    );
-
-    always_ff @(posedge info_clk[i]) begin
-      entry_info[i] <= next_info[i];
-    end
-  end
-
   // entry contents
   always_ff @(posedge clk_queue) begin
     entry_state <= state_new;
+    entry_info <= next_info;
     entry_ready1 <= ready1_new;
     entry_ready2 <= ready2_new;
     entry_delay1 <= delay1_new;
