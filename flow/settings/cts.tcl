@@ -9,8 +9,11 @@ set CTS_CORNERS {slow fast}
 set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
 
-# sink clusters of the tree builder, its own choice by default
-set CTS_CLUSTER_ARGS {}
+# Sink clusters at most 15 um across. Left to itself the tree builder
+# joined registers up to 80 um apart under one leaf, whose wire came out up
+# to 30 ps slower once routed than on the placement estimate; at 20 um a
+# branch of the queue's tree still came out 33 ps apart in shift.
+set CTS_CLUSTER_ARGS {-sink_clustering_max_diameter 15}
 
 # Skew is bounded so that the tree builder spends none of it on data paths,
 # which would move the register-port flops away from the mean arrival.
