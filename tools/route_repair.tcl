@@ -4,9 +4,10 @@ proc begin_round {} {
   begin_trial
 }
 
-# Keep a round that leaves setup no worse, and take back one that does.
+# Take back a round that loses more setup than the settings allow, and keep
+# any other. A round that loses a little is often won back by the next.
 proc end_round {before after} {
-  if {$after < $before} {
+  if {$after < $before - $::ROUTE_ROUND_SETUP_LOSS} {
     end_trial -undo
     return 0
   }
