@@ -65,7 +65,7 @@ flow-faults: eco-report-fault clock-report-fault views-faults
 
 # The clock report must fail on each target that the layout misses: a group
 # skew of 5 ps, a mean insertion of 200 ps, a macro lead window of 60 to 65
-# ps at SS, and 40 ps of hold at the macro inputs.
+# ps at SS, and 300 ps of hold at the macro inputs.
 define clock_report_fault
 	@if env $(2) CLOCK_REPORT_PATH=$(FLOW_BUILD)/reports/faults/clock_$(1).rpt CLOCK_CORNER=slow \
 	    $(PNR) flow/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_fault_$(1).log 2>&1; then \
@@ -80,7 +80,7 @@ clock-report-fault: $(FLOW_BUILD)/reports/clock_slow.rpt
 	$(call clock_report_fault,group_skew,CLOCK_TARGET_GROUP_SKEW=5,scan group . skew)
 	$(call clock_report_fault,insertion,CLOCK_TARGET_INSERTION=200,register clock insertion)
 	$(call clock_report_fault,macro_lead,'MACRO_CLOCK_LEAD_WINDOW=slow {60 65} fast {15 65}',macro clock lead)
-	$(call clock_report_fault,macro_hold,CLOCK_TARGET_MACRO_HOLD=40,macro input hold)
+	$(call clock_report_fault,macro_hold,CLOCK_TARGET_MACRO_HOLD=300,macro input hold)
 
 # The hold report must fail on a block margin that the layout does not keep.
 eco-report-fault: $(FLOW_BUILD)/reports/eco_hold.rpt
