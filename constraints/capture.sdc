@@ -14,6 +14,16 @@ set_case_analysis 0 [get_ports scan_en]
 # that only test_clk reaches the clock roots.
 set_case_analysis 0 [get_ports {clk reg_clk}]
 
+# clock roots
+# The consensus term of each root multiplexer holds the root still while
+# test_mode changes with the clocks stopped. Its arcs are disabled, so that
+# each clock is timed through one pin of the cell: through two pins the timer
+# takes the fast arc for every launch and the slow one for every capture,
+# about 19 ps of skew at FF that no path has. In func the select term's arc
+# is the slower of the two, so the root is timed no earlier than it switches.
+set_disable_timing -from C1 -to Y [get_cells {u_clock.u_clk_mux.u_cell u_clock.u_reg_clk_mux.u_cell}]
+set_disable_timing -from C2 -to Y [get_cells {u_clock.u_clk_mux.u_cell u_clock.u_reg_clk_mux.u_cell}]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -11,6 +11,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # register never sees test_clk together with either of them.
 set_clock_groups -logically_exclusive -group {clk reg_clk} -group {test_clk}
 
+# clock roots
+# The consensus term of each root multiplexer holds the root still while
+# test_mode changes with the clocks stopped. Its arcs are disabled, so that
+# each clock is timed through one pin of the cell: through two pins the timer
+# takes the fast arc for every launch and the slow one for every capture,
+# about 19 ps of skew at FF that no path has. In func the select term's arc
+# is the slower of the two, so the root is timed no earlier than it switches.
+set_disable_timing -from C1 -to Y [get_cells {u_clock.u_clk_mux.u_cell u_clock.u_reg_clk_mux.u_cell}]
+set_disable_timing -from C2 -to Y [get_cells {u_clock.u_clk_mux.u_cell u_clock.u_reg_clk_mux.u_cell}]
+
 # test_mode and scan_en stay free here. An ICG held enabled by a constant
 # passes no edge in the timer, which would leave most registers unclocked, and
 # shift paths need the hold repair of this flow.

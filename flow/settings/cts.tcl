@@ -28,8 +28,9 @@ set ROOT_GATE_ROWS_BELOW 4
 # made on the macro branch alone, of SLVT buffers, and no register is
 # delayed for it. The branch's long wires take the same time at both
 # corners while the register tree's cells slow about 1.6 times from FF to
-# SS, so the lead at FF is about half the lead at SS, and the window is set
-# per corner (see the plan's section "Release 1.3 power and area").
+# SS, so the lead at FF is half to two thirds of the lead at SS, and the
+# window is set per corner (see the plan's section "Release 1.3 power and
+# area").
 set MACRO_CLOCK_LEAD_WINDOW {slow {35 65} fast {15 65}}
 set MACRO_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_SIDE_BUFFER BUFx16f_ASAP7_75t_SL

@@ -55,8 +55,5 @@ set PIN_LAYER_V M5
 set PIN_EDGE_INSET 1.0
 set DISPATCH_PIN_SHARE 0.4
 
-# clock root multiplexers, rebuilt without the consensus term
-set ROOT_MUX_CELL OA22x2_ASAP7_75t_SL
-
 # places of the west edge's pins, the chip's pin list as release 1.2 left it
 set WEST_PIN_LIST signoff/koshi_iex_pins.txt
