@@ -4,7 +4,8 @@
 # being the consensus of the two clocks, which keeps a change of test_mode
 # from pulsing the root. The constraints time the clock through the select
 # terms alone and so name each multiplexer: it takes the name of its
-# wrapper, and its consensus term must sit on the C pins.
+# wrapper, and its consensus term must sit on the C pins. It becomes SLVT,
+# like the tree below it.
 set block [ord::get_db_block]
 foreach {port other name} {clk test_clk u_clock.u_clk_mux.u_cell reg_clk test_clk u_clock.u_reg_clk_mux.u_cell} {
   set mux [clock_mux $port $other]
@@ -18,6 +19,7 @@ foreach {port other name} {clk test_clk u_clock.u_clk_mux.u_cell reg_clk test_cl
       error "clock root [$mux getName] of $port has no consensus term on its C pins"
     }
   }
-  puts "clock root: [$mux getName] of $port named $name"
+  $mux swapMaster [[ord::get_db] findMaster $ROOT_MUX_CELL]
+  puts "clock root: [$mux getName] of $port named $name, $ROOT_MUX_CELL"
   $mux rename $name
 }

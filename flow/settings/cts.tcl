@@ -35,13 +35,13 @@ set MACRO_CLOCK_LEAD_WINDOW {slow {35 65} fast {15 65}}
 set MACRO_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_SIDE_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_PIN_BUFFER BUFx16f_ASAP7_75t_SL
-set MACRO_DELAY_BUFFER BUFx2_ASAP7_75t_R
+set MACRO_DELAY_BUFFER HB1xp67_ASAP7_75t_R
 set REGISTER_DELAY_BUFFER BUFx2_ASAP7_75t_SL
 set MACRO_REGISTER_STEPS 0
 
 # first guesses of a delay step at each corner (ps), taken from the Liberty
 # tables; each step's measured change replaces them
-set MACRO_DELAY_STEP {slow 41 fast 21}
+set MACRO_DELAY_STEP {slow 22 fast 12}
 set REGISTER_DELAY_STEP {slow 27 fast 16}
 
 # The routed lead has come out above the lead estimated here on placement

@@ -57,3 +57,6 @@ set DISPATCH_PIN_SHARE 0.4
 
 # places of the west edge's pins, the chip's pin list as release 1.2 left it
 set WEST_PIN_LIST signoff/koshi_iex_pins.txt
+
+# clock root multiplexers, SLVT like the clock tree
+set ROOT_MUX_CELL OA222x2_ASAP7_75t_SL
