@@ -363,9 +363,8 @@ Release 1.1 findings
 H1 to H5 came from reading release 1.0 (commit 293e25c) and one clean build
 of the main line after it (commit efdaaf3). H6 and after came from a review
 of the release 1.1 change (the clock structure, the macro clock branch and
-the spare cells) by a reviewer who had no part in it and was given only the
-requirements, the plan and the change, with the clock reports before and
-after and the spare-cell stage's report.
+the spare cells) made from the requirements, the plan and the change alone,
+with the clock reports before and after and the spare-cell stage's report.
 
 .. list-table::
    :header-rows: 1
@@ -522,9 +521,9 @@ E1 to E4 came from reading release 1.1 (commit afca54a): the README, the
 release notes, the design review, the run records of the 1.1 clocks and of
 release 1.1, the integration notes' ECO procedure, the tools guide's ECO
 section, the control RTL and the layout picture. No flow or sign-off was run
-for that reading. E5 and after came from a review of the release 1.2 ECO by
-a reviewer who had no part in it and was given only the interface
-specification and the plan with its section on the ECO.
+for that reading. E5 and after came from a review of the release 1.2 ECO
+made from the interface specification and the plan with its section on the
+ECO alone.
 
 .. list-table::
    :header-rows: 1
@@ -693,3 +692,118 @@ specification and the plan with its section on the ECO.
        the flow's routed ECO stage and was not rerun; the sign-off judges
        hold in every mode instead.
      - ``make eco-views``; sign-off slack.
+
+Release 1.3 findings
+====================
+
+P1 to P3 came from taking release 1.2's function into the main line
+(commit 1d4f191), after which the main line builds one layout, release
+1.3, and no longer patches release 1.1's. P4 and after came from a review
+of the plan's section "Release 1.3 power and area" before the layout, made
+from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Low
+     - The record of release 1.2 said who had written the patched bench
+       rather than what it was written from, and the notes above on the
+       release 1.1 and 1.2 reviews did the same.
+     - Fixed. The record says that the bench was written from the interface
+       specification alone, without the RTL change at hand, and the notes
+       give what each review was made from.
+     - Run record "Release 1.2", section "Testbench of the patch".
+   * - P2
+     - Medium
+     - Carried from E4. The register clock insertion is 498.5 ps at SS,
+       with nine SLVT delays behind the core multiplexer and twelve LVT
+       delays on the register-port root, and the tree stage adds 3,764
+       hold buffers. The clock network takes 3.49 mW of the 102.79 mW
+       workload power.
+     - Open, for release 1.3, whose base layers are laid out again: the
+       plan, section "Release 1.3 power and area".
+     - Run record "Release 1.3 power and area".
+   * - P3
+     - Low
+     - With release 1.2's function in the RTL, ``make eco`` can no longer
+       rebuild release 1.2 from the main line, and ``make signoff`` builds
+       only the main line's layout.
+     - The release notes name each earlier release by its commit and say
+       how a checkout of that commit rebuilds it.
+     - ``git checkout 95d0c97`` and ``make signoff`` with an empty
+       ``build/``, as in the run record "Release 1.2". Not run again for
+       this change.
+   * - P4
+     - High
+     - The changes of the plan act on 1.85 mW of release 1.2's power (hold
+       cells, macro branch, root cells), so even their removal in full
+       leaves 100.94 mW against the target of 100.7 mW.
+     - The plan gives each change its measured power, and power was sought
+       beyond the clock and hold cells: the LVT register tree, threshold
+       recovery on paths with slack, and clock gating of idle registers in
+       the RTL, which was tried and not kept (see the plan).
+     - Sign-off power check on each trial layout, run record "Release 1.3
+       power and area".
+   * - P5
+     - Medium
+     - SLVT cells take about 28% more internal energy per toggle than LVT
+       (``BUFx8``, ``BUFx12f``, ``BUFx16f``, ``NAND2x1`` at TT), so the
+       planned SLVT register tree costs 0.1 to 0.2 mW, and threshold
+       recovery saves workload power, not only leakage.
+     - The LVT register tree was tried against the SLVT one, and threshold
+       recovery was added on the global routes.
+     - Sign-off power check on both trees; run record "Release 1.3 power
+       and area".
+   * - P6
+     - High
+     - With a lead of 15 ps at FF, a macro input launched from a register
+       15 ps ahead of the core mean misses hold by 12.2 ps (hold time 50 ps,
+       5% derates below the root), and the plan allowed neither a hold cell
+       on a macro input nor a faster macro branch.
+     - The routed ECO pads any macro input under the block margin with
+       delay cells, which these paths have the setup room for, and the clock
+       report judges the hold into the macro inputs at FF against 6 ps.
+     - Clock report, target "macro input hold"; sign-off hold at FF in func
+       and capture.
+   * - P7
+     - Medium
+     - The mean insertion of ``clk`` falls from 498.5 ps to under 350 ps at
+       SS, so a top level balanced for release 1.2 sees the outputs launch
+       earlier and loses hold at their receivers.
+     - The integration notes give the new insertion at SS and FF and the
+       change of the clock-to-output arcs as a change of the interface.
+     - Integration notes, section "What changes in release 1.3"; the
+       models' port timing against flat timing (``make views``).
+   * - P8
+     - Low
+     - At the cap of 1,880 hold cells, all ``HB4xp67``, the hold cells would
+       save only 233 um2 against the 239.5 um2 that the area target needs.
+     - The target check measures the area directly, so the cap on cells and
+       the area target are judged apart; the final layout holds far fewer
+       cells than the cap.
+     - Target check, targets "hold-fix cells" and "standard-cell area".
+   * - P9
+     - Low
+     - The two-term root multiplexer pulses the root once when
+       ``test_mode`` changes while both clocks are low, which can clock
+       every register and write a macro row.
+     - Fixed as proposed: the consensus term stays, and the constraints
+       disable its arcs instead, so the clock is timed through the select
+       term alone. A layout with the two-term multiplexer failed the
+       testbench's resets run on the final netlist, which changes
+       ``test_mode`` with the clocks stopped.
+     - Sign-off gatesim, run ``test=resets`` on the final netlist.
+   * - P10
+     - Low
+     - Figures of the plan did not add up: the insertion stages, the
+       standard-cell power (20.56 mW, not 20.71 mW), the clock cell rows,
+       and the delay of ``HB1xp67`` and ``HB2xp67`` against a buffer.
+     - Corrected from the power split and the census of run 14.
+     - Plan, section "Release 1.3 power and area".

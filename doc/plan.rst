@@ -477,10 +477,13 @@ Clock                             Period    Use
 The core root is ``test_mode ? test_clk : clk`` and the register-port root is
 ``test_mode ? test_clk : reg_clk``, each through the clock multiplexer
 wrapper. The PDK has no clock multiplexer cell, so the wrapper holds plain
-logic, which cannot glitch in use because ``test_mode`` is static. The
-synthesized multiplexer keeps a consensus term through which the unselected
-clock reaches the root, so each mode's constraints hold that clock at 0 and
-the top level must hold it low. The core root feeds the four group clock
+logic, which cannot glitch in use because ``test_mode`` is static.
+Synthesis maps it to a product of three sums, the third the consensus of the
+two clocks, which holds the root still while ``test_mode`` changes with
+both clocks stopped low. The constraints disable that term's arcs, so each
+clock is timed through one pin of the cell (see `Release 1.3 power and
+area`_). Each mode's constraints hold the unselected clock at 0 and the top
+level must hold it low. The core root feeds the four group clock
 gates and the macro clock gate, and the register-port root feeds a gate of
 its own. Every clock gate is the SLVT cell ``ICGx1_ASAP7_75t_SL`` behind the
 clock-gate wrapper.
@@ -580,6 +583,14 @@ is fixed on the scan-in pins alone, so no functional path gets a hold buffer.
 
 Hold repair in the test modes
 -----------------------------
+
+Every hold repair of the flow pads with the kit's delay cells (``HB1xp67``
+to ``HB4xp67``, RVT) alone. ``HB3xp67`` and ``HB4xp67`` give two to three
+times the delay of the smallest buffer for a little more area. The tree stage pads the scan-in
+pins and the paths from the ports with 15 ps of margin and every other end
+that misses. The repair on global routes aims just under zero, so that ends
+that meet hold narrowly get no cell there, and the routed ECO pads every end
+that misses the block margin on extracted wires.
 
 The routed layout is repaired in one round per mode, in this order:
 
@@ -761,21 +772,23 @@ centre of the core under the clock pin. Each group is a compact region where
 it can be, so its tree stays short. Group 0 is cluster 0 with the control
 block, group 3 cluster 1 with the load data registers, group 1 the queue in
 the middle, and group 2 the dispatch and RF logic around it.
-The macros have a hold requirement of about 50 ps at their pins. Their clock
-is built to arrive 50 ps earlier than the registers' mean arrival of
-``clk``, within 15 ps, at both SS and FF, which saves hold buffers at the
-macro inputs and helps the read path. A lead made of cell delay grows with
-the corner, by about 1.85 times from FF to SS in the tree's LVT cells, so a
-lead set on one corner leaves the other outside the window (110 ps at SS
-against 59.6 ps at FF on the layout of release 1.0). The macro branch is
-therefore built of RVT buffers, which slow about 1.9 times from FF to SS, and
-the registers are delayed behind the core multiplexer by SLVT buffers, which
-slow about 1.7 times. The tree stage chooses how many steps of each to put
-in so that the lead is right at both corners; routing adds about 20 to 25 ps
-to the lead estimated on placement wires, and the stage aims that much
-lower. What the lead buys is given per corner in the run record "Release 1.1
-clocks": the macro input hold at FF and the setup of the write and read
-paths at SS.
+Each clock root multiplexer is timed through its select term alone (the
+constraints disable the arcs of its consensus term, see `Release 1.3 power
+and area`_), so the clock reaches each root on one timed pin. The register
+tree is built of SLVT buffers.
+
+The macros have a hold requirement of about 50 ps at their pins. Their
+clock leads the registers' mean arrival of ``clk``, which keeps the hold at
+the macro inputs without hold cells and helps the read path. The macro gate
+hangs on the core root, and its branch of SLVT buffers (a root buffer, one
+buffer for each side and one at each macro) makes the lead alone, so no
+register is delayed for it. The branch's long wires take the same time at
+both corners, so the lead at FF is half to two thirds of the lead at SS.
+The lead must lie within 35 to 65 ps at SS and within 15 to 65 ps at FF at every macro
+clock pin, and the hold into the macro inputs at FF must be at least the
+block margin. Routing adds about 15 to 17 ps to the lead estimated on
+placement wires, and the tree stage aims that much lower. It may delay the
+macro branch, never the registers.
 
 The register-port multiplexer and gate stand beside the core multiplexer
 and the group gates, and ``test_clk`` reaches both multiplexers from one
@@ -793,7 +806,9 @@ group 0 by 118 ps at SS in shift. No RTL change is needed for this.
 Targets, from the flow's clock report on the routed layout at SS and FF: in
 shift, each scan group's skew within 30 ps and the register-port registers
 within 20 ps of group 0's mean; in func, the port registers within 20 ps of
-the core mean; the macro clock lead within 50 +- 15 ps.
+the core mean, the registers' mean insertion of ``clk`` at most 350 ps, the
+macro clock lead within its window at every pin and the hold into the macro
+inputs at least 6 ps.
 
 Spare cells
 -----------
@@ -939,117 +954,230 @@ the figures and the paths.
 RTL freeze
 ==========
 
-The RTL is frozen at the commit that holds idle low while credits are
-granted (the last change to ``rtl/``). Any later change to the function is
-made as an ECO: the frozen RTL and scripts stay as they are, and the change
-is a patch applied to a copy with its own sign-off configuration.
+Release 1.3's RTL holds release 1.2's function, with ``CONFIG`` reading
+release ``0x13``. A later change of function on a signed-off layout is made
+as an ECO: the RTL and scripts of that layout stay as they are, and the
+change is a patch applied to a copy, with its own sign-off configuration and
+a metal-only edit of the spare cells. Release 1.2 was built that way on
+release 1.1's layout (see the release notes, section "Release 1.2").
 
-Release 1.2 metal ECO
-=====================
+Release 1.3 power and area
+==========================
 
-Release 1.2 adds two register-port functions to release 1.1 in metal alone:
-the release number in ``CONFIG`` bits [23:16] (``0x12``) and ``ERROR_CAUSE``
-bit 3, which records an access to an address outside the register map. The
-interface specification, sections "Release number" and "Unmapped accesses",
-defines both. Release 1.1's placement, cells, M1 and supply grid are frozen,
-so the change is built from the spare cells of islands 59 and 60, which lie
-beside the read-data registers of the register port and the address decode
-of ``u_control``.
+Release 1.3 is a new layout of release 1.2's function, now in the RTL, at
+the same clock and targets. It takes back the power and area that the clock
+structure and the hold repair of release 1.2 spent. This section gives
+where release 1.2's standard-cell power, hold cells and clock insertion went,
+the causes found behind them, and each change with what it saves and what it
+costs. Release 1.2's figures come from its final layout (run 14), split by
+``scripts/power_split.py`` from the sign-off's power table and counted by
+the target check's hold-cell census, the same scripts that measure release
+1.3.
 
-The RTL change stands as the patch ``eco/koshi_iex_eco1.patch`` against the
-frozen sources. It adds the package constant ``RELEASE``, the register
-``error_unmapped`` and a decode of the seventeen mapped addresses to
-``koshi_control``, and the two fields to the read multiplexer. The patch also
-holds the testbench and model changes.
+Power at the workload
+---------------------
 
-Points of the change
---------------------
+The sign-off's power check runs the four-issue workload on the final netlist
+with its parasitics, at TT. Release 1.2 drew 102.79 mW, 82.23 mW of it in the
+macros and 20.56 mW in the standard cells. The target of release 1.3 is
+100.7 mW, which saves a tenth of the standard cells' power as the macro
+Liberty was first read (20.71 mW), so 2.09 mW in all.
 
-The equivalence check of release 1.1's routed netlist against the patched
-RTL, with the patched synthesis as hints, ends not equivalent. It names
-``reg_rdata[17]`` as the first output that differs and the new register as
-the golden register without a partner. Its list of 4,643 differing points
-follows from the register pairing that fails once the new register has no
-partner, so it does not locate logic. The cones were therefore evaluated
-over the address, write, data bit 3, request, done and reset registers
-(``scripts/eco_functions.py``), which gave these points and the existing
-nets that serve them.
+=====================================  =========  ==========================
+Part                                   mW         Cells
+=====================================  =========  ==========================
+Macros, Liberty's internal power       60.63      12
+Macros, 1.8 mW each from the limits    21.60
+Clock network                          3.49       318
+of it: core register tree              3.02       239
+of it: macro branch                    0.39       20
+of it: register-port tree              0.01       8
+of it: root delays, gates, roots       0.08       51
+Registers                              7.56       5,554
+Hold cells                             1.38       5,828
+Other logic                            8.12       50,855
+=====================================  =========  ==========================
 
-======================================  ======================================
-Point in the 1.1 netlist                Change
-======================================  ======================================
-``read_hold[17]`` and ``[20]``, data    OR the ``CONFIG`` decode (net
-input B2 of their AO32 multiplexers     ``_012717_`` is its complement) into
-(``_062631_``, ``_062652_``)            the read data
-``read_hold[3]``, B2 of ``_062533_``    OR bit 3 under the ``ERROR_CAUSE``
-                                        decode (``_012696_`` is its
-                                        complement) into the read data
-New register ``error_unmapped``         Spare flop with next state
-                                        ``(core out of reset and bit and not
-                                        clear) or (access and unmapped)``
-======================================  ======================================
+Registers and the logic in front of them, by unit: issue queue 4.18 mW,
+clusters 2.94 and 2.79, dispatch 1.38, register read 0.77, ready table 0.65,
+load return 0.62, counters 0.35, BIST 0.28, register port 0.05. Leakage at
+TT is 0.04 mW of the standard cells. A change of threshold voltage moves the
+workload power by the cells' internal energy, which is about 28% higher in
+SLVT than in LVT. A register costs about 1.1 uW for its clock pin alone,
+written or not, and 2,621 of the 5,554 registers keep their value through
+the whole workload (2.57 mW), most of them in the fields of the queue
+entries above the occupied ones (795 registers), the free lists (240), the
+upper counter bits (256) and the load data stages (179).
 
-The unmapped decode reuses the synthesized page decodes: ``_012685_``
-(address bits 15:4 clear), ``_012688_`` (page 0x40), ``_008052_`` and
-``_008053_`` (pages 0x10 and 0x20 below bit 8), ``net4920`` (bits 15:8
-clear), ``_008771_`` (word aligned) and ``_012702_`` (address 0x30). An
-address is mapped when it is word aligned and in pages 0x00, 0x10, 0x20 or
-0x40, or is 0x30. The access (``_006850_``) already holds the synchronized
-request, so the new register samples the register-port address only under
-the qualifier of the existing crossing. The clear uses the write
-(``_013878_``), the ``ERROR_CAUSE`` decode (``_012695_``) and write data bit
-3 (``net3038``, inverted), and the core reset is ``net7332`` (1 out of
-reset).
+Hold cells
+----------
 
-Spare cells of the ECO
-----------------------
+Release 1.2's layout holds 5,828 hold cells: 3,764 from the tree stage,
+2,051 from the repair on global routes and 13 from the routed ECO. FF set
+the count of every one of them.
 
-The edit list ``eco/koshi_iex_eco1.edit`` uses 13 spare cells and the tie-high
-of island 59. Every cell lies within 7.3 um of the cells it drives (origins,
-Manhattan distance), against the 20 um reach that the islands are spaced for.
+=================================  ========  =========  ===========
+Cause (end that the cells feed)    Tree      Routing    ECO
+=================================  ========  =========  ===========
+Scan links, groups 0 to 3          124       1,697
+Register data inputs               3,601     278        13
+Macro inputs                       13
+Other ends                         26        76
+=================================  ========  =========  ===========
 
-======  =============  =====================================================
-Island  Cells          Function
-======  =============  =====================================================
-60      flop           ``error_unmapped``, QN output
-60      AO22           next state
-60      NOR2, NOR2     clear of bit 3, bit kept unless cleared
-60      NAND2          write of ``ERROR_CAUSE``, inverted
-60      AOI22, NAND2   pages 0x10 to 0x2F, all mapped pages
-60      OAI22          read data bit 3
-60      BUF            scan chain link after the spare flop, for hold
-59      NOR2           pages 0x00 and 0x40, inverted
-59      AOI22          unmapped (its B2 tied high)
-59      NAND2, NAND2   read data bits 17 and 20
-======  =============  =====================================================
+Two causes make up most of the count.
 
-A first mapping took the flop from island 54 beside ``error_cause``. Two of
-its cells then drove cells 28.1 and 32.1 um away, beyond the reach, so the
-flop and its logic moved to island 60.
+* The input-port registers. An input's delay counts from a register near
+  the mean arrival, and that register's clock path and the capturing
+  register's part at the clock port, so the early and late derates and the
+  skew between groups all fall on the hold check. About 580 input-port
+  registers needed 45 to 60 ps at FF, which took five to nine ``BUFx2``
+  cells each (3,600 cells).
+* The repair on global routes pads ends that meet hold narrowly at a margin
+  of 0, for coupling. That gave the 2,051 routing cells, most of them on
+  scan links, although the routed ECO found hold met there.
 
-The old data inverters of the three read-data bits (``_062532_``,
-``_062630_``, ``_062651_``) keep their place and drive nothing, because no
-cell may be removed.
+Clock insertion
+---------------
 
-Clock and scan of the spare flop
---------------------------------
+The mean insertion of ``clk`` at the registers in func was 498.5 ps at SS,
+45% of the period.
 
-The spare flop takes ``clknet_leaf_8__006322_``, the group 0 leaf that
-clocks ``read_hold[3]`` and ``read_hold[5]``, and the scan enable net
-``net8082`` of the same registers. It joins chain 3 between them: its scan
-input takes the hold buffer that fed ``read_hold[5]``, and its QN drives
-``read_hold[5]``'s scan input through the spare buffer. Chain 3 grows from
-371 to 372 flops and group 0 from 1,485 to 1,486. The ECO stage traces the
-chain file from the patched netlist (``scripts/scan_chains_traced.py``), and
-the abstract writes the scan definition from it.
+========================================  =========
+Stage                                     ps at SS
+========================================  =========
+Clock pin to the core multiplexer         135.5
+Nine SLVT delays behind the multiplexer   151.6
+Buffer ahead of the group gate            31.9
+Group gate                                21.2
+Four or five levels of LVT buffers        156.9
+Leaf wires                                1.4
+========================================  =========
 
-Frozen layout
--------------
+The nine delays made the macro clock lead. A lead of cell delay grows with
+the corner, and to hold 50 +- 15 ps at both SS and FF the tree stage mixed
+RVT delays on the macro branch with SLVT delays on the whole register tree.
+The register-port root then needed twelve LVT delays to follow the core
+registers.
 
-The ECO's sign-off configuration compares the patched layout with release
-1.1's routed layout as ``make`` rebuilds it. It keeps placement, base
-layers (cells, fill and M1), pins, pin order, outline, ports and the clock
-tree, with the spare flop as the one new clock sink. Only the wiring layers
-M2 to M7 and vias V1 to V6 may change, as the integration notes allow. No
-cell is added, removed, moved or resized, and at most 60 nets are rerouted:
-the edit list touches 40 nets, and the router may rework a few beside them.
+Synthesis maps each clock root multiplexer to a product of three sums, the
+third the consensus of the two clocks. The clock therefore reaches the root
+on two pins, whose arcs take 17.5 and 36.4 ps at FF. The timer takes the
+fast arc for the launch and the slow one for the capture of every path, and
+no common-path credit returns the difference, since the two paths part
+before the multiplexer. Every hold check lost about 19 ps at FF to this, and
+every setup check about 35 ps at SS. The consensus term itself is needed:
+it holds the root still while ``test_mode`` changes with both clocks low.
+
+Changes
+-------
+
+Each change was judged at the clock tree stage on one placement, with the
+flow's estimates, and by the sign-off's power check on a routed trial
+layout. The run record "Release 1.3 power and area" gives every figure.
+Without the clock gates, which could not be kept, the changes do not reach
+the power target.
+
+================================  ==================================  ==========================
+Change                            Saves                               Costs
+================================  ==================================  ==========================
+Arcs of the root multiplexers'    About 19 ps of false skew at FF on  The root is timed on the
+consensus term disabled in the    every check and 50 ps of the        select term's arc, the
+constraints                       registers' insertion at SS on       slower one in func
+                                  placement wires
+No register delays; the macro     151.6 ps of insertion and nine      The lead at FF is about
+lead from an SLVT macro branch    delays; the port root needs 3 or 4  60% of the lead at SS
+with 16f buffers at the pins      delays, not 12
+Register tree of SLVT buffers     Routed skew within 30 ps in every   About 0.3 mW against LVT
+                                  scan group, where LVT trees came
+                                  out at 36 to 59 ps
+Sink clusters of the tree         Leaves no wider than 15 um, whose   More leaf buffers
+builder at most 15 um across      routed delay stays near the
+                                  estimate
+Hold repair with delay cells      2,648 cells fell to 1,185 on the    A little more area per
+(``HB1`` to ``HB4``, RVT)         same 642 ends                       cell
+No narrow padding on global       The 2,051 cells of routing          The routed ECO pads what
+routes (margin just under 0)                                          misses the block margin
+================================  ==================================  ==========================
+
+The macro lead changes its target. The macro branch runs on long wires,
+whose delay is the same at both corners, while the register tree is all
+cell delay. The lead at FF therefore comes out at half to two thirds of the
+lead at SS, and no mix of cells on the macro branch alone brings both near
+50 ps. What the lead is for is the hold at the macro inputs at FF and the
+read path at SS. The target becomes a window per corner, 35 to 65 ps at SS and 15 to 65
+ps at FF at every macro clock pin, and the hold into the macro inputs at FF
+must be at least the block margin of 6 ps. A macro input that misses it is
+padded by the routed ECO with delay cells, since these paths have more than
+900 ps of setup room at SS. The flow's clock report judges all three.
+
+These were tried and not kept.
+
+* The root multiplexers rebuilt as the product of their two select terms.
+  Without the consensus term the root pulses once when ``test_mode``
+  changes with the clocks stopped, and the testbench's resets run, which
+  changes it so between capture and func, saw results on the result bus
+  without a micro-op on the final netlist. The consensus term stays, and
+  its arcs are disabled in the constraints instead.
+* Clock gates in the RTL on the fields of the queue entries and on the load
+  data stages. On the workload 2,621 of the 5,554 registers keep their
+  value throughout, and each still costs about 1.1 uW for its clock pin,
+  the largest share in the fields of the empty queue entries. The gates
+  clocked an entry's fields only while a micro-op moved into it or an
+  insertion could land on it, and a load stage only when it took a load,
+  and saved 1.09 mW on a trial layout (101.31 to 100.22 mW). In a first
+  form, which also clocked every occupied entry so that an empty entry's
+  fields returned to zero, the locked bench caught 25 of the 30 drawn
+  mutants, under the 26 needed, since that term changes nothing at the
+  ports. Without it the bench caught 26, but three placements of that
+  netlist left 8 to 9% of the die over the global router's capacity and
+  could not be routed.
+* An LVT register tree. It saved 0.32 mW with the clock gates, but the
+  routed trees of three layouts had 36 to 59 ps of skew in a scan group,
+  against 30 ps at most.
+* Threshold recovery on the global routes: every LVT or SLVT cell whose
+  paths kept 40 ps of setup went back to RVT (4,800 to 7,000 cells). The
+  workload power rose, from 101.31 to 101.6 mW on one layout, since the
+  slower edges cost more in the cells they drive than the RVT cells save.
+* The router's power recovery after setup repair, with 50 or 30 ps of
+  setup kept. The router took it back on both trials, since it saved no
+  area.
+
+These were weighed and not made.
+
+* Scan chains reordered by placement and clock arrival inside their groups.
+  Without the false skew and the narrow padding, the scan links need about
+  40 hold cells, so a reorder has little left to save.
+* Hold fixed by skew. Most of the hold ends are input-port registers, which
+  the sign-off holds within 30 ps of the mean arrival and the clock report
+  within 20 ps, so their clocks cannot move far enough to spare a cell.
+
+Targets
+-------
+
+Release 1.3 is held to these, each measured on release 1.2 and on release
+1.3 by the same scripts.
+
+============================================  ==================  ======================================
+Target                                        Release 1.2         Judged by
+============================================  ==================  ======================================
+Workload power at most 100.7 mW               102.79 mW           sign-off goal on ``power_mw``
+Mean insertion of ``clk`` in func at SS at    498.5 ps            clock report
+most 350 ps
+Hold cells of the flow at most 1,880          5,828               target check (hold-cell census)
+Standard-cell area at least 3% below release  7,982.8 um2         target check
+1.2's (without macros, unused spares, taps
+and fill)
+Setup at SS at least +20 ps in every mode     +40.7 ps            sign-off goal on ``setup_slack_ns``
+Hold at least +6 ps in every mode, SS and FF  +17.4 ps            sign-off goal on ``hold_slack_ns``
+Macro clock lead 35 to 65 ps at SS and 15 to  42.8 and 44.4 ps    clock report
+65 ps at FF; macro input hold at FF at least
+6 ps
+Pins and their order as in release 1.2        \-                  pin list check of the LEF abstract
+============================================  ==================  ======================================
+
+Every other target of the specification stays as it was: each scan group's
+skew within 30 ps in shift, the register-port registers within 20 ps of
+group 0's mean in shift and of the core mean in func, SLVT at most 28% of
+the cells, at most 30% of scan flops switching, both IR limits, four issues
+a cycle, the latencies, the spare islands and the outline.

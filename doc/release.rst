@@ -9,8 +9,8 @@ earlier release is rebuilt from its commit and not from the main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.3      (figure pending)  Release 1.3's layout                            (figure pending)
-1.2      95d0c97           Release 1.1's layout, then release 1.2's       "Release 1.2"
+1.3      see record        Release 1.3's layout                            "Release 1.3"
+1.2      95d0c97           Release 1.1's layout, then release 1.2's        "Release 1.2"
                            patched layout by the ECO stage
 1.1      afca54a           Release 1.1's layout                            "Release 1.1"
 1.0      293e25c           Release 1.0's layout                            "Release 1.0"
@@ -35,10 +35,11 @@ commit lists.
 Release 1.3
 ===========
 
-Release 1.3 is commit (figure pending); the run record (figure pending)
-gives the verdicts of its clean build. It is a new layout of the main line,
-whose RTL now holds release 1.2's function, and its base layers are laid
-out afresh.
+The run record "Release 1.3" names release 1.3's commit and gives the
+verdicts of its clean build. It is a new layout of the main line, whose
+RTL now holds release 1.2's function, and its base layers are laid out
+afresh. The run record "Release 1.3 power and area" gives every change and
+trial.
 
 What changed and why
 --------------------
@@ -48,41 +49,55 @@ What changed and why
   release 1.2 made from spare cells, are part of the RTL, the reference
   model and the testbench. ``CONFIG`` [23:16] reads ``0x13`` (interface
   specification, section "Release number").
-* Register clock and hold buffers. Since the base layers are no longer
-  frozen, the clock insertion, its hold buffers and the clock network's
-  power are worked on as the plan, section "Release 1.3 power and area
-  plan", gives (design review, P2). Outcome: (figure pending).
+* The clock roots. Synthesis builds each clock root multiplexer with a
+  consensus term, which keeps the root still while ``test_mode`` changes
+  but reached the root on a second pin, and so cost every timing check
+  about 19 ps of false skew at FF. The constraints now disable that term's
+  arcs, and the layout names each multiplexer after its wrapper for them.
+* The register clock. No register is delayed for the macro clock lead any
+  more: an SLVT macro branch makes the lead alone, and the lead is held to
+  a window per corner, with the hold into the macro inputs judged apart.
+  The tree builder's sink clusters are bounded to 15 um. The mean insertion
+  of ``clk`` at SS fell from 498.5 to 279.0 ps.
+* Hold repair. Every hold repair of the flow pads with the kit's delay
+  cells, the repair on global routes no longer pads ends that meet hold
+  narrowly, and the routed ECO's shift round pads the paths from every
+  input port as well as the scan inputs. The flow's hold cells fell from
+  5,828 to 961.
 * The ECO stage. ``make eco`` takes a metal-only ECO on release 1.3's
   layout from an edit list alone when the function stays as it is, and
   from a patch as well when it changes. ``make eco-faults`` shows each stop
   of the stage failing on trial edit lists for release 1.3's own spares,
-  which ``make eco-trial-edits`` writes from the layout.
-  Release 1.2's patch, edit list and sign-off configuration stay in its
-  commit, and ``make signoff`` signs off the one main-line layout.
+  which ``make eco-trial-edits`` writes from the layout. Release 1.2's
+  patch, edit list and sign-off configuration stay in its commit, and
+  ``make signoff`` signs off the one main-line layout.
 
 Figures before and after
 ------------------------
 
-Release 1.2 is run 14, judged by a whole sign-off run (run record "Release
-1.2"). Release 1.3 is run (figure pending).
+Release 1.2 is run 14 and release 1.3 run 19, each judged by a whole
+sign-off run and by the same measuring scripts.
 
 ============================================  =============  ================
-Figure                                        1.2 (run 14)   1.3
+Figure                                        1.2 (run 14)   1.3 (run 19)
 ============================================  =============  ================
-Setup slack, worst of every mode (SS)         +40.7 ps       (figure pending)
-Hold slack, worst of every mode and corner    +17.4 ps       (figure pending)
-Hold slack, func at FF                        +24.8 ps       (figure pending)
-Register clock insertion (SS)                 498.5 ps       (figure pending)
-Hold buffers of the tree stage                3,764          (figure pending)
-Clock network power at the workload           3.49 mW        (figure pending)
-Workload power                                102.8 mW       (figure pending)
-Cells after synthesis                         47,761         (figure pending)
-Placed cells                                  63,604         (figure pending)
-Spare cells unused                            1,049          (figure pending)
-Static drop VDD / VSS                         1.99 / 1.67%   (figure pending)
-Shift drop VDD, 13.78% of flops switching     0.211%         (figure pending)
-SLVT share of the final netlist               3.73%          (figure pending)
-Wire length                                   708,736 um     (figure pending)
+Setup slack, worst of every mode (SS)         +40.7 ps       +55.8 ps
+Hold slack, worst of every mode and corner    +17.4 ps       +9.9 ps
+Hold slack, func at FF                        +24.8 ps       +9.9 ps
+Register clock insertion, SS / FF             498.5 / 282.7  320.8 / 194.6 ps
+Macro clock lead, SS / FF (mean)              42.8 / 44.4    52.8 / 26.7 ps
+Hold cells of the flow                        5,828          1,118
+Workload power                                102.79 mW      102.03 mW
+Clock network power at the workload           3.49 mW        3.77 mW
+Registers, logic and hold cells (workload)    17.07 mW       16.09 mW
+Standard-cell area (no spares, taps, fill)    7,982.8 um2    7,546.2 um2
+Cells after synthesis                         47,761         47,466
+Placed cells                                  63,604         59,171
+Spare cells unused                            1,049          1,078
+Static drop VDD / VSS                         1.99 / 1.67%   2.00 / 1.69%
+Shift drop VDD, 13.78% of flops switching     0.211%         0.158%
+SLVT share of the final netlist               3.73%          9.60%
+Wire length                                   708,736 um     720,133 um
 ============================================  =============  ================
 
 What is signed off
@@ -92,13 +107,28 @@ What is signed off
 ``build/`` linked to an empty cache folder, runs every stage, the whole
 sign-off run, the project's own checks and the IR reports, and the release
 bars are then checked with ``signoff run signoff/koshi_iex.toml
---release``. Both verdicts are in the run record (figure pending). On the
-pending list: (figure pending).
+--release``. Both verdicts are in the run record "Release 1.3".
+The whole sign-off run of run 19 ended in SIGNOFF FAIL with 26 checks
+passed: the workload power goal (102.03 mW against at most 100.7 mW) and
+one netlist simulation run (``test=resets`` on the final netlist) fail.
+Release 1.3 is therefore not signed off. The locked open-items list
+``tb/pending`` holds one row for every item.
 
 What stays open
 ---------------
 
-(figure pending)
+* The workload power target (100.7 mW): 102.03 mW. The clock network
+  takes 3.77 mW (more leaf buffers with the 15 um clusters), the
+  registers 7.55 mW, most of it the clock pins, and the logic with the
+  hold cells 8.54 mW. The RTL clock gates that took 1.09 mW off a trial
+  could not be routed (plan, section "Release 1.3 power and area").
+* The resets run of the testbench on the final netlist: after its shift
+  and capture edges a completion of lane 0 appears in the first two cycles
+  of the core reset, which the bench checks. The chains, ordered by
+  placement, carry a 1 into lane 0's completion pipeline; release 1.2's
+  chains did not.
+* The bump sites, the typical-only macro views, capture power and the
+  mutants 2, 3 and 16, as for release 1.2.
 
 Release 1.2
 ===========

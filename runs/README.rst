@@ -166,13 +166,62 @@ estimates.
      - 0
      - 8,102, 15 spare cells in use
      - `Release 1.2 <17_release_1_2.rst>`__
+   * - 15
+     - b8b76f1's flow before the pin list (not committed)
+     - routed, ECO, GDS: roots rebuilt, SLVT tree and macro branch, no register delays, delay cells; sign-off slack, clocks and power
+     - sign-off setup +52.1
+     - 0
+     - sign-off hold +6.6
+     - \-
+     - 0
+     - 7,512.5 (standard cells without spares, taps and fill)
+     - `Release 1.3 power and area <18_power_area_1_3.rst>`__
+   * - 16
+     - not committed
+     - routed, ECO: west pins from the pin list; failed the ECO hold report (2.2 ps in shift)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Release 1.3 power and area <18_power_area_1_3.rst>`__
+   * - 17
+     - 9ea2ee7 and trials
+     - RTL clock gates: routed and power-checked in one form (100.22 mW), three placements of the other left 8 to 9% of the die over global routing capacity
+     - \-
+     - \-
+     - \-
+     - 3,650 tracks over 115%
+     - 1,471 (detailed routing)
+     - \-
+     - `Release 1.3 power and area <18_power_area_1_3.rst>`__
+   * - 18
+     - 5a4dfc2 and trials
+     - routed, ECO, GDS: LVT tree and threshold recovery (101.39 mW); scan group skew 53 to 59 ps
+     - flow +13.3
+     - 0
+     - flow +9.7
+     - \-
+     - 0
+     - \-
+     - `Release 1.3 power and area <18_power_area_1_3.rst>`__
+   * - 19
+     - c4df546
+     - routed, ECO, GDS, views: the final layout of release 1.3; whole sign-off
+     - sign-off setup +55.8
+     - 0
+     - sign-off hold +9.9
+     - \-
+     - 0
+     - 7,546.2 (standard cells without spares, taps and fill); 102.03 mW
+     - `Release 1.3 power and area <18_power_area_1_3.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``, run by ``make eco-views`` on the patched layout) from
-the final database of run 14 and reduced to 640 pixels wide and 64 colours
-for the repository. The record "Surviving mutants after release 1.0" (``14_mutants.rst``)
-covers testbench work after the release, with no layout run.
-``signoff.csv`` holds the main figures of
-the last whole sign-off run of each configuration, written by the sign-off
-command's ``--record``: run 12 for ``koshi_iex`` and run 14 for
-``koshi_iex_eco1``.
+``flow/picture.tcl``) from the final database of run 19 and reduced to 640
+pixels wide and 64 colours for the repository. The record "Surviving
+mutants after release 1.0" (``14_mutants.rst``) covers testbench work after
+the release, with no layout run. ``signoff.csv`` holds the main figures of
+the last whole sign-off run, written by the sign-off command's
+``--record``: run 19 for ``koshi_iex``. Release 1.2's row (``koshi_iex_eco1``)
+stays in the file at commit 95d0c97.

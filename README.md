@@ -12,98 +12,114 @@ full scan in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 14, release 1.2: release 1.1's
-layout with its metal-only ECO. The twelve macros stand in four columns,
-each with an M7 band beside it that the top level keeps for its buses, the
-queue fills the middle third and a cluster lies on each side.
+The picture is the routed layout of run 19, release 1.3. The twelve macros
+stand in four columns, each with an M7 band beside it that the top level
+keeps for its buses, the queue fills the middle third and a cluster lies on
+each side.
 
-**Status: release 1.2, signed off** ([doc/release.rst](doc/release.rst)).
-Release 1.2 is commit 95d0c97. `make signoff` from a clean checkout of it
-ended with exit code 0: SIGNOFF PASS for release 1.1's layout (29 passed)
-and for release 1.2's (30 passed, frozen and record included), and all
-seven own checks passing on each layout; `signoff run
-signoff/koshi_iex_eco1.toml --release` on that build ended in SIGNOFF PASS
-(30 passed) ([record](runs/17_release_1_2.rst)). Release 1.2 adds the release number
-to `CONFIG` and `ERROR_CAUSE` bit 3 for unmapped register accesses, in
-metal alone on the spare cells of release 1.1. `make eco` builds it from
-the committed patch and edit list in [eco/](eco), and its whole sign-off
-run with `signoff/koshi_iex_eco1.toml` in the work tree (run 14) ended in
-SIGNOFF PASS with 29 checks passing, frozen included, and all seven own
-checks passed on the patched layout
-([excerpt](runs/excerpts/signoff_run14.txt)). Release 1.1 is
-commit afca54a and release 1.0 commit 293e25c; `make signoff` rebuilds and
-signs off release 1.1 and release 1.2 from one checkout. The RTL of the
-main line is frozen at commit 79e81c5, and the ECO's RTL change stands as a
-patch. Nothing is listed in [signoff/pending](signoff/pending). What stays
-open is listed under "Open" below.
+**Status: release 1.3, not signed off** ([doc/release.rst](doc/release.rst)).
+Release 1.3 is a new layout of release 1.2's function, now in the RTL, with
+`CONFIG` reading release 0x13. It rebuilds the clock network and the hold
+repair to take back the power and area that release 1.2 spent there: the
+clock root multiplexers are timed through one pin, no
+register is delayed for the macro clock lead, hold is repaired with delay
+cells, and the tree builder's sink clusters are bounded. The whole sign-off
+run of its final layout (run 19) passed 26 checks and failed two: the
+workload power goal (102.03 mW against at most 100.7 mW) and the
+testbench's resets run on the final netlist; both are under "Open". Every
+other target, the project's own checks (7 of 7) and the clock report's
+targets (9 of 9 at each corner) are met. The run record
+[Release 1.3](runs/19_release_1_3.rst) gives the verdicts of the clean
+build of the release commit.
+Release 1.2 is commit 95d0c97, release 1.1 commit afca54a and release 1.0
+commit 293e25c; a checkout of each rebuilds it (release notes, section
+"Rebuilding an earlier release"). The open items are listed under "Open"
+below; `tb/pending` is the sign-off's list of open items, and its one row
+lets every item stand open.
 
 ## Targets and results
 
-Figures come from run 14, release 1.2: the patched layout that `make eco`
-made from release 1.1's rebuilt layout (run 12, the flow at commit eb6f592)
-at commit 3b568cc with the changes of the release commit, judged by the
-sign-off command with `signoff/koshi_iex_eco1.toml` and by the project's
-own checks and the stage's reports on the same layout, unless the row
-names another run. Release 1.1's figures are in
-[runs/16_release_1_1.rst](runs/16_release_1_1.rst).
-[runs/README.rst](runs/README.rst) has the runs table and a record of each
-run that decided something.
+Figures come from run 19, the final layout of release 1.3, judged by the
+sign-off command with `signoff/koshi_iex.toml` and by the project's own
+checks and the flow's reports on the same layout, unless the row names
+another run. Release 1.2's figures are those of its final layout, run 14.
+[runs/README.rst](runs/README.rst) has the runs table, and the run record
+[Release 1.3 power and area](runs/18_power_area_1_3.rst) gives each
+change.
 
-| Target | Specification | Measured (run 14) | Status |
-|---|---|---|---|
-| Throughput on independent work | 4.0 issues a cycle | 4.000 (`test=workload`) | met |
-| Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted on every such micro-op in the bench | met |
-| Clock at SS, 0.63 V, 100 C | 1.111 ns | setup slack +40.7 ps at SS, the worst of every mode and corner | met |
-| Hold, slow and fast corners, every mode | 0 ps or more with 8 ps uncertainty, and the plan's 6 ps block margin | worst +17.4 ps (shift and capture, FF); func +24.8 ps; the new scan links +34.6 and +40.1 ps (shift, FF) | met |
-| Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | constraints checked by the sign-off sdc check; port register skew within the limit (clocks 30 of 30) | met |
-| Register-port clock | in shift within 20 ps of group 0's mean, each group's skew within 30 ps; in func within 20 ps of the core mean | 2.1 ps (SS) and 6.8 ps (FF) at most from group 0's mean, group skew 14.5 ps at most; 3.4 ps at most from the core mean ([record](runs/15_clocks_1_1.rst)) | met |
-| Macro clock lead | 50 ps within 15 ps, SS and FF | 42.8 ps (SS), 44.4 ps (FF) mean, every pin within | met |
-| Cells | about 48,000 | 47,761 after synthesis of the patched RTL at depth 30; 63,604 placed, of them 1,064 spare cells | met |
-| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1,049 unused after the ECO, 1.65% of the cells, every register within 18.42 um of an island with unused spares (check-targets-final on the patched layout) | met |
-| SLVT share | at most 28% of cells | 3.73% of the patched netlist's 62,555 design cells (check-slvt) | met |
-| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99% VDD, 1.67% VSS at 102.8 mW (estimate: typical-only macro view) | met |
-| Shift static IR | 3%, at most 30% of scan flops switching | 0.211% VDD, 0.157% VSS at 5.74 mW, 13.78% switching (check-shift-ir) | met |
-| Shift hold on the scan-in pins, no functional setup lost | closed | no test-mode round needs a cell; functional WNS +25.7 ps with and without the test-mode rounds (ECO hold report) | met |
-| Scan | 16 chains in 4 groups, staggered shift | every chain shifts, each group on its own edge (check-scan), also with the routed delays at SS and FF and no timing check violation (check-scan-timed) | met |
-| Memory BIST on the final netlist | passes | signature 6F0B529B15D0A6ED, no fail (check-bist-netlist), the same with the routed delays at SS and FF and no timing check violation outside the synchronizers' first flops (check-bist-timed) | met |
-| Four-state reset | no control output unknown after reset | 0 failures of 3,880 checks, scan outputs included (check-xreset) | met |
-| Outline | 1.6 to 1 at 48% starting utilization | die 176.256 x 111.240 um (19,606.7 um2), core 174.528 x 109.080 um, 48.2% | met |
-| DRC, LVS, routing | clean | 0 violations | met |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 27 of 30 and 20 of 20 in the whole run, which counts the extra bench run | met |
-| Release number (release 1.2) | `CONFIG` [23:16] reads 0x12 | 0x0012041E read in the patched bench, on the RTL and on both netlists (bench, gatesim) | met |
-| Unmapped accesses (release 1.2) | `ERROR_CAUSE` bit 3, write one to clear, core reset only, not a protocol error | every unmapped class, the clear, both resets alone and in traffic, and the first cycle after each reset, in the patched bench; the patched netlist proved equal to the patched RTL (make eco, sign-off equiv and rtl) | met |
-| Metal-only ECO | no cell added, removed, resized or moved; at most 60 nets rerouted; spares within reach of what they drive | 0, 0, 0, 0; 50 nets; 13 spare cells and a tie cell of islands 59 and 60, each within 7.3 um of the cells it drives (frozen check, eco_edit_report) | met |
+| Target | Specification | Release 1.2 (run 14) | Release 1.3 (run 19) | Status |
+|---|---|---|---|---|
+| Throughput on independent work | 4.0 issues a cycle | 4.000 | 4.000 (`test=workload`) | met |
+| Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted | asserted on every such micro-op in the bench | met |
+| Clock at SS, 0.63 V, 100 C | 1.111 ns, and 20 ps of setup kept (release 1.3) | +40.7 ps | +55.8 ps, the worst of every mode (sign-off goal) | met |
+| Hold, slow and fast corners, every mode | 0 ps with 8 ps uncertainty, and the 6 ps block margin | +17.4 ps | +9.9 ps, the worst of every mode and corner (sign-off goal) | met |
+| Workload power (release 1.3) | at most 100.7 mW | 102.79 mW | 102.03 mW (sign-off goal) | **missed** |
+| Register clock insertion (release 1.3) | mean of `clk` in func at SS at most 350 ps | 498.5 ps | 320.8 ps (194.6 ps at FF) (clock report) | met |
+| Hold cells of the flow (release 1.3) | at most 1,880 | 5,828 | 1,118 (tree 1,056, global routes 59, ECO 3) (target check) | met |
+| Standard-cell area (release 1.3) | at least 3% below release 1.2 | 7,982.8 um2 | 7,546.2 um2, 5.47% below (target check) | met |
+| Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | met | constraints checked by the sign-off sdc check; port registers within the limit (sign-off clocks) | met |
+| Register-port clock | in shift within 20 ps of group 0's mean, in func within 20 ps of the core mean | 2.1 and 3.4 ps | 12.1 ps (SS) and 6.9 ps (FF) in shift; 14.9 ps at most in func | met |
+| Scan group skew in shift | each group within 30 ps | 14.5 ps | 23.7 ps at most (SS) | met |
+| Macro clock lead (replaced in release 1.3) | 35 to 65 ps at SS, 15 to 65 ps at FF, macro input hold at FF at least 6 ps | 42.8 and 44.4 ps | 47.6 to 58.2 ps (SS), 21.2 to 32.3 ps (FF), hold 27.2 ps | met |
+| Pins and their order | as release 1.2 | \- | every pin in order on its edge, layer and place (pin list check) | met |
+| Cells | about 48,000 | 47,761 | 47,466 after synthesis; 59,171 placed, of them 1,078 spare cells | met |
+| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1.65% | 1.82% in 77 islands, every register within 18.4 um (target check) | met |
+| SLVT share | at most 28% of cells | 3.73% | 9.60% of the final netlist (check-slvt) | met |
+| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99 / 1.67% | 1.999% VDD, 1.694% VSS at 102.03 mW (estimate: typical-only macro view) | met |
+| Shift static IR | 3%, at most 30% of scan flops switching | 0.211% | 0.158% VDD, 0.116% VSS at 5.72 mW, 13.78% switching (check-shift-ir) | met |
+| Scan | 16 chains in 4 groups, staggered shift | met | every chain shifts, each group on its own edge, also with the routed delays (check-scan, check-scan-timed) | met |
+| Memory BIST on the final netlist | passes | met | signature 6F0B529B15D0A6ED, no fail, also with the routed delays (check-bist-netlist, check-bist-timed) | met |
+| Four-state reset | no control output unknown after reset | 0 failures | 0 failures of 3,880 checks (check-xreset) | met |
+| Outline | 1.6 to 1 at 48% starting utilization | met | die 176.256 x 111.240 um, the same | met |
+| DRC, LVS, routing | clean | 0 | 0 violations, LVS and routing clean | met |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 27 and 19 | 100% and 100%; 27 of 30 and 20 of 20 | met |
+| Release number | `CONFIG` [23:16] reads 0x13 | 0x12 | 0x0013041E read in the bench | met |
 
 The macro views are typical only, so every figure that rests on them
 (paths through the macros, macro power and the IR drop) is an estimate.
 
 ## Open
 
-- The static IR figures hold for bump rows 5.62 um above the block's south
-  edge and bump columns 13.13 um from its west edge; the integration notes
-  require the chip to place every instance on those sites, or to rerun the
-  IR check with its own sites.
-- The IR check counts each macro at 6.84 mW: the 5.04 mW of the macro
-  view's internal power at the workload and the 1.8 mW per macro that the
-  limits file adds. The limits file also plans 96,000 cells where the
-  specification says about 48,000; the design's 47,735 is within 1.5 times
-  either.
+- The workload power target of release 1.3 (at most 100.7 mW) is missed:
+  102.03 mW in run 19, against 102.79 mW in release 1.2. The flow's changes
+  took 1.26 mW out of the hold cells and recovered the clock insertion and
+  the cell area, but the registers' clock pins take about 6.1 mW whatever
+  their data do. Clock gates in the RTL on the queue entries' fields and the
+  load data stages saved another 1.09 mW on a trial layout, but that netlist
+  could not be routed in three placements, and its first form lowered the
+  locked testbench's mutant score under its bar; both are in the run record
+  "Release 1.3 power and area". The sign-off's power goal therefore fails,
+  and the open-items list `tb/pending`, which is locked and holds one row
+  for every item, keeps it open.
+- The sign-off's netlist simulation fails the testbench's resets run on the
+  final netlist (the synthesized netlist, which has no chains, passes).
+  The run shifts 16 edges and captures 2 with the functional logic between
+  the flops, then goes back to func with a core reset, and checks the
+  outputs in the first two cycles of that reset. Each register then holds
+  what its chain neighbours shifted in, and on run 19's chains a 1 reaches
+  the completion pipeline of lane 0 (ex_complete_valid follows counter
+  bits on chain 2), so `cmp_valid` rises with a ROB index that is not in
+  flight. Release 1.2's chains, also ordered by placement, happened to put
+  idle registers there. The design is unchanged from release 1.2 here, and
+  the flow does not yet order the chains to avoid it.
+- The static IR figures hold for the bump sites of the integration notes;
+  the chip must place every instance on those sites, or rerun the IR check
+  with its own sites.
+- The IR check counts each macro at the macro view's internal power plus
+  the 1.8 mW per macro that the limits file adds. The limits file also plans
+  96,000 cells where the specification says about 48,000; the design's
+  47,466 is within 1.5 times either.
 - Capture power is not measured, and the timing models were read back only
   by the timer that wrote them.
-- The register clock insertion (498.5 ps at SS) and its 3,764 hold buffers
-  stay, since the base layers are frozen; the clock network takes 3.49 mW
-  of the 102.8 mW workload power, and the OCV on its divergent part is not
-  measured.
-- The ECO's frozen check keeps M8, M9, V7 and V8. M1 is not listed because
-  the check counts the landing of each new V1 via as an M1 change; neither
-  layout has an M1 wire.
-- The register-port balance has no allowance for routing and one delay
-  cell; the clock report stops the flow when a layout misses a clock target.
-- Mutants 2, 3 and 16 of the 30 over all modules survive the testbench
-  and are argued, from the RTL, to be uncatchable
-  ([record](runs/14_mutants.rst)). Mutant 104 of the control logic is
-  caught only by an extra bench run, which a release run does not count
-  (the bars of 26 and 14 are met either way).
+- The change of `test_mode` with the clocks stopped is covered by the
+  testbench's resets run on the netlists; the root multiplexers keep their
+  consensus term for it, and only the constraints time the clock through
+  one of its pins.
+- The register-port balance has no allowance for routing; the clock report
+  stops the flow when a layout misses a clock target.
+- Mutants 2, 3 and 16 of the 30 over all modules survive the testbench and
+  are argued, from the RTL, to be uncatchable
+  ([record](runs/14_mutants.rst)).
 
 ## Building
 
@@ -123,10 +139,10 @@ build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants through the sign-off command; the patched copy of release 1.2 with its bench (`make eco-bench`); synthesis; the flow through placement with its hard checks, floorplan IR and the floorplan and scan target check; equivalence of the placed netlist with the RTL; the early sign-off run on the placed layout |
-| `make signoff` | The Python packages, every stage of release 1.1 from the sources to GDS and views, the ECO stage of release 1.2, and for each layout the whole sign-off run, the project's own checks and the IR reports |
-| `make eco` | Release 1.2 from `build/flow/6_final.odb`: the patched sources, their synthesis, the spare edit, the equivalence proof, the traced chains, views, clock report, target check, own checks and IR reports of the patched layout, in `build/eco1` |
-| `make eco-faults` | Each stop of the ECO stage on its bad input (missing violation report, unrouted touched net, moved cell, an edit list that changes the function), passing only if each fails |
+| `make ci` | The test command: lock, design, bench, coverage and mutants through the sign-off command; synthesis; the flow through placement with its hard checks, floorplan IR and the floorplan and scan target check; equivalence of the placed netlist with the RTL; the early sign-off run on the placed layout |
+| `make signoff` | The Python packages, every stage from the sources to GDS and views, the whole sign-off run, the project's own checks and the IR reports |
+| `make eco ECO_NAME=NAME` | A metal-only ECO on the spare cells of `build/flow/6_final.odb` from `eco/koshi_iex_NAME.edit` (and, for a change of function, `eco/koshi_iex_NAME.patch`): the spare edit, the equivalence proof, the traced chains, views, clock report, target check, own checks and IR reports of the patched layout, in `build/NAME` |
+| `make eco-faults` | Each stop of the ECO stage on its bad input (a spare that the layout lacks, missing violation report, unrouted touched net, moved cell, an edit list that changes the function), on the main line's layout with trial edit lists from `make eco-trial-edits`, passing only if each fails |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make synth` | Synthesis to `build/synth/koshi_iex.v` |
 | `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds and their hold report, GDS, the hand-off views in `build/views` and the clock report |
@@ -135,7 +151,8 @@ build.
 | `make check-own` | Scan shift and BIST on the final netlist without delays and with the routed delays, four-state reset, shift IR and SLVT share |
 | `make python-deps`, `make python-deps-fault` | The Python packages of the scripts, installed where missing; the fault run must fail on a package that cannot be installed |
 | `make check-targets-final` | The spare islands and the chains on the routed layout; part of `make layout` |
-| `make flow-faults` | The ECO hold report, the clock report and the views checks, each on a bad setting, passing only if each fails |
+| `make flow-faults` | The ECO hold report, the clock report (each of its new targets) and the views checks, each on a bad setting, passing only if each fails |
+| `make census-faults` | The hold-cell census, the area target, the power split and the pin list check, each on its bad input, passing only if each fails |
 | `make spare-eco SPARE_ECO_EDITS=FILE` | A metal-only ECO on the spare cells of the final layout (integration notes, section "Metal-only ECO on spare cells") |
 | `make check-own-faults` | Each own check on its bad input in `tests/cases/`, passing only if each fails |
 
