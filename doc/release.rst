@@ -84,7 +84,7 @@ Figure                                        1.2 (run 14)   1.3 (run 19)
 Setup slack, worst of every mode (SS)         +40.7 ps       +55.8 ps
 Hold slack, worst of every mode and corner    +17.4 ps       +9.9 ps
 Hold slack, func at FF                        +24.8 ps       +9.9 ps
-Register clock insertion, SS / FF             498.5 / 282.7  320.8 / 194.6 ps
+Register clock insertion, SS / FF             498.5 / 285.0  320.8 / 194.6 ps
 Macro clock lead, SS / FF (mean)              42.8 / 44.4    52.8 / 26.7 ps
 Hold cells of the flow                        5,828          1,118
 Workload power                                102.79 mW      102.03 mW
@@ -93,7 +93,7 @@ Registers, logic and hold cells (workload)    17.07 mW       16.09 mW
 Standard-cell area (no spares, taps, fill)    7,982.8 um2    7,546.2 um2
 Cells after synthesis                         47,761         47,466
 Placed cells                                  63,604         59,171
-Spare cells unused                            1,049          1,078
+Spare cells unused                            1,049          1,022
 Static drop VDD / VSS                         1.99 / 1.67%   2.00 / 1.69%
 Shift drop VDD, 13.78% of flops switching     0.211%         0.158%
 SLVT share of the final netlist               3.73%          9.60%

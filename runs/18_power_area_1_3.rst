@@ -130,7 +130,7 @@ Clock network                                   3.49 mW        3.77 mW
 Registers                                       7.56 mW        7.55 mW
 Logic with hold cells                           9.51 mW        8.54 mW
 Hold cells (tree, global routes, ECO)           5,828          1,118
-Register insertion, SS / FF                     498.5 / 282.7  320.8 / 194.6
+Register insertion, SS / FF                     498.5 / 285.0  320.8 / 194.6
 Macro lead, SS / FF (mean)                      42.8 / 44.4    52.8 / 26.7
 Standard-cell area                              7,982.8 um2    7,546.2 um2
 Setup, worst of every mode (SS)                 +40.7 ps       +55.8 ps

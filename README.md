@@ -62,8 +62,8 @@ change.
 | Scan group skew in shift | each group within 30 ps | 14.5 ps | 23.7 ps at most (SS) | met |
 | Macro clock lead (replaced in release 1.3) | 35 to 65 ps at SS, 15 to 65 ps at FF, macro input hold at FF at least 6 ps | 42.8 and 44.4 ps | 47.6 to 58.2 ps (SS), 21.2 to 32.3 ps (FF), hold 27.2 ps | met |
 | Pins and their order | as release 1.2 | \- | every pin in order on its edge, layer and place (pin list check) | met |
-| Cells | about 48,000 | 47,761 | 47,466 after synthesis; 59,171 placed, of them 1,078 spare cells | met |
-| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1.65% | 1.82% in 77 islands, every register within 18.4 um (target check) | met |
+| Cells | about 48,000 | 47,761 | 47,466 after synthesis; 59,171 placed, of them 1,022 spare cells | met |
+| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1.65% | 1.73% in 73 islands, every register within 18.6 um (target check) | met |
 | SLVT share | at most 28% of cells | 3.73% | 9.60% of the final netlist (check-slvt) | met |
 | Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99 / 1.67% | 1.999% VDD, 1.694% VSS at 102.03 mW (estimate: typical-only macro view) | met |
 | Shift static IR | 3%, at most 30% of scan flops switching | 0.211% | 0.158% VDD, 0.116% VSS at 5.72 mW, 13.78% switching (check-shift-ir) | met |
