@@ -61,9 +61,30 @@ four-state reset, the shift IR drop and the SLVT share.
 Clean build of the release commit
 ---------------------------------
 
-Recorded once the clean build has run.
+The release commit is 89d174d (the commits after it change only documents
+and the layout picture). A fresh clone of it, with ``build/`` linked to an
+empty folder under ``/var/cache``, ran ``make signoff`` from 09:21:46 to
+10:17 UTC. Its final DEF is byte for byte run 19's. It exited with status
+2::
+
+    FAIL  gatesim      23 of 24 items passed
+    FAIL  goals        5 of 6 items passed
+            fail power_mw: 102.03 (at most 100.7)
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL koshi_iex (not signed off): 27 passed; failed: gatesim, goals;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    ir reports: build/views/ir/ir_func.rpt written
+    ir reports: build/views/ir/ir_shift.rpt written
+
+The gatesim failure is the testbench's resets run on the final netlist,
+as in run 19 (README, section "Open").
 
 Release run
 -----------
 
-Recorded once the release run has run.
+``signoff run signoff/koshi_iex.toml --release -j 4`` started on that
+build at 09:39 UTC, beside the rest of ``make signoff``. Its gatesim check
+failed on the same run (``final/test=resets``, seeds 1 to 3 and all ones),
+so it cannot pass; its last checks had not ended when this record was
+written, and its final line is not recorded.
