@@ -23,6 +23,7 @@ module koshi_macro
   logic                  ram_wen;
   logic [RAM_ADDR_W-1:0] ram_waddr;
   logic [DATA_W-1:0]     ram_wdata;
+  logic                  ram_clk;
 
   // Select the BIST port
   // The BIST controller drives zeros on its side while it is inactive, so an
@@ -33,9 +34,21 @@ module koshi_macro
   assign ram_waddr = (waddr & {RAM_ADDR_W{!bist_active}}) | bist_waddr;
   assign ram_wdata = (wdata & {DATA_W{!bist_active}}) | bist_wdata;
 
+  // Clock the macro only in cycles that read or write it. The macro's clock
+  // pins take most of its power at every edge, whether or not a port is
+  // enabled, and a disabled edge changes nothing in the macro. The macros
+  // hold no scan flops and their root gate stops them in shift, so the test
+  // enable stays low.
+  koshi_clock_gate u_gate (
+    .clk(mclk),
+    .enable(ram_ren | ram_wen),
+    .test_enable(1'b0),
+    .gclk(ram_clk)
+  );
+
   fakeregfile_64x64 u_ram (
-    .rclk(mclk),
-    .wclk(mclk),
+    .rclk(ram_clk),
+    .wclk(ram_clk),
     .ren_in(ram_ren),
     .raddr_in(ram_raddr),
     .rdata_out(rdata),
