@@ -153,6 +153,21 @@ for {set group 0} {$group < $SCAN_GROUPS} {incr group} {
   }
 }
 
+# the core reset synchronizer's stage still heads its chain
+set head_seen 0
+foreach entry $scan_chains {
+  set position [lsearch -regexp [lindex $entry 1] $CHAIN_HEAD_FLOP]
+  if {$position >= 0} {
+    if {$position != $CHAIN_HEAD_INDEX} {
+      error "scan ends: $CHAIN_HEAD_FLOP at position $position, not $CHAIN_HEAD_INDEX"
+    }
+    incr head_seen
+  }
+}
+if {$head_seen != 1} {
+  error "scan ends: $CHAIN_HEAD_FLOP is on $head_seen chains"
+}
+
 # write the chains as wired
 set chain_file [open $BUILD_DIR/scan_chains.txt w]
 puts $chain_file "# Scan chains after placement"

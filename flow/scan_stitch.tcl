@@ -206,6 +206,75 @@ for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
   puts "scan: chain $chain takes [$taken getName] from chain $other to end on a flop with a reset"
 }
 
+# Return the parity of the inversions from a port to the value that a flop
+# stores, through buffers, inverters and flops (whose QN inverts), and the
+# port's name.
+proc stored_parity {inst} {
+  set parity 0
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list $parity [$bterm getName]]
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      error "scan: no driver of [$net getName] before [$inst getName]"
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match SDF* $master]} {
+      set parity [expr {1 - $parity}]
+      set net [[$cell findITerm D] getNet]
+    } elseif {[regexp {^INV} $master]} {
+      set parity [expr {1 - $parity}]
+      set net [[$cell findITerm A] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      error "scan: [$inst getName] is reached through $master [$cell getName], not through buffers and flops"
+    }
+  }
+  error "scan: no port within 16 cells of [$inst getName]"
+}
+
+# The core reset synchronizer's output stage heads a chain. With scan_in
+# held at 0, the first stage stores 0 after one shift edge and the second
+# stores 1 after two, since each stage inverts; the stage is put where it
+# stores the value that its port takes for reset. Capture edges after any
+# shift of zeros then reset the core, so the state that the shift leaves in
+# the pipelines never reaches a completion or a result once the clocks
+# return to functional mode.
+set head_flop ""
+set head_chain ""
+for {set chain 0} {$chain < [llength $chain_list]} {incr chain} {
+  set flops [lindex $chain_list $chain 1]
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    if {[regexp $CHAIN_HEAD_FLOP [[lindex $flops $index] getName]]} {
+      if {$head_flop ne ""} {
+        error "scan: two flops match $CHAIN_HEAD_FLOP"
+      }
+      set head_flop [lindex $flops $index]
+      set head_chain $chain
+      set head_index $index
+    }
+  }
+}
+if {$head_flop eq ""} {
+  error "scan: no flop on the chains matches $CHAIN_HEAD_FLOP"
+}
+lassign [stored_parity $head_flop] parity port
+if {$port ne $CHAIN_HEAD_PORT} {
+  error "scan: [$head_flop getName] stores $port, not $CHAIN_HEAD_PORT"
+}
+set CHAIN_HEAD_INDEX [expr {$CHAIN_HEAD_VALUE ^ $parity}]
+set flops [lreplace [lindex $chain_list $head_chain 1] $head_index $head_index]
+set flops [linsert $flops $CHAIN_HEAD_INDEX $head_flop]
+lset chain_list $head_chain 1 $flops
+puts "scan: [$head_flop getName] stores $port with [expr {$parity ? {one inversion} : {no inversion}}],\
+  moved from position $head_index to $CHAIN_HEAD_INDEX of chain $head_chain"
+
 # free the scan outputs from their tie cells
 set tie_nets {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {

@@ -17,6 +17,13 @@ set SCAN_PORT_GROUP 0
 # flops of synchronizers never end a chain
 set SYNC_FLOP {sync}
 
+# The core reset synchronizer's output stage heads a chain, at the place
+# where a shift of zeros leaves it holding the core in reset: the value of
+# its port rst_n that resets.
+set CHAIN_HEAD_FLOP {u_core_rst_sync\.q}
+set CHAIN_HEAD_PORT rst_n
+set CHAIN_HEAD_VALUE 0
+
 # flops with a synchronous reset, as synthesis names them, end the chains
 set RESET_FLOP {\$_SDFF}
 
