@@ -36,6 +36,32 @@ proc macro_clock_pins {net} {
   return $pins
 }
 
+# Return the sinks of the macro clock on a net: the macros' clock pins, and
+# the clock pins of the gates that each clock one macro alone.
+proc macro_clock_sinks {net} {
+  set sinks [macro_clock_pins $net]
+  foreach gate [clock_gates $net] {
+    if {[llength [macro_clock_pins [[$gate findITerm GCLK] getNet]]] > 0} {
+      lappend sinks [$gate findITerm CLK]
+    }
+  }
+  return $sinks
+}
+
+# Return the macros' clock pins at or behind the sinks.
+proc sink_macro_pins {sinks} {
+  set pins {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $iterm
+    } else {
+      lappend pins {*}[macro_clock_pins [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $pins
+}
+
 proc sink_centre {net} {
   set x 0
   set y 0
@@ -147,32 +173,54 @@ proc register_clock_pins {} {
 # Buffer the macro clock at each macro, for each side and at the gate, and
 # bring the lead of the macro pins over the registers' mean arrival into its
 # window at each corner.
-proc lead_macro_clock {mux gate macro_pins window} {
-  global MACRO_PIN_BUFFER MACRO_SIDE_BUFFER MACRO_ROOT_BUFFER MACRO_DELAY_BUFFER
+proc lead_macro_clock {mux gate macro_sinks window} {
+  global MACRO_PIN_BUFFER MACRO_SIDE_BUFFER MACRO_ROOT_BUFFER MACRO_DELAY_BUFFER MACRO_GATE_CELL MACRO_SIDE_HALVES
   lassign [$gate getLocation] gate_x gate_y
   set gate_location [list [dbu_to_um $gate_x] [dbu_to_um $gate_y]]
 
-  # buffer each macro beside its clock pins
+  # Drive each macro from beside its clock pins: a macro's own clock gate,
+  # put there and sized to drive the pins, or else a buffer.
   set macros {}
-  foreach iterm $macro_pins {
+  foreach iterm $macro_sinks {
     dict lappend macros [$iterm getInst] $iterm
   }
+  set gate_master [[ord::get_db] findMaster $MACRO_GATE_CELL]
+  if {$gate_master eq "NULL"} {
+    error "macro clock: no cell $MACRO_GATE_CELL"
+  }
   set sides {}
+  set side_pins {}
+  set side_buffers {}
   set index 0
   dict for {macro iterms} $macros {
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $MACRO_PIN_BUFFER -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-      -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name macro_clock_pin$index -net_name macro_clock_pin$index]
-    dict lappend sides [expr {$x < $gate_x ? "west" : "east"}] [list [get_full_name $buffer] $x $y]
+    if {[[$macro getMaster] isBlock]} {
+      lassign [[lindex $iterms 0] getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell $MACRO_PIN_BUFFER -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name macro_clock_pin$index -net_name macro_clock_pin$index]
+      set input "[get_full_name $buffer]/A"
+    } else {
+      set pins [macro_clock_pins [[$macro findITerm GCLK] getNet]]
+      lassign [[lindex $pins 0] getAvgXY] found x y
+      $macro swapMaster $gate_master
+      place_on_row $macro $x $y
+      set input "[$macro getName]/CLK"
+    }
+    set side [expr {$x < $gate_x ? "west" : "east"}]
+    if {$MACRO_SIDE_HALVES} {
+      set side [expr {$y < $gate_y ? "south" : "north"}]_$side
+    }
+    dict lappend sides $side [list $input $x $y]
+    dict lappend side_pins $side {*}[sink_macro_pins $iterms]
     incr index
   }
 
-  # drive each side's buffers from their middle
-  dict for {side buffers} $sides {
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $buffers {lindex $entry 1}]] / [llength $buffers]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $buffers {lindex $entry 2}]] / [llength $buffers]}]
-    insert_buffer -buffer_cell $MACRO_SIDE_BUFFER -load_pins [lmap entry $buffers {get_pins "[lindex $entry 0]/A"}] \
-      -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name macro_clock_$side -net_name macro_clock_$side
+  # drive each side's macros from their middle
+  dict for {side inputs} $sides {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $inputs {lindex $entry 1}]] / [llength $inputs]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $inputs {lindex $entry 2}]] / [llength $inputs]}]
+    set buffer [insert_buffer -buffer_cell $MACRO_SIDE_BUFFER -load_pins [lmap entry $inputs {get_pins [lindex $entry 0]}] \
+      -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name macro_clock_$side -net_name macro_clock_$side]
+    dict set side_buffers $side [list [get_full_name $buffer] $x $y]
   }
 
   # drive the sides from the gate
@@ -185,13 +233,14 @@ proc lead_macro_clock {mux gate macro_pins window} {
   # nearest to it, by the change of one step seen so far, puts them in and
   # measures again; the corners differ in what a step of each kind adds.
   global REGISTER_DELAY_BUFFER MACRO_DELAY_STEP REGISTER_DELAY_STEP MACRO_CLOCK_ROUTE_RISE MACRO_REGISTER_STEPS
+  global MACRO_ROOT_STEPS MACRO_CLOCK_LEAD_AIM
   set registers [register_clock_pins]
-  set pins [lmap iterm $macro_pins {sta_pin $iterm}]
+  set pins [lmap iterm [sink_macro_pins $macro_sinks] {sta_pin $iterm}]
   set corners [lmap corner [sta::scenes] {$corner name}]
   set step_macro [dict map {corner step} $MACRO_DELAY_STEP {expr {-$step}}]
   set step_register $REGISTER_DELAY_STEP
   set targets [dict map {corner rise} $MACRO_CLOCK_ROUTE_RISE {
-    expr {([tcl::mathop::+ {*}[dict get $window $corner]]) / 2.0 - $rise}
+    expr {[dict get $MACRO_CLOCK_LEAD_AIM $corner] - $rise}
   }]
   set leads [macro_leads $registers $pins $corners]
   dict for {corner value} $leads {
@@ -199,11 +248,12 @@ proc lead_macro_clock {mux gate macro_pins window} {
       [dict get $targets $corner]]
   }
   set made 0
+  set register_steps 0
   for {set round 0} {$round < 4} {incr round} {
     set best {0 0}
     set best_error [lead_error $leads $targets]
-    for {set macros 0} {$macros <= 8} {incr macros} {
-      for {set steps 0} {$steps <= $MACRO_REGISTER_STEPS} {incr steps} {
+    for {set macros 0} {$macros <= $MACRO_ROOT_STEPS} {incr macros} {
+      for {set steps 0} {$steps <= $MACRO_REGISTER_STEPS - $register_steps} {incr steps} {
         set error [lead_error [dict map {corner value} $leads {expr {$value + $macros * [dict get $step_macro $corner] \
           + $steps * [dict get $step_register $corner]}}] $targets]
         if {$error < $best_error - 1.0} {
@@ -224,6 +274,7 @@ proc lead_macro_clock {mux gate macro_pins window} {
     for {set index 0} {$index < $steps} {incr index} {
       delay_root $mux $gate register_clock_delay$made $REGISTER_DELAY_BUFFER
       incr made
+      incr register_steps
     }
     estimate_parasitics -placement
     set before $leads
@@ -237,6 +288,41 @@ proc lead_macro_clock {mux gate macro_pins window} {
     puts [format "macro clock: round %d adds %d macro and %d register steps, lead now %s" $round $macros $steps \
       [join [lmap {corner value} $leads {format "%.1f ps at %s" $value $corner}] ", "]]
   }
+  # Trim each side: delays ahead of a side's buffer bring the lead of its
+  # macros nearest to the aim, since the sides' wires differ. Each delay's
+  # measured change replaces the guess for the next. No delay takes a side
+  # below the aim at SS: the routed rise over the estimate differed by up to
+  # 9 ps between the sides, and a side trimmed below the aim came out 0.2 ps
+  # under the window, while the window's top had 9 ps to spare.
+  global MACRO_TRIM_BUFFER MACRO_TRIM_STEP
+  set trim_step [dict map {corner value} $MACRO_TRIM_STEP {expr {-$value}}]
+  foreach side [lsort [dict keys $side_buffers]] {
+    lassign [dict get $side_buffers $side] buffer x y
+    set pins [lmap iterm [dict get $side_pins $side] {sta_pin $iterm}]
+    set side_leads [macro_leads $registers $pins $corners]
+    set step $trim_step
+    set count 0
+    while {$count < 3} {
+      set error [lead_error $side_leads $targets]
+      set next [dict map {corner value} $side_leads {expr {$value + [dict get $step $corner]}}]
+      if {[lead_error $next $targets] >= $error - 1.0 || [dict get $next slow] < [dict get $targets slow]} {
+        break
+      }
+      insert_buffer -buffer_cell $MACRO_TRIM_BUFFER -load_pins [get_pins $buffer/A] \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name macro_clock_trim_$side -net_name macro_clock_trim_$side
+      estimate_parasitics -placement
+      incr count
+      set before $side_leads
+      set side_leads [macro_leads $registers $pins $corners]
+      set step [dict map {corner value} $side_leads {expr {$value - [dict get $before $corner]}}]
+    }
+    set best $count
+    set after [macro_leads $registers $pins $corners]
+    puts [format "macro clock: side %s, %d macro pins, %d trim steps, lead %s" $side [llength $pins] $best \
+      [join [lmap {corner value} $after {format "%.1f ps at %s" $value $corner}] ", "]]
+  }
+  set leads [macro_leads $registers [lmap iterm [sink_macro_pins $macro_sinks] {sta_pin $iterm}] $corners]
+
   dict for {corner value} $leads {
     lassign [dict get $window $corner] low high
     set routed [expr {$value + [dict get $MACRO_CLOCK_ROUTE_RISE $corner]}]

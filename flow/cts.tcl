@@ -19,7 +19,7 @@ foreach iterm [$core_root getITerms] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[llength [macro_clock_pins [[$inst findITerm GCLK] getNet]]] > 0} {
+  if {[llength [macro_clock_sinks [[$inst findITerm GCLK] getNet]]] > 0} {
     set macro_gate $inst
   } else {
     lappend group_gates [list [lindex [regexp -all -inline {\d+} [$inst getName]] 0] $inst]
@@ -58,14 +58,16 @@ set core_test_pins [port_inputs $core_mux test_clk]
 set port_test_pins [port_inputs $port_mux test_clk]
 set port_func_pins [port_inputs $port_mux reg_clk]
 
-# Take the macro gate and its macros off the tree, which would otherwise
-# clock them with the registers, and hang them on the root once it stands.
+# Take the macro gate and its macros' own gates off the tree, which would
+# otherwise clock them with the registers, and hang them on the root once it
+# stands.
 set macro_net [[$macro_gate findITerm GCLK] getNet]
-set macro_pins [macro_clock_pins $macro_net]
-foreach iterm [concat $macro_pins [$macro_gate findITerm CLK]] {
+set macro_sinks [macro_clock_sinks $macro_net]
+foreach iterm [concat $macro_sinks [$macro_gate findITerm CLK]] {
   $iterm disconnect
 }
-puts "clock tree: macro gate and [llength $macro_pins] macro clock pins held off the tree"
+puts "clock tree: macro gate and [llength $macro_sinks] macro clock sinks held off the tree,\
+  [llength [sink_macro_pins $macro_sinks]] macro clock pins behind them"
 
 # build the trees
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -max_skew $CTS_MAX_SKEW {*}$CTS_CLUSTER_ARGS
@@ -76,11 +78,11 @@ report_clock_skew
 report_group_arrivals $BUILD_DIR/scan_chains.txt
 
 # hang the macros on their gate and lead the registers by their hold time
-foreach iterm $macro_pins {
+foreach iterm $macro_sinks {
   $iterm connect $macro_net
 }
 [$macro_gate findITerm CLK] connect [[$core_mux findITerm Y] getNet]
-lead_macro_clock $core_mux $macro_gate $macro_pins $MACRO_CLOCK_LEAD_WINDOW
+lead_macro_clock $core_mux $macro_gate $macro_sinks $MACRO_CLOCK_LEAD_WINDOW
 join_test_clock $core_mux $core_test_pins $port_mux $port_test_pins
 balance_port_clock $port_mux $port_func_pins $port_test_pins $BUILD_DIR/scan_chains.txt
 detailed_placement

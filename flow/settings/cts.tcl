@@ -24,37 +24,72 @@ set ROOT_GATE_PITCH 2.16
 set ROOT_GATE_ROWS_BELOW 4
 
 # The macros are clocked ahead of the registers' mean, which keeps hold at
-# the macro inputs without hold cells and helps the read path. The lead is
-# made on the macro branch alone, of SLVT buffers, and no register is
-# delayed for it. The branch's long wires take the same time at both
-# corners while the register tree's cells slow about 1.6 times from FF to
-# SS, so the lead at FF is half to two thirds of the lead at SS, and the
+# the macro inputs without hold cells and helps the read path. The macro
+# branch is of SLVT buffers. The branch's long wires take the same time at
+# both corners while the register tree's cells slow about 1.6 times from FF
+# to SS, so the lead at FF is half to two thirds of the lead at SS, and the
 # window is set per corner (see the plan's section "Release 1.3 power and
 # area").
 set MACRO_CLOCK_LEAD_WINDOW {slow {35 65} fast {15 65}}
 set MACRO_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_SIDE_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_PIN_BUFFER BUFx16f_ASAP7_75t_SL
+# Each macro's own clock gate drives its two clock pins from beside them in
+# place of a pin buffer, sized to the largest gate. With it the branch came
+# out about 35 ps slower at SS and 32 ps at FF than with the pin buffers
+# (first layout with the macro gates), mostly the gate's delay at the slew
+# of a side buffer that drives six of them; the lead was 9 to 25 ps at SS
+# and -3 to 14 ps at FF.
+set MACRO_GATE_CELL ICGx8DC_ASAP7_75t_SL
+# The macros are driven from four side buffers, one for each quarter of the
+# die, so that each drives three gates over shorter wires. Each side is then
+# trimmed by delays ahead of its buffer: with one delay on the core root, the
+# macros' leads spread over 53.7 to 74.1 ps at SS, the south-east quarter's
+# the largest.
+set MACRO_SIDE_HALVES 1
 set MACRO_DELAY_BUFFER HB1xp67_ASAP7_75t_R
+# Delays on the branch's root, most of them: none, since the sides are
+# trimmed one by one.
+set MACRO_ROOT_STEPS 0
+# The trim cell and its first guess at each corner (ps). An RVT HB1xp67
+# there took 50 ps off the lead at SS, more than the window's margin.
+set MACRO_TRIM_BUFFER BUFx3_ASAP7_75t_SL
+set MACRO_TRIM_STEP {slow 19 fast 12}
+# The lead aimed at once routed. The register tree's cells slow about 1.7
+# times from FF to SS, and the lead with them, so the aims sit at that ratio
+# inside the window of each corner rather than at its middles.
+set MACRO_CLOCK_LEAD_AIM {slow 47 fast 25}
+# One delay between the core root and the register tree gives the macros
+# back their lead; MACRO_REGISTER_STEPS bounds the count over all rounds.
+# The register insertion had 58 ps to spare against its target on that
+# layout. An RVT BUFx3 there added 50.6 ps at SS and 25.1 ps at FF on
+# placement wires, over the window's width at SS once the macros' spread
+# is added; an SLVT BUFx2 adds less, at about 1.7 times as much at SS as
+# at FF.
 set REGISTER_DELAY_BUFFER BUFx2_ASAP7_75t_SL
-set MACRO_REGISTER_STEPS 0
+set MACRO_REGISTER_STEPS 1
 
-# first guesses of a delay step at each corner (ps), taken from the Liberty
-# tables; each step's measured change replaces them
+# first guesses of a delay step at each corner (ps), from the Liberty
+# tables and the steps seen so far; each step's measured change replaces
+# them
 set MACRO_DELAY_STEP {slow 22 fast 12}
 set REGISTER_DELAY_STEP {slow 27 fast 16}
 
 # The routed lead has come out above the lead estimated here on placement
-# wires, by 16.8 ps at SS and 15.4 ps at FF on the first layout with the
-# SLVT branch, so the tree aims this much lower.
-set MACRO_CLOCK_ROUTE_RISE {slow 17 fast 15}
+# wires, by 23.8 ps at SS and 22.4 ps at FF on the first layout with the
+# macro gates and by 26.1 and 23.9 ps on the one with a register delay, so
+# the tree aims this much lower.
+set MACRO_CLOCK_ROUTE_RISE {slow 26 fast 24}
 
 # The register-port registers are balanced against the core registers' mean
 # in func and group 0's mean in the test modes, at both corners, to within
 # this.
 set PORT_CLOCK_TARGET 20
-set PORT_DELAY_BUFFER BUFx2_ASAP7_75t_L
-set PORT_DELAY_STEP {slow 18 fast 10}
+# The register-port side is delayed by the cell that delays the core's
+# registers, so that both slow alike from FF to SS: with an LVT BUFx2 the
+# port registers came out 22.6 ps after the core mean at FF once routed.
+set PORT_DELAY_BUFFER BUFx2_ASAP7_75t_SL
+set PORT_DELAY_STEP {slow 27 fast 16}
 
 # repair
 set SETUP_MARGIN 0

@@ -16,9 +16,10 @@ set ROUTE_SETUP_LIMIT -50
 # rounds of repair and reroute on the global routes, and the setup that a
 # round may lose before it is taken back: on a crowded layout one round took
 # the worst slack from -47 to -135 ps, while on others a round that lost 10 ps
-# was won back by the next
+# was won back by the next; on the first layout with the macro gates one
+# took it from -52 to -99 ps and the next two to -16 and -20 ps
 set ROUTE_REPAIR_ROUNDS 3
-set ROUTE_ROUND_SETUP_LOSS 30
+set ROUTE_ROUND_SETUP_LOSS 60
 
 # Hold repair on the global routes aims just under zero, so that ends that
 # meet hold narrowly get no cell here. Padded for coupling at margin 0, they
