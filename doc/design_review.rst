@@ -700,7 +700,8 @@ P1 to P3 came from taking release 1.2's function into the main line
 (commit 1d4f191), after which the main line builds one layout, release
 1.3, and no longer patches release 1.1's. P4 and after came from a review
 of the plan's section "Release 1.3 power and area" before the layout, made
-from the requirements and the plan alone.
+from the requirements and the plan alone. P11 to P13 came from the sign-off
+of release 1.3's first final layout and the layouts after it.
 
 .. list-table::
    :header-rows: 1
@@ -807,3 +808,45 @@ from the requirements and the plan alone.
        and the delay of ``HB1xp67`` and ``HB2xp67`` against a buffer.
      - Corrected from the power split and the census of run 14.
      - Plan, section "Release 1.3 power and area".
+   * - P11
+     - High
+     - Found by the sign-off's netlist simulation on release 1.3's first
+       final layout (run 19): the testbench's resets run shifts 16 edges
+       and captures 2 with the functional logic between the flops, then
+       returns to func under a core reset and checks the outputs of the
+       reset's first cycles. Each register then holds what its chain
+       neighbours shifted in, and on run 19's chains lane completions and
+       results with no micro-op in flight reached the outputs before the
+       synchronized reset did (seeds 1 to 3 and all ones).
+     - The core reset synchronizer's output stage heads a scan chain, at
+       the place where a shift of zeros leaves it holding the core in
+       reset (the stitch traces its polarity from ``rst_n``). The capture
+       edges after any shift of zeros then reset every register with a
+       reset, so no shifted state reaches a completion or a result. The
+       design is unchanged.
+     - Sign-off gatesim, run ``test=resets`` on the final netlist; the
+       chain-end step checks that the stage still heads its chain.
+   * - P12
+     - Medium
+     - Found on the layouts after P13's clock gates: a clock gate in front
+       of each macro slowed the macro branch by about 35 ps at SS and 32 ps
+       at FF, so the macro clock lead fell to 9 to 25 ps at SS and -3 to 14
+       ps at FF, outside its window at both corners.
+     - One SLVT delay between the core root and the register tree (the
+       registers' insertion had 58 ps to spare), each macro's gate sized to
+       drive its pins in place of the pin buffer, four side buffers trimmed
+       one by one, and the register-port side delayed by the same SLVT cell
+       as the core so that both slow alike from FF to SS.
+     - Clock report, targets "macro clock lead", "register clock insertion"
+       and "register-port registers in func", at both corners.
+   * - P13
+     - Low
+     - The power split shows each macro's clock pins taking 4.84 of its
+       5.04 mW of Liberty power at the workload, at every edge, while the
+       workload enables a macro's read or write port in about half of its
+       cycles.
+     - Each macro is clocked by a gate of its own, enabled by its read or
+       write enable, behind the macros' root gate that stops them in shift.
+       A disabled edge changes nothing in the macro.
+     - Sign-off power goal; bench, gatesim and mutants on the gated RTL;
+       the four-state reset check, which watches the macros' root gate.

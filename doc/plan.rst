@@ -1075,8 +1075,8 @@ Changes
 Each change was judged at the clock tree stage on one placement, with the
 flow's estimates, and by the sign-off's power check on a routed trial
 layout. The run record "Release 1.3 power and area" gives every figure.
-Without the clock gates, which could not be kept, the changes do not reach
-the power target.
+The changes of the first table did not reach the power target on their
+own; the macros' clock gates below did.
 
 ================================  ==================================  ==========================
 Change                            Saves                               Costs
@@ -1085,9 +1085,10 @@ Arcs of the root multiplexers'    About 19 ps of false skew at FF on  The root i
 consensus term disabled in the    every check and 50 ps of the        select term's arc, the
 constraints                       registers' insertion at SS on       slower one in func
                                   placement wires
-No register delays; the macro     151.6 ps of insertion and nine      The lead at FF is about
-lead from an SLVT macro branch    delays; the port root needs 3 or 4  60% of the lead at SS
-with 16f buffers at the pins      delays, not 12
+One register delay, not nine;     Most of the nine delays' 151.6 ps   The lead at FF is about
+the macro lead from an SLVT       of insertion; the port root needs   60% of the lead at SS
+macro branch (run 20: one SLVT    3 or 4 delays, not 12
+delay kept on the core root)
 Register tree of SLVT buffers     Routed skew within 30 ps in every   About 0.3 mW against LVT
                                   scan group, where LVT trees came
                                   out at 36 to 59 ps
@@ -1110,6 +1111,31 @@ ps at FF at every macro clock pin, and the hold into the macro inputs at FF
 must be at least the block margin of 6 ps. A macro input that misses it is
 padded by the routed ECO with delay cells, since these paths have more than
 900 ps of setup room at SS. The flow's clock report judges all three.
+
+The macros are clocked only in cycles that use them. Each macro's clock
+pins take 4.84 of its 5.04 mW of Liberty power at the workload, at every
+edge, whether a port is enabled or not, and a disabled edge changes nothing
+in the macro. Each macro therefore has a clock gate of its own, enabled by
+its read or write enable (the BIST's included), behind the macros' root gate,
+which still stops them in shift; the macros hold no scan flops, so the test
+enables stay low. The enables come from registers, with over 240 ps of setup
+to spare at the macro pins on release 1.3's first layout. On the layout the
+gate stands beside its macro's clock pins in place of the pin buffer, sized
+to ``ICGx8DC`` to drive them. The gate slows the branch by about 35 ps at SS,
+so the lead is made again: one SLVT delay between the core root and the
+register tree, whose insertion had 58 ps to spare, then delays in front of
+each of four side buffers, trimmed one at a time and never below the aim at
+SS, with the aim at 47 ps at SS and 25 ps at FF, the ratio at which the
+register tree slows. The register-port side takes the same SLVT cell, so
+that it stays balanced against the core at both corners.
+
+A scan chain is headed by the core reset synchronizer's output stage, at the
+place where a shift of zeros leaves it holding the core in reset. The
+capture edges after a shift then reset the core, so what a shift leaves in
+the pipelines never reaches a completion or a result in the first cycles of
+the following core reset, which the testbench's resets run checks. On
+release 1.3's first final layout, with the chains in placement order alone,
+that run failed on the final netlist.
 
 These were tried and not kept.
 

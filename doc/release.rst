@@ -54,16 +54,30 @@ What changed and why
   but reached the root on a second pin, and so cost every timing check
   about 19 ps of false skew at FF. The constraints now disable that term's
   arcs, and the layout names each multiplexer after its wrapper for them.
-* The register clock. No register is delayed for the macro clock lead any
-  more: an SLVT macro branch makes the lead alone, and the lead is held to
-  a window per corner, with the hold into the macro inputs judged apart.
+* The register clock. One SLVT delay between the core root and the
+  register tree takes the place of release 1.2's nine delays for the macro
+  clock lead, and the lead is held to a window per corner, with the hold
+  into the macro inputs judged apart.
   The tree builder's sink clusters are bounded to 15 um. The mean insertion
-  of ``clk`` at SS fell from 498.5 to 279.0 ps.
+  of ``clk`` at SS fell from 498.5 to 310.8 ps.
 * Hold repair. Every hold repair of the flow pads with the kit's delay
   cells, the repair on global routes no longer pads ends that meet hold
   narrowly, and the routed ECO's shift round pads the paths from every
   input port as well as the scan inputs. The flow's hold cells fell from
-  5,828 to 961.
+  5,828 to 1,114.
+* The macro clocks. Each register-file macro is clocked by a gate of its
+  own, enabled by its read or write enable, so that a macro's clock pins,
+  which took 4.84 of its 5.04 mW of Liberty power at every edge, switch
+  only in cycles that use it. The gate stands beside the macro in place
+  of the pin buffer; one SLVT delay between the core root and the register
+  tree and trimmed side buffers make the macro clock lead again. The
+  workload power fell from 102.79 to 73.53 mW.
+* The scan chains. A chain is headed by the core reset synchronizer's
+  output stage, so that the capture edges after a shift of zeros reset
+  the core. On release 1.3's first final layout, with chains in placement
+  order alone, the testbench's resets run failed on the final netlist: a
+  completion with no micro-op in flight reached the outputs in the first
+  cycles of the core reset that follows the shift.
 * The ECO stage. ``make eco`` takes a metal-only ECO on release 1.3's
   layout from an edit list alone when the function stays as it is, and
   from a patch as well when it changes. ``make eco-faults`` shows each stop
@@ -75,30 +89,28 @@ What changed and why
 Figures before and after
 ------------------------
 
-Release 1.2 is run 14 and release 1.3 run 19, each judged by a whole
-sign-off run and by the same measuring scripts.
+Release 1.2 is run 14 and release 1.3 run 20, each judged by a whole
+sign-off run and by the same measuring scripts. Run 19 was release 1.3's
+first final layout, without the macros' clock gates and the chain head.
 
-============================================  =============  ================
-Figure                                        1.2 (run 14)   1.3 (run 19)
-============================================  =============  ================
-Setup slack, worst of every mode (SS)         +40.7 ps       +55.8 ps
-Hold slack, worst of every mode and corner    +17.4 ps       +9.9 ps
-Hold slack, func at FF                        +24.8 ps       +9.9 ps
-Register clock insertion, SS / FF             498.5 / 285.0  320.8 / 194.6 ps
-Macro clock lead, SS / FF (mean)              42.8 / 44.4    52.8 / 26.7 ps
-Hold cells of the flow                        5,828          1,118
-Workload power                                102.79 mW      102.03 mW
-Clock network power at the workload           3.49 mW        3.77 mW
-Registers, logic and hold cells (workload)    17.07 mW       16.09 mW
-Standard-cell area (no spares, taps, fill)    7,982.8 um2    7,546.2 um2
-Cells after synthesis                         47,761         47,466
-Placed cells                                  63,604         59,171
-Spare cells unused                            1,049          1,022
-Static drop VDD / VSS                         1.99 / 1.67%   2.00 / 1.69%
-Shift drop VDD, 13.78% of flops switching     0.211%         0.158%
-SLVT share of the final netlist               3.73%          9.60%
-Wire length                                   708,736 um     720,133 um
-============================================  =============  ================
+============================================  =============  ================  ================
+Figure                                        1.2 (run 14)   1.3 first (19)    1.3 (run 20)
+============================================  =============  ================  ================
+Setup slack, worst of every mode (SS)         +40.7 ps       +55.8 ps          +40.9 ps
+Hold slack, worst of every mode and corner    +17.4 ps       +9.9 ps           +9.5 ps
+Register clock insertion, SS / FF             498.5 / 285.0  320.8 / 194.6 ps  310.8 / 187.5 ps
+Macro clock lead, SS / FF (mean)              42.8 / 44.4    52.8 / 26.7 ps    55.9 / 29.8 ps
+Hold cells of the flow                        5,828          1,118             1,114
+Workload power                                102.79 mW      102.03 mW         73.53 mW
+Macros at the workload (with 1.8 mW each)     82.23 mW       82.23 mW          54.34 mW
+Standard cells at the workload                20.56 mW       19.80 mW          19.19 mW
+Standard-cell area (no spares, taps, fill)    7,982.8 um2    7,546.2 um2       7,566.95 um2
+Cells after synthesis                         47,761         47,466            47,477
+Spare cells unused                            1,049          1,022             1,092
+Static drop VDD / VSS                         1.99 / 1.67%   2.00 / 1.69%      1.36 / 1.13%
+Shift drop VDD, 13.78% of flops switching     0.211%         0.158%            0.145%
+SLVT share of the final netlist               3.73%          9.60%             4.49%
+============================================  =============  ================  ================
 
 What is signed off
 ------------------
@@ -107,28 +119,21 @@ What is signed off
 ``build/`` linked to an empty cache folder, runs every stage, the whole
 sign-off run, the project's own checks and the IR reports, and the release
 bars are then checked with ``signoff run signoff/koshi_iex.toml
---release``. Both verdicts are in the run record "Release 1.3".
-The whole sign-off run of run 19 ended in SIGNOFF FAIL with 26 checks
-passed: the workload power goal (102.03 mW against at most 100.7 mW) and
-one netlist simulation run (``test=resets`` on the final netlist) fail.
-Release 1.3 is therefore not signed off. The locked open-items list
-``tb/pending`` holds one row for every item.
+--release``. Both verdicts are in the run record "Release 1.3". The whole
+sign-off run of run 20 in the work tree ended in SIGNOFF PASS, and the
+project's own checks passed 7 of 7.
 
 What stays open
 ---------------
 
-* The workload power target (100.7 mW): 102.03 mW. The clock network
-  takes 3.77 mW (more leaf buffers with the 15 um clusters), the
-  registers 7.55 mW, most of it the clock pins, and the logic with the
-  hold cells 8.54 mW. The RTL clock gates that took 1.09 mW off a trial
-  could not be routed (plan, section "Release 1.3 power and area").
-* The resets run of the testbench on the final netlist: after its shift
-  and capture edges a completion of lane 0 appears in the first two cycles
-  of the core reset, which the bench checks. The chains, ordered by
-  placement, carry a 1 into lane 0's completion pipeline; release 1.2's
-  chains did not.
 * The bump sites, the typical-only macro views, capture power and the
   mutants 2, 3 and 16, as for release 1.2.
+* The macro clock lead and the register-port balance are made on
+  placement wires with a routed rise taken from earlier layouts; the
+  highest macro pin's lead at SS came out 0.5 ps under the window's top.
+* A test program that shifts values other than zeros into the core reset
+  synchronizer's output stage must apply the core reset before it relies
+  on the outputs.
 
 Release 1.2
 ===========

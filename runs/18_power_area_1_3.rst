@@ -156,3 +156,68 @@ What failed or stays unchecked
   round that loses more than 30 ps of setup is now taken back.
 * Capture power, and the test-mode entry pulse of the rebuilt root
   multiplexers, are not simulated.
+
+Macro clock gates and the chain head (run 20)
+---------------------------------------------
+
+The power split of run 19 showed each macro's clock pins taking 4.84 of its
+5.04 mW of Liberty power at the workload (the Liberty gives 1.345 pJ for
+each edge of ``rclk`` and of ``wclk``, at every edge), while the workload's
+activity enables each macro's read and write ports for about half the run.
+Each macro got a clock gate of its own in the RTL (commit 695e8b3), enabled
+by its read or write enable. On the same RTL the bench passed 17 of 17,
+coverage 3 of 3 and the mutants 27 of 30 and 20 of 20.
+
+The sign-off's netlist simulation had failed the resets run on run 19's
+final netlist. A chain is now headed by the core reset synchronizer's
+output stage (commit 72384f3), so that the capture edges after a shift of
+zeros reset the core.
+
+Layouts on the way, all from the same placement (the flow is deterministic):
+
+======  ==============================================  =====================================================
+Layout  Macro branch                                    Outcome
+======  ==============================================  =====================================================
+a       gates of ICGx8DC in place of the pin buffers,    lead 9 to 25 ps at SS, -3 to 14 ps at FF (both out of
+        two side buffers, no register delay              the window); setup +20.6 ps routed; netlist runs 24
+                                                         of 24, the resets run among them; 73.63 mW at the
+                                                         workload (power check alone)
+b       one RVT BUFx3 delay on the core root, up to one  the lead step counted per round, so 3 register and 3
+        a round                                          macro delays went in; insertion 384 ps (over 350);
+                                                         stopped
+c       one SLVT BUFx2 on the core root in all, four     a repair round on the global routes went from -52 to
+        side buffers                                     -99 ps and was taken back; stopped at the -50 ps limit
+d       as c, a round may lose 60 ps                     rounds -52, -99, -16, -20 ps; routed +13 ps; lead 53.7
+                                                         to 74.1 ps at SS, the south-east quarter the earliest
+e       sides trimmed with RVT HB1xp67                   one delay took 50 ps off a side at SS; stopped
+f       sides trimmed with SLVT BUFx3, measured one at   lead 34.8 to 56.5 ps at SS (one side over-trimmed,
+        a time, aim 47 ps at SS and 25 ps at FF           0.2 ps short), 16.7 to 29.2 ps at FF
+20      as f, no trim below the aim at SS                every clock target met at both corners; routed setup
+                                                         +31.5 ps; target check 87 passed
+======  ==============================================  =====================================================
+
+Run 20 against run 19, from the whole sign-off run and the same scripts:
+
+==============================================  =============  =============
+Figure                                          Run 19         Run 20
+==============================================  =============  =============
+Workload power                                  102.03 mW      73.53 mW
+Macros (Liberty and 1.8 mW each)                82.23 mW       54.34 mW
+Standard cells                                  19.80 mW       19.19 mW
+Hold cells (tree, global routes, ECO)           1,118          1,114
+Register insertion, SS / FF                     320.8 / 194.6  310.8 / 187.5
+Macro lead, SS / FF                             47.6 to 58.2,  43.3 to 64.5,
+                                                21.2 to 32.3   23.9 to 35.9
+Standard-cell area                              7,546.2 um2    7,566.95 um2
+Setup, worst of every mode (SS)                 +55.8 ps       +40.9 ps
+Hold, worst of every mode and corner            +9.9 ps        +9.5 ps
+Static drop VDD / VSS                           2.00 / 1.69%   1.36 / 1.13%
+Shift drop VDD, flops switching                 0.158%, 13.8%  0.145%, 13.8%
+SLVT share of the final netlist                 9.60%          4.49%
+==============================================  =============  =============
+
+Run 20 keeps the register delay that release 1.3 first took out: one SLVT
+buffer between the core root and the register tree, instead of nine. The
+macro clock lead is made on placement wires with a routed rise taken from
+the layouts above, and its highest pin at SS came out 0.5 ps under the
+window's top.

@@ -208,7 +208,7 @@ estimates.
      - `Release 1.3 power and area <18_power_area_1_3.rst>`__
    * - 19
      - c4df546
-     - routed, ECO, GDS, views: the final layout of release 1.3; whole sign-off
+     - routed, ECO, GDS, views: the first final layout of release 1.3; whole sign-off (power goal and resets run failed)
      - sign-off setup +55.8
      - 0
      - sign-off hold +9.9
@@ -216,12 +216,22 @@ estimates.
      - 0
      - 7,546.2 (standard cells without spares, taps and fill); 102.03 mW
      - `Release 1.3 power and area <18_power_area_1_3.rst>`__
+   * - 20
+     - 605fc5d
+     - routed, ECO, GDS, views: macro clock gates and the chain head; the final layout of release 1.3; whole sign-off
+     - sign-off setup +40.9
+     - 0
+     - sign-off hold +9.5
+     - \-
+     - 0
+     - 7,566.95 (standard cells without spares, taps and fill); 73.53 mW
+     - `Release 1.3 power and area <18_power_area_1_3.rst>`__, `Release 1.3 <19_release_1_3.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``) from the final database of run 19 and reduced to 640
+``flow/picture.tcl``) from the final database of run 20 and reduced to 640
 pixels wide and 64 colours for the repository. The record "Surviving
 mutants after release 1.0" (``14_mutants.rst``) covers testbench work after
 the release, with no layout run. ``signoff.csv`` holds the main figures of
 the last whole sign-off run, written by the sign-off command's
-``--record``: run 19 for ``koshi_iex``. Release 1.2's row (``koshi_iex_eco1``)
+``--record``: run 20 for ``koshi_iex``. Release 1.2's row (``koshi_iex_eco1``)
 stays in the file at commit 95d0c97.

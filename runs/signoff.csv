@@ -2,16 +2,16 @@ name,figure,value
 koshi_iex,bench_issues_per_cycle,4
 koshi_iex,bench_steady_end_ns,3878
 koshi_iex,bench_steady_start_ns,1654
-koshi_iex,cell_area_um2,7662.18
+koshi_iex,cell_area_um2,7690.91
 koshi_iex,core_area_um2,19037.5
 koshi_iex,die_area_um2,19606.7
 koshi_iex,excepted_endpoints,1090
 koshi_iex,exceptions,28
-koshi_iex,hold_slack_ns,0.009851
+koshi_iex,hold_slack_ns,0.009454
 koshi_iex,max_delays_ns,3.611
 koshi_iex,period_ns,1.111
-koshi_iex,power_mw,102.027
-koshi_iex,setup_slack_ns,0.055805
-koshi_iex,synth_cells,47466
-koshi_iex,timed_endpoints,36291
-koshi_iex,wire_length_um,720133
+koshi_iex,power_mw,73.529
+koshi_iex,setup_slack_ns,0.040915
+koshi_iex,synth_cells,47477
+koshi_iex,timed_endpoints,36315
+koshi_iex,wire_length_um,669674

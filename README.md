@@ -12,25 +12,27 @@ full scan in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 19, release 1.3. The twelve macros
+The picture is the routed layout of run 20, release 1.3. The twelve macros
 stand in four columns, each with an M7 band beside it that the top level
 keeps for its buses, the queue fills the middle third and a cluster lies on
 each side.
 
-**Status: release 1.3, not signed off** ([doc/release.rst](doc/release.rst)).
-Release 1.3 is a new layout of release 1.2's function, now in the RTL, with
-`CONFIG` reading release 0x13. It rebuilds the clock network and the hold
-repair to take back the power and area that release 1.2 spent there: the
-clock root multiplexers are timed through one pin, no
-register is delayed for the macro clock lead, hold is repaired with delay
-cells, and the tree builder's sink clusters are bounded. The whole sign-off
-run of its final layout (run 19) passed 26 checks and failed two: the
-workload power goal (102.03 mW against at most 100.7 mW) and the
-testbench's resets run on the final netlist; both are under "Open". Every
-other target, the project's own checks (7 of 7) and the clock report's
-targets (9 of 9 at each corner) are met. The run record
-[Release 1.3](runs/19_release_1_3.rst) gives the verdicts of the clean
-build of the release commit.
+**Status: release 1.3, signed off in the work tree (run 20); the clean
+build of the release commit is recorded in the run record "Release 1.3"**
+([doc/release.rst](doc/release.rst)). Release 1.3 is a new layout of
+release 1.2's function, now in the RTL, with `CONFIG` reading release 0x13.
+It rebuilds the clock network and the hold repair to take back the power
+and area that release 1.2 spent there: the clock root multiplexers are
+timed through one pin, hold is repaired with delay cells, the tree
+builder's sink clusters are bounded, and each register-file macro is
+clocked by a gate of its own only in cycles that read or write it. A scan
+chain is headed by the core reset synchronizer's output stage, so that a
+shift of zeros leaves the core in reset. The whole sign-off run of its
+final layout (run 20) ended in SIGNOFF PASS, with every goal met (workload
+power 73.53 mW against at most 100.7 mW); the project's own checks (7 of 7)
+and the clock report's targets (9 of 9 at each corner) are met. The run
+record [Release 1.3](runs/19_release_1_3.rst) gives the verdicts of the
+clean build of the release commit and of the release run.
 Release 1.2 is commit 95d0c97, release 1.1 commit afca54a and release 1.0
 commit 293e25c; a checkout of each rebuilds it (release notes, section
 "Rebuilding an earlier release"). The open items are listed under "Open"
@@ -39,7 +41,8 @@ lets every item stand open.
 
 ## Targets and results
 
-Figures come from run 19, the final layout of release 1.3, judged by the
+Figures come from run 20, the final layout of release 1.3 (flow at commit
+605fc5d, RTL at 695e8b3), judged by the
 sign-off command with `signoff/koshi_iex.toml` and by the project's own
 checks and the flow's reports on the same layout, unless the row names
 another run. Release 1.2's figures are those of its final layout, run 14.
@@ -47,26 +50,26 @@ another run. Release 1.2's figures are those of its final layout, run 14.
 [Release 1.3 power and area](runs/18_power_area_1_3.rst) gives each
 change.
 
-| Target | Specification | Release 1.2 (run 14) | Release 1.3 (run 19) | Status |
+| Target | Specification | Release 1.2 (run 14) | Release 1.3 (run 20) | Status |
 |---|---|---|---|---|
 | Throughput on independent work | 4.0 issues a cycle | 4.000 | 4.000 (`test=workload`) | met |
 | Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted | asserted on every such micro-op in the bench | met |
-| Clock at SS, 0.63 V, 100 C | 1.111 ns, and 20 ps of setup kept (release 1.3) | +40.7 ps | +55.8 ps, the worst of every mode (sign-off goal) | met |
-| Hold, slow and fast corners, every mode | 0 ps with 8 ps uncertainty, and the 6 ps block margin | +17.4 ps | +9.9 ps, the worst of every mode and corner (sign-off goal) | met |
-| Workload power (release 1.3) | at most 100.7 mW | 102.79 mW | 102.03 mW (sign-off goal) | **missed** |
-| Register clock insertion (release 1.3) | mean of `clk` in func at SS at most 350 ps | 498.5 ps | 320.8 ps (194.6 ps at FF) (clock report) | met |
-| Hold cells of the flow (release 1.3) | at most 1,880 | 5,828 | 1,118 (tree 1,056, global routes 59, ECO 3) (target check) | met |
-| Standard-cell area (release 1.3) | at least 3% below release 1.2 | 7,982.8 um2 | 7,546.2 um2, 5.47% below (target check) | met |
+| Clock at SS, 0.63 V, 100 C | 1.111 ns, and 20 ps of setup kept (release 1.3) | +40.7 ps | +40.9 ps, the worst of every mode (sign-off goal) | met |
+| Hold, slow and fast corners, every mode | 0 ps with 8 ps uncertainty, and the 6 ps block margin | +17.4 ps | +9.5 ps, the worst of every mode and corner (sign-off goal) | met |
+| Workload power (release 1.3) | at most 100.7 mW | 102.79 mW | 73.53 mW (sign-off goal) | met |
+| Register clock insertion (release 1.3) | mean of `clk` in func at SS at most 350 ps | 498.5 ps | 310.8 ps (187.5 ps at FF) (clock report) | met |
+| Hold cells of the flow (release 1.3) | at most 1,880 | 5,828 | 1,114 (tree 1,100, global routes 12, ECO 2) (target check) | met |
+| Standard-cell area (release 1.3) | at least 3% below release 1.2 | 7,982.8 um2 | 7,566.95 um2, 5.21% below (target check) | met |
 | Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | met | constraints checked by the sign-off sdc check; port registers within the limit (sign-off clocks) | met |
-| Register-port clock | in shift within 20 ps of group 0's mean, in func within 20 ps of the core mean | 2.1 and 3.4 ps | 12.1 ps (SS) and 6.9 ps (FF) in shift; 14.9 ps at most in func | met |
-| Scan group skew in shift | each group within 30 ps | 14.5 ps | 23.7 ps at most (SS) | met |
-| Macro clock lead (replaced in release 1.3) | 35 to 65 ps at SS, 15 to 65 ps at FF, macro input hold at FF at least 6 ps | 42.8 and 44.4 ps | 47.6 to 58.2 ps (SS), 21.2 to 32.3 ps (FF), hold 27.2 ps | met |
+| Register-port clock | in shift within 20 ps of group 0's mean, in func within 20 ps of the core mean | 2.1 and 3.4 ps | 4.3 ps (SS) and 3.3 ps (FF) in shift; 8.8 ps (SS) and 12.3 ps (FF) in func | met |
+| Scan group skew in shift | each group within 30 ps | 14.5 ps | 17.1 ps at most (SS), 15.9 ps (FF) | met |
+| Macro clock lead (replaced in release 1.3) | 35 to 65 ps at SS, 15 to 65 ps at FF, macro input hold at FF at least 6 ps | 42.8 and 44.4 ps | 43.3 to 64.5 ps (SS), 23.9 to 35.9 ps (FF) (clock report) | met |
 | Pins and their order | as release 1.2 | \- | every pin in order on its edge, layer and place (pin list check) | met |
-| Cells | about 48,000 | 47,761 | 47,466 after synthesis; 59,171 placed, of them 1,022 spare cells | met |
-| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1.65% | 1.73% in 73 islands, every register within 18.6 um (target check) | met |
-| SLVT share | at most 28% of cells | 3.73% | 9.60% of the final netlist (check-slvt) | met |
-| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99 / 1.67% | 1.999% VDD, 1.694% VSS at 102.03 mW (estimate: typical-only macro view) | met |
-| Shift static IR | 3%, at most 30% of scan flops switching | 0.211% | 0.158% VDD, 0.116% VSS at 5.72 mW, 13.78% switching (check-shift-ir) | met |
+| Cells | about 48,000 | 47,761 | 47,477 after synthesis; 57,628 in the final netlist without taps and fill, of them 1,092 spare cells | met |
+| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1.65% | 1.86% in 78 islands, every register within 18.71 um (target check) | met |
+| SLVT share | at most 28% of cells | 3.73% | 4.49% of the final netlist (check-slvt) | met |
+| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99 / 1.67% | 1.357% VDD, 1.130% VSS at 73.53 mW (estimate: typical-only macro view) | met |
+| Shift static IR | 3%, at most 30% of scan flops switching | 0.211% | 0.145% VDD, 0.116% VSS at 5.63 mW, 13.78% switching (check-shift-ir) | met |
 | Scan | 16 chains in 4 groups, staggered shift | met | every chain shifts, each group on its own edge, also with the routed delays (check-scan, check-scan-timed) | met |
 | Memory BIST on the final netlist | passes | met | signature 6F0B529B15D0A6ED, no fail, also with the routed delays (check-bist-netlist, check-bist-timed) | met |
 | Four-state reset | no control output unknown after reset | 0 failures | 0 failures of 3,880 checks (check-xreset) | met |
@@ -80,28 +83,6 @@ The macro views are typical only, so every figure that rests on them
 
 ## Open
 
-- The workload power target of release 1.3 (at most 100.7 mW) is missed:
-  102.03 mW in run 19, against 102.79 mW in release 1.2. The flow's changes
-  took 1.26 mW out of the hold cells and recovered the clock insertion and
-  the cell area, but the registers' clock pins take about 6.1 mW whatever
-  their data do. Clock gates in the RTL on the queue entries' fields and the
-  load data stages saved another 1.09 mW on a trial layout, but that netlist
-  could not be routed in three placements, and its first form lowered the
-  locked testbench's mutant score under its bar; both are in the run record
-  "Release 1.3 power and area". The sign-off's power goal therefore fails,
-  and the open-items list `tb/pending`, which is locked and holds one row
-  for every item, keeps it open.
-- The sign-off's netlist simulation fails the testbench's resets run on the
-  final netlist (the synthesized netlist, which has no chains, passes).
-  The run shifts 16 edges and captures 2 with the functional logic between
-  the flops, then goes back to func with a core reset, and checks the
-  outputs in the first two cycles of that reset. Each register then holds
-  what its chain neighbours shifted in, and on run 19's chains a 1 reaches
-  the completion pipeline of lane 0 (ex_complete_valid follows counter
-  bits on chain 2), so `cmp_valid` rises with a ROB index that is not in
-  flight. Release 1.2's chains, also ordered by placement, happened to put
-  idle registers there. The design is unchanged from release 1.2 here, and
-  the flow does not yet order the chains to avoid it.
 - The static IR figures hold for the bump sites of the integration notes;
   the chip must place every instance on those sites, or rerun the IR check
   with its own sites.
@@ -114,9 +95,15 @@ The macro views are typical only, so every figure that rests on them
 - The change of `test_mode` with the clocks stopped is covered by the
   testbench's resets run on the netlists; the root multiplexers keep their
   consensus term for it, and only the constraints time the clock through
-  one of its pins.
-- The register-port balance has no allowance for routing; the clock report
-  stops the flow when a layout misses a clock target.
+  one of its pins. That run also shifts and captures before a core reset;
+  it passes because a chain is headed by the core reset synchronizer's
+  output stage, so any shift of zeros resets the core at the capture edges.
+  A test program that shifts other values into that stage must apply the
+  core reset before it relies on the outputs.
+- The register-port balance and the macro clock lead are made on placement
+  wires with a routed rise taken from earlier layouts; the clock report
+  stops the flow when a layout misses a clock target. The lead's highest
+  pin at SS came out at 64.5 ps, 0.5 ps under the window's top.
 - Mutants 2, 3 and 16 of the 30 over all modules survive the testbench and
   are argued, from the RTL, to be uncatchable
   ([record](runs/14_mutants.rst)).
