@@ -9,7 +9,7 @@ earlier release is rebuilt from its commit and not from the main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.3      see record        Release 1.3's layout                            "Release 1.3"
+1.3      ab925ca           Release 1.3's layout                            "Release 1.3"
 1.2      95d0c97           Release 1.1's layout, then release 1.2's        "Release 1.2"
                            patched layout by the ECO stage
 1.1      afca54a           Release 1.1's layout                            "Release 1.1"
@@ -35,7 +35,7 @@ commit lists.
 Release 1.3
 ===========
 
-The run record "Release 1.3" names release 1.3's commit and gives the
+Release 1.3 is commit ab925ca. The run record "Release 1.3" gives the
 verdicts of its clean build. It is a new layout of the main line, whose
 RTL now holds release 1.2's function, and its base layers are laid out
 afresh. The run record "Release 1.3 power and area" gives every change and
@@ -121,7 +121,10 @@ sign-off run, the project's own checks and the IR reports, and the release
 bars are then checked with ``signoff run signoff/koshi_iex.toml
 --release``. Both verdicts are in the run record "Release 1.3". The whole
 sign-off run of run 20 in the work tree ended in SIGNOFF PASS, and the
-project's own checks passed 7 of 7.
+project's own checks passed 7 of 7. From a clean checkout of the release
+commit ab925ca, ``make signoff`` ended with exit status 0 and SIGNOFF PASS
+(29 checks), own checks 7 of 7 and the IR reports of both modes, and the
+release run on that build ended in SIGNOFF PASS.
 
 What stays open
 ---------------

@@ -122,6 +122,37 @@ branch's buffers with the core tree (its part "macro branch" reads 0
 cells), since it finds the branch by the macros' root gate driving the
 macros, which now sits one gate further up; the total is not affected.
 
+Clean build of the release commit
+---------------------------------
+
+The release commit is ab925ca (the commits after it change only the
+records and documents). A fresh clone of it, with ``build/`` linked to an
+empty folder under ``/var/cache``, ran ``make signoff`` from 15:47:34 to
+16:42:09 UTC. Its final DEF is byte for byte run 20's. It exited with
+status 0::
+
+    PASS  goals        6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    ir reports: build/views/ir/ir_func.rpt written
+    ir reports: build/views/ir/ir_shift.rpt written
+
+``signoff run signoff/koshi_iex.toml --release -j 6 --out
+build/signoff/release`` ran on that build from 15:54:45 to 16:45:57 UTC,
+beside the rest of ``make signoff``, and exited with status 0::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first clean build of commit ccc7e3d, whose ``runs/signoff.csv`` still
+held run 19's figures, was stopped before its record check, which compares
+the figures with that file and would have failed on the power; ab925ca
+holds run 20's.
+
+A fresh clone of ab925ca run by ``.ci/run`` with an empty ``HOME`` and
+``CI=true`` passed its five checks (ci-bench, synth, layout-place, equiv,
+early).
+
 Clean build of the first candidate
 ----------------------------------
 

@@ -17,8 +17,8 @@ stand in four columns, each with an M7 band beside it that the top level
 keeps for its buses, the queue fills the middle third and a cluster lies on
 each side.
 
-**Status: release 1.3, signed off in the work tree (run 20); the clean
-build of the release commit is recorded in the run record "Release 1.3"**
+**Status: release 1.3, signed off: commit ab925ca, SIGNOFF PASS from a
+clean build and from the release run**
 ([doc/release.rst](doc/release.rst)). Release 1.3 is a new layout of
 release 1.2's function, now in the RTL, with `CONFIG` reading release 0x13.
 It rebuilds the clock network and the hold repair to take back the power
@@ -30,9 +30,13 @@ chain is headed by the core reset synchronizer's output stage, so that a
 shift of zeros leaves the core in reset. The whole sign-off run of its
 final layout (run 20) ended in SIGNOFF PASS, with every goal met (workload
 power 73.53 mW against at most 100.7 mW); the project's own checks (7 of 7)
-and the clock report's targets (9 of 9 at each corner) are met. The run
-record [Release 1.3](runs/19_release_1_3.rst) gives the verdicts of the
-clean build of the release commit and of the release run.
+and the clock report's targets (9 of 9 at each corner) are met. `make
+signoff` from a clean checkout of the release commit ab925ca rebuilt the
+same final DEF and ended with exit status 0 and SIGNOFF PASS (29 checks,
+the record among them), own checks 7 of 7 and the IR reports of both
+modes, and `signoff run signoff/koshi_iex.toml --release` on that build
+ended in SIGNOFF PASS; the run record [Release 1.3](runs/19_release_1_3.rst)
+gives both.
 Release 1.2 is commit 95d0c97, release 1.1 commit afca54a and release 1.0
 commit 293e25c; a checkout of each rebuilds it (release notes, section
 "Rebuilding an earlier release"). The open items are listed under "Open"
