@@ -346,10 +346,21 @@ census-area-fault:
 	  $(CENSUS_TARGETS) --def $(CENSUS_FAULTS)/area.def
 	@grep -E 'standard-cell area' $(CENSUS_FAULTS)/area.log
 
+# the power table without its total, a register on the macro branch and the
+# macro branch renamed
 power-split-fault:
 	@$(PYTHON) tests/cases/power_total_dropped.py $(POWER_SPLIT_RUN) $(CENSUS_FAULTS)/power_run
 	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/power.log 'has no column total_w' -- \
 	  $(PYTHON) scripts/power_split.py --run $(CENSUS_FAULTS)/power_run --netlist $(FLOW_BUILD)/6_final.v \
+	  --spares $(FLOW_BUILD)/spare_cells.txt
+	@mkdir -p $(CENSUS_FAULTS)
+	@$(PYTHON) tests/cases/macro_branch_register.py $(FLOW_BUILD)/6_final.v $(CENSUS_FAULTS)/power_branch.v
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/power_branch.log 'macro_clock_\* cells outside the macro branch' -- \
+	  $(PYTHON) scripts/power_split.py --run $(POWER_SPLIT_RUN) --netlist $(CENSUS_FAULTS)/power_branch.v \
+	  --spares $(FLOW_BUILD)/spare_cells.txt
+	@$(PYTHON) tests/cases/macro_branch_renamed.py $(POWER_SPLIT_RUN) $(FLOW_BUILD)/6_final.v $(CENSUS_FAULTS)/power_renamed
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/power_renamed.log 'macros but no macro_clock_\* cell' -- \
+	  $(PYTHON) scripts/power_split.py --run $(CENSUS_FAULTS)/power_renamed --netlist $(CENSUS_FAULTS)/power_renamed/6_final.v \
 	  --spares $(FLOW_BUILD)/spare_cells.txt
 
 lef-pins-fault:

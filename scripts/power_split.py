@@ -16,6 +16,7 @@ COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_
 FIGURES = ("power_mw", "macro_power_mw")
 CLOCK_PARTS = ("core tree buffers", "register-port tree", "macro branch", "root delay cells",
                "root multiplexers", "clock gates")
+MACRO_BRANCH_CELL = re.compile(r"macro_clock_")
 
 
 class SplitError(Exception):
@@ -245,20 +246,33 @@ def split(args):
     if not clock_cells:
         raise SplitError("no clock network cell found")
 
-    # sinks below each gate, to find the macro branch
+    # Find the register and macro sinks below each clock cell. Gates are left
+    # out as sinks, since the walks from their own sinks pass through them;
+    # counted, the macros' own gates would hide that the macro gate clocks
+    # macros alone.
     below = {}
     for name, net in sinks:
+        if kind(name) == "gate":
+            continue
         current = net
         while current in driver and driver[current][0] in clock_cells:
             source = driver[current][0]
-            below.setdefault(source, set()).add(kind(name))
+            below.setdefault(source, set()).add(name)
             inputs = [value for pin, value in instances[source][1].items()
                       if not is_output(source, pin) and roots.get(value)]
             if len(inputs) != 1:
                 break
             current = inputs[0]
 
+    def below_kinds(name):
+        return {kind(sink) for sink in below.get(name, ())}
+
+    def own_macro_gate(name):
+        return kind(name) == "gate" and below_kinds(name) == {"macro"} and len(below[name]) == 1
+
     def clock_part(name):
+        if own_macro_gate(name):
+            return "macro branch"
         if kind(name) == "gate":
             return "clock gates"
         clock_inputs = [value for pin, value in instances[name][1].items() if not is_output(name, pin) and roots.get(value)]
@@ -280,7 +294,7 @@ def split(args):
             current = inputs[0]
         if gate is None:
             return "root delay cells"
-        if below.get(gate) == {"macro"}:
+        if below_kinds(gate) == {"macro"}:
             return "macro branch"
         if mux_roots and args.port_clock in mux_roots:
             return "register-port tree"
@@ -312,6 +326,20 @@ def split(args):
         cell_part[name] = part
         count, power = parts.get(part, (0, 0.0))
         parts[part] = (count + 1, power + 1000 * total)
+
+    # check that the macro branch holds every macro_clock_* cell
+    branch_cells = sorted(name for name in instances if MACRO_BRANCH_CELL.match(name))
+    macros = sum(1 for name in instances if kind(name) == "macro")
+    if macros and not branch_cells:
+        raise SplitError(f"the netlist holds {macros} macros but no macro_clock_* cell")
+    strays = [name for name in branch_cells if cell_part.get(name) != "macro branch"]
+    if strays:
+        raise SplitError(f"{len(strays)} of {len(branch_cells)} macro_clock_* cells outside the macro branch, such as "
+                         f"{strays[0]} in {cell_part.get(strays[0], 'no part, not in the table')}")
+    own_gates = [name for name, part in cell_part.items() if part == "macro branch" and kind(name) == "gate"]
+    root_gates = parts.get("clock gates", (0, 0.0))[0]
+    print(f"power split: macro branch holds {len(branch_cells)} macro_clock_* cells and {len(own_gates)} clock gates "
+          f"that each clock one macro; clock gates holds the other {root_gates} gates")
 
     macro_count = parts.get("macros, Liberty", (0, 0.0))[0]
     added = figures["macro_power_mw"] - parts.get("macros, Liberty", (0, 0.0))[1]
