@@ -553,6 +553,16 @@ out of reset.
   exactly once, in ``R`` at the earliest. A request performed before the
   reset is acknowledged as usual.
 
+After a scan test the first cycles of the next core reset depend on the
+last values shifted in. The core reset synchronizer's output stage heads a
+scan chain (the scan definition of the hand-off names it), so it holds the
+value that the last shift left in it. A shift
+of zeros leaves it asserting the reset, and the capture edges then reset the
+core. Any other value lets the core run on shifted state until the
+synchronizer asserts, so results, completions and credits in cycles ``t`` to
+``t+2`` are undefined after such a test. Hold ``rst_n`` low for its full
+length after every scan test and use no output before ``R``.
+
 An access in the first cycle out of reset behaves as follows.
 
 * A dispatch in ``R`` finds rename holding no credit, so it is dropped and
