@@ -368,3 +368,15 @@ lef-pins-fault:
 	@$(PYTHON) tests/cases/lef_pins_swapped.py $(VIEWS_DIR)/koshi_iex.lef $(CENSUS_FAULTS)/koshi_iex.lef
 	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/lef_pins.log 'FAILED, [0-9]+ lines differ' -- \
 	  $(PYTHON) scripts/lef_pins.py --lef $(CENSUS_FAULTS)/koshi_iex.lef --check $(LEF_PINS_LIST)
+
+# macro enables and clocks over the sign-off run's power window
+.PHONY: macro-activity macro-activity-fault
+macro-activity:
+	@$(PYTHON) scripts/macro_activity.py --activity $(SIGNOFF_OUT)/activity/activity.tcl
+
+# one macro's read enable at half duty
+macro-activity-fault:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@$(PYTHON) tests/cases/macro_enable_halved.py $(SIGNOFF_OUT)/activity/activity.tcl $(CHECKS_DIR)/faults/activity.tcl
+	@scripts/check_expect_failure.sh $(CHECKS_DIR)/faults/macro_activity.log 'ren_in is high 50.00% of the window' -- \
+	  $(PYTHON) scripts/macro_activity.py --activity $(CHECKS_DIR)/faults/activity.tcl

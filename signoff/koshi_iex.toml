@@ -14,6 +14,12 @@ files = ["tb/fakeregfile_64x64.sv", "model/koshi_model_pkg.sv", "model/koshi_bis
 plusargs = ["+test=bist_fault +ram_coupling=6,12,40,17:2,50,3,60"]
 
 
+# Workload power over the four-issue phase alone, where every macro is read
+# and written each cycle, the specification's case for the IR drop
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # Release 1.3: a tenth of release 1.2's standard-cell power saved at the workload
 [[goal]]
 figure = "power_mw"
