@@ -1,7 +1,7 @@
 # Koshi-IEX functional mode
 
 # clocks
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -91,8 +91,8 @@ set_false_path -to [get_ports scan_out*]
 # and address, write data and read data are held from the request until the
 # acknowledge has returned. Only the skew between them matters, so bound each
 # direction by one core period without clock latency, and drop hold.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
@@ -102,5 +102,5 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # stages count as constrained. Bound the wires to one core period instead,
 # and drop hold.
 set_input_delay 0 -clock clk [get_ports {rst_n reg_rst_n}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -99,5 +99,5 @@ set_output_delay {*}$test -min 0 $data_out
 # stages count as constrained. Bound the wires to one core period instead,
 # and drop hold.
 set_input_delay 0 -clock test_clk [get_ports {rst_n reg_rst_n}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
