@@ -380,3 +380,17 @@ macro-activity-fault:
 	@$(PYTHON) tests/cases/macro_enable_halved.py $(SIGNOFF_OUT)/activity/activity.tcl $(CHECKS_DIR)/faults/activity.tcl
 	@scripts/check_expect_failure.sh $(CHECKS_DIR)/faults/macro_activity.log 'ren_in is high 50.00% of the window' -- \
 	  $(PYTHON) scripts/macro_activity.py --activity $(CHECKS_DIR)/faults/activity.tcl
+
+# worst setup path of each path class and worst hold of each mode, at SS and
+# FF, on the routed layout and its parasitics
+PATH_CLASSES_DIR ?= $(FLOW_BUILD)/reports/path_classes
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  echo "path classes: $$mode at $$corner"; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_OUT=$(PATH_CLASSES_DIR)/$${mode}_$$corner.tsv \
+	    $(PNR) scripts/path_classes.tcl > $(PATH_CLASSES_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(PATH_CLASSES_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cut -f1-6 $(PATH_CLASSES_DIR)/func_slow.tsv $(PATH_CLASSES_DIR)/func_fast.tsv | grep -v '^class' | column -t -s "$$(printf '\t')"
