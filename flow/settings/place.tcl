@@ -1,7 +1,11 @@
 # Placement settings
 
 # placement
-set PLACE_DENSITY 0.6
+# At 1,000 ps the timed placement at 0.6 packed the queue across the east
+# inner macro column, and the global routes overflowed at its west edge
+# (12,755 tracks against 5,584 at 1,111 ps). At 0.55 the routing estimate's
+# top 1% fell from 1.43 to 1.25 of capacity.
+set PLACE_DENSITY 0.55
 set STITCH_PLACE_DENSITY 0.6
 
 # scan chains: chains 4g to 4g+3 form group g
