@@ -242,12 +242,20 @@ proc lead_macro_clock {mux gate macro_sinks window} {
   set targets [dict map {corner rise} $MACRO_CLOCK_ROUTE_RISE {
     expr {[dict get $MACRO_CLOCK_LEAD_AIM $corner] - $rise}
   }]
+  set made 0
+
+  # put the register tree's root delays in first
+  global REGISTER_ROOT_DELAYS
+  for {set index 0} {$index < $REGISTER_ROOT_DELAYS} {incr index} {
+    delay_root $mux $gate register_clock_delay$made $REGISTER_DELAY_BUFFER
+    incr made
+  }
+  estimate_parasitics -placement
   set leads [macro_leads $registers $pins $corners]
   dict for {corner value} $leads {
-    puts [format "macro clock: lead %.1f ps at %s before the steps, aiming at %.1f ps" $value $corner \
-      [dict get $targets $corner]]
+    puts [format "macro clock: lead %.1f ps at %s after %d root delays, before the steps, aiming at %.1f ps" $value \
+      $corner $REGISTER_ROOT_DELAYS [dict get $targets $corner]]
   }
-  set made 0
   set register_steps 0
   for {set round 0} {$round < 4} {incr round} {
     set best {0 0}
@@ -289,23 +297,27 @@ proc lead_macro_clock {mux gate macro_sinks window} {
       [join [lmap {corner value} $leads {format "%.1f ps at %s" $value $corner}] ", "]]
   }
   # Trim each side: delays ahead of a side's buffer bring the lead of its
-  # macros nearest to the aim, since the sides' wires differ. Each delay's
-  # measured change replaces the guess for the next. No delay takes a side
-  # below the aim at SS: the routed rise over the estimate differed by up to
-  # 9 ps between the sides, and a side trimmed below the aim came out 0.2 ps
-  # under the window, while the window's top had 9 ps to spare.
-  global MACRO_TRIM_BUFFER MACRO_TRIM_STEP
+  # macros nearest to the aim, each side with its own routed rise, since the
+  # sides' wires differ. Each delay's measured change replaces the guess for
+  # the next. No delay takes a side's expected routed lead within
+  # MACRO_TRIM_FLOOR of the window's bottom at either corner.
+  global MACRO_TRIM_BUFFER MACRO_TRIM_STEP MACRO_CLOCK_SIDE_RISE
   set trim_step [dict map {corner value} $MACRO_TRIM_STEP {expr {-$value}}]
   foreach side [lsort [dict keys $side_buffers]] {
     lassign [dict get $side_buffers $side] buffer x y
     set pins [lmap iterm [dict get $side_pins $side] {sta_pin $iterm}]
     set side_leads [macro_leads $registers $pins $corners]
+    set rise $MACRO_CLOCK_ROUTE_RISE
+    if {[dict exists $MACRO_CLOCK_SIDE_RISE $side]} {
+      set rise [dict get $MACRO_CLOCK_SIDE_RISE $side]
+    }
+    set side_targets [dict map {corner value} $rise {expr {[dict get $MACRO_CLOCK_LEAD_AIM $corner] - $value}}]
     set step $trim_step
     set count 0
     while {$count < 3} {
-      set error [lead_error $side_leads $targets]
+      set error [lead_error $side_leads $side_targets]
       set next [dict map {corner value} $side_leads {expr {$value + [dict get $step $corner]}}]
-      if {[lead_error $next $targets] >= $error - 1.0 || [dict get $next slow] < [dict get $targets slow]} {
+      if {[lead_error $next $side_targets] >= $error - 1.0 || ![keeps_floor $next $rise $window]} {
         break
       }
       insert_buffer -buffer_cell $MACRO_TRIM_BUFFER -load_pins [get_pins $buffer/A] \
@@ -315,6 +327,21 @@ proc lead_macro_clock {mux gate macro_sinks window} {
       set before $side_leads
       set side_leads [macro_leads $registers $pins $corners]
       set step [dict map {corner value} $side_leads {expr {$value - [dict get $before $corner]}}]
+
+      # take back a trim that went further than its guess, below the floor
+      if {![keeps_floor $side_leads $rise $window]} {
+        set trim [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/A]] \
+          -filter "direction == output"]]
+        if {[llength $trim] != 1 || ![string match macro_clock_trim_* [get_full_name $trim]]} {
+          error "macro clock: no single trim in front of $buffer"
+        }
+        puts "macro clock: side $side, trim [get_full_name $trim] taken back, below the floor"
+        remove_buffers $trim
+        estimate_parasitics -placement
+        incr count -1
+        set side_leads [macro_leads $registers $pins $corners]
+        break
+      }
     }
     set best $count
     set after [macro_leads $registers $pins $corners]
@@ -343,6 +370,18 @@ proc macro_leads {registers pins corners} {
     dict set leads $corner [expr {[mean_arrival $registers clk $corner] - [mean_arrival $pins clk $corner]}]
   }
   return $leads
+}
+
+# Return 1 when every corner's lead, with the routed rise, stays at least
+# MACRO_TRIM_FLOOR above the window's bottom.
+proc keeps_floor {leads rise window} {
+  global MACRO_TRIM_FLOOR
+  dict for {corner value} $leads {
+    if {$value + [dict get $rise $corner] < [lindex [dict get $window $corner] 0] + $MACRO_TRIM_FLOOR} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc lead_error {leads targets} {

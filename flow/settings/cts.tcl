@@ -60,14 +60,17 @@ set MACRO_TRIM_STEP {slow 19 fast 12}
 # inside the window of each corner rather than at its middles.
 set MACRO_CLOCK_LEAD_AIM {slow 47 fast 25}
 # One delay between the core root and the register tree gives the macros
-# back their lead; MACRO_REGISTER_STEPS bounds the count over all rounds.
-# The register insertion had 58 ps to spare against its target on that
-# layout. An RVT BUFx3 there added 50.6 ps at SS and 25.1 ps at FF on
-# placement wires, over the window's width at SS once the macros' spread
-# is added; an SLVT BUFx2 adds less, at about 1.7 times as much at SS as
-# at FF.
-set REGISTER_DELAY_BUFFER BUFx2_ASAP7_75t_SL
-set MACRO_REGISTER_STEPS 1
+# their lead, put in before the steps. At 1,000 ps the lead before any step
+# was 17.9 ps at SS on placement wires, and the steps, which weigh a delay
+# by its placement estimate, took none: the routed lead came out at 21 to
+# 33 ps, under the window. An SLVT BUFx2 there added about 45 ps at SS once
+# routed on release 1.3's layout, which at 1,000 ps would take the register
+# insertion to about 348 ps against 350; an SLVT BUFx4 drives the tree's
+# root wire with less delay. MACRO_REGISTER_STEPS bounds further delays
+# over all rounds.
+set REGISTER_DELAY_BUFFER BUFx4_ASAP7_75t_SL
+set REGISTER_ROOT_DELAYS 1
+set MACRO_REGISTER_STEPS 0
 
 # first guesses of a delay step at each corner (ps), from the Liberty
 # tables and the steps seen so far; each step's measured change replaces
@@ -76,10 +79,32 @@ set MACRO_DELAY_STEP {slow 22 fast 12}
 set REGISTER_DELAY_STEP {slow 27 fast 16}
 
 # The routed lead has come out above the lead estimated here on placement
-# wires, by 23.8 ps at SS and 22.4 ps at FF on the first layout with the
-# macro gates and by 26.1 and 23.9 ps on the one with a register delay, so
-# the tree aims this much lower.
-set MACRO_CLOCK_ROUTE_RISE {slow 26 fast 24}
+# wires: by 26.1 ps at SS and 23.9 ps at FF on release 1.3's layout, with an
+# SLVT BUFx2 as the register delay, and by 19.6 and 18.9 ps on average on
+# the first layout at 1,000 ps with the SLVT BUFx4, 22.6 ps at SS on its
+# north-east side, whose pins then led by up to 67.7 ps. The tree aims this
+# much lower, so that a trim on that side is taken.
+set MACRO_CLOCK_ROUTE_RISE {slow 22 fast 19}
+# Each side's routed rise, the mean of the two layouts at 1,000 ps with the
+# BUFx4 delay (SS 26.2 and 31.0 ps on the north-west side, 22.2 and 16.4 on
+# the north-east, 15.0 and 11.6 on the south-east, 18.2 and 22.4 on the
+# south-west). The north-west side's pins led by up to 69.4 ps at SS on the
+# second, untrimmed, since a trim would have taken it under the aim on the
+# common rise.
+set MACRO_CLOCK_SIDE_RISE {
+  north_east {slow 19 fast 19}
+  north_west {slow 29 fast 28}
+  south_east {slow 13 fast 13}
+  south_west {slow 20 fast 18}
+}
+# A trim may not bring a side's expected routed lead nearer than this to the
+# window's bottom at either corner (ps). A side's rise has moved by up to
+# 8 ps from one layout to the next, so 4 ps either way of the rise set, and
+# the floor leaves 3 ps beyond that. A trim that goes past the floor, as
+# measured, is taken back: on the north-west side a second trim, guessed at
+# the first one's change, took 13 ps and left the side 1.8 ps under the
+# window at SS once routed, its rise 23 ps against the 29 ps set.
+set MACRO_TRIM_FLOOR 7
 
 # The register-port registers are balanced against the core registers' mean
 # in func and group 0's mean in the test modes, at both corners, to within
