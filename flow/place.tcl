@@ -21,6 +21,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Hold the spare islands where they were legalized. The repair after the
+# clock tree places cells again for shorter wires, and it took one island
+# 27 um away, so that a register lay 27.6 um from the nearest.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # end each chain on a flop with a reset, then write the chain file
 source $FLOW_DIR/scan_ends.tcl
 
