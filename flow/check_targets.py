@@ -151,11 +151,11 @@ def final_targets(check, settings, design, lefs, args, unused):
     try:
         area, count = hold_cells.standard_area(design, cells, unused)
         reference = float(settings["STD_CELL_AREA_REFERENCE"])
-        cut = float(settings["STD_CELL_AREA_CUT"])
-        ceiling = reference * (1 - cut / 100)
+        growth = float(settings["STD_CELL_AREA_GROWTH"])
+        ceiling = reference * (1 + growth / 100)
         met = area <= ceiling
         check.expect(met, f"standard-cell area {area:.2f} um2 in {count} cells, {100 * (area / reference - 1):+.2f}% against "
-                     f"the reference {reference:.2f} um2, at most {ceiling:.2f} um2 ({cut}% below), {'met' if met else 'missed'}")
+                     f"the reference {reference:.2f} um2, at most {ceiling:.2f} um2 ({growth:+g}%), {'met' if met else 'missed'}")
     except (hold_cells.CensusError, KeyError, ValueError, ZeroDivisionError) as error:
         check.expect(False, f"standard-cell area not measured: {error}")
 

@@ -20,17 +20,23 @@ plusargs = ["+test=bist_fault +ram_coupling=6,12,40,17:2,50,3,60"]
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 
-# Release 1.3: a tenth of release 1.2's standard-cell power saved at the workload
+# Release 1.4: clk at 1,000 ps in every functional mode
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
+# Release 1.4: energy a cycle in the steady window at most 5% above release
+# 1.3's 120.8 pJ (108.64 mW at 1,112 ps), so 126.8 mW at 1,000 ps
 [[goal]]
 figure = "power_mw"
-max = 100.7
+max = 126.8
 
-# Release 1.3 keeps 20 ps of setup at SS in every mode
+# Release 1.4 keeps 20 ps of setup at SS in every mode
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
 
-# Release 1.3 keeps the block hold margin of 6 ps in every mode at SS and FF
+# Release 1.4 keeps the block hold margin of 6 ps in every mode at SS and FF
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006

@@ -8,7 +8,7 @@ set HOLD_FIX_STAGES {3_place 4_cts 5_route 5_eco_flow 5_eco_capture 5_eco}
 set HOLD_FIX_CELLS_MAX 1880
 
 # Standard-cell area without macros, unused spares, taps, fill and decap
-# (um2) must come this many percent below the reference, which is release
-# 1.2's patched layout of run 14, measured by this check.
-set STD_CELL_AREA_REFERENCE 7982.81
-set STD_CELL_AREA_CUT 3
+# (um2) may grow at most this many percent over the reference, which is
+# release 1.3's layout of run 20, measured by this check.
+set STD_CELL_AREA_REFERENCE 7566.95
+set STD_CELL_AREA_GROWTH 8
