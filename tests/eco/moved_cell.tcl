@@ -11,5 +11,8 @@ if {$moved eq ""} {
 }
 set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 lassign [$moved getLocation] x y
+set status [$moved getPlacementStatus]
+$moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + $site_width}] $y
+$moved setPlacementStatus $status
 puts "spare eco: fault hook moved [$moved getName] by $site_width units"
