@@ -165,6 +165,9 @@ def shift(args, commit, lines):
         points = read_drops(os.path.join(args.shift, f"{net}.voltage.csv"), args.volts, net)
         worst = max(points, key=lambda p: p[3])
         lines.append(f"  {net}: worst terminal {worst[0]} at ({worst[1]:.3f}, {worst[2]:.3f}) um")
+        picture = os.path.join(args.out, f"ir_shift_{net}.png")
+        draw_map(points, net, f"{net} shift drop at {power.group(1)} mW, worst {worst[3]:.2f} mV", picture)
+        lines.append(f"  {net}: drop map {os.path.basename(picture)}")
     verdict = search(r"^shift IR: (passed|FAILED.*)$", log, log_path)
     lines.append(f"  check: {verdict.group(1)}")
 
