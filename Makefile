@@ -42,13 +42,15 @@ slack: $(FLOW_BUILD)/6_final.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack -j 8
 
 # The Python packages, every stage from the sources, then the whole sign-off
-# run, the own checks and the IR reports, each run even when one before fails.
+# run, the own checks, the IR reports and the macro activity of the power
+# window, each run even when one before fails.
 # Each step is a sub-make, so that make -n lists it and runs none.
 signoff: python-deps synth layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory ir-reports || status=1; \
+	$(MAKE) --no-print-directory macro-activity || status=1; \
 	exit $$status
 
 signoff-run:

@@ -850,3 +850,166 @@ of release 1.3's first final layout and the layouts after it.
        A disabled edge changes nothing in the macro.
      - Sign-off power goal; bench, gatesim and mutants on the gated RTL;
        the four-state reset check, which watches the macros' root gate.
+
+Release 1.4 findings
+====================
+
+G1 to G5 came from a reading of release 1.3 (commit ab925ca) before the
+speed grade was planned. G6 and after came from a review of the plan's
+section "Release 1.4 speed grade" before the layout, made from the
+requirements, the plan and the interface specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - High
+     - The sign-off's power check, and the functional IR check with it,
+       averaged the whole workload run: register set-up, ramp, drain and
+       counter reads as well as the four-issue phase. With each macro
+       clocked only when used, that counts the macros at about half their
+       rate, so release 1.3's IR report was not the specification's case
+       (every macro read and written each cycle), and most of its power
+       saving came from outside that phase.
+     - The power check takes the bench's steady window
+       (``steady_start_ns`` to ``steady_end_ns``). Release 1.2 and 1.3
+       were measured again in it: 110.02 and 108.64 mW, drop 2.055% and
+       2.053% on VDD. Release 1.3's power target (100.7 mW) does not hold
+       there; its IR limit does. The release notes say so.
+     - Sign-off power and IR checks; ``make macro-activity`` (every
+       macro's enables high and clock toggling in every cycle of the
+       window), with its fault target
+   * - G2
+     - Low
+     - ``make power-split`` put the macro branch's buffers with the core
+       tree after the macros got their own gates, so its part "macro
+       branch" read 0 cells.
+     - The split traces each clock cell through the gates to registers
+       and macros; the branch holds its eight buffers and twelve gates
+       (20 cells, 0.30 mW on release 1.3's layout).
+     - ``make power-split`` and its two new fault cases
+   * - G3
+     - Low
+     - The plan's power grid section gave release 1.2's macro power as
+       the current case.
+     - The section "Release 1.4 speed grade" gives the window's figures
+       of release 1.3 and the estimate at 1 GHz, and the budget with its
+       drop.
+     - Sign-off IR check of release 1.4
+   * - G4
+     - Low
+     - The macro clock lead was balanced on placement wires with a routed
+       rise from earlier layouts; release 1.3's highest pin came out
+       0.5 ps under the window's top.
+     - Judged on the routed tree by the clock report, which fails the
+       layout. At 1,000 ps the rise differed by side (12 to 31 ps at SS),
+       so each side is trimmed with its own rise, never nearer than 5 ps
+       to the window's bottom.
+     - Clock report on the routed layout, at SS and FF
+   * - G5
+     - Low
+     - After a scan test, the outputs in the first cycles of the next
+       core reset depend on the values last shifted into the core reset
+       synchronizer's output stage; the interface specification did not
+       say so.
+     - The interface specification, section "Core reset", says so and
+       asks for the full reset after every scan test.
+     - Bench run ``test=resets`` on the final netlist (shift of zeros)
+   * - G6
+     - High
+     - The wakeup loop's budget at 1,000 ps left +2 to +4 ps against the
+       goal of +20 ps before any real skew, and its worst path on release
+       1.3's layout (register read to the queue) starts and ends in
+       different scan groups, whose gates part below the root: with 30 ps
+       of skew between them it misses by 26 ps.
+     - The budget is restated with the goal, the clock-path derates and
+       30 ps of skew: about 854 ps for the loop itself. Release 1.4's
+       layout keeps the loop at +50.9 ps on the flow's parasitics, and the
+       routed register tree of ``clk`` in func spans 12.6 ps at SS over all
+       5,467 register clock pins, every group included.
+     - ``make path-classes`` on run 27; sign-off setup goal (+52.7 ps)
+   * - G7
+     - Medium
+     - The plan's loop figures disagreed: an ALU loop of about 550 ps
+       against -61 ps of slack on release 1.3's layout at 1,000 ps (about
+       1,028 ps with derates and clocks), and a wakeup loop of 1,500 ps in
+       RVT that release 1.3 met at 1,111 ps with 4.5% SLVT.
+     - The estimates are replaced by the measured figures, and each failing
+       class's needed gain to +20 ps is given.
+     - ``make path-classes`` on runs 20 and 27
+   * - G8
+     - High
+     - Synthesis met 1,000 ps with 4 ps to spare against a goal of +20 ps,
+       while the layout was still to cost wire, spare cells and repair.
+     - Judged on the layout rather than by a tighter synthesis period: the
+       routed layout at density 0.55 reached +54.5 ps (run 22) and the
+       final +52.7 ps in the sign-off. A tighter synthesis period stays
+       the next step if a later change loses that margin.
+     - Sign-off setup goal, runs 22 and 27
+   * - G9
+     - Medium
+     - Five classes failed at 1,000 ps, not four: the macro read (-13.3 ps)
+       and write (-9.7 ps) classes had no fix named, and their figures rest
+       on the typical-only macro view without being marked as estimates.
+     - The plan lists five classes and marks the macro rows as estimates.
+       Synthesis at 1,000 ps took them to +80.2 and +115.1 ps, so no BIST
+       register stage was added.
+     - ``make path-classes`` on run 27; BIST on the final netlist
+       (``check-bist-netlist``, ``check-bist-timed``)
+   * - G10
+     - Medium
+     - An earlier macro clock helps the read path and costs the write path
+       alike, so a lead at the window's top (65 ps at SS) takes 18 ps from
+       the write class against the aim of 47 ps; a window of 35 to 65 ps
+       only decides which class takes a shortfall.
+     - The window stays, since both classes now keep over 60 ps above the
+       goal: the routed lead is 41.8 to 48.8 ps at SS, and the clock
+       report gives the worst setup into and out of the macros (115.1 and
+       80.2 ps) beside the lead.
+     - Clock report at SS and FF on run 27; ``make path-classes``
+   * - G11
+     - Medium
+     - The plan padded macro inputs for hold "since these paths have more
+       than 900 ps of setup room", but the BIST's write data into the
+       payload macros had +101 ps at 1,111 ps and -9.7 ps at 1,000 ps, and
+       a pad at the pin delays that long path too.
+     - The statement is removed. Release 1.4 needs no macro-input pad
+       (worst macro-input hold at FF +100.1 ps), and the clock report gives
+       the worst setup into the macro inputs beside their hold.
+     - Clock report ("macro paths") and the ECO's hold report on run 27
+   * - G12
+     - Medium
+     - The energy budget (126.8 mW) allowed a layout that would fail the
+       2.4% IR limit (2.44% at 129.2 mW with 2.0 mW per macro), and the
+       1.8 mW added per macro, given at full rate, stays fixed at a faster
+       full rate without a reason.
+     - The IR check binds separately, so such a layout fails the sign-off.
+       The limits add 1.8 mW as a fixed figure, and the run record gives
+       release 1.4 also with 2.0 mW per macro, as an estimate: 121.55 mW
+       and 2.25% on VDD, against 119.15 mW and 2.20% signed off.
+     - Sign-off power goal and IR check on run 27
+   * - G13
+     - Medium
+     - The planned counter retiming (the event a cycle later) would move a
+       counter against ``ERROR_CAUSE`` at the register port, which the
+       interface specification fixes cycle by cycle.
+     - The plan now names only a retiming that keeps every cycle at the
+       ports and registers (the next count computed a cycle ahead). None
+       was needed: the counters' worst path keeps +47.8 ps.
+     - ``make path-classes`` on run 27; bench ``test=regport``
+   * - G14
+     - Low
+     - The specification and the interface specification still gave
+       1.111 ns and no ``CONFIG`` value for release 1.4, and did not say
+       how release 1.3 is rebuilt once the main line moves to 1 GHz.
+     - The clock tables give 1.000 ns (1.111 ns up to release 1.3), the
+       release table gives ``0x0014041E``, and the release notes say that
+       release 1.3 rebuilds from its own commit ab925ca.
+     - Bench (``CONFIG`` read); release notes, section "Rebuilding an
+       earlier release"

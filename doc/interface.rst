@@ -17,7 +17,7 @@ register, and every synchronous input goes straight into a port register.
 ============  ===  =====  ========  ==========================================
 Port          Dir  Width  Clock     Meaning
 ============  ===  =====  ========  ==========================================
-clk           in   1                Core clock, 1.111 ns
+clk           in   1                Core clock, 1.000 ns
 rst_n         in   1      async     Core reset, active low
 reg_clk       in   1                Register-port clock, 10 ns, asynchronous
                                     to ``clk`` and ``test_clk``
@@ -413,6 +413,7 @@ Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
 1.1      ``0x00``            ``0x0000041E``
 1.2      ``0x12``            ``0x0012041E``
 1.3      ``0x13``            ``0x0013041E``
+1.4      ``0x14``            ``0x0014041E``
 =======  ==================  ===============================
 
 Unmapped accesses

@@ -9,8 +9,8 @@ four a cycle to four 64-bit ALU lanes, and drives four result buses and four
 completion buses. Two load-return ports write load data into the register
 file and wake the load's dependents.
 
-The block is built flat in ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V,
-100 C). It holds about 48,000 standard cells and twelve ``fakeregfile_64x64``
+The block is built flat in ASAP7 at 1 GHz (1.000 ns at SS, 0.63 V, 100 C)
+from release 1.4; releases 1.0 to 1.3 ran at 900 MHz (1.111 ns). It holds about 48,000 standard cells and twelve ``fakeregfile_64x64``
 macros (64 words of 64 bits, one read and one write port). The top module and
 the only level is ``koshi_iex``. Widths, field positions, function codes and
 register addresses are defined once in the package ``koshi_pkg``, and the RTL
@@ -167,12 +167,12 @@ Loop budget
 -----------
 
 The broadcast tag must reach every comparator and all four pickers in one
-cycle. The period is 1,111 ps and the setup uncertainty 33 ps, which leaves
-1,078 ps at SS. The loop is budgeted at 970 ps, and the 108 ps left cover the
-5% late derate on the loop (about 49 ps) and the skew between the queue's
-registers. Gate by gate the loop is about 1,500 ps in RVT cells and 1,190 ps
-in LVT, so it closes only with SLVT cells. About 20% of the cells are planned
-as SLVT, against the limit of 28%.
+cycle. At 1,000 ps the loop may take about 854 ps of its own, cells and
+wires with the 5% derate, after the uncertainty, the goal of +20 ps, the
+derates on the clock paths and 30 ps of skew between its registers (see
+`Loop budgets at 1,000 ps`_). At 1,111 ps it was budgeted at 970 ps. The
+layout closes it with LVT and SLVT cells on its critical cones, well inside
+the limit of 28% SLVT cells.
 
 Each picker is a tree of two-input nodes that carries the winning entry's
 valid bit and ``dst`` to the root, so selection and the tag multiplexer share
@@ -204,8 +204,10 @@ Other cluster  e+5 and later      Bank
 =============  =================  ============================================
 
 The ALU, its input multiplexer and the result register form the second
-one-cycle loop, estimated at about 550 ps. The transfer registers carry
-256 bits (two lanes of 64 bits each way) across the queue.
+one-cycle loop. On release 1.3's layout it took about 1,028 ps with its
+derates and clocks at 1,000 ps (see `Loop budgets at 1,000 ps`_). The
+transfer registers carry 256 bits (two lanes of 64 bits each way) across
+the queue.
 
 Register read, replay and kill
 ==============================
@@ -466,7 +468,8 @@ Clocks and resets
 ================================  ========  ==================================
 Clock                             Period    Use
 ================================  ========  ==================================
-``clk``                           1.111 ns  Core logic and every macro
+``clk``                           1.000 ns  Core logic and every macro
+                                            (1.111 ns up to release 1.3)
 ``reg_clk``                       10 ns     Register port, asynchronous to
                                             ``clk`` and ``test_clk``
 ``test_clk``                      2.5 ns    Scan shift and capture
@@ -916,13 +919,14 @@ Budgets
 ==================================  ==========================================
 Item                                Figure
 ==================================  ==========================================
-Period, setup and hold uncertainty  1,111 ps, 33 ps, 8 ps, with a 5% derate
+Period, setup and hold uncertainty  1,000 ps (1,111 ps up to release 1.3),
+                                    33 ps, 8 ps, with a 5% derate
                                     early and late
 Block hold margin                   6 ps beyond the uncertainty, every mode,
                                     SS and FF
-Wakeup and select loop              970 ps of 1,078 ps at SS, with SLVT on the
-                                    loop
-ALU loop                            about 550 ps (estimate)
+Wakeup and select loop              about 854 ps of its own at 1,000 ps (970
+                                    ps at 1,111 ps), LVT and SLVT on the loop
+ALU loop                            about 854 ps of its own at 1,000 ps
 Port budgets in ``func``            dispatch 445 ps, load return 555 ps,
                                     results and completion 500 ps, register
                                     port 5 ns on ``reg_clk``
@@ -1109,8 +1113,11 @@ lead at SS, and no mix of cells on the macro branch alone brings both near
 read path at SS. The target becomes a window per corner, 35 to 65 ps at SS and 15 to 65
 ps at FF at every macro clock pin, and the hold into the macro inputs at FF
 must be at least the block margin of 6 ps. A macro input that misses it is
-padded by the routed ECO with delay cells, since these paths have more than
-900 ps of setup room at SS. The flow's clock report judges all three.
+padded by the routed ECO with delay cells. Such a pad also delays the
+input's long path, which can have little setup room (the BIST's write data
+into the payload macros had +101 ps at 1,111 ps), so the clock report gives
+the worst setup into the macro inputs beside their worst hold. The flow's
+clock report judges all three.
 
 The macros are clocked only in cycles that use them. Each macro's clock
 pins take 4.84 of its 5.04 mW of Liberty power at the workload, at every
@@ -1207,3 +1214,176 @@ skew within 30 ps in shift, the register-port registers within 20 ps of
 group 0's mean in shift and of the core mean in func, SLVT at most 28% of
 the cells, at most 30% of scan flops switching, both IR limits, four issues
 a cycle, the latencies, the spare islands and the outline.
+
+Release 1.4 speed grade
+=======================
+
+Release 1.4 runs ``clk`` at 1,000 ps at SS (0.63 V, 100 C) on a new layout
+of release 1.3's function, with ``CONFIG`` reading release ``0x14``.
+Release 1.3 stays the 900 MHz part. The architecture is kept: wakeup and
+select in one cycle, a result to a dependent in its own cluster on the next
+cycle and in the other cluster one cycle later, at most seven cycles from
+dispatch to result, and a queue depth of 30. The port budgets stay absolute
+(dispatch 445 ps, load return 555 ps, results and completion 500 ps,
+register port 5 ns on ``reg_clk``), as do the uncertainties (33 ps setup,
+8 ps hold), the 5% derates, ``reg_clk`` at 10 ns and ``test_clk`` at 2.5 ns.
+The bounds on the register-port crossings and on the reset inputs are one
+core period, so they become 1,000 ps.
+
+Release 1.3 at 1,000 ps
+-----------------------
+
+Every path inside the core loses 111 ps, and so does every port path, since
+the port budgets do not move with the period. The table gives release 1.3's
+final layout (run 20) timed at 1,000 ps at SS with its own parasitics, by
+class. The depth counts the cells after the launching register.
+``scripts/path_classes.tcl`` writes these figures (``make path-classes``).
+
+=================================  ===========  =====  ======================================
+Class                              Slack (ps)   Depth  Worst path
+=================================  ===========  =====  ======================================
+Wakeup and select loop             -76.1        25     ``rf_src2`` of register read to the
+                                                       queue's compaction select (the kill
+                                                       compare)
+Adder and bypass loop              -61.0        18     bypass select to the result register
+Cross-cluster bus                  +265.0       9      result tag to the other cluster
+Macro read                         -13.3        11     bank read data to the BIST compare
+Macro write and address            -9.7         10     BIST element to payload write data
+Dispatch (ports)                   +181.3       2      ``disp_uop`` to the port registers
+Load return (ports)                +81.9        2      ``ld_tag`` to the port registers
+Results and completion (ports)     +27.5        4      result tag register to ``res_tag``
+Control, counters and BIST         -79.5        26     dispatch error to a counter bit
+Register port                      +80.2        11     held address to the read word
+All of func                        -79.5
+Shift and capture, setup           +882.1       0      ``rst_n`` to its synchronizer
+=================================  ===========  =====  ======================================
+
+Hold does not move with the period. Release 1.3's worst hold is +28.0 ps at
+SS in every mode, and +9.7 ps (func and shift) and +8.5 ps (capture) at FF.
+
+Fixes by class
+--------------
+
+Five classes fail, all inside the core and all by less than a tenth of the
+period: the two loops, the counters and the two macro classes, whose worst
+paths are the BIST's compare and its write data (estimates, since the macro
+view is typical only). Reaching the goal of +20 ps takes 96.1 ps on the
+wakeup loop, 81.0 ps on the adder loop, 99.5 ps on the counters, 33.3 ps on
+the macro reads and 29.7 ps on the macro writes. The ports, the
+cross-cluster bus and the test modes keep their margins; the result ports,
+at +27.5 ps, are the tightest of them. The fixes are, in order:
+
+* Synthesis at 1,000 ps. Synthesis maps the critical cones of the four
+  failing classes to LVT and SLVT cells and larger drives. The trial
+  synthesis met 1,000 ps by its estimate of the layout with 4 ps to spare,
+  at 48,456 cells against 47,489 (+2.0%), cell area 9,184 against 9,101 um2
+  (+0.9%), and 12.2% SLVT cells against 7.0%, well under the limit of 28%.
+  The power of the standard cells rises with the faster edges and with
+  SLVT's higher internal energy, by an estimated 1 to 2 mW at 1 GHz.
+* Placement of the loops. With the timed placement at a density of 0.6,
+  the queue's registers spread across the east inner macro column, and the
+  wakeup loop's global routes overflowed at that column's west edge (12,755
+  tracks over capacity, against 5,584 for release 1.3). The routes then ran
+  long and the worst slack on the global routes fell to -305 ps. At a
+  target density of 0.55 the placer's routing estimate fell from 1.43 to
+  1.25 times capacity in the worst 1% of the die, the overflow to 6,483
+  tracks, and the queue stays between the inner columns but for its
+  north-east corner. The cost is about 5% more wire.
+* RTL retiming. None is planned. A class that still misses on the routed
+  layout, with a report that shows a structural cause, gets a register
+  stage that keeps every cycle seen at the ports and registers. For the
+  counters that means computing the next count a cycle ahead, so that an
+  event only selects it; taking the event a cycle later would move the
+  count against ``ERROR_CAUSE``, which the interface specification fixes.
+
+The hold repair at FF grows with the faster cells. The count of hold cells
+stays under 1,880, and the register-port and macro clocks are balanced by
+the same clock-tree steps as in release 1.3.
+
+Loop budgets at 1,000 ps
+------------------------
+
+Each loop's own delay, cells and wires, must fit in the period less the
+setup uncertainty (33 ps), the goal of +20 ps, the 5% late and early
+derates on the clock paths that launch and capture do not share (about
+20 ps on 200 ps of tree below the core root), and the skew between its
+registers. The wakeup loop's worst path starts in register read (RF stage)
+and ends in the queue, which lie in different scan groups, so their group
+gates part below the root. With 30 ps allowed for that skew and the 5% late
+derate on the loop itself, the loop may take (1,000 - 33 - 20 - 20 - 30) /
+1.05 = 854 ps, against the 970 ps of the budget at 1,111 ps. The same holds
+for the adder and bypass loop, whose registers share one cluster's group.
+
+Release 1.3's layout shows what the loops take at 1,000 ps: the wakeup
+loop's worst path needs 1,043 ps with its derates and clocks and the adder
+loop's 1,028 ps, 96 and 81 ps over what reaches the goal. The earlier
+estimates of this specification (about 1,500 ps in RVT for the wakeup loop,
+about 550 ps for the ALU loop) were gate counts before layout and are
+replaced by these figures. Release 1.3 met 1,111 ps with 4.5% of its cells
+in SLVT, so most of the loops' cells were RVT and LVT. The path-class report
+of the routed layout (``make path-classes``) judges each loop, and the
+clock report gives the groups' mean arrivals in func.
+
+Power and drop at 1 GHz
+-----------------------
+
+The sign-off measures power over the bench's steady four-issue window, in
+which every macro is read and written each cycle (``make macro-activity``
+shows it from the window's activity). Release 1.3 draws 108.64 mW there at
+1,112 ps, 120.8 pJ a cycle: 83.11 mW in the macros (61.51 mW Liberty power
+and 21.6 mW added, 1.8 mW per macro) and 25.53 mW in the standard cells.
+The static drop is 2.053% on VDD and 1.714% on VSS.
+
+At 1,000 ps the macros' Liberty power and the standard cells' dynamic power
+scale with the clock, and the 1.8 mW added per macro and the leakage do
+not. The limits add 1.8 mW per macro as a fixed figure, so the sign-off
+counts it so. The requirements give that figure at full rate, which at
+1 GHz would be 2.0 mW (2 pJ a cycle), so the run record also gives the
+power and drop with 2.4 mW more for the twelve macros, as an estimate.
+
+The estimate for release 1.4 is 68.4 + 21.6 = 90.0 mW in the macros and
+29.4 to 30.4 mW in the standard cells (28.4 mW scaled, and 1 to 2 mW for the
+faster cells), 119 to 121 mW in all. The budget is 5% above release 1.3's
+energy a cycle: 126.8 pJ, so 126.8 mW at 1,000 ps. That compares like with
+like only in part, since the fixed 21.6 mW is 24.0 pJ a cycle at 1,112 ps
+and 21.6 pJ at 1,000 ps.
+
+Static drop scales with current, so the drop at 120 mW is about 2.27% on
+VDD. The IR limit binds before the power budget: 2.4% is reached at about
+127.0 mW, and at 129.2 mW (the budget with 2.0 mW per macro) the drop would
+be 2.44%. If the drop passes 2.4%, the grid needs more metal between the
+bumps and the middle macros of the outer columns, where the worst drop
+lies, first wider M7 straps over those macros, since M8 and M9 already
+carry straps of the widest width at their spacing.
+
+Targets
+-------
+
+Release 1.4 is held to these, each measured on release 1.3 and release 1.4
+by the same scripts.
+
+============================================  ==================  ======================================
+Target                                        Release 1.3         Judged by
+============================================  ==================  ======================================
+``clk`` at 1,000 ps in every functional mode  1,111 ps            sign-off goal on ``period_ns``
+and in the bench and power check
+Setup at SS at least +20 ps in every mode     -79.5 ps at         sign-off goal on ``setup_slack_ns``
+                                              1,000 ps
+Hold at least +6 ps in every mode, SS and FF  +8.5 ps             sign-off goal on ``hold_slack_ns``
+Static drop within 2.4% per rail at the       2.053%, 1.714%      sign-off IR check
+window's power
+Energy a cycle in the window at most 5%       120.8 pJ            sign-off goal on ``power_mw``
+above release 1.3's (126.8 mW at 1,000 ps)                        (at most 126.8)
+SLVT at most 28% of cells                     4.49%               own SLVT check
+Standard-cell area at most 8% above release   7,566.95 um2        target check
+1.3's (at most 8,172.3 um2)
+Hold cells of the flow at most 1,880          1,114               target check (hold-cell census)
+Pins and their order as in release 1.3        \-                  pin list check of the LEF abstract
+============================================  ==================  ======================================
+
+Every other target of release 1.3 stays: each scan group's skew within 30
+ps in shift, the register-port registers within 20 ps of group 0's mean in
+shift and of the core mean in func, the macro clock lead window at SS and
+FF with the macro input hold, judged on the routed tree, the mean insertion
+of ``clk`` at SS at most 350 ps, four issues a cycle and the latencies, the
+spare islands, and the outline.

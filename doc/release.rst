@@ -9,7 +9,10 @@ earlier release is rebuilt from its commit and not from the main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.3      ab925ca           Release 1.3's layout                            "Release 1.3"
+1.4      (run record)      Release 1.4's layout, 1 GHz                     "Release 1.4 speed
+                                                                           grade", "Release
+                                                                           1.4"
+1.3      ab925ca           Release 1.3's layout, 900 MHz                   "Release 1.3"
 1.2      95d0c97           Release 1.1's layout, then release 1.2's        "Release 1.2"
                            patched layout by the ECO stage
 1.1      afca54a           Release 1.1's layout                            "Release 1.1"
@@ -29,8 +32,101 @@ every stage from the sources of that commit and signs off what it built::
 
 The release bars are then checked with ``signoff run CONFIG --release`` on
 the same build, with the configuration that the release's section names.
+Release 1.3, the 900 MHz part, is rebuilt so from commit ab925ca, since the
+main line builds release 1.4 at 1 GHz.
 The clone needs the tools of its own time, which the tools guide of that
 commit lists.
+
+Release 1.4
+===========
+
+Release 1.4 is the 1 GHz speed grade, at the commit that the run record
+"Release 1.4" names: ``clk`` runs at
+1,000 ps at SS (0.63 V, 100 C) on a new layout of release 1.3's function.
+Release 1.3 stays the 900 MHz part and rebuilds from its own commit ab925ca.
+The run record "Release 1.4 speed grade" gives every layout on the way, and
+the run record "Release 1.4" the verdicts of the clean build.
+
+What changed and why
+--------------------
+
+* The period. Every functional constraint set, the design file that the
+  bench and the power check read, and the one-period bounds on the
+  register-port crossings and the reset inputs take 1,000 ps. The port
+  budgets stay absolute (445, 555 and 500 ps, 5 ns), as do the
+  uncertainties and derates. ``CONFIG`` [23:16] reads ``0x14``.
+* Synthesis at 1,000 ps. It maps the critical cones of the loops, the
+  counters and the BIST's macro paths to faster cells: 48,444 cells
+  against 47,477, and 15.66% SLVT cells in the final netlist against
+  4.49%. No RTL change was needed.
+* Placement at a target density of 0.55. At 0.6 the timed placement spread
+  the queue across the east inner macro column and the global routes
+  overflowed at that column's edge, so the layout could not be routed at
+  1,000 ps.
+* The macro clock branch. The register tree's root delay, now an SLVT
+  ``BUFx4``, goes in before the lead is weighed, and each side of the
+  macro branch is trimmed with its own routed rise, never to within 7 ps
+  of the window's bottom. The lead is judged on the routed tree.
+* The spare islands are held where placement legalized them, since the
+  repair after the clock tree otherwise moved one 27 um.
+* The power window. The sign-off's power and IR checks now take the
+  bench's steady four-issue window, in which every macro is read and
+  written each cycle, the specification's case for the IR drop.
+
+Figures before and after
+------------------------
+
+Release 1.3 is run 20, measured again in the power window and at 1,000 ps
+where a row says so; release 1.4 is run 27. Both are judged by a whole
+sign-off run and the same measuring scripts.
+
+============================================  ===============  ===============
+Figure                                        1.3 (run 20)     1.4 (run 27)
+============================================  ===============  ===============
+Period of ``clk`` at SS                       1.111 ns         1.000 ns
+Setup, worst of every mode (SS)               +40.9 ps         +52.7 ps
+Setup of release 1.3's layout at 1,000 ps     -79.5 ps         \-
+Hold, worst of every mode and corner          +9.5 ps          +9.1 ps
+Power in the steady window                    108.64 mW        119.15 mW
+Energy a cycle in the window                  120.8 pJ         119.2 pJ
+Macros / standard cells in the window         83.11 / 25.53    89.75 / 29.40
+Static drop VDD / VSS in the window           2.053 / 1.714%   2.20 / 1.86%
+Shift drop VDD, flops switching               0.145%, 13.8%    0.185%, 13.8%
+SLVT share of the final netlist               4.49%            15.66%
+Standard-cell area (no spares, taps, fill)    7,566.95 um2     7,704.76 um2
+Hold cells of the flow                        1,114            995
+Register clock insertion, SS / FF             310.8 / 187.5    313.8 / 192.4
+Macro clock lead, SS                          43.3 to 64.5 ps  41.8 to 48.8 ps
+Macro clock lead, FF                          23.9 to 35.9 ps  25.3 to 30.0 ps
+Scan group skew in shift, worst (SS)          17.1 ps          10.6 ps
+Register-port registers from the core, func   8.8 ps (SS)      1.8 ps (SS),
+                                                               10.7 ps (FF)
+Spare cells unused, farthest register         1,092, 18.71 um  994, 18.54 um
+Cells after synthesis                         47,477           48,444
+============================================  ===============  ===============
+
+What is signed off
+------------------
+
+The whole sign-off run of run 27 in the work tree ended in SIGNOFF PASS
+with every goal met (period 1.000 ns, setup +52.7 ps, hold +9.1 ps, power
+119.15 mW against at most 126.8 mW), and the project's own checks passed
+7 of 7. The clean build and the release run are in the run record
+"Release 1.4".
+
+What stays open
+---------------
+
+* The bump sites, the typical-only macro views, capture power and the
+  mutants 2, 3 and 16, as for release 1.3.
+* The limits add 1.8 mW per macro as a fixed figure. At 1 GHz full rate the
+  requirements' figure would be 2.0 mW, which the run record puts at
+  121.55 mW and 2.25% on VDD, as an estimate; the sign-off does not judge
+  it.
+* The macro clock lead rests on each side's routed rise, measured on
+  release 1.4's layouts; a later layout with other wires must be judged
+  again by the clock report, which fails it when the lead leaves the
+  window.
 
 Release 1.3
 ===========
@@ -137,6 +233,47 @@ What stays open
 * A test program that shifts values other than zeros into the core reset
   synchronizer's output stage must apply the core reset before it relies
   on the outputs.
+
+Correction: power and drop in the four-issue window
+---------------------------------------------------
+
+The power figures above, and the functional IR reports of release 1.3,
+average the whole workload run: the register set-up writes, the ramp, the
+drain and the counter reads over the register port as well as the
+four-issue phase. The specification's IR case is the four-issue workload
+with every macro read and written each cycle. Since each macro of release
+1.3 is clocked only in cycles that use it, the whole-run average counts the
+macros at about half their rate in that phase, and most of the saving from
+102.79 to 73.53 mW is macro clocking outside it.
+
+The sign-off's power check now takes the bench's steady window
+(``steady_start_ns`` to ``steady_end_ns``, 2,000 cycles). In that window
+every macro's read and write enables are high in every cycle and its clock
+toggles in every cycle, in both releases (``make macro-activity``). Each
+release was measured from its own commit's final layout by the same
+configuration, at 1,112 ps, the bench's clock at the 1,111 ps period:
+
+=====================================  ===============  ================
+Figure, steady window                  1.2 (run 14)     1.3 (run 20)
+=====================================  ===============  ================
+Power                                  110.02 mW        108.64 mW
+Macros, Liberty power                  61.63 mW         61.51 mW
+Macros, 1.8 mW each                    21.60 mW         21.60 mW
+Clock network                          3.49 mW          3.66 mW
+Registers                              8.83 mW          8.64 mW
+Hold cells                             1.37 mW          0.15 mW
+Other logic                            13.11 mW         13.07 mW
+Standard cells in all                  26.80 mW         25.53 mW
+Energy a cycle                         122.3 pJ         120.8 pJ
+Static drop VDD / VSS                  2.055 / 1.721%   2.053 / 1.714%
+=====================================  ===============  ================
+
+Release 1.3's power target, at most 100.7 mW, does not hold in the window:
+release 1.3 draws 108.64 mW there, and its standard cells save 1.27 mW on
+release 1.2's, not the 2.09 mW that the target asked for. Its functional IR
+limit does hold: 2.053% on VDD and 1.714% on VSS against 2.4%. Release 1.3
+is not rebuilt or changed for this; the figures stand here, and release
+1.4 is measured in the window from the start.
 
 Release 1.2
 ===========

@@ -226,12 +226,84 @@ estimates.
      - 0
      - 7,566.95 (standard cells without spares, taps and fill); 73.53 mW
      - `Release 1.3 power and area <18_power_area_1_3.rst>`__, `Release 1.3 <19_release_1_3.rst>`__
+   * - 21
+     - 86bf2fb
+     - synthesis and placement at 1,000 ps, density 0.6; stopped at global route (setup -110.7 after repair)
+     - GR -110.7
+     - \-
+     - \-
+     - 12,755 tracks
+     - \-
+     - \-
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+   * - 22
+     - 264c2aa
+     - routed, ECO, GDS, views at density 0.55; slack and electrical checks passed; macro lead 21 to 33 ps at SS, missed
+     - sign-off setup +54.5
+     - 0
+     - sign-off hold +9.3
+     - 6,483 tracks
+     - 0
+     - \-
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+   * - 23
+     - not committed
+     - macro branch: register root delay (SLVT BUFx4) first; macro lead 47 to 68 ps at SS, missed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+   * - 24
+     - not committed
+     - macro branch: routed rise 22 ps; lead 47 to 69 ps at SS, missed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+   * - 25
+     - not committed
+     - macro branch: each side's own rise; clock report met; a register 27.6 um from a spare island
+     - flow +45
+     - 0
+     - flow +9
+     - \-
+     - 0
+     - \-
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+   * - 26
+     - not committed
+     - spare islands held FIRM; north-west macro lead 33.2 ps at SS, missed
+     - flow +45
+     - 0
+     - flow +9
+     - \-
+     - 0
+     - \-
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+   * - 27
+     - f8f2095, 6cded22
+     - routed, ECO, GDS, views: a trim past the floor taken back; the final layout of release 1.4; whole sign-off
+     - sign-off setup +52.7
+     - 0
+     - sign-off hold +9.1
+     - \-
+     - 0
+     - 7,704.76 (standard cells without spares, taps and fill); 119.15 mW in the window
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``) from the final database of run 20 and reduced to 640
+``flow/picture.tcl``) from the final database of run 27 and reduced to 640
 pixels wide and 64 colours for the repository. The record "Surviving
 mutants after release 1.0" (``14_mutants.rst``) covers testbench work after
 the release, with no layout run. ``signoff.csv`` holds the main figures of
 the last whole sign-off run, written by the sign-off command's
-``--record``: run 20 for ``koshi_iex``. Release 1.2's row (``koshi_iex_eco1``)
-stays in the file at commit 95d0c97.
+``--record``: run 27 for ``koshi_iex``. Release 1.3's figures (run 20) are
+in the file at commit ab925ca, and release 1.2's (``koshi_iex_eco1``) at
+commit 95d0c97. From run 27 on, power is counted over the bench's steady
+four-issue window; earlier rows count the whole workload run.

@@ -1,17 +1,17 @@
 name,figure,value
 koshi_iex,bench_issues_per_cycle,4
-koshi_iex,bench_steady_end_ns,3878
-koshi_iex,bench_steady_start_ns,1654
-koshi_iex,cell_area_um2,7690.91
+koshi_iex,bench_steady_end_ns,3641
+koshi_iex,bench_steady_start_ns,1641
+koshi_iex,cell_area_um2,7817.59
 koshi_iex,core_area_um2,19037.5
 koshi_iex,die_area_um2,19606.7
 koshi_iex,excepted_endpoints,1090
 koshi_iex,exceptions,28
-koshi_iex,hold_slack_ns,0.009454
-koshi_iex,max_delays_ns,3.611
-koshi_iex,period_ns,1.111
-koshi_iex,power_mw,73.529
-koshi_iex,setup_slack_ns,0.040915
-koshi_iex,synth_cells,47477
+koshi_iex,hold_slack_ns,0.009108
+koshi_iex,max_delays_ns,3.5
+koshi_iex,period_ns,1
+koshi_iex,power_mw,119.151
+koshi_iex,setup_slack_ns,0.052749
+koshi_iex,synth_cells,48444
 koshi_iex,timed_endpoints,36315
-koshi_iex,wire_length_um,669674
+koshi_iex,wire_length_um,716316

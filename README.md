@@ -7,80 +7,79 @@ up to four a cycle to four 64-bit ALU lanes in two clusters, and drives four
 result and completion buses. Each cluster reads its own copy of the
 256-entry physical register file, held in four 64x64 macros, and each lane
 keeps its payloads in one more macro, twelve macros in all, tested by one
-memory BIST controller. The block is built flat in ASAP7 at 900 MHz with
-full scan in four staggered shift groups.
+memory BIST controller. The block is built flat in ASAP7 at 1 GHz (release
+1.4) with full scan in four staggered shift groups.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 20, release 1.3. The twelve macros
+The picture is the routed layout of run 27, release 1.4. The twelve macros
 stand in four columns, each with an M7 band beside it that the top level
 keeps for its buses, the queue fills the middle third and a cluster lies on
 each side.
 
-**Status: release 1.3, signed off: commit ab925ca, SIGNOFF PASS from a
-clean build and from the release run**
-([doc/release.rst](doc/release.rst)). Release 1.3 is a new layout of
-release 1.2's function, now in the RTL, with `CONFIG` reading release 0x13.
-It rebuilds the clock network and the hold repair to take back the power
-and area that release 1.2 spent there: the clock root multiplexers are
-timed through one pin, hold is repaired with delay cells, the tree
-builder's sink clusters are bounded, and each register-file macro is
-clocked by a gate of its own only in cycles that read or write it. A scan
-chain is headed by the core reset synchronizer's output stage, so that a
-shift of zeros leaves the core in reset. The whole sign-off run of its
-final layout (run 20) ended in SIGNOFF PASS, with every goal met (workload
-power 73.53 mW against at most 100.7 mW); the project's own checks (7 of 7)
-and the clock report's targets (9 of 9 at each corner) are met. `make
-signoff` from a clean checkout of the release commit ab925ca rebuilt the
-same final DEF and ended with exit status 0 and SIGNOFF PASS (29 checks,
-the record among them), own checks 7 of 7 and the IR reports of both
-modes, and `signoff run signoff/koshi_iex.toml --release` on that build
-ended in SIGNOFF PASS; the run record [Release 1.3](runs/19_release_1_3.rst)
-gives both.
-Release 1.2 is commit 95d0c97, release 1.1 commit afca54a and release 1.0
-commit 293e25c; a checkout of each rebuilds it (release notes, section
-"Rebuilding an earlier release"). The open items are listed under "Open"
-below; `tb/pending` is the sign-off's list of open items, and its one row
-lets every item stand open.
+**Status: release 1.4, the 1 GHz speed grade, SIGNOFF PASS in the work tree
+(run 27); the run record [Release 1.4](runs/21_release_1_4.rst) gives the
+verdicts of the clean build of the release commit and of the release run**
+([doc/release.rst](doc/release.rst)).
+Release 1.4 lays release 1.3's function out anew with `clk` at 1,000 ps at
+SS, `CONFIG` reading release 0x14. Synthesis at 1,000 ps, placement at a
+target density of 0.55 and a macro clock branch trimmed side by side on the
+routed rise closed it without an RTL change. The sign-off's power and IR
+checks now count the testbench's steady four-issue window, in which every
+macro is read and written each cycle. The whole sign-off run of run 27
+ended in SIGNOFF PASS with every goal met (period 1.000 ns, setup +52.7 ps,
+hold +9.1 ps, 119.15 mW in the window against at most 126.8 mW); the
+project's own checks (7 of 7), the clock report's targets (9 of 9 at each
+corner) and the target check (87 of 87) are met.
+
+Release 1.3 (commit ab925ca) is the 900 MHz part and rebuilds from its own
+commit; measured again in the four-issue window it draws 108.64 mW, so its
+power target of 100.7 mW does not hold there, while its IR limit does
+(release notes, release 1.3's correction). Release 1.2 is commit 95d0c97,
+release 1.1 commit afca54a and release 1.0 commit 293e25c; a checkout of
+each rebuilds it (release notes, section "Rebuilding an earlier release").
+The open items are listed under "Open" below; `tb/pending` is the sign-off's
+list of open items, and its one row lets every item stand open.
 
 ## Targets and results
 
-Figures come from run 20, the final layout of release 1.3 (flow at commit
-605fc5d, RTL at 695e8b3), judged by the
-sign-off command with `signoff/koshi_iex.toml` and by the project's own
-checks and the flow's reports on the same layout, unless the row names
-another run. Release 1.2's figures are those of its final layout, run 14.
+Figures come from run 27, the final layout of release 1.4 (flow at commit
+6cded22), judged by the sign-off command with `signoff/koshi_iex.toml` and by
+the project's own checks and the flow's reports on the same layout, unless
+the row names another run. Release 1.3's figures are those of its final
+layout, run 20, with power and drop measured again in the four-issue window
+and its paths timed again at 1,000 ps by `make path-classes`.
 [runs/README.rst](runs/README.rst) has the runs table, and the run record
-[Release 1.3 power and area](runs/18_power_area_1_3.rst) gives each
+[Release 1.4 speed grade](runs/20_release_1_4_speed_grade.rst) gives each
 change.
 
-| Target | Specification | Release 1.2 (run 14) | Release 1.3 (run 20) | Status |
+| Target | Specification | Release 1.3 (run 20) | Release 1.4 (run 27) | Status |
 |---|---|---|---|---|
-| Throughput on independent work | 4.0 issues a cycle | 4.000 | 4.000 (`test=workload`) | met |
-| Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted | asserted on every such micro-op in the bench | met |
-| Clock at SS, 0.63 V, 100 C | 1.111 ns, and 20 ps of setup kept (release 1.3) | +40.7 ps | +40.9 ps, the worst of every mode (sign-off goal) | met |
-| Hold, slow and fast corners, every mode | 0 ps with 8 ps uncertainty, and the 6 ps block margin | +17.4 ps | +9.5 ps, the worst of every mode and corner (sign-off goal) | met |
-| Workload power (release 1.3) | at most 100.7 mW | 102.79 mW | 73.53 mW (sign-off goal) | met |
-| Register clock insertion (release 1.3) | mean of `clk` in func at SS at most 350 ps | 498.5 ps | 310.8 ps (187.5 ps at FF) (clock report) | met |
-| Hold cells of the flow (release 1.3) | at most 1,880 | 5,828 | 1,114 (tree 1,100, global routes 12, ECO 2) (target check) | met |
-| Standard-cell area (release 1.3) | at least 3% below release 1.2 | 7,982.8 um2 | 7,566.95 um2, 5.21% below (target check) | met |
+| Clock at SS, 0.63 V, 100 C | 1.000 ns (release 1.4) in every functional mode, the bench and the power check | 1.111 ns | 1.000 ns (sign-off goal on `period_ns`) | met |
+| Setup at SS, every mode | at least +20 ps | +40.9 ps at 1.111 ns; -79.5 ps at 1.000 ns | +52.7 ps (sign-off goal) | met |
+| Hold, SS and FF, every mode | at least +6 ps beyond the 8 ps uncertainty | +9.5 ps | +9.1 ps (sign-off goal) | met |
+| Energy a cycle in the four-issue window | at most 5% above release 1.3's 120.8 pJ, so at most 126.8 mW at 1 GHz | 108.64 mW at 1.112 ns, 120.8 pJ | 119.15 mW, 119.2 pJ (sign-off goal on `power_mw`) | met |
+| Functional static IR | 3% at 1.25 times the four-issue power (2.4% at it), every macro read and written each cycle | 2.053% VDD, 1.714% VSS in the window | 2.20% VDD, 1.86% VSS at 119.15 mW (estimate: typical-only macro view) | met |
+| Shift static IR | 3%, at most 30% of scan flops switching | 0.145% | 0.185% VDD, 0.150% VSS at 5.92 mW, 13.78% switching (check-shift-ir) | met |
+| SLVT share | at most 28% of cells | 4.49% | 15.66% of the final netlist (check-slvt) | met |
+| Standard-cell area | at most 8% above release 1.3's | 7,566.95 um2 | 7,704.76 um2, +1.82% (target check) | met |
+| Hold cells of the flow | at most 1,880 | 1,114 | 995 (tree 977, global routes 10, ECO 8) (target check) | met |
+| Register clock insertion | mean of `clk` in func at SS at most 350 ps | 310.8 ps | 313.8 ps (192.4 ps at FF) (clock report) | met |
+| Scan group skew in shift | each group within 30 ps | 17.1 ps | 10.6 ps at most (SS), 7.1 ps (FF) | met |
+| Register-port clock | within 20 ps of group 0's mean in shift and of the core mean in func | 4.3 / 8.8 ps (SS) | 2.9 / 1.8 ps (SS), 2.3 / 10.7 ps (FF) | met |
+| Macro clock lead | 35 to 65 ps at SS, 15 to 65 ps at FF, on the routed tree; macro input hold at FF at least 6 ps | 43.3 to 64.5 ps, 23.9 to 35.9 ps | 41.8 to 48.8 ps (SS), 25.3 to 30.0 ps (FF), input hold met (clock report) | met |
 | Port budgets and port skew | 445, 555, 500 ps and 5 ns, from the mean clock arrival | met | constraints checked by the sign-off sdc check; port registers within the limit (sign-off clocks) | met |
-| Register-port clock | in shift within 20 ps of group 0's mean, in func within 20 ps of the core mean | 2.1 and 3.4 ps | 4.3 ps (SS) and 3.3 ps (FF) in shift; 8.8 ps (SS) and 12.3 ps (FF) in func | met |
-| Scan group skew in shift | each group within 30 ps | 14.5 ps | 17.1 ps at most (SS), 15.9 ps (FF) | met |
-| Macro clock lead (replaced in release 1.3) | 35 to 65 ps at SS, 15 to 65 ps at FF, macro input hold at FF at least 6 ps | 42.8 and 44.4 ps | 43.3 to 64.5 ps (SS), 23.9 to 35.9 ps (FF) (clock report) | met |
-| Pins and their order | as release 1.2 | \- | every pin in order on its edge, layer and place (pin list check) | met |
-| Cells | about 48,000 | 47,761 | 47,477 after synthesis; 57,628 in the final netlist without taps and fill, of them 1,092 spare cells | met |
-| Spare cells | islands within about 20 um of every register, 1 to 2% of the cells | 1.65% | 1.86% in 78 islands, every register within 18.71 um (target check) | met |
-| SLVT share | at most 28% of cells | 3.73% | 4.49% of the final netlist (check-slvt) | met |
-| Functional static IR | 3% at 1.25 times the workload power (2.4% at it) | 1.99 / 1.67% | 1.357% VDD, 1.130% VSS at 73.53 mW (estimate: typical-only macro view) | met |
-| Shift static IR | 3%, at most 30% of scan flops switching | 0.211% | 0.145% VDD, 0.116% VSS at 5.63 mW, 13.78% switching (check-shift-ir) | met |
+| Throughput on independent work | 4.0 issues a cycle | 4.000 | 4.000 (`test=workload`, locked bench) | met |
+| Latency with ready sources | 6 cycles, 7 for a same-bank pair | asserted | asserted on every such micro-op in the locked bench | met |
+| Pins and their order | as release 1.3 | \- | every pin in order on its edge, layer and place (pin list check) | met |
+| Spare cells | islands within 20 um of every register, 1 to 2% of the cells | 1.86%, 18.71 um | 1.65% in 71 islands, every register within 18.54 um (target check) | met |
+| Outline | 1.6 to 1 at 48% starting utilization | met | die 176.256 x 111.240 um, the same | met |
 | Scan | 16 chains in 4 groups, staggered shift | met | every chain shifts, each group on its own edge, also with the routed delays (check-scan, check-scan-timed) | met |
 | Memory BIST on the final netlist | passes | met | signature 6F0B529B15D0A6ED, no fail, also with the routed delays (check-bist-netlist, check-bist-timed) | met |
 | Four-state reset | no control output unknown after reset | 0 failures | 0 failures of 3,880 checks (check-xreset) | met |
-| Outline | 1.6 to 1 at 48% starting utilization | met | die 176.256 x 111.240 um, the same | met |
 | DRC, LVS, routing | clean | 0 | 0 violations, LVS and routing clean | met |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 27 and 19 | 100% and 100%; 27 of 30 and 20 of 20 | met |
-| Release number | `CONFIG` [23:16] reads 0x13 | 0x12 | 0x0013041E read in the bench | met |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100%; 27 and 20 | 100% and 100%; 27 of 30 and 20 of 20 | met |
+| Release number | `CONFIG` [23:16] reads 0x14 | 0x13 | 0x0014041E read in the bench | met |
 
 The macro views are typical only, so every figure that rests on them
 (paths through the macros, macro power and the IR drop) is an estimate.
@@ -91,9 +90,12 @@ The macro views are typical only, so every figure that rests on them
   the chip must place every instance on those sites, or rerun the IR check
   with its own sites.
 - The IR check counts each macro at the macro view's internal power plus
-  the 1.8 mW per macro that the limits file adds. The limits file also plans
-  96,000 cells where the specification says about 48,000; the design's
-  47,466 is within 1.5 times either.
+  the 1.8 mW per macro that the limits file adds as a fixed figure. The
+  requirements give 1.8 mW at full rate, which at 1 GHz would be 2.0 mW;
+  scaled so, release 1.4 would draw 121.55 mW with 2.25% on VDD, an
+  estimate of the run record that the sign-off does not judge. The limits
+  file also plans 96,000 cells where the specification says about 48,000;
+  the design's 48,444 is within 1.5 times either.
 - Capture power is not measured, and the timing models were read back only
   by the timer that wrote them.
 - The change of `test_mode` with the clocks stopped is covered by the
@@ -105,9 +107,14 @@ The macro views are typical only, so every figure that rests on them
   A test program that shifts other values into that stage must apply the
   core reset before it relies on the outputs.
 - The register-port balance and the macro clock lead are made on placement
-  wires with a routed rise taken from earlier layouts; the clock report
-  stops the flow when a layout misses a clock target. The lead's highest
-  pin at SS came out at 64.5 ps, 0.5 ps under the window's top.
+  wires with each side's routed rise measured on release 1.4's layouts,
+  which moved by up to 8 ps between layouts; the clock report judges the
+  routed tree and stops the flow when a layout misses a clock target. In
+  run 27 the lead's lowest pin at SS is 41.8 ps, 6.8 ps above the window's
+  bottom.
+- The sign-off's power before release 1.4 counted the whole workload run;
+  release 1.3's figure of 73.53 mW is not the four-issue case, and its
+  power target does not hold in the window (108.64 mW).
 - Mutants 2, 3 and 16 of the 30 over all modules survive the testbench and
   are argued, from the RTL, to be uncatchable
   ([record](runs/14_mutants.rst)).
@@ -131,14 +138,16 @@ build.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants through the sign-off command; synthesis; the flow through placement with its hard checks, floorplan IR and the floorplan and scan target check; equivalence of the placed netlist with the RTL; the early sign-off run on the placed layout |
-| `make signoff` | The Python packages, every stage from the sources to GDS and views, the whole sign-off run, the project's own checks and the IR reports |
+| `make signoff` | The Python packages, every stage from the sources to GDS and views, the whole sign-off run, the project's own checks, the IR reports and the macro activity of the power window |
+| `make macro-activity`, `make macro-activity-fault` | Every macro's read and write enables and clock in every cycle of the sign-off run's power window; the fault run must fail on a read enable at half duty |
+| `make path-classes` | The worst setup path of each path class and the worst hold of each mode, at SS and FF, on the routed layout |
 | `make eco ECO_NAME=NAME` | A metal-only ECO on the spare cells of `build/flow/6_final.odb` from `eco/koshi_iex_NAME.edit` (and, for a change of function, `eco/koshi_iex_NAME.patch`): the spare edit, the equivalence proof, the traced chains, views, clock report, target check, own checks and IR reports of the patched layout, in `build/NAME` |
 | `make eco-faults` | Each stop of the ECO stage on its bad input (a spare that the layout lacks, missing violation report, unrouted touched net, moved cell, an edit list that changes the function), on the main line's layout with trial edit lists from `make eco-trial-edits`, passing only if each fails |
 | `make bench` | The twelve testbench runs on the RTL |
 | `make synth` | Synthesis to `build/synth/koshi_iex.v` |
 | `make layout-place`, `make layout` | The flow through placement; through routing, the ECO rounds and their hold report, GDS, the hand-off views in `build/views` and the clock report |
 | `make views` | The hand-off views from the final database: GDS, netlist, LEF abstract, Liberty and SPEF of each corner, SDC of each mode, scan definition, with the abstract check and the comparison of each model with flat timing |
-| `make ir-reports` | The IR reports of both modes in `build/views/ir`: the functional one from the sign-off run's IR check with a drop map of each net, the shift one from the shift IR check; part of `make signoff` |
+| `make ir-reports` | The IR reports of both modes in `build/views/ir`, each with a drop map of each net: the functional one from the sign-off run's IR check, the shift one from the shift IR check; part of `make signoff` |
 | `make check-own` | Scan shift and BIST on the final netlist without delays and with the routed delays, four-state reset, shift IR and SLVT share |
 | `make python-deps`, `make python-deps-fault` | The Python packages of the scripts, installed where missing; the fault run must fail on a package that cannot be installed |
 | `make check-targets-final` | The spare islands and the chains on the routed layout; part of `make layout` |
