@@ -1273,7 +1273,7 @@ the macro reads and 29.7 ps on the macro writes. The ports, the
 cross-cluster bus and the test modes keep their margins; the result ports,
 at +27.5 ps, are the tightest of them. The fixes are, in order:
 
-* Synthesis at 1,000 ps. Synthesis maps the critical cones of the four
+* Synthesis at 1,000 ps. Synthesis maps the critical cones of the five
   failing classes to LVT and SLVT cells and larger drives. The trial
   synthesis met 1,000 ps by its estimate of the layout with 4 ps to spare,
   at 48,456 cells against 47,489 (+2.0%), cell area 9,184 against 9,101 um2

@@ -9,7 +9,7 @@ earlier release is rebuilt from its commit and not from the main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.4      (run record)      Release 1.4's layout, 1 GHz                     "Release 1.4 speed
+1.4      a51b5ff           Release 1.4's layout, 1 GHz                     "Release 1.4 speed
                                                                            grade", "Release
                                                                            1.4"
 1.3      ab925ca           Release 1.3's layout, 900 MHz                   "Release 1.3"
@@ -40,8 +40,7 @@ commit lists.
 Release 1.4
 ===========
 
-Release 1.4 is the 1 GHz speed grade, at the commit that the run record
-"Release 1.4" names: ``clk`` runs at
+Release 1.4 is commit a51b5ff, the 1 GHz speed grade: ``clk`` runs at
 1,000 ps at SS (0.63 V, 100 C) on a new layout of release 1.3's function.
 Release 1.3 stays the 900 MHz part and rebuilds from its own commit ab925ca.
 The run record "Release 1.4 speed grade" gives every layout on the way, and
@@ -111,8 +110,11 @@ What is signed off
 The whole sign-off run of run 27 in the work tree ended in SIGNOFF PASS
 with every goal met (period 1.000 ns, setup +52.7 ps, hold +9.1 ps, power
 119.15 mW against at most 126.8 mW), and the project's own checks passed
-7 of 7. The clean build and the release run are in the run record
-"Release 1.4".
+7 of 7. From a clean checkout of the release commit a51b5ff, ``make
+signoff`` ended with exit status 0 and SIGNOFF PASS (29 checks, the record
+among them), own checks 7 of 7, the IR reports of both modes and the macro
+activity check, and rebuilt run 27's final DEF; the release run on that
+build ended in SIGNOFF PASS. The run record "Release 1.4" gives both.
 
 What stays open
 ---------------

@@ -57,3 +57,44 @@ The project's own checks on the same layout (``make check-own``) passed 7
 of 7, ``make macro-activity`` found every macro read, written and clocked
 in every cycle of the power window, ``make ir-reports`` wrote the IR
 reports of both modes, and ``make eco-faults`` passed.
+
+Clean build of the release commit
+---------------------------------
+
+Release 1.4 is commit a51b5ff. In a fresh clone of it, with ``build/``
+linked to an empty folder under ``/var/cache``, ``make signoff`` ran from
+20:25 to 21:21 UTC and ended with exit status 0. Its final DEF is byte for
+byte run 27's. The sign-off run in it read::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the steps after it::
+
+    own checks: 7 passed, 0 failed
+    ir reports: build/views/ir/ir_func.rpt written
+    ir reports: build/views/ir/ir_shift.rpt written
+    macro activity: passed, every macro read, written and clocked in every cycle of the window
+
+Release run
+-----------
+
+``signoff run signoff/koshi_iex.toml --release -j 6 --out
+build/signoff/release`` on that build, 20:32 to 21:21 UTC, beside the clean
+build's own sign-off run, ended with exit status 0::
+
+    PASS  power        4 of 4 items passed, 1337 s
+    PASS  ir           2 of 2 items passed, 1558 s
+    PASS  gatesim      24 of 24 items passed, 1636 s
+    PASS  clocks       30 of 30 items passed, 2917 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI
+--
+
+``.ci/run`` in a fresh clone of a51b5ff with an empty ``HOME`` and
+``CI=true`` passed 5 checks (ci-bench, synth, layout-place, equiv, early)
+and failed none.

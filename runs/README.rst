@@ -295,7 +295,7 @@ estimates.
      - \-
      - 0
      - 7,704.76 (standard cells without spares, taps and fill); 119.15 mW in the window
-     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__
+     - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__, `Release 1.4 <21_release_1_4.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
 ``flow/picture.tcl``) from the final database of run 27 and reduced to 640

@@ -17,9 +17,8 @@ stand in four columns, each with an M7 band beside it that the top level
 keeps for its buses, the queue fills the middle third and a cluster lies on
 each side.
 
-**Status: release 1.4, the 1 GHz speed grade, SIGNOFF PASS in the work tree
-(run 27); the run record [Release 1.4](runs/21_release_1_4.rst) gives the
-verdicts of the clean build of the release commit and of the release run**
+**Status: release 1.4, the 1 GHz speed grade, signed off: commit a51b5ff,
+SIGNOFF PASS from a clean build and from the release run**
 ([doc/release.rst](doc/release.rst)).
 Release 1.4 lays release 1.3's function out anew with `clk` at 1,000 ps at
 SS, `CONFIG` reading release 0x14. Synthesis at 1,000 ps, placement at a
@@ -30,7 +29,13 @@ macro is read and written each cycle. The whole sign-off run of run 27
 ended in SIGNOFF PASS with every goal met (period 1.000 ns, setup +52.7 ps,
 hold +9.1 ps, 119.15 mW in the window against at most 126.8 mW); the
 project's own checks (7 of 7), the clock report's targets (9 of 9 at each
-corner) and the target check (87 of 87) are met.
+corner) and the target check (87 of 87) are met. `make signoff` from a
+clean checkout of the release commit a51b5ff rebuilt the same final DEF and
+ended with exit status 0 and SIGNOFF PASS (29 checks, the record among
+them), own checks 7 of 7, the IR reports of both modes and the macro
+activity check, and `signoff run signoff/koshi_iex.toml --release` on that
+build ended in SIGNOFF PASS; the run record
+[Release 1.4](runs/21_release_1_4.rst) gives both.
 
 Release 1.3 (commit ab925ca) is the 900 MHz part and rebuilds from its own
 commit; measured again in the four-issue window it draws 108.64 mW, so its
