@@ -2,13 +2,16 @@
 
 kind = "block"
 kit = "asap7"
+# A ceiling on cells, not a target: twice the specification's estimate of
+# about 48,000, since synthesis settings alone move the count by half
 cells = 96000
 
-# Core clock, 900 MHz at SS
+# Core clock, 1 GHz at SS: the speed grade of release 1.4 and later
+# (releases up to 1.3 are the 900 MHz part)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.008, 0.033]
 
 # Register port clock
@@ -97,9 +100,10 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Each macro at full rate
+# Each macro at full rate: 1.8 mW at a read and a write every cycle of the
+# 900 MHz clock, so 2.0 mW at 1 GHz
 [power]
-macro_mw.fakeregfile_64x64 = 1.8
+macro_mw.fakeregfile_64x64 = 2.0
 
 # Four issues per cycle on independent work
 [[goal]]
