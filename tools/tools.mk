@@ -38,8 +38,8 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl $(wildcard design.js
 	@cat $(SYNTH_DIR)/counts.rpt
 
 # equivalence of a netlist with the RTL
-EQ_NETLIST ?= $(firstword $(wildcard build/flow/3_place.v) $(SYNTH_NETLIST))
-EQ_DIR ?= build/eq
+EQ_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/3_place.v) $(SYNTH_NETLIST))
+EQ_DIR ?= $(OUTLINE_BUILD)/eq
 # files of the equivalence step, for the stamps of the stages that run it
 EQUIV_FILES := $(wildcard tools/eqcheck/*) tools/tools.mk
 # lines CELL NAME that name an ECO's spare flops after their registers
