@@ -3,11 +3,32 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 SIGNOFF ?= signoff
+
+# The outline that a make call builds: a, the main layout, in build/, or b in
+# build/b/. Synthesis is shared; each outline has its own layout, views,
+# checks and sign-off configuration.
+OUTLINE ?= a
+ifeq ($(OUTLINE),a)
+OUTLINE_BUILD := build
 SIGNOFF_CONFIG := signoff/koshi_iex.toml
+else ifeq ($(OUTLINE),b)
+OUTLINE_BUILD := build/b
+SIGNOFF_CONFIG := signoff/koshi_iex_b.toml
+else
+$(error OUTLINE is a or b, not $(OUTLINE))
+endif
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+# the cell name of the outline's hand-off views
+HANDOFF_CELL := $(if $(filter b,$(OUTLINE)),koshi_iex_b,koshi_iex)
+FLOW_BUILD := $(OUTLINE_BUILD)/flow
+VIEWS_DIR := $(OUTLINE_BUILD)/views
+CHECKS_DIR := $(OUTLINE_BUILD)/checks
+export OUTLINE
 
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include flow/metal_eco.mk
 
 .PHONY: all bench mutants early ci ci-bench
@@ -26,20 +47,24 @@ ci-bench:
 
 # constraints and taps on the placed layout, every mode and corner
 early: $(FLOW_BUILD)/3_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early$(if $(filter b,$(OUTLINE)),_b)
 
-# the checks that run on every landing
+# the checks that run on every landing, outline B through its placement
 ci:
-	scripts/run_checks.sh ci-bench synth layout-place equiv early
+	scripts/run_checks.sh ci-bench synth layout-place equiv early layout-place-b
+
+.PHONY: layout-place-b
+layout-place-b:
+	$(MAKE) --no-print-directory OUTLINE=b layout-place
 
 .PHONY: layout slack signoff signoff-run ir-reports python-deps python-deps-fault
 
 # the whole layout, GDS and hand-off views
-layout: finish final-picture ir-floorplan views check-lef-pins clock-report check-targets-final
+layout: finish final-picture ir-floorplan views check-lef-pins check-pin-order clock-report check-targets-final $(if $(filter b,$(OUTLINE)),handoff)
 
 # setup, hold and electrical checks on the routed layout
 slack: $(FLOW_BUILD)/6_final.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack$(if $(filter b,$(OUTLINE)),_b) -j 8
 
 # The Python packages, every stage from the sources, then the whole sign-off
 # run, the own checks, the IR reports and the macro activity of the power
@@ -58,7 +83,7 @@ signoff-run:
 
 # the functional report from the sign-off run's IR check, the shift report
 # from the project's shift IR check
-SIGNOFF_OUT ?= build/signoff/koshi_iex
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 ir-reports:
 	$(PYTHON) scripts/ir_reports.py --signoff $(SIGNOFF_OUT) --shift $(CHECK_RUN_DIR)/shift_ir \
 	  --scan-log $(CHECK_RUN_DIR)/scan/sim.log --out $(VIEWS_DIR)/ir

@@ -12,9 +12,13 @@ import check_settings  # noqa: E402
 import hold_cells  # noqa: E402
 
 
-def read_settings(folder):
+def read_settings(folder, outline=None):
+    """Settings of the flow's folder, then the outline's own file over them"""
     settings = {}
-    for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
+    paths = sorted(glob.glob(os.path.join(folder, "*.tcl")))
+    if outline:
+        paths.append(outline)
+    for path in paths:
         for line in open(path):
             match = re.match(r"\s*set\s+(\w+)\s+(\{[^{}]*\}|[^\s{}\[\]]+)\s*$", line)
             if match:
@@ -167,13 +171,14 @@ def main():
     parser.add_argument("--floorplan-report", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--spares", required=True, help="spare cell list of the placement")
+    parser.add_argument("--outline", help="the outline's own settings file, read over the folder's")
     parser.add_argument("--final", action="store_true",
                         help="the routed layout, whose fill cells leave the placed utilization unmeasured")
     parser.add_argument("--stages", help="folder of the stage layouts that the hold-fix cells are traced through "
                         "(default: that of --def)")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, args.outline)
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     lefs = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs.append(os.path.join(platform, "lef", settings["MACRO_MASTER"] + ".lef"))
@@ -192,7 +197,7 @@ def main():
     core_x2 = die_x2 - core_x1
     core_y2 = max(y for _, y in design["rows"]) + row_height
     aspect = float(settings["CORE_ASPECT"])
-    check.expect(abs(die_w / die_h - aspect) < 0.02, f"outline {die_w / dbu:.2f} x {die_h / dbu:.2f} um, ratio {die_w / die_h:.3f} against {aspect}")
+    check.expect(abs(die_w / die_h / aspect - 1) <= 0.01, f"outline {die_w / dbu:.3f} x {die_h / dbu:.3f} um, ratio {die_w / die_h:.4f} within 1% of {aspect}")
     report = dict(line.split()[:2] for line in open(args.floorplan_report) if line.strip())
     target = 100 * float(settings["CORE_UTILIZATION"])
     start = float(report["utilization_pct"])
@@ -296,7 +301,11 @@ def main():
     total = sum(x2 - x1 for _, x1, _, x2, _ in bands)
     full = all(y1 <= die_y1 and y2 >= die_y2 for _, _, y1, _, y2 in bands)
     check.expect(bands and widest <= float(settings["M7_BAND_MAX_WIDTH"]) * dbu and full, f"{len(bands)} M7 bands over the full height, widest {widest / dbu:.2f} um")
-    check.expect(abs(total / die_w - 1 / 3) < 0.01, f"M7 bands cover {100 * total / die_w:.1f}% of the width")
+    # each band loses a track at either edge to the spacing from the block's wires
+    pitch = round(0.064 * dbu)
+    free = sum((x2 - x1) // pitch - 2 for _, x1, _, x2, _ in bands)
+    wanted = int(settings["M7_BAND_BUS_TRACKS"])
+    check.expect(free >= wanted, f"M7 bands hold {free} bus tracks against {wanted}, {100 * total / die_w:.1f}% of the width")
 
     # scan chains as listed and as wired
     chains = []

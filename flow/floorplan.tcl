@@ -101,7 +101,7 @@ foreach inst $macros {
 # Reserve the M7 bands for the load-store buses beside the macro columns,
 # so that M7 power straps can come down onto the macros. An outer column
 # has one band on its inner side, an inner column one on each side, and
-# the six bands share a third of the M7 tracks equally. A band loses a
+# the six bands share the buses' M7 tracks equally. A band loses a
 # track at each edge to the spacing from the block's own wires, so each
 # band is two tracks wider than its share.
 set columns {}
@@ -114,7 +114,7 @@ if {[llength $columns] != 4} {
   error "expected 4 macro columns, found [llength $columns]"
 }
 set m7_pitch [[[ord::get_db_tech] findLayer M7] getPitch]
-set band_tracks [expr {int(ceil(ceil($die_w * $M7_BAND_SHARE / $m7_pitch) / 6.0)) + 2}]
+set band_tracks [expr {int(ceil($M7_BAND_BUS_TRACKS / 6.0)) + 2}]
 set band_w [expr {$band_tracks * $m7_pitch}]
 set band_gap [um $M7_BAND_GAP]
 set bands {}
@@ -258,7 +258,9 @@ proc ports_matching {pattern} {
 # Place the west edge's pins where the chip has them. The register port sits
 # below the macro column and the test pins above it, as release 1.2's pin
 # placer left them; the pin list holds those places, so that a new netlist
-# keeps every pin where it was.
+# keeps every pin where it was. A taller outline moves the pins that lay in
+# the upper half of outline A's die up by the difference in height, so that
+# they keep their order and spacing and stay above the macro column.
 set west_pins {}
 set pin_list [open $WEST_PIN_LIST]
 while {[gets $pin_list line] >= 0} {
@@ -271,6 +273,10 @@ while {[gets $pin_list line] >= 0} {
       odb::dbBPin_destroy $bpin
     }
     set bpin [odb::dbBPin_create $bterm]
+    if {($y1 + $y2) / 2 > [dbu_to_um $die_h] / 2 - $WEST_PIN_UPPER_SHIFT / 2} {
+      set y1 [expr {$y1 + $WEST_PIN_UPPER_SHIFT}]
+      set y2 [expr {$y2 + $WEST_PIN_UPPER_SHIFT}]
+    }
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [um $x1] [um $y1] [um $x2] [um $y2]
     $bpin setPlacementStatus "FIRM"
     lappend west_pins $name

@@ -9,16 +9,18 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 VIEWS_DIR ?= build/views
 SPARE_SETTINGS ?=
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR SPARE_SETTINGS
+OUTLINE ?= a
+OUTLINE_SETTINGS ?=
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC PLATFORM_DIR VIEW_CORNER VIEWS_DIR SPARE_SETTINGS OUTLINE OUTLINE_SETTINGS
 
-FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/macros.tcl flow/settings/common.tcl flow/outlines/$(OUTLINE).tcl $(OUTLINE_SETTINGS)
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/clock_mux.tcl flow/clocks.tcl flow/scan_swap.tcl \
   flow/settings/floorplan.tcl signoff/koshi_iex_pins.txt
 PDN_INPUTS := $(FLOW_BUILD)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/settings/pdn.tcl
 IR_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_COMMON) flow/ir_floorplan.tcl flow/settings/ir.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/2_pdn.odb $(FLOW_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_ends.tcl flow/spares.tcl \
   flow/settings/place.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl $(SPARE_SETTINGS)
-PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl
+PICTURE_INPUTS := $(FLOW_BUILD)/3_place.def flow/picture.tcl flow/settings/common.tcl flow/outlines/$(OUTLINE).tcl
 CTS_INPUTS := $(FLOW_BUILD)/3_place.odb $(FLOW_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl flow/settings/cts.tcl
 ROUTE_INPUTS := $(FLOW_BUILD)/4_cts.odb $(FLOW_SDC) $(FLOW_COMMON) flow/route.tcl flow/settings/route.tcl $(ROUTE_REPAIR_HOOK)
 ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc $(FLOW_COMMON) flow/eco.tcl flow/settings/route.tcl flow/settings/eco.tcl \
@@ -26,13 +28,13 @@ ECO_INPUTS := $(FLOW_BUILD)/5_route.odb $(FLOW_SDC) constraints/shift.sdc constr
 ECO_REPORT_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/5_eco_flow.odb $(wildcard constraints/*.sdc) $(FLOW_COMMON) \
   flow/eco_report.tcl flow/settings/route.tcl flow/settings/eco.tcl
 FINISH_INPUTS := $(FLOW_BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl
-ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl
+ROUTED_PICTURE_INPUTS := $(FLOW_BUILD)/6_final.def flow/picture.tcl flow/settings/common.tcl flow/outlines/$(OUTLINE).tcl
 VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/scan_chains.txt \
   $(FLOW_COMMON) flow/views.tcl flow/abstract.tcl flow/settings/views.tcl $(wildcard constraints/*.sdc)
 CLOCK_REPORT_INPUTS := $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/scan_chains.txt constraints/func.sdc constraints/shift.sdc \
   $(FLOW_COMMON) flow/clock_report.tcl flow/clocks.tcl flow/settings/clock_report.tcl flow/settings/cts.tcl flow/settings/views.tcl
 CHECK_INPUTS := $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/spare_cells.txt flow/check_targets.py \
-  scripts/check_settings.py scripts/hold_cells.py $(wildcard flow/settings/*.tcl)
+  scripts/check_settings.py scripts/hold_cells.py $(wildcard flow/settings/*.tcl) flow/outlines/$(OUTLINE).tcl
 # stage layouts that the hold cells of the routed layout are traced through
 CHECK_STAGES ?= $(FLOW_BUILD)
 
@@ -266,12 +268,12 @@ $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/stamps/picture.sha
 # one that an ECO starts from.
 check-targets-final: $(FLOW_BUILD)/6_final.def $(CHECK_INPUTS)
 	$(PYTHON) flow/check_targets.py --final --def $(FLOW_BUILD)/6_final.def --chains $(FLOW_BUILD)/scan_chains.txt \
-	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --outline flow/outlines/$(OUTLINE).tcl --spares $(FLOW_BUILD)/spare_cells.txt \
 	  --stages $(CHECK_STAGES) > $(FLOW_BUILD)/reports/targets_final.rpt || { grep -v "^ok" $(FLOW_BUILD)/reports/targets_final.rpt; exit 1; }
 	@grep -E "spare|island|passed" $(FLOW_BUILD)/reports/targets_final.rpt
 
 check-targets: $(CHECK_INPUTS)
 	$(PYTHON) flow/check_targets.py --def $(FLOW_BUILD)/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
-	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --outline flow/outlines/$(OUTLINE).tcl --spares $(FLOW_BUILD)/spare_cells.txt
 
 flow-force:

@@ -60,7 +60,7 @@ if {[info exists ::env(IR_POWER)]} {
       set power [dict get $given $name]
     }
     if {[[$inst getMaster] isBlock]} {
-      set power [expr {$power + $MACRO_POWER - $MACRO_LIBERTY_POWER}]
+      set power [expr {$power + $MACRO_ADDED_POWER}]
     }
     set_pdnsim_inst_power -inst [$inst getName] -power $power
     set total_power [expr {$total_power + $power}]
@@ -248,4 +248,4 @@ foreach net_name [list $POWER_NET $GROUND_NET] {
 }
 puts $report [format "ir_drop_pct %.2f limit %.2f %s" $worst $IR_LIMIT_PCT [expr {$worst <= $IR_LIMIT_PCT ? "met" : "MISSED"}]]
 close $report
-puts "IR drop [format %.2f $worst]% at the workload power, limit $IR_LIMIT_PCT%"
+puts "IR drop [format %.2f $worst]% at [format %.1f [expr {1e3 * $total_power}]] mW, limit $IR_LIMIT_PCT%"

@@ -8,11 +8,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # inputs, the final layout
 CHECKS_DIR ?= build/checks
 CHECK_RUN ?= main
-CHECK_NETLIST ?= build/flow/6_final.v
-CHECK_DEF ?= build/flow/6_final.def
+CHECK_NETLIST ?= $(FLOW_BUILD)/6_final.v
+CHECK_DEF ?= $(FLOW_BUILD)/6_final.def
 CHECK_PARASITICS ?= $(VIEWS_DIR)
-CHECK_CHAINS ?= build/flow/scan_chains.txt
-CHECK_BUMPS ?= build/flow/reports/bump_sources.toml
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+CHECK_BUMPS ?= $(FLOW_BUILD)/reports/bump_sources.toml
 CHECK_SYNTH_NETLIST ?= build/synth/koshi_iex.v
 # folder of the bench, model and package sources with a trailing slash, a patched copy for an ECO
 CHECK_SOURCES ?=
@@ -270,7 +270,7 @@ check-targets-fault: $(FLOW_BUILD)/3_place.def
 	@mkdir -p $(CHECK_FAULTS)/targets
 	@python3 tests/cases/targets_pin_north.py $(FLOW_BUILD)/3_place.def $(CHECK_FAULTS)/targets/3_place.def
 	@if $(PYTHON) flow/check_targets.py --def $(CHECK_FAULTS)/targets/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
-	    --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
+	    --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --outline flow/outlines/$(OUTLINE).tcl --spares $(FLOW_BUILD)/spare_cells.txt \
 	    > $(CHECK_FAULTS)/targets/check.log 2>&1; then \
 	  echo "targets fault: the check passed a layout with reg_ack on the north edge"; exit 1; \
 	elif grep -q "reg_ack" $(CHECK_FAULTS)/targets/check.log; then \
@@ -287,7 +287,7 @@ check-targets-spares-fault: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/spare_cells.
 	@$(PYTHON) tests/cases/spares_islands_dropped.py $(FLOW_BUILD)/spare_cells.txt $(CHECK_FAULTS)/targets_spares/spare_cells.txt
 	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/targets_spares/check.log 'FAIL  every one of .* registers within' -- \
 	  $(PYTHON) flow/check_targets.py --def $(FLOW_BUILD)/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
-	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(CHECK_FAULTS)/targets_spares/spare_cells.txt
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --outline flow/outlines/$(OUTLINE).tcl --spares $(CHECK_FAULTS)/targets_spares/spare_cells.txt
 	@grep -E '^FAIL' $(CHECK_FAULTS)/targets_spares/check.log
 
 # The spare cell stage on settings that set the islands too far apart, placed
@@ -304,7 +304,7 @@ check-spares-fault: $(FLOW_BUILD)/2_pdn.odb
 # Workload power split of a sign-off run, and the abstract's pins against the
 # committed list
 POWER_SPLIT_RUN ?= $(SIGNOFF_OUT)
-LEF_PINS_LIST := signoff/koshi_iex_pins.txt
+LEF_PINS_LIST := $(if $(filter b,$(OUTLINE)),signoff/koshi_iex_b_pins.txt,signoff/koshi_iex_pins.txt)
 
 .PHONY: power-split check-lef-pins
 power-split:
@@ -314,22 +314,32 @@ power-split:
 check-lef-pins:
 	@$(PYTHON) scripts/lef_pins.py --lef $(VIEWS_DIR)/koshi_iex.lef --check $(LEF_PINS_LIST)
 
+# every edge's pins in outline A's order
+PIN_ORDER_REFERENCE := signoff/koshi_iex_pins.txt
+.PHONY: check-pin-order pin-order-fault pin-list
+check-pin-order:
+	@$(PYTHON) scripts/pin_order.py --reference $(PIN_ORDER_REFERENCE) --list $(LEF_PINS_LIST)
+
+# write the outline's pin list from its abstract, to be committed once read
+pin-list:
+	@$(PYTHON) scripts/lef_pins.py --lef $(VIEWS_DIR)/koshi_iex.lef --out $(LEF_PINS_LIST)
+
 # The hold-fix census, the area target, the power split and the pin list,
 # each on its bad input, passing only if each fails. They read the built
 # layout and views as they stand and never rebuild them.
 .PHONY: census-faults census-hold-fault census-area-fault power-split-fault lef-pins-fault
 CENSUS_FAULTS := $(CHECK_FAULTS)/census
 CENSUS_TARGETS = $(PYTHON) flow/check_targets.py --final --chains $(FLOW_BUILD)/scan_chains.txt \
-  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --spares $(FLOW_BUILD)/spare_cells.txt \
+  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --outline flow/outlines/$(OUTLINE).tcl --spares $(FLOW_BUILD)/spare_cells.txt \
   --stages $(FLOW_BUILD)
 
 census-faults:
-	@failed=""; for target in census-hold-fault census-area-fault power-split-fault lef-pins-fault; do \
+	@failed=""; for target in census-hold-fault census-area-fault power-split-fault lef-pins-fault pin-order-fault; do \
 	  echo "=== $$target"; \
 	  $(CHECK_SUBMAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	[ -z "$$failed" ] || echo "checks that did not fail as expected:$$failed"; \
-	echo "census faults: $$(( 4 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	echo "census faults: $$(( 5 - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]
 
 census-hold-fault:
@@ -368,6 +378,13 @@ lef-pins-fault:
 	@$(PYTHON) tests/cases/lef_pins_swapped.py $(VIEWS_DIR)/koshi_iex.lef $(CENSUS_FAULTS)/koshi_iex.lef
 	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/lef_pins.log 'FAILED, [0-9]+ lines differ' -- \
 	  $(PYTHON) scripts/lef_pins.py --lef $(CENSUS_FAULTS)/koshi_iex.lef --check $(LEF_PINS_LIST)
+
+# two south pins swapped in a copy of the outline's list
+pin-order-fault:
+	@mkdir -p $(CENSUS_FAULTS)
+	@$(PYTHON) tests/cases/pin_order_swapped.py $(LEF_PINS_LIST) $(CENSUS_FAULTS)/pins_swapped.txt
+	@scripts/check_expect_failure.sh $(CENSUS_FAULTS)/pin_order.log 'FAILED, south edge differs' -- \
+	  $(PYTHON) scripts/pin_order.py --reference $(PIN_ORDER_REFERENCE) --list $(CENSUS_FAULTS)/pins_swapped.txt
 
 # macro enables and clocks over the sign-off run's power window
 .PHONY: macro-activity macro-activity-fault

@@ -52,3 +52,18 @@ set TAP_MASTER TAPCELL_ASAP7_75t_R
 # hold repair: delay cells only, in RVT for the most delay per cell
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set HOLD_BARRED_BUFFERS {BUF*_ASAP7_75t_*}
+
+# The outline's own settings, flow/outlines/OUTLINE.tcl, where OUTLINE is
+# a (the main layout) or b; OUTLINE_SETTINGS names another file for a trial.
+set OUTLINE a
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set OUTLINE $::env(OUTLINE)
+}
+set OUTLINE_FILE [file join [file dirname [file normalize [info script]]] .. outlines $OUTLINE.tcl]
+if {[info exists ::env(OUTLINE_SETTINGS)] && $::env(OUTLINE_SETTINGS) ne ""} {
+  set OUTLINE_FILE $::env(OUTLINE_SETTINGS)
+}
+if {![file exists $OUTLINE_FILE]} {
+  error "no settings for outline $OUTLINE: $OUTLINE_FILE"
+}
+source $OUTLINE_FILE

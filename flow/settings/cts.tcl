@@ -85,18 +85,7 @@ set REGISTER_DELAY_STEP {slow 27 fast 16}
 # north-east side, whose pins then led by up to 67.7 ps. The tree aims this
 # much lower, so that a trim on that side is taken.
 set MACRO_CLOCK_ROUTE_RISE {slow 22 fast 19}
-# Each side's routed rise, the mean of the two layouts at 1,000 ps with the
-# BUFx4 delay (SS 26.2 and 31.0 ps on the north-west side, 22.2 and 16.4 on
-# the north-east, 15.0 and 11.6 on the south-east, 18.2 and 22.4 on the
-# south-west). The north-west side's pins led by up to 69.4 ps at SS on the
-# second, untrimmed, since a trim would have taken it under the aim on the
-# common rise.
-set MACRO_CLOCK_SIDE_RISE {
-  north_east {slow 19 fast 19}
-  north_west {slow 29 fast 28}
-  south_east {slow 13 fast 13}
-  south_west {slow 20 fast 18}
-}
+# Each side's routed rise is the outline's own: flow/outlines
 # A trim may not bring a side's expected routed lead nearer than this to the
 # window's bottom at either corner (ps). A side's rise has moved by up to
 # 8 ps from one layout to the next, so 4 ps either way of the rise set, and

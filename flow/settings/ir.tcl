@@ -1,16 +1,6 @@
 # Floorplan IR settings
 
-# bumps: VDD and VSS alternate on a square grid centred on the core
-set BUMP_PITCH 50.0
-set BUMP_PAD 16.0
-
-# bump grid offset from the core centre (um)
-set BUMP_OFFSET_X 25.0
-set BUMP_OFFSET_Y 0.0
-
-# Feed points on the M9 straps under each pad, as the sign-off's
-# [power] sources list them
-set BUMP_POINT_OFFSETS {-7 -5 -3 -1 1 3 5 7}
+# bump sites: flow/outlines
 
 # supply at the power corner
 set SUPPLY_VOLTAGE 0.7
@@ -23,17 +13,17 @@ set GRID_RESISTANCE {
   M5 0.463 V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
 }
 
-# Power at the workload, from the power report of the second whole sign-off
-# run: each macro draws its Liberty's 5.04 mW plus the 1.8 mW per macro
-# that the limits add, and the logic draws 20.6 mW over the core, spread
-# over the cells by their area.
-set MACRO_POWER 6.84e-3
-set LOGIC_POWER 20.6e-3
-set IR_LIMIT_PCT 2.4
+# The grid is sized at 1.25 times release 1.4's power in the four-issue
+# window, with 2.0 mW a macro added as the limits count it at 1 GHz, against
+# the 3% limit of that case. In the window (run 27) each macro's Liberty
+# power is 5.679 mW and the logic draws 29.40 mW, spread over the cells by
+# their area; so 12 x 9.599 + 36.75 = 151.9 mW.
+set MACRO_ADDED_POWER 2.0e-3
+set IR_POWER_SCALE 1.25
+set MACRO_POWER [expr {$IR_POWER_SCALE * (5.679e-3 + $MACRO_ADDED_POWER)}]
+set LOGIC_POWER [expr {$IR_POWER_SCALE * 29.40e-3}]
+set IR_LIMIT_PCT 3.0
 
 # drop maps: bin size (um) and the layers drawn
 set IR_MAP_BIN 2.0
 set IR_MAP_LAYERS {M4 M5 M6 M7 M8 M9}
-
-# the macro's own Liberty power at the workload, inside MACRO_POWER
-set MACRO_LIBERTY_POWER 5.04e-3
