@@ -75,3 +75,8 @@ set MACRO_CLOCK_SIDE_RISE {
   south_east {slow 13 fast 13}
   south_west {slow 20 fast 18}
 }
+
+# Standard-cell area at most 3% above outline A's final layout (run 27),
+# which is lower than release 1.4's bound of 8,172.3 um2
+set STD_CELL_AREA_REFERENCE 7704.76
+set STD_CELL_AREA_GROWTH 3
