@@ -10,7 +10,7 @@ koshi_iex,exceptions,28
 koshi_iex,hold_slack_ns,0.009108
 koshi_iex,max_delays_ns,3.5
 koshi_iex,period_ns,1
-koshi_iex,power_mw,119.151
+koshi_iex,power_mw,121.551
 koshi_iex,setup_slack_ns,0.052749
 koshi_iex,synth_cells,48444
 koshi_iex,timed_endpoints,36315
