@@ -15,3 +15,19 @@ koshi_iex,setup_slack_ns,0.052749
 koshi_iex,synth_cells,48444
 koshi_iex,timed_endpoints,36315
 koshi_iex,wire_length_um,716316
+koshi_iex_b,bench_issues_per_cycle,4
+koshi_iex_b,bench_steady_end_ns,3641
+koshi_iex_b,bench_steady_start_ns,1641
+koshi_iex_b,cell_area_um2,7791.46
+koshi_iex_b,core_area_um2,19041.2
+koshi_iex_b,die_area_um2,19591.8
+koshi_iex_b,excepted_endpoints,1090
+koshi_iex_b,exceptions,28
+koshi_iex_b,hold_slack_ns,0.010145
+koshi_iex_b,max_delays_ns,3.5
+koshi_iex_b,period_ns,1
+koshi_iex_b,power_mw,121.179
+koshi_iex_b,setup_slack_ns,0.029323
+koshi_iex_b,synth_cells,48444
+koshi_iex_b,timed_endpoints,36315
+koshi_iex_b,wire_length_um,710179
