@@ -60,10 +60,17 @@ endef
 
 .PHONY: floorplan pdn ir-floorplan place place-picture check-targets check-targets-final layout-place cts route route-eco finish final-picture views view-corner clock-report flow-force
 .PHONY: views-faults views-lef-fault views-model-fault
-.PHONY: eco-report-fault clock-report-fault flow-faults
+.PHONY: eco-report-fault clock-report-fault ir-floorplan-fault flow-faults
 
 # the flow's own target checks, each on a bad setting
-flow-faults: eco-report-fault clock-report-fault views-faults
+flow-faults: eco-report-fault clock-report-fault views-faults ir-floorplan-fault
+
+# The floorplan IR stage must stop on a drop over a limit of 2%, in a
+# folder of its own.
+ir-floorplan-fault: $(FLOW_BUILD)/3_place.def
+	@mkdir -p $(FLOW_BUILD)/reports/faults/ir
+	@scripts/check_expect_failure.sh $(FLOW_BUILD)/logs/ir_floorplan_fault.log 'over the limit of 2.0%' -- \
+	  env IR_LIMIT_PCT=2.0 IR_OUT=$(FLOW_BUILD)/reports/faults/ir $(OPENROAD) -no_splash -exit flow/ir_floorplan.tcl
 
 # The clock report must fail on each target that the layout misses: a group
 # skew of 5 ps, a mean insertion of 200 ps, a macro lead window of 60 to 65

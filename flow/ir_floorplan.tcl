@@ -249,3 +249,6 @@ foreach net_name [list $POWER_NET $GROUND_NET] {
 puts $report [format "ir_drop_pct %.2f limit %.2f %s" $worst $IR_LIMIT_PCT [expr {$worst <= $IR_LIMIT_PCT ? "met" : "MISSED"}]]
 close $report
 puts "IR drop [format %.2f $worst]% at [format %.1f [expr {1e3 * $total_power}]] mW, limit $IR_LIMIT_PCT%"
+if {$worst > $IR_LIMIT_PCT} {
+  error "floorplan IR: drop [format %.2f $worst]% over the limit of $IR_LIMIT_PCT%"
+}

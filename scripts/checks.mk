@@ -290,6 +290,20 @@ check-targets-spares-fault: $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/spare_cells.
 	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings --outline flow/outlines/$(OUTLINE).tcl --spares $(CHECK_FAULTS)/targets_spares/spare_cells.txt
 	@grep -E '^FAIL' $(CHECK_FAULTS)/targets_spares/check.log
 
+# The target check on outline settings that ask another aspect and more M7
+# bus tracks than the layout has
+.PHONY: check-targets-outline-fault
+check-targets-outline-fault: $(FLOW_BUILD)/3_place.def
+	@mkdir -p $(CHECK_FAULTS)/targets_outline
+	@$(PYTHON) tests/cases/outline_settings_changed.py flow/outlines/$(OUTLINE).tcl $(CHECK_FAULTS)/targets_outline/outline.tcl
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/targets_outline/check.log 'FAIL  outline .* within 1% of 1.3' -- \
+	  $(PYTHON) flow/check_targets.py --def $(FLOW_BUILD)/3_place.def --chains $(FLOW_BUILD)/scan_chains.txt \
+	  --floorplan-report $(FLOW_BUILD)/reports/floorplan.rpt --settings flow/settings \
+	  --outline $(CHECK_FAULTS)/targets_outline/outline.tcl --spares $(FLOW_BUILD)/spare_cells.txt
+	@grep -E '^FAIL' $(CHECK_FAULTS)/targets_outline/check.log
+	@grep -qE '^FAIL  M7 bands hold [0-9]+ bus tracks against 960' $(CHECK_FAULTS)/targets_outline/check.log \
+	  || { echo "fault: FAILED, the band check passed 960 bus tracks"; exit 1; }
+
 # The spare cell stage on settings that set the islands too far apart, placed
 # afresh from the power grid in a folder of its own
 .PHONY: check-spares-fault

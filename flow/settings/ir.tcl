@@ -23,6 +23,10 @@ set IR_POWER_SCALE 1.25
 set MACRO_POWER [expr {$IR_POWER_SCALE * (5.679e-3 + $MACRO_ADDED_POWER)}]
 set LOGIC_POWER [expr {$IR_POWER_SCALE * 29.40e-3}]
 set IR_LIMIT_PCT 3.0
+# a lower limit for the stage's fault run
+if {[info exists ::env(IR_LIMIT_PCT)]} {
+  set IR_LIMIT_PCT $::env(IR_LIMIT_PCT)
+}
 
 # drop maps: bin size (um) and the layers drawn
 set IR_MAP_BIN 2.0
