@@ -1,8 +1,8 @@
 # Metal-only ECO on the spare cells of the routed layout
 
 ECO_NAME ?= eco2
-ECO_BASE ?= build/flow
-ECO_DIR ?= build/$(ECO_NAME)
+ECO_BASE ?= $(FLOW_BUILD)
+ECO_DIR ?= $(OUTLINE_BUILD)/$(ECO_NAME)
 ECO_EDITS ?= eco/koshi_iex_$(ECO_NAME).edit
 ECO_CONFIG ?= signoff/koshi_iex_$(ECO_NAME).toml
 ECO_SRC := $(ECO_DIR)/src
@@ -167,8 +167,10 @@ eco-ir: eco-views
 # function, so that the single inverter fails it for its own change and not
 # for a netlist that never matched the RTL.
 ECO_FAULTS ?= $(ECO_DIR)/faults
-ECO_KEPT_EDITS := tests/eco/spare_inverter_pair.edit
-ECO_CHANGED_EDITS := tests/eco/spare_inverter_single.edit
+# each outline's trial edit lists, written from its own spares
+ECO_TRIAL_DIR := tests/eco$(if $(filter b,$(OUTLINE)),/outline_b)
+ECO_KEPT_EDITS := $(ECO_TRIAL_DIR)/spare_inverter_pair.edit
+ECO_CHANGED_EDITS := $(ECO_TRIAL_DIR)/spare_inverter_single.edit
 .PHONY: eco-faults eco-spares-fault eco-report-missing-fault eco-unrouted-fault eco-moved-fault eco-function-fault
 .PHONY: eco-trial-edits
 eco-faults: eco-spares-fault eco-report-missing-fault eco-unrouted-fault eco-moved-fault eco-function-fault
@@ -210,7 +212,7 @@ eco-function-fault: $(ECO_SYNTH_NETLIST) $(ECO_BASE)/6_final.odb
 # island nearest a flop of ECO_TRIAL_FLOPS. Every new base layout needs them
 # written again, since its net names are its own.
 ECO_TRIAL_FLOPS ?= *u_lane.writeback_data*
-ECO_TRIAL_OUT ?= tests/eco
+ECO_TRIAL_OUT ?= $(ECO_TRIAL_DIR)
 eco-trial-edits: $(ECO_BASE)/6_final.odb $(ECO_BASE)/spare_cells.txt
 	@mkdir -p $(ECO_FAULTS) $(ECO_TRIAL_OUT)
 	@ECO_TRIAL_DB=$(ECO_BASE)/6_final.odb ECO_TRIAL_SPARES=$(ECO_BASE)/spare_cells.txt ECO_TRIAL_FLOPS='$(ECO_TRIAL_FLOPS)' \

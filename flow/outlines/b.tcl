@@ -67,8 +67,12 @@ set BUMP_OFFSET_X 25.0
 set BUMP_OFFSET_Y 0.0
 set BUMP_POINT_OFFSETS {-7 -5 -3 -1 1 3 5 7}
 
-# Each side's routed rise of the macro clock branch (ps): outline A's until
-# outline B's own layouts measure it
+# Each side's routed rise of the macro clock branch (ps). These are outline
+# A's figures, with which outline B's final layout (run 29) was built; no
+# side took a trim, and the routed leads came out 41.6 to 62.6 ps at SS and
+# 21.0 to 38.5 ps at FF. That layout's own rises were 22 and 20 ps (SS and
+# FF) on the north-east side, 20 and 18 on the north-west, and 18 and 18 on
+# each south side.
 set MACRO_CLOCK_SIDE_RISE {
   north_east {slow 19 fast 19}
   north_west {slow 29 fast 28}
