@@ -66,11 +66,29 @@ layout: finish final-picture ir-floorplan views check-lef-pins check-pin-order c
 slack: $(FLOW_BUILD)/6_final.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/slack$(if $(filter b,$(OUTLINE)),_b) -j 8
 
-# The Python packages, every stage from the sources, then the whole sign-off
-# run, the own checks, the IR reports and the macro activity of the power
-# window, each run even when one before fails.
+# The Python packages and synthesis, then each outline side by side: every
+# stage from the sources, the whole sign-off run, the own checks, the IR
+# reports and the macro activity of the power window, each run even when one
+# before fails. Each outline's output goes to build/logs/signoff_OUTLINE.log.
 # Each step is a sub-make, so that make -n lists it and runs none.
-signoff: python-deps synth layout
+SIGNOFF_OUTLINES := a b
+signoff: python-deps synth
+	@mkdir -p build/logs; pids=""; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  echo "signoff: outline $$outline, log in build/logs/signoff_$$outline.log"; \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline > build/logs/signoff_$$outline.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  echo "=== outline $$outline"; \
+	  grep -E "^(SIGNOFF|own checks|ir reports|macro activity|targets:)|stage .* failed|FAILED" build/logs/signoff_$$outline.log; \
+	done; \
+	exit $$status
+
+# one outline, from its layout to its IR reports
+.PHONY: signoff-outline
+signoff-outline: layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
