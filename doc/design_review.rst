@@ -909,8 +909,9 @@ requirements, the plan and the interface specification alone.
        0.5 ps under the window's top.
      - Judged on the routed tree by the clock report, which fails the
        layout. At 1,000 ps the rise differed by side (12 to 31 ps at SS),
-       so each side is trimmed with its own rise, never nearer than 5 ps
-       to the window's bottom.
+       so each side is trimmed with its own rise, never nearer than 7 ps
+       to the window's bottom (the rise moved by up to 8 ps between
+       layouts, and the floor leaves 3 ps beyond half of that).
      - Clock report on the routed layout, at SS and FF
    * - G5
      - Low
@@ -1013,3 +1014,172 @@ requirements, the plan and the interface specification alone.
        release 1.3 rebuilds from its own commit ab925ca.
      - Bench (``CONFIG`` read); release notes, section "Rebuilding an
        earlier release"
+
+Outline B findings
+==================
+
+T1 to T3 came from a reading of release 1.4 (commit a51b5ff), and T4 to T8
+from a review of the first plan of outline B. T9 and after came from a
+review of the plan's section "Outline B" before the layout, made from the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - Medium
+     - Release 1.4 was signed off with 1.8 mW per macro at 1 GHz. Its
+       figure with 2.0 mW (121.55 mW, 2.25% on VDD) was an estimate that
+       no sign-off run judged.
+     - The limits now add 2.0 mW per macro. Outline A's layout (run 27)
+       was signed off again under them, power and drop in the window.
+     - Sign-off power goal and IR check on run 27 under the renewed limits
+   * - T2
+     - Low
+     - G4 said that no trim takes a side within 5 ps of the window's
+       bottom, while the clock tree settings and the release notes give
+       7 ps.
+     - G4 gives 7 ps, with its reason.
+     - Clock tree settings (``MACRO_TRIM_FLOOR``)
+   * - T3
+     - Low
+     - The README listed the limits' 96,000 cells as a possible
+       misstatement of "about 48,000".
+     - The limits file says that it is a ceiling at twice the estimate,
+       and the README no longer lists it.
+     - Sign-off size check
+   * - T4
+     - High
+     - A third of outline B's width is 805 M7 tracks against 909 over
+       outline A, while the load-store buses that cross the slice do not
+       shrink with the block.
+     - Outline B keeps outline A's bands: six of 155 tracks, 918 bus
+       tracks, 38.1% of its width, each 9.92 um wide. The target check
+       counts the bus tracks against 918 on both outlines.
+     - Target check (M7 bands) and the abstract check, both outlines
+   * - T5
+     - High
+     - At 1,000 ps release 1.4's worst classes keep only 28 to 31 ps over
+       the goal, and outline B's queue region is narrower and taller.
+     - The inner columns stand 36 um from the outer ones, so the queue
+       keeps 96% of its area (65.9 by 123.1 um). Each class's expected
+       change and its fix are planned, and the queue is judged on the
+       global routes before detailed routing.
+     - ``make path-classes`` on both outlines
+   * - T6
+     - High
+     - A width of 156.4 um gets 3 by 2 bump sites at most offsets on the
+       chip's 50 um grid, 3 per rail against outline A's 6, and a sheet
+       model puts the drop past 2.4%.
+     - Outline B's place on the grid is fixed in the plan and the
+       integration notes as a placement condition: a column 3.192 um
+       inside the west edge and a row 12.640 um inside the south edge,
+       four columns and three rows, six bumps a rail, the outer columns
+       over the outer macro columns.
+     - Sign-off IR check at those sites; floorplan IR stage
+   * - T7
+     - Medium
+     - The grid was sized with a power estimate, not at 1.25 times the
+       window's power with 2.0 mW per macro.
+     - The floorplan IR stage of both outlines solves at 151.9 mW (1.25
+       times release 1.4's window power with 2.0 mW a macro) against 3%.
+     - Floorplan IR stage, both outlines
+   * - T8
+     - High
+     - The locked benches instantiate ``koshi_iex``, and the sign-off
+       takes the design's top as the bench's device and as the GDS cell
+       of DRC and LVS, so a design named ``koshi_iex_b`` cannot be signed
+       off by them.
+     - Outline B is signed off as ``koshi_iex`` in its own build tree
+       (``build/b``), with its own chain definitions and bench includes.
+       ``make handoff`` writes its hand-off set renamed to ``koshi_iex_b``
+       and checks that it differs from the signed-off set in the name
+       alone.
+     - ``make OUTLINE=b handoff`` and ``handoff-fault`` (a changed
+       timing value and a moved wire both fail)
+   * - T9
+     - High
+     - The plan's first fix for the wakeup loop (inner columns at 38 um)
+       narrows the queue, and the same move was the adder loop's fix:
+       every 2 um of pitch moves 4 um of width between the queue and the
+       two datapaths.
+     - The plan states the trade: 34 um for the wakeup loop, 38 um for
+       the adder loop, taken only for the loop with the smaller slack on
+       the global routes and only while the other keeps +20 ps there.
+     - Global-route and routed slack by class, ``make path-classes``
+   * - T10
+     - High
+     - With power held only to 3% over outline A's, an outline A at
+       124 mW would let outline B draw 127.7 mW, over release 1.4's
+       126.8 mW, and the area had the same gap against 8,172.3 um2.
+     - Outline B is held to the lower of each pair: its ``power_mw`` goal
+       is the lower of 1.03 times outline A's figure and 126.8 mW, and the
+       area target the lower of 1.03 times outline A's area and
+       8,172.3 um2.
+     - Sign-off power goal; target check (standard-cell area)
+   * - T11
+     - Medium
+     - Release 1.4's plan said that the limits count 1.8 mW per macro, so
+       outline B's IR check "with 2.0 mW a macro" and its power goal
+       against outline A's could not both come from one limits file, or
+       would compare unlike figures.
+     - Each outline has its own locked limits file, and both count 2.0 mW
+       a macro. Outline B's goals stand in ``signoff/koshi_iex_b.toml``.
+     - Sign-off power check of both outlines (macro power read from each
+       report)
+   * - T12
+     - Medium
+     - The bump placement condition fixed the grid's offset but not which
+       rail stands where, while a shift of one pitch or a mirrored place
+       swaps the rails and the rails' drops differ.
+     - The plan and the integration notes name the bump at (3.192, 12.640)
+       um as VSS, with the rails alternating from it.
+     - Sign-off IR check at the listed sites
+   * - T13
+     - Medium
+     - The M7 left to the block's signals outside the bands and the macros
+       falls from 80.3 to 60.4 um, and a placement estimate says little
+       about overflow.
+     - Detailed routing starts only with no overflow on the global
+       routes, and outline B's global-route overflow and setup are
+       recorded beside outline A's.
+     - Route stage rule; the run record "Outline B"
+   * - T14
+     - Medium
+     - The planned fixes (more SLVT, density) lie outside the per-outline
+       settings and would change outline A, and CI did not take outline B
+       at all.
+     - CI takes outline B through placement with its floorplan IR and
+       target checks. A change of synthesis or of shared settings is
+       signed off again on outline A. None was needed.
+     - CI (``layout-place-b``)
+   * - T15
+     - Low
+     - Outline B was held to release 1.4's targets, which include the
+       1.6 to 1 outline and release 1.3's pin order.
+     - The plan lists the targets that outline B replaces: its own
+       outline, and outline A's pin order.
+     - Target check (outline); pin order check
+   * - T16
+     - Low
+     - A pin list rewritten from each abstract would check the abstract
+       against itself.
+     - ``signoff/koshi_iex_b_pins.txt`` was written once from the first
+       accepted abstract and is committed; the build never writes it, and
+       the pin list check holds each later abstract to it place by place.
+     - Pin list check, and its fault target
+   * - T17
+     - Low
+     - The pads of the outer bump columns overhang the side edges by
+       4.8 um, and a second outline B placed beside the first at its own
+       width gets only three bump columns.
+     - The integration notes state that a neighbour's M9 under the
+       overhang must carry the same rail or nothing, and that instances
+       of outline B stand at multiples of 50 um apart along the grid.
+     - Integration notes (outline B)

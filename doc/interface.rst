@@ -403,8 +403,13 @@ Release number
 
 From release 1.2, ``CONFIG`` bits [23:16] give the release of the layout,
 with the major number in [23:20] and the minor number in [19:16]. Each later
-release changes the number, a metal-only ECO included, so that software can
-tell the releases apart.
+release that changes the function or an existing layout changes the number,
+a metal-only ECO included, so that software can tell the releases apart.
+
+Release 1.5 keeps release 1.4's function and its layout, outline A, and
+adds outline B, a second layout of the same function for a narrower core
+floorplan. Both outlines therefore read ``0x14``. Software that must tell
+them apart does so by the block's place in the chip, not by ``CONFIG``.
 
 =======  ==================  ===============================
 Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
@@ -414,6 +419,7 @@ Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
 1.2      ``0x12``            ``0x0012041E``
 1.3      ``0x13``            ``0x0013041E``
 1.4      ``0x14``            ``0x0014041E``
+1.5      ``0x14``            ``0x0014041E``, both outlines
 =======  ==================  ===============================
 
 Unmapped accesses

@@ -765,7 +765,11 @@ kit's Liberty view of the macro does carry internal power, 5.04 mW for each
 macro at the workload, and the sign-off adds the 1.8 mW to it, so each macro
 draws 6.84 mW (9.8 mA) and the twelve draw 82 mW of the 102.7 mW workload
 power (run 7). The grid is sized with the flow's IR stage, which solves it as
-the sign-off's IR check does, at that power, on the placed layout.
+the sign-off's IR check does, on the placed layout. From release 1.5 the
+stage solves at 1.25 times release 1.4's power in the four-issue window,
+with 2.0 mW added to each macro as the limits now count it at 1 GHz:
+12 x 9.60 mW for the macros and 36.75 mW for the logic, 151.9 mW, against
+3%. Outline A reads 2.85% there (run 27).
 
 Clock tree
 ----------
@@ -1387,3 +1391,233 @@ shift and of the core mean in func, the macro clock lead window at SS and
 FF with the macro input hold, judged on the routed tree, the mean insertion
 of ``clk`` at SS at most 350 ps, four issues a cycle and the latencies, the
 spare islands, and the outline.
+
+Outline B
+=========
+
+Outline B is the same slice, with the same RTL, clocks, modes and targets,
+laid out for a core floorplan that gives the block less width. Its die is
+1.25 times as wide as it is tall and has outline A's area. Outline A stays
+the main layout, and both are built and signed off from one checkout. The
+flow's stage scripts serve both outlines. Each outline's own settings
+(outline, macro slots, pins, M7 bands, bump sites and the macro clock
+branch's routed rise) lie in ``flow/outlines/a.tcl`` and ``flow/outlines/b.tcl``,
+and ``make OUTLINE=b`` builds outline B in ``build/b``.
+
+Die and core
+------------
+
+On outline A's grids (row pairs of 0.54 um, the 0.432 um site and macro
+grid) and with its margins (0.864 um at the sides, 1.08 um at the north and
+south edges), the outline nearest to 1.25 to 1 at outline A's area is a die
+of 156.384 by 125.280 um around a core of 154.656 by 123.120 um.
+
+=================  ======================  ======================
+Figure             Outline A               Outline B
+=================  ======================  ======================
+Die                176.256 x 111.240 um    156.384 x 125.280 um
+Die area           19,606.7 um2            19,591.8 um2
+Aspect             1.584                   1.248
+Core               174.528 x 109.080 um    154.656 x 123.120 um
+Cell rows          404                     456
+=================  ======================  ======================
+
+The starting utilization stays at 48%, since the die area barely moves.
+
+Macros
+------
+
+The data flow is the same as in outline A, so the arrangement is the same:
+dispatch enters from the north, the queue lies between the clusters, each
+cluster's datapath lies between its two macro columns, and results leave
+to the south. Each cluster keeps its six macros in two columns of three:
+the outer column (three register-file banks) at the core's side edge with
+its pins facing in, and the inner column (the two payload macros of the
+cluster's lanes on the queue side, with the fourth bank south of them)
+facing the outer column. A column of three is about 86 um tall with its
+gaps, so about 37 um of the taller core is left for rows above and below
+it, against about 23 um in outline A. A column of four would fit the height (115.2 um), but
+it would part a cluster's banks from its datapath.
+
+The inner columns stand 36 um from the outer ones, centre to centre,
+against 40 um in outline A. The queue between them is then 65.9 um wide and
+123.1 um tall (8,120 um2), against 77.6 by 109.1 um (8,460 um2) in outline
+A, and each cluster's datapath 27.6 um wide against 31.6 um, 3,400 um2 of
+rows between its columns against 3,450 um2. Outline A's pitch would have
+left the queue 57.9 um wide (7,130 um2, 16% less than outline A's) and
+would have given the clusters more than they use.
+
+Pins
+----
+
+Every edge keeps outline A's order of pins. The north edge carries the
+dispatch slots 0 and 1, then ``disp_credit[1:0]``, ``clk``, ``rst_n`` and
+``disp_credit[2]`` at the middle, then slots 2 and 3, spread over outline
+A's span of 70.5 um, so the 393 pins keep their spacing of about 0.18 um.
+The south edge carries lanes 0 and 1 under cluster 0, the two load ports
+between the inner columns and lanes 2 and 3 under cluster 1. The clusters'
+stretches are 25.6 um for 168 pins each (0.15 um a pin, against 0.18 um)
+and the load ports' 63.9 um for 146 pins (0.44 um, against 0.52 um). The
+west edge takes outline A's places: the register port from 4.6 um up, below
+the macro column, and the test and scan pins, which lay above outline A's
+middle, 14.016 um higher (the added 14.04 um rounded to the 0.192 um
+common pitch of the M4 and M6 tracks), above the column as before.
+``signoff/koshi_iex_b_pins.txt`` lists outline B's pins as its first
+accepted abstract gave them. It is committed and not written again by the
+build, so the pin list check holds every later abstract to it, place by
+place, and a second check compares the order of every edge with outline
+A's list.
+
+M7 bands
+--------
+
+The load-store buses that cross the slice do not shrink with the block, so
+outline B keeps outline A's bands: six bands of 155 tracks (9.92 um), each
+holding 153 bus tracks, 918 in all, beside the macro columns as in outline
+A. They cover 59.5 um, 38.1% of outline B's width, against 33.8% of outline
+A's. The M7 left to the block's own signals falls from 116.7 um to 96.9 um
+of width, most of it over the queue (45.1 um between the inner columns'
+bands).
+
+Bumps and the power grid
+------------------------
+
+The power grid is outline A's, with the same straps on every layer, found
+by query from the outline's macros and bands. M8 and M9 already carry the
+widest straps that the rule deck allows at their spacing, so the grid
+cannot widen there.
+
+The bumps lie on the chip's 50 um grid, VDD and VSS alternating. A width of
+156.4 um is 6.4 um more than three pitches, so four bump columns fall on
+the block only where the grid's column lies within 6.4 um of its west edge.
+Outline B must therefore sit on the chip's grid with a bump column 3.192 um
+inside its west edge and a bump row 12.640 um inside its south edge. It
+then has four columns (x = 3.192, 53.192, 103.192 and 153.192 um) and three
+rows (y = 12.640, 62.640 and 112.640 um), six bumps for each rail as in
+outline A, with the outer columns over the outer macro columns. The bump at
+(3.192, 12.640) um is VSS, and the rails alternate from it along both
+axes. A shift of one pitch or a mirrored placement would swap the rails,
+which the sign-off does not cover. The pads of
+the outer columns overhang the die by 4.8 um, and the block is fed on the
+M9 straps under the part of each pad that lies over it. At other offsets
+the block gets three columns and two or three rows, three or four bumps a
+rail, and its drop is not signed off there. The integration notes give
+this as a placement condition.
+
+The grid is sized by the flow's floorplan IR stage at 1.25 times release
+1.4's power in the four-issue window with 2.0 mW for each macro (151.9 mW),
+against the 3% limit. Outline B reads 2.69% there, against 2.85% for
+outline A, so outline A's grid serves it. The sign-off then judges the drop
+at the window's power against 2.4%, with every macro read and written each
+cycle.
+
+Clock
+-----
+
+The clock tree is outline A's: the root multiplexers and the group gates at
+the die's centre, 78.2 um from the side edges and 62.6 um from the north
+and south edges, against 88.1 and 55.6 um in outline A, so the farthest
+register lies about as far from the root (about 141 um against 144 um,
+Manhattan). The register insertion is expected within 10 ps of outline A's
+313.8 ps at SS. The macro branch keeps its four sides, one for each quarter
+of the die, each trimmed on its routed rise. Each outline has its own rise
+for each side, measured on its own routed layouts. Outline B's final layout
+was built with outline A's figures, and its own, measured on that layout,
+stand in its settings for a later layout.
+
+Spare islands
+-------------
+
+The islands are placed by the same stage and settings, on the free rows
+that the outline leaves: 75 islands of 14 cells on the final layout (run
+29), 1.74% of the cells, with every register within 18.17 um of an island.
+The ECO stage's trial edit lists are written from outline B's own spares
+(``tests/eco/outline_b``).
+
+Path classes
+------------
+
+The table gives outline A's routed slack at SS in func by path class (run
+27) and the change expected in outline B, with the fix planned for a class
+that would fall under the goal of +20 ps.
+
+=================================  =========  ==============================  ======================================
+Class                              Outline A  Expected in outline B           Fix if it falls under +20 ps
+=================================  =========  ==============================  ======================================
+Wakeup and select loop             +50.9      -10 to -25 ps: the queue is     More of the loop in SLVT (the share
+                                              15% narrower and 13% taller,    is 15.7% of 28%); then the inner
+                                              and the broadcast reaches       columns at 34 um, a wider queue
+                                              every comparator
+Adder and bypass loop              +56.8      -5 to -15 ps: the datapath is   More of the loop in SLVT; then the
+                                              4 um narrower and 14 um         inner columns at 38 um, a wider
+                                              taller                          datapath
+Cross-cluster bus                  +266.6     +10 to +20 ps: the clusters     none needed
+                                              are 16 um closer
+Macro read (estimate)              +80.2      within 10 ps                    none needed
+Macro write and address (est.)     +115.1     within 10 ps                    none needed
+Dispatch (ports)                   +222.7     within 10 ps: same span         none needed
+Load return (ports)                +140.2     within 10 ps                    none needed
+Results and completion (ports)     +76.6      within 10 ps                    none needed
+Control, counters and BIST         +47.8      -5 to -15 ps: the control       More of the counters in SLVT
+                                              logic spreads over a taller
+                                              queue
+Register port                      +286.3     within 10 ps                    none needed
+=================================  =========  ==============================  ======================================
+
+The worst classes keep 28 to 31 ps over the goal in outline A. The queue's
+change is the largest risk, so it is judged on outline B's placement and
+global routes before detailed routing, which starts only with no overflow
+(the route stage's own rule). The two loops pull the inner columns in
+opposite directions: every 2 um of pitch moves 4 um of width between the
+queue and the two datapaths, 2 um each. A move is taken only for the loop
+with the smaller slack on the global routes, and only if the other loop
+keeps at least +20 ps there. More SLVT is a change of synthesis, which both
+outlines share, so it would be signed off again on outline A too.
+
+The first placement of outline B (run 28) read +4.4 ps at SS on placement
+wires, and the final one (run 29, with the west pins moved onto the
+tracks) -28.8 ps, against -7.9 ps for outline A's final layout at the same
+stage. Every target of the placed layout passed on both. The run record
+"Outline B" gives the routed figures by class.
+
+Targets
+-------
+
+Outline B is held to release 1.4's targets, each measured on both outlines
+by the same scripts, except that its own outline (1.25 to 1 within 1% at
+outline A's die area) replaces the 1.6 to 1 of outline A and release 1.3's
+pin order is kept as outline A has it. Power and standard-cell area are
+held to 3% over outline A's and also to release 1.4's own bounds (126.8 mW
+and 8,172.3 um2), whichever is lower. Both outlines' limits count 2.0 mW a
+macro, so their power compares on one macro figure. Outline B's goals stand
+in ``signoff/koshi_iex_b.toml`` beside its locked limits.
+
+==========================================  ======================================
+Target                                      Judged by
+==========================================  ======================================
+``clk`` at 1,000 ps; setup at least +20 ps  sign-off goals on ``period_ns`` and
+at SS in every mode; hold at least +6 ps    ``setup_slack_ns`` and ``hold_slack_ns``
+in every mode at SS and FF
+Functional static drop within 2.4% per      sign-off IR check, with 2.0 mW a macro
+rail in the window
+Power in the window at most 3% above        sign-off goal on ``power_mw``
+outline A's
+Shift drop within 3% with at most 30% of    own shift IR check
+scan flops switching
+SLVT at most 28% of cells                   own SLVT check
+Standard-cell area at most 3% above         target check
+outline A's; hold-fix cells at most 1,880
+Scan group skew, register-port clock,       clock report, SS and FF
+macro lead window and input hold,
+register insertion at most 350 ps
+Spares 1 to 2%, every register within       target check; ``make eco-faults``
+20 um of an island
+Die area 19,500 to 19,700 um2 and aspect    sign-off goal on the die area; target
+1.25 within 1%; the M7 bands                check
+Each interface on its edge in outline A's   pin list check and the pin order
+order                                       check
+Four issues a cycle and the latencies;      locked testbench; own scan, BIST and
+scan shift and BIST on the final netlist    reset checks; sign-off DRC, LVS and
+with and without routed delays; four-state  routing
+reset; DRC, LVS and routing clean
+==========================================  ======================================

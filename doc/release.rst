@@ -9,6 +9,8 @@ earlier release is rebuilt from its commit and not from the main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
+1.5      see below         Outline A (release 1.4's layout) and outline    "Outline B",
+                           B, 1 GHz, each signed off                       "Release 1.5"
 1.4      a51b5ff           Release 1.4's layout, 1 GHz                     "Release 1.4 speed
                                                                            grade", "Release
                                                                            1.4"
@@ -36,6 +38,89 @@ Release 1.3, the 900 MHz part, is rebuilt so from commit ab925ca, since the
 main line builds release 1.4 at 1 GHz.
 The clone needs the tools of its own time, which the tools guide of that
 commit lists.
+
+Release 1.5
+===========
+
+Release 1.5 adds outline B, the same 1 GHz slice in a die of 156.384 by
+125.280 um (1.25 to 1 at outline A's area) for a core floorplan that gives
+the block less width. Outline A, 176.256 by 111.240 um, stays the main
+layout and is release 1.4's layout, unchanged. Both are built and signed
+off from one checkout, and ``make signoff`` builds and signs off both.
+Release 1.4 (commit a51b5ff) is the last release with outline A alone. The
+run record "Outline B" gives every layout of outline B on the way, and the
+run record "Release 1.5" the verdicts of the clean build.
+
+What changed and why
+--------------------
+
+* The limits. They add 2.0 mW to each macro, the requirements' 1.8 mW at
+  full rate of the 900 MHz clock scaled to 1 GHz, and say that the cell
+  count is a ceiling at twice the estimate. Outline A was signed off again
+  under them: 121.55 mW in the four-issue window and 2.25% drop on
+  ``VDD``, which release 1.4's notes gave as an estimate. Outline B has a
+  locked limits file of its own with the same bars.
+* One flow for two outlines. Each outline's own settings (outline, macro
+  columns, pins, M7 bands, bump sites and the macro branch's routed rise)
+  lie in ``flow/outlines``, every stage script serves both, and
+  ``make OUTLINE=b`` builds outline B in ``build/b`` beside outline A.
+  Outline A's final layout rebuilt byte for byte from the new scripts.
+* Outline B's floorplan. The macro columns, the pins' order and the data
+  flow are outline A's. The inner columns stand 36 um from the outer ones,
+  so that the queue keeps 96% of its area in the taller core. The M7 bands
+  keep outline A's 918 bus tracks, 38.1% of the narrower width. The bumps
+  are placed by a placement condition, four columns and three rows with the
+  south-west bump on ``VSS``, which the integration notes give.
+* The floorplan IR stage of both outlines solves at 1.25 times release
+  1.4's window power with 2.0 mW a macro (151.9 mW) against 3%: outline A
+  2.85%, outline B 2.69%.
+* Checks. A pin order check holds each outline's pins to outline A's order
+  on every edge. ``make OUTLINE=b handoff`` writes outline B's views
+  renamed to ``koshi_iex_b`` and checks that they differ from the
+  signed-off views in the name alone. CI takes outline B through its
+  placement, floorplan IR and target checks. Each has a fault target that
+  shows it failing.
+* ``CONFIG`` reads ``0x14`` in both outlines, since the function is
+  release 1.4's.
+
+Figures
+-------
+
+From the whole sign-off run of each outline in the work tree (outline A,
+run 27; outline B, run 29) under release 1.5's limits, the flow's clock
+report and target check, and the own checks.
+
+=======================================  ===================  ===================  ======================
+Target                                   Outline A (run 27)   Outline B (run 29)   Limit
+=======================================  ===================  ===================  ======================
+Period of ``clk`` at SS                  1.000 ns             1.000 ns             1.000 ns
+Setup at SS, every mode                  +52.7 ps             +29.3 ps             at least +20 ps
+Hold, every mode, SS and FF              +9.1 ps              +10.1 ps             at least +6 ps
+Power in the four-issue window           121.55 mW            121.18 mW            B: at most 125.2 mW
+Static drop, ``VDD`` / ``VSS``           2.25 / 1.90%         2.15 / 1.90%         2.4%
+Shift drop                               0.185%               0.184%               3%
+SLVT share                               15.66%               9.60%                28%
+Standard-cell area                       7,704.76 um2         7,672.27 um2         B: at most 7,935.9
+Hold-fix cells                           995                  895                  1,880
+Register insertion at SS                 313.8 ps             301.2 ps             350 ps
+Macro clock lead, SS                     41.8 to 48.8 ps      41.6 to 62.6 ps      35 to 65 ps
+Macro clock lead, FF                     25.3 to 30.0 ps      21.0 to 38.5 ps      15 to 65 ps
+Largest scan group skew in shift         10.6 ps              10.9 ps              30 ps
+Spares, farthest register                1.65%, 18.54 um      1.74%, 18.17 um      1 to 2%, 20 um
+Die area, aspect                         19,606.7 um2, 1.584  19,591.8 um2, 1.248  19,500 to 19,700 um2
+=======================================  ===================  ===================  ======================
+
+What stays open
+---------------
+
+* Outline B's static drop is signed off for its bump sites alone, which
+  ask a placement on the chip's grid that the integration notes give.
+* Outline B's macro clock lead at SS reaches 62.6 ps, 2.4 ps under the
+  window's top, since its tree used outline A's routed rises. The outline
+  file records outline B's own rises for a later layout.
+* Unchanged from release 1.4: the typical-only macro views (estimates),
+  capture power not measured, the bump sites of outline A, and mutants 2,
+  3 and 16.
 
 Release 1.4
 ===========

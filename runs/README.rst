@@ -296,14 +296,37 @@ estimates.
      - 0
      - 7,704.76 (standard cells without spares, taps and fill); 119.15 mW in the window
      - `Release 1.4 speed grade <20_release_1_4_speed_grade.rst>`__, `Release 1.4 <21_release_1_4.rst>`__
+   * - 28
+     - work tree before 24e79bd
+     - outline B, routed: west pins moved off the tracks, stopped in the ECO stage
+     - +39.3
+     - 0
+     - +5.1
+     - 0
+     - 35
+     - \-
+     - `Outline B <22_outline_b.rst>`__
+   * - 29
+     - 24e79bd
+     - outline B, routed, ECO, GDS, views: the final layout of outline B; whole sign-off
+     - sign-off setup +29.3
+     - 0
+     - sign-off hold +10.1
+     - \-
+     - 0
+     - 7,672.27 (standard cells without spares, taps and fill); 121.18 mW in the window
+     - `Outline B <22_outline_b.rst>`__, `Release 1.5 <23_release_1_5.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
 ``flow/picture.tcl``) from the final database of run 27 and reduced to 640
 pixels wide and 64 colours for the repository. The record "Surviving
 mutants after release 1.0" (``14_mutants.rst``) covers testbench work after
 the release, with no layout run. ``signoff.csv`` holds the main figures of
-the last whole sign-off run, written by the sign-off command's
-``--record``: run 27 for ``koshi_iex``. Release 1.3's figures (run 20) are
+the last whole sign-off run of each outline, written by the sign-off
+command's ``--record``: run 27 for ``koshi_iex`` (outline A, under release
+1.5's limits, 2.0 mW a macro) and run 29 for ``koshi_iex_b`` (outline B).
+``outline_b.png`` is the routed layout of run 29, made the same way with
+``make OUTLINE=b final-picture``. Release 1.3's figures (run 20) are
 in the file at commit ab925ca, and release 1.2's (``koshi_iex_eco1``) at
 commit 95d0c97. From run 27 on, power is counted over the bench's steady
 four-issue window; earlier rows count the whole workload run.

@@ -1,0 +1,38 @@
+===========
+Release 1.5
+===========
+
+This record gives the whole sign-off runs of release 1.5's two outlines in
+the work tree, outline A's final layout (run 27, release 1.4's) under the
+renewed limits and outline B's final layout (run 29), and the verdicts of
+the clean build of the release commit with the release runs on that build.
+``runs/signoff.csv`` holds both outlines' figures.
+
+Both outlines in the work tree
+------------------------------
+
+``signoff run signoff/koshi_iex.toml --record -j 8`` on run 27 (22:24 to
+23:03 UTC) and ``signoff run signoff/koshi_iex_b.toml --record -j 8`` on
+run 29 (22:46 to 23:33 UTC) both ended in SIGNOFF PASS with 28 checks and
+every goal met. ``runs/excerpts/signoff_release_1_5_work_tree.txt`` holds
+both outputs. The lines that differ between them:
+
+::
+
+    outline A  figures: ... die_area_um2=19607 ... cell_area_um2=7817.6 wire_length_um=7.1632e+05 power_mw=121.55 period_ns=1 setup_slack_ns=0.052749 hold_slack_ns=0.009108 ...
+    outline A  PASS  ir   drop/VDD 2.2499 % (at most 2.4), drop/VSS 1.9017 %
+    outline B  figures: ... die_area_um2=19592 ... cell_area_um2=7791.5 wire_length_um=7.1018e+05 power_mw=121.18 period_ns=1 setup_slack_ns=0.029323 hold_slack_ns=0.010145 ...
+    outline B  PASS  ir   drop/VDD 2.148 % (at most 2.4), drop/VSS 1.897 %
+    SIGNOFF PASS koshi_iex: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS koshi_iex_b: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+On outline B the project's own checks passed 7 of 7 (``make OUTLINE=b
+check-own``), ``make OUTLINE=b macro-activity`` and ``make macro-activity``
+found every macro read, written and clocked in every cycle of each run's
+power window, and ``make ir-reports`` wrote the IR reports of both modes of
+each outline. Outline A's own checks are run 27's (7 of 7): its final DEF
+and netlist, rebuilt by the flow of release 1.5 in the work tree, are
+byte-identical to run 27's. Outline B's, built a second time after its
+settings gained the area target and a comment, are byte-identical to run
+29's. ``make OUTLINE=b eco-faults``, ``census-faults``, ``handoff-fault``,
+``check-targets-outline-fault`` and ``ir-floorplan-fault`` passed.
