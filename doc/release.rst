@@ -9,7 +9,7 @@ earlier release is rebuilt from its commit and not from the main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.5      see below         Outline A (release 1.4's layout) and outline    "Outline B",
+1.5      7eff973           Outline A (release 1.4's layout) and outline    "Outline B",
                            B, 1 GHz, each signed off                       "Release 1.5"
 1.4      a51b5ff           Release 1.4's layout, 1 GHz                     "Release 1.4 speed
                                                                            grade", "Release
@@ -42,14 +42,19 @@ commit lists.
 Release 1.5
 ===========
 
-Release 1.5 adds outline B, the same 1 GHz slice in a die of 156.384 by
+Release 1.5 is commit 7eff973. It adds outline B, the same 1 GHz slice in a die of 156.384 by
 125.280 um (1.25 to 1 at outline A's area) for a core floorplan that gives
 the block less width. Outline A, 176.256 by 111.240 um, stays the main
 layout and is release 1.4's layout, unchanged. Both are built and signed
 off from one checkout, and ``make signoff`` builds and signs off both.
 Release 1.4 (commit a51b5ff) is the last release with outline A alone. The
 run record "Outline B" gives every layout of outline B on the way, and the
-run record "Release 1.5" the verdicts of the clean build.
+run record "Release 1.5" the verdicts of the clean build: from a fresh
+checkout of 7eff973, ``make signoff`` ended with exit status 0 and SIGNOFF
+PASS for both outlines (29 checks each, own checks 7 of 7 each, the IR
+reports of both modes), and ``signoff run signoff/koshi_iex.toml
+--release`` and ``signoff run signoff/koshi_iex_b.toml --release`` on that
+build both ended in SIGNOFF PASS.
 
 What changed and why
 --------------------

@@ -113,6 +113,8 @@ Load return (ports)                     +140.2 ps              +94.7 ps
 Results and completion (ports)          +76.6 ps               +90.4 ps
 Control, counters and BIST              +47.8 ps               +23.6 ps
 Register port                           +286.3 ps              +220.2 ps
+Setup at FF, func                       +260.4 ps              +263.5 ps
+Setup, shift and capture, SS / FF       +875.2 / +940.0 ps     +865.9 / +937.9 ps
 Hold, func, shift, capture at SS        +22.6 ps each          +25.1 ps each
 Hold at FF: func, shift, capture        +9.4, +9.4, +9.4 ps    +10.8, +10.5, +10.8 ps
 Power in the four-issue window          121.55 mW              121.18 mW

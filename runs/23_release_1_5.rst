@@ -36,3 +36,60 @@ byte-identical to run 27's. Outline B's, built a second time after its
 settings gained the area target and a comment, are byte-identical to run
 29's. ``make OUTLINE=b eco-faults``, ``census-faults``, ``handoff-fault``,
 ``check-targets-outline-fault`` and ``ir-floorplan-fault`` passed.
+
+Clean build of the release commit
+---------------------------------
+
+A fresh clone of the release commit 7eff973, with ``build/`` linked to an
+empty folder under ``/var/cache``, ran ``make signoff`` from 23:47 to
+00:50 UTC. It synthesized once, built both outlines side by side and
+ended without an error from make, so with exit status 0:
+
+::
+
+    === outline a
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    ir reports: build/views/ir/ir_func.rpt written
+    ir reports: build/views/ir/ir_shift.rpt written
+    macro activity: passed, every macro read, written and clocked in every cycle of the window
+    === outline b
+    SIGNOFF PASS koshi_iex_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 7 passed, 0 failed
+    ir reports: build/b/views/ir/ir_func.rpt written
+    ir reports: build/b/views/ir/ir_shift.rpt written
+    macro activity: passed, every macro read, written and clocked in every cycle of the window
+
+Each run's record check passed 18 of 18 against ``runs/signoff.csv``, and
+its figures equal the work tree's. Both final DEFs and netlists are
+byte-identical to run 27's and run 29's. The clock report met 9 of 9
+targets at each corner and the target check 87 of 87 on each outline; the
+pin list and pin order checks passed on both, and outline B's hand-off
+compare found its 14 renamed views equal to the signed-off views but for
+the name.
+
+Release runs
+------------
+
+On that build, ``signoff run signoff/koshi_iex.toml --release -j 6 --out
+build/signoff/release`` and ``signoff run signoff/koshi_iex_b.toml
+--release -j 6 --out build/signoff/release_b`` ran side by side from 00:44
+to 01:34 and 01:36 UTC, after the clean build's own sign-off runs had ended
+(``runs/excerpts/release_1_5.txt``):
+
+::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS koshi_iex_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Two earlier starts of outline A's release run, beside the clean build's
+two sign-off runs, left the machine with 3 GB of its 47 GB free, so both
+were stopped before they ended. The runs above started once the clean
+build's sign-off runs had ended.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 7eff973 with an empty ``HOME`` and
+``CI=true``: 6 passed, 0 failed in 14 min 47 s (ci-bench, synth,
+layout-place, equiv, early, layout-place-b).

@@ -20,10 +20,9 @@ stand in four columns, each with an M7 band beside it that the top level
 keeps for its buses, the queue fills the middle third and a cluster lies on
 each side. Outline B's layout (run 29) is [runs/outline_b.png](runs/outline_b.png).
 
-**Status: release 1.5, outline A and outline B, both signed off in the work
-tree; the clean build of the release commit is recorded in
-[runs/23_release_1_5.rst](runs/23_release_1_5.rst)**
-([doc/release.rst](doc/release.rst)).
+**Status: release 1.5, outline A and outline B, both signed off: commit
+7eff973, SIGNOFF PASS for both from a clean build and from the release
+runs** ([doc/release.rst](doc/release.rst)).
 Release 1.5 keeps release 1.4's function and its layout, outline A, and
 adds outline B. The limits now add 2.0 mW to each macro at 1 GHz, and
 outline A's run 27 was signed off again under them: SIGNOFF PASS with every
@@ -37,7 +36,13 @@ release with outline A alone; release 1.3 (commit ab925ca) is the 900 MHz
 part. Earlier releases rebuild from their commits (release notes, section
 "Rebuilding an earlier release"). The open items are listed under "Open"
 below; `tb/pending` is the sign-off's list of open items, and its one row
-lets every item stand open.
+lets every item stand open. `make signoff` from a clean checkout of the
+release commit 7eff973 rebuilt both outlines' final DEFs byte for byte and
+ended with exit status 0 and SIGNOFF PASS for both (29 checks each, the
+record among them), the own checks 7 of 7 on each, and the IR reports of
+both modes; `signoff run signoff/koshi_iex.toml --release` and `signoff run
+signoff/koshi_iex_b.toml --release` on that build ended in SIGNOFF PASS. The
+run record [Release 1.5](runs/23_release_1_5.rst) gives both.
 
 ## Targets and results
 
