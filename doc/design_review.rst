@@ -696,12 +696,13 @@ ECO alone.
 Release 1.3 findings
 ====================
 
-P1 to P3 came from taking release 1.2's function into the main line
-(commit 1d4f191), after which the main line builds one layout, release
-1.3, and no longer patches release 1.1's. P4 and after came from a review
-of the plan's section "Release 1.3 power and area" before the layout, made
-from the requirements and the plan alone. P11 to P13 came from the sign-off
-of release 1.3's first final layout and the layouts after it.
+P1 to P3 came from taking release 1.2's function into the main line (commit
+1d4f191), after which the main line builds one layout, release 1.3, and no
+longer patches release 1.1's. P4 and after came from a review of the plan of
+the change (release notes, section "Release 1.3", "Plan of the change")
+before the layout, made from the requirements and the plan alone. P11 to P13
+came from the sign-off of release 1.3's first final layout and the layouts
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +730,7 @@ of release 1.3's first final layout and the layouts after it.
        hold buffers. The clock network takes 3.49 mW of the 102.79 mW
        workload power.
      - Open, for release 1.3, whose base layers are laid out again: the
-       plan, section "Release 1.3 power and area".
+       release notes, section "Release 1.3", "Plan of the change".
      - Run record "Release 1.3 power and area".
    * - P3
      - Low
@@ -749,7 +750,8 @@ of release 1.3's first final layout and the layouts after it.
      - The plan gives each change its measured power, and power was sought
        beyond the clock and hold cells: the LVT register tree, threshold
        recovery on paths with slack, and clock gating of idle registers in
-       the RTL, which was tried and not kept (see the plan).
+       the RTL, which was tried and not kept (see the release notes, section
+       "Release 1.3", "Plan of the change").
      - Sign-off power check on each trial layout, run record "Release 1.3
        power and area".
    * - P5
@@ -778,10 +780,12 @@ of release 1.3's first final layout and the layouts after it.
      - The mean insertion of ``clk`` falls from 498.5 ps to under 350 ps at
        SS, so a top level balanced for release 1.2 sees the outputs launch
        earlier and loses hold at their receivers.
-     - The integration notes give the new insertion at SS and FF and the
-       change of the clock-to-output arcs as a change of the interface.
-     - Integration notes, section "What changes in release 1.3"; the
-       models' port timing against flat timing (``make views``).
+     - The release notes give the new insertion at SS and FF and the
+       change of the clock-to-output arcs as a change of the interface,
+       and the integration notes give the insertion of the released
+       layouts.
+     - Release notes, section "Release 1.3"; the models' port timing
+       against flat timing (``make views``).
    * - P8
      - Low
      - At the cap of 1,880 hold cells, all ``HB4xp67``, the hold cells would
@@ -807,7 +811,7 @@ of release 1.3's first final layout and the layouts after it.
        standard-cell power (20.56 mW, not 20.71 mW), the clock cell rows,
        and the delay of ``HB1xp67`` and ``HB2xp67`` against a buffer.
      - Corrected from the power split and the census of run 14.
-     - Plan, section "Release 1.3 power and area".
+     - Release notes, section "Release 1.3", "Plan of the change".
    * - P11
      - High
      - Found by the sign-off's netlist simulation on release 1.3's first
@@ -855,9 +859,10 @@ Release 1.4 findings
 ====================
 
 G1 to G5 came from a reading of release 1.3 (commit ab925ca) before the
-speed grade was planned. G6 and after came from a review of the plan's
-section "Release 1.4 speed grade" before the layout, made from the
-requirements, the plan and the interface specification alone.
+speed grade was planned. G6 and after came from a review of the plan of the
+speed grade (release notes, section "Release 1.4", "Plan of the speed
+grade") before the layout, made from the requirements, the plan and the
+interface specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -898,8 +903,8 @@ requirements, the plan and the interface specification alone.
      - Low
      - The plan's power grid section gave release 1.2's macro power as
        the current case.
-     - The section "Release 1.4 speed grade" gives the window's figures
-       of release 1.3 and the estimate at 1 GHz, and the budget with its
+     - The release notes' section "Plan of the speed grade" gives the
+       window's figures of release 1.3 and the estimate at 1 GHz, and the budget with its
        drop.
      - Sign-off IR check of release 1.4
    * - G4
@@ -1020,8 +1025,10 @@ Outline B findings
 
 T1 to T3 came from a reading of release 1.4 (commit a51b5ff), and T4 to T8
 from a review of the first plan of outline B. T9 and after came from a
-review of the plan's section "Outline B" before the layout, made from the
-requirements and the plan alone.
+review of the plan of outline B (now the plan's sections "Floorplan",
+"Power" and "Targets", and the release notes' section "Path classes expected
+in outline B") before the layout, made from the requirements and the plan
+alone.
 
 .. list-table::
    :header-rows: 1

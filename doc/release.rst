@@ -62,8 +62,9 @@ What changed and why
 * The limits. They add 2.0 mW to each macro, the requirements' 1.8 mW at
   full rate of the 900 MHz clock scaled to 1 GHz, and say that the cell
   count is a ceiling at twice the estimate. Outline A was signed off again
-  under them: 121.55 mW in the four-issue window and 2.25% drop on
-  ``VDD``, which release 1.4's notes gave as an estimate. Outline B has a
+  under them: 121.55 mW in the four-issue window (about 174 mA at 0.7 V)
+  and 2.25% drop on ``VDD``, which release 1.4's notes gave as an
+  estimate. Its layout and views are release 1.4's. Outline B has a
   locked limits file of its own with the same bars.
 * One flow for two outlines. Each outline's own settings (outline, macro
   columns, pins, M7 bands, bump sites and the macro branch's routed rise)
@@ -115,6 +116,49 @@ Spares, farthest register                1.65%, 18.54 um      1.74%, 18.17 um   
 Die area, aspect                         19,606.7 um2, 1.584  19,591.8 um2, 1.248  19,500 to 19,700 um2
 =======================================  ===================  ===================  ======================
 
+Path classes expected in outline B
+----------------------------------
+
+Before outline B was laid out, each path class's change from outline A was
+estimated from the floorplan, with the fix planned for a class that would
+fall under the goal of +20 ps. The run record "Outline B", section "Both
+outlines side by side", gives what run 29 measured. None of the fixes was
+needed.
+
+=================================  =========  ==============================  ======================================
+Class                              Outline A  Expected in outline B           Fix if it falls under +20 ps
+                                   (run 27)
+=================================  =========  ==============================  ======================================
+Wakeup and select loop             +50.9      -10 to -25 ps: the queue is     More of the loop in SLVT (the share
+                                              15% narrower and 13% taller,    is 15.7% of 28%); then the inner
+                                              and the broadcast reaches       columns at 34 um, a wider queue
+                                              every comparator
+Adder and bypass loop              +56.8      -5 to -15 ps: the datapath is   More of the loop in SLVT; then the
+                                              4 um narrower and 14 um         inner columns at 38 um, a wider
+                                              taller                          datapath
+Cross-cluster bus                  +266.6     +10 to +20 ps: the clusters     none needed
+                                              are 16 um closer
+Macro read (estimate)              +80.2      within 10 ps                    none needed
+Macro write and address (est.)     +115.1     within 10 ps                    none needed
+Dispatch (ports)                   +222.7     within 10 ps: same span         none needed
+Load return (ports)                +140.2     within 10 ps                    none needed
+Results and completion (ports)     +76.6      within 10 ps                    none needed
+Control, counters and BIST         +47.8      -5 to -15 ps: the control       More of the counters in SLVT
+                                              logic spreads over a taller
+                                              queue
+Register port                      +286.3     within 10 ps                    none needed
+=================================  =========  ==============================  ======================================
+
+The worst classes kept 28 to 31 ps over the goal in outline A. The queue's
+change was the largest risk, so it was judged on outline B's placement and
+global routes before detailed routing, which starts only with no overflow.
+The two loops pull the inner columns in opposite directions, so a move was
+to be taken only for the loop with the smaller slack on the global routes,
+and only if the other loop kept at least +20 ps there. More SLVT is a change
+of synthesis, which both outlines share, so it would have been signed off
+again on outline A too. The register insertion was expected within 10 ps
+of outline A's 313.8 ps at SS.
+
 What stays open
 ---------------
 
@@ -161,6 +205,138 @@ What changed and why
 * The power window. The sign-off's power and IR checks now take the
   bench's steady four-issue window, in which every macro is read and
   written each cycle, the specification's case for the IR drop.
+
+Changes at the interface
+------------------------
+
+Release 1.4 is a new layout of release 1.3's function. Every cell, wire and
+supply shape may have moved, and only the pins stay where release 1.3 had
+them.
+
+==========================  ==================================================
+Item                        Change from release 1.3
+==========================  ==================================================
+``clk``                     1,000 ps at SS, against 1,111 ps. The port
+                            budgets stay absolute: 445, 555 and 500 ps, and
+                            5 ns on the register port
+``CONFIG`` [23:16]          Reads ``0x14``
+Pins                        The same pins in the same order, on the same
+                            edges, layers and places (checked against release
+                            1.3's abstract)
+Timing model                New. Mean insertion of ``clk`` 313.8 ps at SS and
+                            192.4 ps at FF (310.8 and 187.5 ps before), so
+                            the clock-to-output and input arcs move by a few
+                            ps. The model's minimum period of ``clk`` is
+                            952 ps at SS
+Power and current           119.15 mW in the four-issue window at 1 GHz
+                            (release 1.3: 108.64 mW at 900 MHz in the same
+                            window), about 170 mA at 0.7 V; shift 5.92 mW
+Static drop                 2.20% on ``VDD`` and 1.86% on ``VSS`` in that
+                            window, against 2.053% and 1.714%, for the same
+                            bump sites
+Scan definition             The same 16 chains in the same four groups, with
+                            other flops. Chain 11 starts with the core reset
+                            synchronizer's output stage
+GDS, DEF, netlist, SPEF     New
+LEF abstract                Same pins, new obstructions
+SDC of each mode            ``clk`` and the one-period bounds at 1,000 ps
+==========================  ==================================================
+
+A top level that was timed with release 1.3's model must be timed again
+with release 1.4's, at its own 1 GHz clock. The block's port budgets do not
+shrink with the period, so the top level's share of each port path is the
+same number of picoseconds as before, in a shorter cycle.
+
+Plan of the speed grade
+-----------------------
+
+The architecture was kept at 1,000 ps: wakeup and select in one cycle, a
+result to a dependent in its own cluster on the next cycle and in the other
+cluster one cycle later, at most seven cycles from dispatch to result, and
+a queue depth of 30. Every path inside the core lost 111 ps, and so did
+every port path, since the port budgets do not move with the period.
+Release 1.3's final layout (run 20) was timed at 1,000 ps at SS with its own
+parasitics by ``make path-classes``. The depth counts the cells after the
+launching register.
+
+=================================  ===========  =====  ======================================
+Class                              Slack (ps)   Depth  Worst path
+=================================  ===========  =====  ======================================
+Wakeup and select loop             -76.1        25     ``rf_src2`` of register read to the
+                                                       queue's compaction select (the kill
+                                                       compare)
+Adder and bypass loop              -61.0        18     bypass select to the result register
+Cross-cluster bus                  +265.0       9      result tag to the other cluster
+Macro read (estimate)              -13.3        11     bank read data to the BIST compare
+Macro write and address (est.)     -9.7         10     BIST element to payload write data
+Dispatch (ports)                   +181.3       2      ``disp_uop`` to the port registers
+Load return (ports)                +81.9        2      ``ld_tag`` to the port registers
+Results and completion (ports)     +27.5        4      result tag register to ``res_tag``
+Control, counters and BIST         -79.5        26     dispatch error to a counter bit
+Register port                      +80.2        11     held address to the read word
+All of func                        -79.5
+Shift and capture, setup           +882.1       0      ``rst_n`` to its synchronizer
+=================================  ===========  =====  ======================================
+
+Hold does not move with the period. Release 1.3's worst hold was +28.0 ps at
+SS in every mode, and +9.7 ps (func and shift) and +8.5 ps (capture) at FF.
+
+Five classes failed, all inside the core and all by less than a tenth of
+the period. Reaching +20 ps took 96.1 ps on the wakeup loop, 81.0 ps on the
+adder loop, 99.5 ps on the counters, 33.3 ps on the macro reads and 29.7 ps
+on the macro writes. On that layout the wakeup loop's worst path needed
+1,043 ps with its derates and clocks and the adder loop's 1,028 ps. The
+loops' budget became about 854 ps of their own at 1,000 ps, against 970 ps
+at 1,111 ps, and these figures replaced the gate-count estimates made
+before layout (about 1,500 ps in RVT for the wakeup loop, about 550 ps for
+the ALU loop). The fixes were planned in this order:
+
+* Synthesis at 1,000 ps, which maps the failing cones to LVT and SLVT cells
+  and larger drives. The trial synthesis met 1,000 ps by its layout
+  estimate with 4 ps to spare, at 48,456 cells against 47,489 (+2.0%),
+  cell area 9,184 against 9,101 um2 (+0.9%), and 12.2% SLVT cells against
+  7.0%. The standard cells' power was expected to rise by 1 to 2 mW.
+* Placement at a target density of 0.55, since at 0.6 the queue spread
+  across the east inner macro column and the global routes overflowed there
+  (12,755 tracks over capacity). The cost was about 5% more wire.
+* RTL retiming only for a class that still missed on the routed layout with
+  a structural cause, and only in a form that keeps every cycle at the
+  ports and registers.
+
+Release 1.3 drew 108.64 mW in the window at 1,112 ps, 120.8 pJ a cycle.
+At 1,000 ps the macros' Liberty power and the standard cells' dynamic power
+scale with the clock, while the 1.8 mW added per macro and the leakage do
+not. The estimate for release 1.4 was 68.4 + 21.6 = 90.0 mW in the macros
+and 29.4 to 30.4 mW in the standard cells (28.4 mW scaled, and 1 to 2 mW for
+the faster cells), 119 to 121 mW in all. The budget was 5% above release
+1.3's energy a cycle, 126.8 pJ, so 126.8 mW at 1,000 ps. The fixed 21.6 mW
+is 24.0 pJ a cycle at 1,112 ps and 21.6 pJ at 1,000 ps, so the budget
+compares like with like only in part. Static drop scales with current, so
+the drop at 120 mW was put at about 2.27% on VDD. The IR limit binds before
+the power budget: 2.4% is reached at about 127.0 mW, and at 129.2 mW (the
+budget with 2.0 mW a macro) the drop would be 2.44%.
+
+Release 1.4 was held to these targets, each measured on release 1.3 and
+release 1.4 by the same scripts. Every other target of release 1.3 stayed.
+
+============================================  ==================  ======================================
+Target                                        Release 1.3         Judged by
+============================================  ==================  ======================================
+``clk`` at 1,000 ps in every functional mode  1,111 ps            sign-off goal on ``period_ns``
+and in the bench and power check
+Setup at SS at least +20 ps in every mode     -79.5 ps at         sign-off goal on ``setup_slack_ns``
+                                              1,000 ps
+Hold at least +6 ps in every mode, SS and FF  +8.5 ps             sign-off goal on ``hold_slack_ns``
+Static drop within 2.4% per rail at the       2.053%, 1.714%      sign-off IR check
+window's power
+Energy a cycle in the window at most 5%       120.8 pJ            sign-off goal on ``power_mw``
+above release 1.3's (126.8 mW at 1,000 ps)                        (at most 126.8)
+SLVT at most 28% of cells                     4.49%               own SLVT check
+Standard-cell area at most 8% above release   7,566.95 um2        target check
+1.3's (at most 8,172.3 um2)
+Hold cells of the flow at most 1,880          1,114               target check (hold-cell census)
+Pins and their order as in release 1.3        \-                  pin list check of the LEF abstract
+============================================  ==================  ======================================
 
 Figures before and after
 ------------------------
@@ -273,6 +449,164 @@ What changed and why
   which ``make eco-trial-edits`` writes from the layout. Release 1.2's
   patch, edit list and sign-off configuration stay in its commit, and
   ``make signoff`` signs off the one main-line layout.
+
+Plan of the change
+------------------
+
+Release 1.3 was planned as a new layout of release 1.2's function, at the
+same clock and targets, to take back the power and area that release 1.2's
+clock structure and hold repair spent. Release 1.2's figures come from its
+final layout (run 14), split by ``scripts/power_split.py`` from the
+sign-off's power table and counted by the target check's hold-cell census.
+The run record "Release 1.3 power and area" gives what each change did.
+
+At the workload (TT) release 1.2 drew 102.79 mW, 82.23 mW of it in the
+macros and 20.56 mW in the standard cells. The target of 100.7 mW saved a
+tenth of the standard cells' power as first read (20.71 mW), 2.09 mW in all.
+
+=====================================  =========  ==========================
+Part                                   mW         Cells
+=====================================  =========  ==========================
+Macros, Liberty's internal power       60.63      12
+Macros, 1.8 mW each from the limits    21.60
+Clock network                          3.49       318
+of it: core register tree              3.02       239
+of it: macro branch                    0.39       20
+of it: register-port tree              0.01       8
+of it: root delays, gates, roots       0.08       51
+Registers                              7.56       5,554
+Hold cells                             1.38       5,828
+Other logic                            8.12       50,855
+=====================================  =========  ==========================
+
+Registers and the logic in front of them took, by unit: issue queue
+4.18 mW, clusters 2.94 and 2.79, dispatch 1.38, register read 0.77, ready
+table 0.65, load return 0.62, counters 0.35, BIST 0.28, register port 0.05.
+Leakage at TT was 0.04 mW. SLVT cells take about 28% more internal energy
+than LVT. A register costs about 1.1 uW for its clock pin alone, and 2,621
+of the 5,554 registers kept their value through the whole workload
+(2.57 mW), most of them in the fields of the empty queue entries (795), the
+free lists (240), the upper counter bits (256) and the load data stages
+(179).
+
+The 5,828 hold cells came 3,764 from the tree stage, 2,051 from the repair
+on global routes and 13 from the routed ECO, and FF set the count of every
+one.
+
+=================================  ========  =========  ===========
+Cause (end that the cells feed)    Tree      Routing    ECO
+=================================  ========  =========  ===========
+Scan links, groups 0 to 3          124       1,697
+Register data inputs               3,601     278        13
+Macro inputs                       13
+Other ends                         26        76
+=================================  ========  =========  ===========
+
+About 580 input-port registers needed 45 to 60 ps at FF, five to nine
+``BUFx2`` each, since an input's delay counts from a register near the mean
+arrival and the derates and the skew between groups all fall on its hold
+check. The repair on global routes padded ends that met hold narrowly at a
+margin of 0, most of them scan links that the routed ECO found met.
+
+The mean insertion of ``clk`` at the registers in func was 498.5 ps at SS,
+45% of the period.
+
+========================================  =========
+Stage                                     ps at SS
+========================================  =========
+Clock pin to the core multiplexer         135.5
+Nine SLVT delays behind the multiplexer   151.6
+Buffer ahead of the group gate            31.9
+Group gate                                21.2
+Four or five levels of LVT buffers        156.9
+Leaf wires                                1.4
+========================================  =========
+
+The nine delays made the macro clock lead. To hold 50 +- 15 ps at SS and FF
+the tree stage mixed RVT delays on the macro branch with SLVT delays on the
+whole register tree, and the register-port root then needed twelve LVT
+delays. The clock roots' consensus term brought each clock to its root on
+two pins, whose arcs took 17.5 and 36.4 ps at FF, which cost every hold
+check about 19 ps at FF and every setup check about 35 ps at SS.
+
+Each change was judged at the clock tree stage on one placement and by the
+sign-off's power check on a routed trial layout. The changes of this table
+did not reach the power target on their own, and the macros' own clock
+gates were added after them.
+
+================================  ==================================  ==========================
+Change                            Saves                               Costs
+================================  ==================================  ==========================
+Arcs of the root multiplexers'    About 19 ps of false skew at FF on  The root is timed on the
+consensus term disabled in the    every check and 50 ps of the        select term's arc, the
+constraints                       registers' insertion at SS on       slower one in func
+                                  placement wires
+One register delay, not nine;     Most of the nine delays' 151.6 ps   The lead at FF is about
+the macro lead from an SLVT       of insertion; the port root needs   60% of the lead at SS
+macro branch                      3 or 4 delays, not 12
+Register tree of SLVT buffers     Routed skew within 30 ps in every   About 0.3 mW against LVT
+                                  scan group, where LVT trees came
+                                  out at 36 to 59 ps
+Sink clusters of the tree         Leaves no wider than 15 um, whose   More leaf buffers
+builder at most 15 um across      routed delay stays near the
+                                  estimate
+Hold repair with delay cells      2,648 cells fell to 1,185 on the    A little more area per
+(``HB1`` to ``HB4``, RVT)         same 642 ends                       cell
+No narrow padding on global       The 2,051 cells of routing          The routed ECO pads what
+routes (margin just under 0)                                          misses the block margin
+================================  ==================================  ==========================
+
+The macro lead target became a window per corner (35 to 65 ps at SS, 15 to
+65 ps at FF) with the hold into the macro inputs at FF judged apart, since
+the branch's long wires take the same time at both corners and no mix of
+cells brings both leads near 50 ps. At that time the BIST's write data into
+the payload macros had +101 ps of setup at 1,111 ps.
+
+These were tried and not kept (run record "Release 1.3 power and area"):
+
+* The root multiplexers rebuilt from their two select terms, which pulse
+  the root once when ``test_mode`` changes with the clocks stopped.
+* Clock gates in the RTL on the fields of the queue entries and on the load
+  data stages. They saved 1.09 mW (101.31 to 100.22 mW), but one form let
+  the locked bench catch only 25 of 30 mutants, and the other could not be
+  routed.
+* An LVT register tree, which saved 0.32 mW but missed the group skew.
+* Threshold recovery on the global routes (4,800 to 7,000 cells back to RVT
+  where 40 ps of setup remained), which raised the workload power from
+  101.31 to 101.6 mW on one layout.
+* The router's power recovery after setup repair, with 50 or 30 ps of
+  setup kept, which the router took back on both trials since it saved no
+  area.
+
+These were weighed and not made:
+
+* Scan chains reordered by placement and clock arrival inside their groups,
+  since without the false skew and the narrow padding the scan links need
+  about 40 hold cells.
+* Hold fixed by skew, since most hold ends are input-port registers, whose
+  clocks must stay within 20 to 30 ps of the mean arrival.
+
+Release 1.3 was held to these targets, each measured on release 1.2 and on
+release 1.3 by the same scripts. Every other target of the specification
+stayed.
+
+============================================  ==================  ======================================
+Target                                        Release 1.2         Judged by
+============================================  ==================  ======================================
+Workload power at most 100.7 mW               102.79 mW           sign-off goal on ``power_mw``
+Mean insertion of ``clk`` in func at SS at    498.5 ps            clock report
+most 350 ps
+Hold cells of the flow at most 1,880          5,828               target check (hold-cell census)
+Standard-cell area at least 3% below release  7,982.8 um2         target check
+1.2's (without macros, unused spares, taps
+and fill)
+Setup at SS at least +20 ps in every mode     +40.7 ps            sign-off goal on ``setup_slack_ns``
+Hold at least +6 ps in every mode, SS and FF  +17.4 ps            sign-off goal on ``hold_slack_ns``
+Macro clock lead 35 to 65 ps at SS and 15 to  42.8 and 44.4 ps    clock report
+65 ps at FF; macro input hold at FF at least
+6 ps
+Pins and their order as in release 1.2        \-                  pin list check of the LEF abstract
+============================================  ==================  ======================================
 
 Figures before and after
 ------------------------

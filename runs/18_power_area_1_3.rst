@@ -4,9 +4,9 @@ Release 1.3 power and area
 
 Release 1.3 lays the block out anew from release 1.2's function, now in the
 RTL, to take back the power and area that release 1.2's clock structure and
-hold repair spent. The plan, section "Release 1.3 power and area", gives the
-causes and the changes. This record gives what each change did on the way,
-by run, and what failed. Release 1.2's figures come from its final layout
+hold repair spent. The release notes, section "Release 1.3", "Plan of the
+change", give the causes and the changes. This record gives what each
+change did on the way, by run, and what failed. Release 1.2's figures come from its final layout
 (run 14) and its whole sign-off run; release 1.3's from the final layout
 (run 19) and its whole sign-off run, unless a row names another run. Both
 were measured by the same scripts: the power split

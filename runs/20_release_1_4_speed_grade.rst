@@ -2,10 +2,10 @@
 Release 1.4 speed grade
 ===========================
 
-Release 1.4 lays release 1.3's function out anew with ``clk`` at 1,000 ps
-at SS. The plan's section "Release 1.4 speed grade" gives the budgets and
-the planned fixes. This record gives the measurements of release 1.3 in the
-new power window and at the new period, each layout on the way, and what
+Release 1.4 lays release 1.3's function out anew with ``clk`` at 1,000 ps at
+SS. The release notes' section "Plan of the speed grade" gives the budgets
+and the planned fixes. This record gives the measurements of release 1.3 in
+the new power window and at the new period, each layout on the way, and what
 failed. Release 1.3's figures come from its final layout (run 20), release
 1.4's from run 27, both measured by the same scripts: ``make path-classes``,
 the power split on the sign-off's power table, the target check and the
@@ -37,7 +37,8 @@ Release 1.3 at 1,000 ps
 ``make path-classes`` on run 20 with the constraints at 1,000 ps (SS, its
 own parasitics) put five classes below zero: counters -79.5 ps (depth 26),
 wakeup and select -76.1 ps (25), adder and bypass -61.0 ps (18), macro read
--13.3 ps and macro write -9.7 ps. The plan's table gives every class.
+-13.3 ps and macro write -9.7 ps. The release notes' section "Plan of the
+speed grade" gives every class.
 
 Runs
 ----

@@ -4,7 +4,7 @@ Outline B
 
 Outline B lays release 1.4's netlist out in a die of 156.384 by 125.280 um,
 1.25 to 1 at outline A's area, for a core floorplan that gives the block less
-width. The plan's section "Outline B" gives the floorplan and its reasons.
+width. The plan's section "Floorplan" gives the floorplan and its reasons.
 Both outlines come from one synthesis and one set of stage scripts, and each
 outline's own settings lie in ``flow/outlines``. Outline A's layout is run 27,
 unchanged, and was signed off again under the renewed limits (2.0 mW added
@@ -142,7 +142,8 @@ M7 bands                                918 bus tracks,        918 bus tracks,
                                         33.8% of the width     38.1% of the width
 ======================================  =====================  =====================
 
-The plan expected the loops and the counters to lose 5 to 25 ps. The
+The plan for outline B (release notes, section "Path classes expected in
+outline B") expected the loops and the counters to lose 5 to 25 ps. The
 wakeup loop lost 24.3 ps, at the edge of that range, and the counters 24.2
 ps, more than expected. The macro reads lost 15.4 ps and the load return
 45.5 ps, where the plan expected no more than 10, since the load data now

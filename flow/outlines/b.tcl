@@ -1,7 +1,7 @@
 # Outline B: the same slice, 1.25 to 1 at outline A's die area
 #
 # Each outline's own settings (see flow/outlines/a.tcl); the plan's section
-# "Outline B" gives the reasons.
+# "Floorplan" gives the reasons.
 
 set OUTLINE_NAME b
 # the cell name of the hand-off views
@@ -60,7 +60,7 @@ set WEST_PIN_UPPER_SHIFT 14.016
 # Bumps: on the chip's 50 um grid with a column 3.192 um inside each side
 # edge and a row 12.64 um inside the north and south edges, four columns
 # and three rows, the outer columns over the outer macro columns. The block
-# must sit on the grid so (integration notes, outline B).
+# must sit on the grid so (integration notes, section "Bump sites").
 set BUMP_PITCH 50.0
 set BUMP_PAD 16.0
 set BUMP_OFFSET_X 25.0

@@ -28,8 +28,7 @@ set ROOT_GATE_ROWS_BELOW 4
 # branch is of SLVT buffers. The branch's long wires take the same time at
 # both corners while the register tree's cells slow about 1.6 times from FF
 # to SS, so the lead at FF is half to two thirds of the lead at SS, and the
-# window is set per corner (see the plan's section "Release 1.3 power and
-# area").
+# window is set per corner (see the plan's section "Clock tree").
 set MACRO_CLOCK_LEAD_WINDOW {slow {35 65} fast {15 65}}
 set MACRO_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set MACRO_SIDE_BUFFER BUFx16f_ASAP7_75t_SL
