@@ -97,6 +97,10 @@ spare-eco:
 # $(call NETLIST_SIM,TOP,FILE_LIST,PLUSARGS)
 NETLIST_SIM = poppy sim -nospecify --threads 4 --build-threads 4 -f $(2) --top $(1) $(3)
 
+# the same with every macro's words drawn from a random start state:
+# $(call NETLIST_SIM_RANDOM_MACROS,TOP,FILE_LIST,PLUSARGS,SEED)
+NETLIST_SIM_RANDOM_MACROS = $(NETLIST_SIM) --two-state=random:$(4) --two-state-module fakeregfile_64x64
+
 # the same with routed delays, from one or more SDF files applied in turn, writing every timing
 # check violation to a report: $(call NETLIST_SIM_TIMED,TOP,FILE_LIST,PLUSARGS,min|max,SDF_FILES,REPORT)
 NETLIST_SIM_TIMED = poppy sim --threads 4 --build-threads 4 -f $(2) --top $(1) \
