@@ -99,12 +99,13 @@ signoff-outline: layout
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
 
-# the functional report from the sign-off run's IR check, the shift report
-# from the project's shift IR check
+# the functional report from the sign-off run's IR check, the shift and
+# capture reports from the project's own IR checks
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 ir-reports:
 	$(PYTHON) scripts/ir_reports.py --signoff $(SIGNOFF_OUT) --shift $(CHECK_RUN_DIR)/shift_ir \
-	  --scan-log $(CHECK_RUN_DIR)/scan/sim.log --out $(VIEWS_DIR)/ir
+	  --scan-log $(CHECK_RUN_DIR)/scan/sim.log --capture $(CHECK_RUN_DIR)/capture_ir \
+	  --capture-log $(CHECK_RUN_DIR)/capture/sim.log --out $(VIEWS_DIR)/ir
 
 # Python packages of the scripts, installed where missing; the fault run must
 # fail on a package that cannot be installed

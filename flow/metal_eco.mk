@@ -9,7 +9,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_VIEWS := $(ECO_DIR)/views
-ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/netlist/*.sv model/*.sv))
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/netlist/*.sv tests/netlist/*.sv model/*.sv))
 
 # An ECO that keeps the function takes the main line's sources and synthesis
 # as they are. One that changes it brings a patch of the sources, and a file

@@ -18,7 +18,7 @@ CHECK_SYNTH_NETLIST ?= build/synth/koshi_iex.v
 CHECK_SOURCES ?=
 CHECK_PLUSARGS ?=
 CHECK_SIM_TIMEOUT ?= 300
-CHECK_IR_TIMEOUT ?= 540
+CHECK_IR_TIMEOUT ?= 900
 
 CHECK_RUN_DIR := $(CHECKS_DIR)/$(CHECK_RUN)
 CHECK_CELLS := $(CHECKS_DIR)/cells/cells.f
@@ -32,9 +32,11 @@ define check_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: check-own check-scan check-scan-timed check-xreset check-shift-ir check-slvt check-bist-netlist check-bist-timed
+.PHONY: check-own check-scan check-scan-timed check-xreset check-shift-ir check-capture-ir check-slvt check-bist-netlist
+.PHONY: check-bist-timed
 .PHONY: check-simulator check-force
-.PHONY: check-own-faults check-scan-fault check-scan-timed-fault check-xreset-fault check-shift-ir-fault check-slvt-fault
+.PHONY: check-own-faults check-scan-fault check-scan-timed-fault check-xreset-fault check-shift-ir-fault check-capture-ir-fault
+.PHONY: check-slvt-fault
 .PHONY: check-bist-netlist-fault check-bist-timed-fault
 
 check-force:
@@ -46,7 +48,8 @@ $(CHECK_CELLS): scripts/check_netlist_cells.sh
 	@scripts/check_netlist_cells.sh $(@D)
 
 # all own checks, each run even when one before it fails
-CHECK_OWN := check-scan check-scan-timed check-xreset check-shift-ir check-slvt check-bist-netlist check-bist-timed
+CHECK_OWN := check-scan check-scan-timed check-xreset check-shift-ir check-capture-ir check-slvt check-bist-netlist \
+  check-bist-timed
 
 check-own:
 	@failed=""; for target in $(CHECK_OWN); do \
@@ -105,14 +108,52 @@ check-xreset: $(CHECK_CELLS) | check-simulator
 SHIFT_IR_DIR := $(CHECK_RUN_DIR)/shift_ir
 
 check-shift-ir: $(SCAN_DIR)/sim.log
-	@mkdir -p $(SHIFT_IR_DIR)
-	@echo "shift IR: $(CHECK_DEF) with the activity of $(SCAN_DIR)/shift.vcd, log in $(SHIFT_IR_DIR)/ir.log"
+	$(call test_ir,shift,$(SCAN_DIR)/shift.vcd,$(SCAN_DIR)/sim.log,$(SHIFT_IR_DIR))
+
+# Run the test-mode IR check on one activity file: $(call test_ir,CASE,VCD,SIM_LOG,OUT)
+define test_ir
+	@mkdir -p $(4)
+	@echo "$(1) IR: $(CHECK_DEF) with the activity of $(2), log in $(4)/ir.log"
 	@start=$$(date +%s); \
-	IR_DEF=$(CHECK_DEF) IR_VCD=$(SCAN_DIR)/shift.vcd IR_SCAN_LOG=$< IR_SOURCES=$(CHECK_BUMPS) IR_OUT=$(SHIFT_IR_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_IR_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/check_shift_ir.tcl \
-	  > $(SHIFT_IR_DIR)/ir.log 2>&1; status=$$?; \
-	grep -E '^(shift IR|FIGURE|ERROR)' $(SHIFT_IR_DIR)/ir.log; \
-	echo "shift IR: ended with status $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+	IR_CASE=$(1) IR_DEF=$(CHECK_DEF) IR_VCD=$(2) IR_SIM_LOG=$(3) IR_SOURCES=$(CHECK_BUMPS) IR_OUT=$(4) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_IR_TIMEOUT) $(OPENROAD) -no_splash -exit scripts/check_test_ir.tcl \
+	  > $(4)/ir.log 2>&1; status=$$?; \
+	grep -E '^($(1) IR|FIGURE|ERROR)' $(4)/ir.log; \
+	echo "$(1) IR: ended with status $$status after $$(( $$(date +%s) - start )) s"; [ $$status -eq 0 ]
+endef
+
+# capture power and static drop: a pseudo-random pattern shifted into every
+# chain, then one capture edge, with the activity of that test-clock period
+CAPTURE_DIR := $(CHECK_RUN_DIR)/capture
+CAPTURE_IR_DIR := $(CHECK_RUN_DIR)/capture_ir
+CAPTURE_SEED ?= 1
+CAPTURE_PATTERNS ?= 8
+# Each pattern takes about 25 s to shift in with random macro words.
+CAPTURE_SIM_TIMEOUT ?= 900
+CAPTURE_PLUSARGS = +vcd=$(CAPTURE_DIR)/capture.vcd +seed=$(CAPTURE_SEED) +patterns=$(CAPTURE_PATTERNS)
+CAPTURE_INPUTS := $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_SOURCES)tests/netlist/koshi_capture_tb.sv \
+  $(CHECK_SOURCES)tb/fakeregfile_64x64.sv
+
+$(CAPTURE_DIR)/inputs.sha: check-force
+	$(call check_stamp,$(CAPTURE_INPUTS))
+
+# The macros start from random words, as a tester finds them, so that no
+# unknown read data reaches the flops at the capture edge.
+$(CAPTURE_DIR)/sim.log: $(CAPTURE_DIR)/inputs.sha $(SCAN_DIR)/sim.log $(CHECK_CELLS) | check-simulator
+	@rm -f $@ $(CAPTURE_DIR)/capture.vcd
+	@printf '%s\n' '-f $(CHECK_CELLS)' $(CHECK_SOURCES)tb/fakeregfile_64x64.sv $(CHECK_NETLIST) '+incdir+$(SCAN_DIR)' \
+	  $(CHECK_SOURCES)tests/netlist/koshi_capture_tb.sv > $(CAPTURE_DIR)/files.f
+	@echo "capture: one capture cycle of $(CHECK_NETLIST), log in $@"
+	@start=$$(date +%s); \
+	timeout $(CAPTURE_SIM_TIMEOUT) $(call NETLIST_SIM_RANDOM_MACROS,koshi_capture_tb,$(CAPTURE_DIR)/files.f,$(CAPTURE_PLUSARGS),$(CAPTURE_SEED)) \
+	  > $@.new 2>&1; echo $$? > $(CAPTURE_DIR)/sim.status; mv $@.new $@; \
+	echo "capture: simulation ended with status $$(cat $(CAPTURE_DIR)/sim.status) after $$(( $$(date +%s) - start )) s"
+
+check-capture-ir: $(CAPTURE_DIR)/sim.log
+	@grep -E '^(capture bench|FIGURE|ERROR|BENCH)' $< || true
+	@if [ "$$(cat $(CAPTURE_DIR)/sim.status)" != 0 ] || ! grep -q '^BENCH PASS' $<; then \
+	  echo "capture: FAILED, see $<"; exit 1; fi
+	$(call test_ir,capture,$(CAPTURE_DIR)/capture.vcd,$(CAPTURE_DIR)/sim.log,$(CAPTURE_IR_DIR))
 
 # SLVT share of the layout netlist and the synthesized one
 check-slvt:
@@ -242,6 +283,13 @@ check-shift-ir-fault:
 	  --netlist $(CHECK_NETLIST) --out $(CHECK_FAULTS)/shift_ir/netlist.v
 	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/shift_ir/check.log 'switch on one edge, over the limit' -- \
 	  $(CHECK_SUBMAKE) check-shift-ir CHECK_RUN=faults/shift_ir CHECK_NETLIST=$(CHECK_FAULTS)/shift_ir/netlist.v
+
+# the capture check with every rail fed at one bump alone
+check-capture-ir-fault: $(CAPTURE_DIR)/sim.log
+	@mkdir -p $(CHECK_FAULTS)/capture_ir
+	@$(PYTHON) $(CHECK_CASES)/capture_bumps_one_each.py $(CHECK_BUMPS) $(CHECK_FAULTS)/capture_ir/bump_sources.toml
+	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/capture_ir/check.log 'capture IR: FAILED, static drop' -- \
+	  $(CHECK_SUBMAKE) check-capture-ir CAPTURE_IR_DIR=$(CHECK_FAULTS)/capture_ir CHECK_BUMPS=$(CHECK_FAULTS)/capture_ir/bump_sources.toml
 
 check-slvt-fault:
 	@scripts/check_expect_failure.sh $(CHECK_FAULTS)/slvt/check.log 'SLVT, over the limit' -- \

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""IR reports of both modes for the hand-off views.
+"""IR reports of the functional, shift and capture cases for the hand-off views.
 
 The functional report is taken from a whole sign-off run: the worst drop of
 each net and where it lies from its IR check, the workload power from its
 power check, and a drop map of each net drawn from the check's voltage
-files. The shift report is taken from the project's shift IR check: the
-worst drop of each net, the pattern, and the share of scan flops that
-switch on the test-clock edges. Any missing file or line stops the script.
+files. The shift and capture reports are taken from the project's own IR
+checks: the worst drop of each net, the pattern, and the share of scan
+flops that switch on the test-clock edges or change at the capture edge.
+Any missing file or line stops the script.
 """
 
 import argparse
@@ -172,17 +173,67 @@ def shift(args, commit, lines):
     lines.append(f"  check: {verdict.group(1)}")
 
 
+def capture(args, commit, lines):
+    log_path = os.path.join(args.capture, "ir.log")
+    log = read_text(log_path)
+    sim_log = read_text(args.capture_log)
+    header = search(r"^capture bench: (\d+) chains, (\d+) scan flops, longest chain (\d+), (\d+) shift edges, "
+                    r"seeds (\d+) to (\d+)$", sim_log, args.capture_log)
+    seed = search(r"^FIGURE capture_seed (\d+)$", sim_log, args.capture_log)
+    surveyed = re.findall(r"^capture bench: seed (\d+): (\d+) scan flops clocked, (\d+) changed, (\d+) macros clocked$",
+                          sim_log, re.M)
+    if len(surveyed) != int(header.group(6)) - int(header.group(5)) + 1:
+        fail(f"expected a line for each seed from {header.group(5)} to {header.group(6)} in {args.capture_log}")
+    window = search(r"^FIGURE capture_window_ns ([0-9.]+) to ([0-9.]+)$", sim_log, args.capture_log)
+    clocked = search(r"^FIGURE capture_clocked_pct ([0-9.]+) \((\d+) of (\d+) scan flops\)$", sim_log, args.capture_log)
+    changed = search(r"^FIGURE capture_switching_pct ([0-9.]+) \((\d+) of (\d+) scan flops\)$", sim_log, args.capture_log)
+    search(r"^BENCH PASS$", sim_log, args.capture_log)
+    cells = search(r"^capture IR: capture power ([0-9.]+) mW \(internal", log, log_path)
+    macros = search(r"^capture IR: (\d+) of (\d+) macros clocked at the capture edge, ([0-9.]+) mW added$", log, log_path)
+    power = search(r"^capture IR: capture power ([0-9.]+) mW$", log, log_path)
+    lines.append("Capture static IR drop")
+    lines.append(f"  source: the project's capture IR check in {args.capture}, on the activity of {args.capture_log}")
+    lines.append(f"  checkout: commit {commit} (make signoff builds, judges and writes this in one checkout)")
+    lines.append(f"  patterns: pseudo-random bits from seeds {header.group(5)} to {header.group(6)}, each shifted into all "
+                 f"{header.group(1)} chains ({header.group(2)} scan flops, longest chain {header.group(3)}) over "
+                 f"{header.group(4)} test-clock edges and captured once in capture mode, macros from random words")
+    for number, flops, changes, clocks in surveyed:
+        lines.append(f"  seed {number}: {flops} scan flops clocked, {changes} changed, {clocks} macros clocked")
+    lines.append(f"  kept: seed {seed.group(1)}, the most macros clocked and then the most flops changed, "
+                 "shifted in again and its capture cycle measured")
+    lines.append(f"  window: one test-clock period, {window.group(1)} to {window.group(2)} ns, the capture edge "
+                 "0.5 ns after its start")
+    lines.append(f"  clocked: {clocked.group(2)} of {clocked.group(3)} scan flops ({clocked.group(1)}%) at the capture edge, "
+                 f"{macros.group(1)} of {macros.group(2)} macros")
+    lines.append(f"  changed: {changed.group(2)} of {changed.group(3)} scan flops ({changed.group(1)}%) at the capture edge")
+    lines.append(f"  capture power: {power.group(1)} mW, of it {cells.group(1)} mW from Liberty and "
+                 f"{macros.group(3)} mW added at 2.0 mW for each clocked macro")
+    for net in NETS:
+        drop = search(rf"^capture IR: {net} worst drop ([0-9.]+) mV, ([0-9.]+)% of ([0-9.]+) V", log, log_path)
+        lines.append(f"  {net}: worst drop {drop.group(1)} mV, {drop.group(2)}% of {drop.group(3)} V")
+        points = read_drops(os.path.join(args.capture, f"{net}.voltage.csv"), args.volts, net)
+        worst = max(points, key=lambda p: p[3])
+        lines.append(f"  {net}: worst terminal {worst[0]} at ({worst[1]:.3f}, {worst[2]:.3f}) um")
+        picture = os.path.join(args.out, f"ir_capture_{net}.png")
+        draw_map(points, net, f"{net} capture drop at {power.group(1)} mW, worst {worst[3]:.2f} mV", picture)
+        lines.append(f"  {net}: drop map {os.path.basename(picture)}")
+    verdict = search(r"^capture IR: (passed|FAILED.*)$", log, log_path)
+    lines.append(f"  check: {verdict.group(1)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="folder of a whole sign-off run")
     parser.add_argument("--shift", required=True, help="folder of the shift IR check")
     parser.add_argument("--scan-log", required=True, help="log of the shift simulation")
+    parser.add_argument("--capture", required=True, help="folder of the capture IR check")
+    parser.add_argument("--capture-log", required=True, help="log of the capture simulation")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     commit = git_commit()
-    for name, writer in (("ir_func.rpt", functional), ("ir_shift.rpt", shift)):
+    for name, writer in (("ir_func.rpt", functional), ("ir_shift.rpt", shift), ("ir_capture.rpt", capture)):
         lines = [f"Written by scripts/ir_reports.py"]
         writer(args, commit, lines)
         path = os.path.join(args.out, name)
