@@ -1189,4 +1189,224 @@ alone.
      - The integration notes state that a neighbour's M9 under the
        overhang must carry the same rail or nothing, and that instances
        of outline B stand at multiples of 50 um apart along the grid.
-     - Integration notes (outline B)
+     - Integration notes (outline B); the spacing rule is superseded by
+       K7
+
+Hand-off findings
+=================
+
+K1 to K4 came from a reading of release 1.5 (commit eccd8f4). K5 to K9 were
+found while the plan and the integration notes were rewritten for release
+1.6 and while the capture check was built, and K10 to K22 in a reading of
+every document against the run records and the reports, made from the
+requirements and the repository alone by a reader who had not written
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - Medium
+     - The plan was written by release. After the design's own sections
+       came "Release 1.3 power and area", "Release 1.4 speed grade" and
+       "Outline B", so a reader needed all three to know the released
+       design, and early sections no longer held: "RTL freeze" said that
+       ``CONFIG`` reads release ``0x13`` while releases 1.4 and 1.5 read
+       ``0x14``, and "Group shares and shift power" compared shift with
+       the functional rate at 900 MHz.
+     - The plan describes the released design at 1 GHz with both outlines
+       side by side, in new sections "Power" and "Targets" among the
+       design's own. The plans and measurements of past releases moved to
+       their sections of the release notes. ``CONFIG``, the clock table
+       and the shift power state the released design.
+     - Reading review (K10 to K22)
+   * - K2
+     - Medium
+     - The README was 16,390 characters, with a status paragraph of about
+       20 lines and a table of 28 make targets, where the requirements ask
+       for a short README that opens with the design, one small layout
+       picture and a table of targets against measured results.
+     - The README is under 8,000 characters. The guide to the make targets
+       moved to the integration notes, section "Building and checking".
+     - Reading review
+   * - K3
+     - Low
+     - Capture power and drop had been listed as not measured since
+       release 1.0, while at a capture edge every scan flop can change at
+       once.
+     - The capture IR check measures the power of one capture cycle and
+       the static drop of each rail on both outlines' final layouts, and
+       fails above 3%. It is part of ``make check-own`` and ``make
+       signoff``, and its report joins the IR reports.
+     - ``make check-capture-ir`` and ``make check-capture-ir-fault`` on
+       both outlines (run record "Capture power and drop")
+   * - K4
+     - Low
+     - ``tb/pending`` still held the row that let any item stand open while
+       outline B was laid out. The locked testbench has no pending list
+       now, which the sign-off counts as an empty one, so the row failed
+       the lock check.
+     - ``tb/pending`` is removed.
+     - Sign-off lock check on both outlines
+   * - K5
+     - Low
+     - The plan named the macro instances by names that the RTL does not
+       use, gave the routed ECO's hold aim as 2 ps past the margin where
+       the settings give 3 ps, said that the shift hold round pads the
+       scan-in pins alone while it also pads the paths from the input
+       ports, and gave pin spacings and spare island figures of earlier
+       layouts.
+     - The plan gives ``g_payload[L].u_payload`` and
+       ``g_copy[c].g_bank[b].u_bank``, the settings' 3 ps, both kinds of
+       padded end, and the figures of runs 27 and 29.
+     - Reading review; ECO hold report; target check (spares)
+   * - K6
+     - Medium
+     - The integration notes said that outline B's scan chains are
+       outline A's. Run 29's scan definition has other lengths or inversion
+       on chains 4, 5, 8 and 9, and the core reset synchronizer's output
+       stage heads chain 9 in outline B and chain 11 in outline A, so a
+       pattern set fits one outline only.
+     - The integration notes give each outline's chains from its own scan
+       definition and say that patterns are made for each outline.
+     - Scan shift check on each outline's final netlist; hand-off scan
+       definitions of both outlines
+   * - K7
+     - Medium
+     - F1 and T17 ask instances to stand at multiples of 50 um apart. The
+       rails alternate along both axes, so an instance moved by one pitch
+       gets the other rail on every bump site, and a mirrored one can.
+     - The integration notes require the layout's own orientation and a
+       distance between two instances of one outline of an even number of
+       pitches counted over both axes (100 um along one axis, or 50 um
+       along each).
+     - Integration notes, section "Bump sites"; IR check at each outline's
+       bump sites
+   * - K8
+     - Low
+     - The integration notes said that ``make signoff`` builds outline A
+       alone, that the bump settings lie in the IR settings, and that every
+       input goes straight into a register, which the 12 reserved
+       ``disp_uop`` bits do not.
+     - The guide says that ``make signoff`` builds both outlines, points to
+       ``flow/outlines`` for the bump settings, and names the reserved bits.
+     - Reading review
+   * - K9
+     - Low
+     - A capture figure from one pattern says little: the capture IR
+       check's first trial took seed 1 alone and found no macro clocked in
+       outline B (14.0 mW) against six in outline A (41.8 mW).
+     - The check captures eight patterns and measures the one that clocks
+       the most macros, then changes the most flops (12 of 12 macros in
+       outline A, 9 of 12 in outline B).
+     - ``make check-capture-ir`` (run record "Capture power and drop")
+   * - K10
+     - High
+     - When the shift and capture IR checks became one script, the shift
+       case read its activity under the scope of a bench named after the
+       case, ``koshi_shift_tb``, while the scan bench is ``koshi_scan_tb``.
+       The check annotated no pin and stopped with an error on both
+       outlines, and the documents still called the checks working.
+     - The script names each case's bench. The shift check was run again
+       on both outlines and gave release 1.5's figures (0.185% and 5.92 mW
+       on outline A).
+     - ``make check-shift-ir`` on both outlines; the own checks of the
+       clean build (run record "Release 1.6")
+   * - K11
+     - High
+     - The release notes' section "Release 1.6" cited a run record and a
+       clean build that did not exist yet, and its commit cell said "see
+       below" with nothing below.
+     - The section says that the clean build and the release runs are
+       made from the release commit and recorded after it, in the run
+       record "Release 1.6", which names the commit.
+     - Run record "Release 1.6"
+   * - K12
+     - Medium
+     - The plan, the integration notes, the release notes and the run
+       record "Outline B" said that outline B's settings record its own
+       clock-branch rises. The settings hold outline A's rises, and outline
+       B's stand only in a comment, so a later layout would use outline
+       A's again.
+     - Each says that the settings still hold outline A's rises and that a
+       later layout of outline B must set its own first.
+     - Clock report of a later layout, which stops on a missed lead
+   * - K13
+     - Medium
+     - Four rows of the run record "Outline B" gave hold at FF of +9.4 ps
+       (outline A) beside a sign-off row of +9.1 ps, since they came from
+       ``make path-classes`` and not from the sign-off run.
+     - The rows are marked as path-class figures, and the text gives the
+       sign-off's values beside them.
+     - Sign-off reports of runs 27 and 29
+   * - K14
+     - Medium
+     - The section "Hand-off findings" named reading-review rows that it did
+       not yet hold, and K3 claimed the capture fault run on both outlines
+       while only outline A's had been run.
+     - The rows K10 to K22 were added, and the fault run was made on
+       outline B too.
+     - ``make OUTLINE=b check-capture-ir-fault``
+   * - K15
+     - Low
+     - The release notes said that the main line builds release 1.4 and
+       only its own layout, the README called ``tb/pending`` empty where it
+       was removed, and the integration notes gave ``tb/netlist`` as the
+       only folder of netlist benches while the capture bench stands in
+       ``tests/netlist``.
+     - Each statement gives the released state.
+     - Reading review
+   * - K16
+     - Low
+     - T17's spacing rule (instances a multiple of 50 um apart) still
+       stood beside K7's.
+     - T17 says that K7 supersedes its rule.
+     - Integration notes, section "Bump sites"
+   * - K17
+     - Low
+     - The plan gave 116.7 and 96.9 um of M7 left to the block's signals,
+       T13 80.3 and 60.4 um. The first counts the macro columns, whose M7
+       carries the macros' power.
+     - The plan gives both figures, each named.
+     - Target check (M7 bands)
+   * - K18
+     - Low
+     - The capture record gave seed 2 of outline A as a pattern that clocks
+       every macro and changes more flops, while it changed the fewest of
+       the eight.
+     - The record says that no pattern did both.
+     - Run record "Capture power and drop"
+   * - K19
+     - Low
+     - The records of release 1.5 gave the sign-off runs' times as 22:24
+       to 23:03 and 22:46 to 23:33 UTC, where the excerpt gives starts of
+       22:22 and 22:48 and the reports were written at 23:03 and 23:29.
+     - The records give the excerpt's starts and the reports' times.
+     - ``runs/excerpts/signoff_release_1_5_work_tree.txt``
+   * - K20
+     - Low
+     - The open items of the release notes left out the timing models'
+       read-back and the chain headed by the reset synchronizer, which the
+       README and the integration notes list.
+     - Release 1.6's list holds both.
+     - Reading review
+   * - K21
+     - Low
+     - The integration notes' reset procedure put the first credits "in
+       the second cycle after the core leaves reset", which reads as
+       ``R+2`` where the interface specification gives ``R+1``.
+     - The procedure cites the interface specification's ``R+1``.
+     - Testbench rule on the first grant after a core reset, in every
+       run with a reset (``test=resets``)
+   * - K22
+     - Low
+     - The tools guide did not name ``route_repair.tcl``, the route stage's
+       hook that the make include sets.
+     - The guide describes it.
+     - Reading review

@@ -410,6 +410,8 @@ Release 1.5 keeps release 1.4's function and its layout, outline A, and
 adds outline B, a second layout of the same function for a narrower core
 floorplan. Both outlines therefore read ``0x14``. Software that must tell
 them apart does so by the block's place in the chip, not by ``CONFIG``.
+Release 1.6 changes neither the function nor a layout, so it reads ``0x14``
+as well.
 
 =======  ==================  ===============================
 Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
@@ -420,6 +422,7 @@ Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
 1.3      ``0x13``            ``0x0013041E``
 1.4      ``0x14``            ``0x0014041E``
 1.5      ``0x14``            ``0x0014041E``, both outlines
+1.6      ``0x14``            ``0x0014041E``, both outlines
 =======  ==================  ===============================
 
 Unmapped accesses

@@ -673,6 +673,30 @@ and the macros are stopped. Shift power is therefore a small part of the
 window power, and the shift drop lies far inside its 3% limit (see
 `Power`_).
 
+Capture power
+-------------
+
+In capture mode every group gate and the macro gate pass each test-clock
+edge, so at a capture edge all four groups take their functional inputs at
+once. A flop behind a functional clock gate (the BIST pattern registers,
+for example) is clocked only where the pattern enables its gate, and a
+macro only where the pattern sets its read or write enable. Nothing limits
+the share of flops that change, since all groups capture together by
+design. The static drop of each rail must stay within 3%, the limit of the
+shift case.
+
+The project's capture IR check measures the case on the final layout. It
+shifts pseudo-random patterns from eight seeds into every chain, with the
+macros starting from random words as a tester finds them, and takes one
+capture edge after each. The pattern that clocks the most macros, and then
+changes the most flops, is shifted in again, and its capture cycle, one
+test-clock period of 2.5 ns with the edge 0.5 ns after its start, gives the
+activity. Power is taken over that period alone, never averaged with the
+shift, at TT with the placement's wire estimates, as in the shift check.
+Each macro clocked at the edge draws its Liberty power plus the 2.0 mW
+that the limits count at a full 1 GHz, so the macro share is overstated
+for a 400 MHz cycle. The figures are in `Power`_.
+
 Floorplan
 =========
 
@@ -799,8 +823,9 @@ Figure                             Outline A               Outline B
 Bands                              6 x 9.92 um, 918 bus    6 x 9.92 um, 918 bus
                                    tracks                  tracks
 Share of the die's width           33.8%                   38.1%
-M7 width left to the block's own   116.7 um                96.9 um, 45.1 um of it
-signals                                                    over the queue
+M7 width outside the bands         116.7 um                96.9 um
+Of it outside the macro columns,   80.3 um                 60.4 um, 45.1 um of it
+free for the block's own signals                           over the queue
 =================================  ======================  ======================
 
 The bands stand beside the columns, not over them. Bands over the macros
@@ -898,8 +923,9 @@ A), and the stage aims that much lower. A side's rise has moved by up to
 8 ps from one layout to the next, so no trim takes a side's expected lead
 within 7 ps of the window's bottom, and a trim that passes that floor as
 measured is taken back. Outline B was built with
-outline A's rises, and its settings record its own from run 29 (18 to 22 ps
-at SS) for a later layout.
+outline A's rises, which its settings still hold. Its own rises from run 29
+(18 to 22 ps at SS) stand only in a comment there, and a later layout of
+outline B must set them first.
 
 The register-port multiplexer and gate stand beside the core multiplexer
 and the group gates, and ``test_clk`` reaches both multiplexers from one
@@ -1114,7 +1140,10 @@ outlines are solved at that power, so their grids compare on one figure.
 The shift limit is 3% static drop per rail while a pseudo-random pattern
 shifts through every chain, with at most 30% of the scan flops switching on
 any test-clock edge. The project's shift IR check measures it on random
-patterns, with the macros stopped.
+patterns, with the macros stopped. The capture cycle is held to the same 3%
+per rail (see `Capture power`_). The capture figures below come from the
+capture IR check on the final layouts of runs 27 and 29 (run record
+"Capture power and drop").
 
 =======================================  ======================  ======================
 Figure                                   Outline A (run 27)      Outline B (run 29)
@@ -1128,6 +1157,9 @@ Static drop in the window, VDD / VSS     2.250 / 1.902%          2.148 / 1.897%
 Floorplan IR stage at 151.9 mW           2.85%                   2.69%
 Shift drop, power, flops switching       0.185%, 5.92 mW,        0.184%, 5.79 mW,
                                          13.78%                  13.78%
+Capture drop VDD / VSS                   1.932 / 1.599%          1.678 / 1.386%
+Capture power, macros clocked, flops     64.5 mW, 12 of 12,      52.2 mW, 9 of 12,
+changed                                  31.2%                   35.8%
 =======================================  ======================  ======================
 
 The worst functional drop of both outlines lies at the middle macros of the
@@ -1157,6 +1189,7 @@ Power in the four-issue window                 at most 126.8 mW      at most 125
 Static drop per rail in the window             2.4%                  2.4%                  sign-off IR check
 Floorplan IR at 151.9 mW                       3%                    3%                    floorplan IR stage
 Shift drop, flops switching on an edge         3%, at most 30%       3%, at most 30%       own shift IR check
+Capture drop per rail                          3%                    3%                    own capture IR check
 SLVT share                                     at most 28%           at most 28%           own SLVT check
 Standard-cell area (no spares, taps, fill)     at most 8,172.3 um2   at most 7,935.9 um2   target check
 Hold-fix cells of the flow                     at most 1,880         at most 1,880         target check (census)
@@ -1190,9 +1223,10 @@ limits.
 RTL freeze
 ==========
 
-The RTL holds the function of release 1.4, which both outlines of release
-1.5 share, and ``CONFIG`` [23:16] reads the release ``0x14`` in both
-(``0x0014041E`` with ``DEPTH`` at 30). Software tells the outlines apart by
+The RTL is frozen, and both outlines are laid out from one netlist of it.
+``CONFIG`` [23:16] reads ``0x14`` in both (``0x0014041E`` with ``DEPTH`` at
+30), the number of the last release that changed the function (interface
+specification, section "Release number"). Software tells the outlines apart by
 the block's place in the chip. A later change of function on a signed-off
 layout is made as an ECO: the RTL and scripts of that layout stay as they
 are, and the change is a patch applied to a copy, with its own sign-off

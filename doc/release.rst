@@ -3,12 +3,15 @@ Koshi-IEX releases
 ====================
 
 Each release is named by its commit on the main line, and a checkout of
-that commit rebuilds it. The main line builds only its own layout, so an
-earlier release is rebuilt from its commit and not from the main line.
+that commit rebuilds it. The main line builds only the layouts of its own
+release, so an earlier release is rebuilt from its commit and not from the
+main line.
 
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
+1.6      (run record)      Release 1.5's two layouts, unchanged, each      "Capture power and
+                           signed off, with the capture IR check           drop", "Release 1.6"
 1.5      7eff973           Outline A (release 1.4's layout) and outline    "Outline B",
                            B, 1 GHz, each signed off                       "Release 1.5"
 1.4      a51b5ff           Release 1.4's layout, 1 GHz                     "Release 1.4 speed
@@ -35,9 +38,77 @@ every stage from the sources of that commit and signs off what it built::
 The release bars are then checked with ``signoff run CONFIG --release`` on
 the same build, with the configuration that the release's section names.
 Release 1.3, the 900 MHz part, is rebuilt so from commit ab925ca, since the
-main line builds release 1.4 at 1 GHz.
+main line builds its two outlines at 1 GHz.
 The clone needs the tools of its own time, which the tools guide of that
 commit lists.
+
+Release 1.6
+===========
+
+Release 1.6 is the hand-off package of release 1.5's two layouts. Its RTL,
+constraints, netlist and layout scripts are release 1.5's, and so are both
+final layouts, outline A (run 27) and outline B (run 29), which its clean
+build must rebuild byte for byte. ``CONFIG`` reads ``0x14``. The clean
+build and the release runs are made from the release commit, and the run
+record "Release 1.6", written after it, gives that commit and their
+verdicts.
+
+What changed and why
+--------------------
+
+* The plan is one specification of the released design at 1 GHz, with both
+  outlines side by side in its floorplan, power and target sections. The
+  plans and measurements of past releases, which it held in sections titled
+  by release, moved to those releases' sections below: release 1.3's power
+  and area plan to "Plan of the change", release 1.4's speed grade to "Plan
+  of the speed grade" and "Changes at the interface", and outline B's
+  expected path classes to "Path classes expected in outline B".
+* The integration notes give the current hand-off of both outlines without
+  the history of earlier releases, and hold the guide to the make targets
+  (section "Building and checking"), which the README held before. The
+  README is short.
+* Capture power and drop are measured. The capture IR check shifts
+  pseudo-random patterns into every chain, takes the capture edge in
+  capture mode, and solves both rails over the capture cycle of the pattern
+  that clocks the most macros. It is part of ``make check-own`` and ``make
+  signoff``, with a fault run, and ``make ir-reports`` writes its report
+  and drop maps beside the functional and shift ones.
+* ``tb/pending`` is gone. Nothing is open in either sign-off run, and the
+  lock, which holds no pending list now, counts that as an empty one.
+* The design review gains the section "Hand-off findings".
+
+Capture figures
+---------------
+
+==========================================  ======================  ======================
+Figure                                      Outline A (run 27)      Outline B (run 29)
+==========================================  ======================  ======================
+Capture power (macros clocked)              64.5 mW (12 of 12)      52.2 mW (9 of 12)
+Scan flops changed at the capture edge      31.23%                  35.84%
+Static drop VDD / VSS (limit 3%)            1.932 / 1.599%          1.678 / 1.386%
+==========================================  ======================  ======================
+
+The figures rest on the typical-only macro views and on eight pseudo-random
+patterns (run record "Capture power and drop").
+
+What stays open
+---------------
+
+* Each outline's drop holds at its own bump sites alone, a placement
+  condition for every instance (integration notes, section "Bump sites").
+* Outline B's macro clock lead at SS reaches 62.6 ps, 2.4 ps under the
+  window's top, and its worst setup path, the counters' increment chain,
+  keeps 9.3 ps over the goal.
+* Figures that rest on the typical-only macro views (macro paths, power and
+  every drop) are estimates.
+* The capture figure comes from pseudo-random patterns, not the chip's test
+  patterns, and the peak current of the capture edge is not analysed.
+* The timing models were read back only by the timer that wrote them.
+* One chain of each outline is headed by the core reset synchronizer's
+  output stage, so a test program that shifts other values than zeros into
+  it must apply the core reset before it relies on the outputs.
+* Mutants 2, 3 and 16 of 30 survive the testbench (run record "Surviving
+  mutants after release 1.0").
 
 Release 1.5
 ===========
@@ -166,7 +237,8 @@ What stays open
   ask a placement on the chip's grid that the integration notes give.
 * Outline B's macro clock lead at SS reaches 62.6 ps, 2.4 ps under the
   window's top, since its tree used outline A's routed rises. The outline
-  file records outline B's own rises for a later layout.
+  file notes outline B's own rises in a comment, and a later layout must
+  set them.
 * Unchanged from release 1.4: the typical-only macro views (estimates),
   capture power not measured, the bump sites of outline A, and mutants 2,
   3 and 16.

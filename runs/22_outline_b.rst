@@ -89,10 +89,12 @@ Both outlines side by side
 --------------------------
 
 Sign-off figures come from each outline's whole sign-off run under the
-renewed limits (outline A 22:24 to 23:03 UTC, outline B 22:46 to 23:33 UTC,
+renewed limits (outline A from 22:22 UTC and outline B from 22:48 UTC,
 ``runs/excerpts/signoff_release_1_5_work_tree.txt``). Slack by class comes
 from ``make path-classes`` on each routed layout and its own extraction,
-which reads within a few ps of the sign-off. Clock figures are the flow's
+which reads within a few ps of the sign-off, and so do the rows marked
+"Classes" (the sign-off gives hold +9.1 and +10.1 ps at FF, and func
+setup at FF +281.9 and +264.1 ps). Clock figures are the flow's
 clock report on the routed tree, area and hold cells the target check, and
 SLVT and shift drop the own checks.
 
@@ -113,10 +115,10 @@ Load return (ports)                     +140.2 ps              +94.7 ps
 Results and completion (ports)          +76.6 ps               +90.4 ps
 Control, counters and BIST              +47.8 ps               +23.6 ps
 Register port                           +286.3 ps              +220.2 ps
-Setup at FF, func                       +260.4 ps              +263.5 ps
-Setup, shift and capture, SS / FF       +875.2 / +940.0 ps     +865.9 / +937.9 ps
-Hold, func, shift, capture at SS        +22.6 ps each          +25.1 ps each
-Hold at FF: func, shift, capture        +9.4, +9.4, +9.4 ps    +10.8, +10.5, +10.8 ps
+Classes: setup at FF, func              +260.4 ps              +263.5 ps
+Classes: test-mode setup, SS / FF       +875.2 / +940.0 ps     +865.9 / +937.9 ps
+Classes: hold at SS, every mode         +22.6 ps each          +25.1 ps each
+Classes: hold at FF, func, shift, capt  +9.4, +9.4, +9.4 ps    +10.8, +10.5, +10.8 ps
 Power in the four-issue window          121.55 mW              121.18 mW
 Macros (Liberty and 2.0 mW each)        92.15 mW               92.15 mW
 Standard cells                          29.40 mW               29.03 mW
@@ -160,7 +162,8 @@ at both corners, but its highest pin at SS (62.6 ps on the south-east side)
 lies 2.4 ps under the window's top, where outline A kept 16.2 ps. No side
 took a trim, because the tree used outline A's routed rises, which
 underestimate outline B's on the south-east side by 5 ps. The outline file
-records outline B's own rises for a later layout.
+notes outline B's own rises in a comment. Its settings still hold outline
+A's, so a later layout of outline B must set them first.
 
 Checks of the final layout
 --------------------------

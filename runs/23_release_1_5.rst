@@ -11,9 +11,10 @@ the clean build of the release commit with the release runs on that build.
 Both outlines in the work tree
 ------------------------------
 
-``signoff run signoff/koshi_iex.toml --record -j 8`` on run 27 (22:24 to
-23:03 UTC) and ``signoff run signoff/koshi_iex_b.toml --record -j 8`` on
-run 29 (22:46 to 23:33 UTC) both ended in SIGNOFF PASS with 28 checks and
+``signoff run signoff/koshi_iex.toml --record -j 8`` on run 27 (started at
+22:22 UTC, report written at 23:03) and ``signoff run
+signoff/koshi_iex_b.toml --record -j 8`` on run 29 (started at 22:48 UTC,
+report written at 23:29) both ended in SIGNOFF PASS with 28 checks and
 every goal met. ``runs/excerpts/signoff_release_1_5_work_tree.txt`` holds
 both outputs. The lines that differ between them:
 
