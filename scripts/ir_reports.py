@@ -136,6 +136,21 @@ def functional(args, commit, lines):
         lines.append(f"  note: {note}")
 
 
+def rails(args, folder, case, power_mw, log, log_path, lines):
+    """Worst drop, worst terminal and drop map of each net from a test-mode IR check."""
+    for net in NETS:
+        drop = search(rf"^{case} IR: {net} worst drop ([0-9.]+) mV, ([0-9.]+)% of ([0-9.]+) V", log, log_path)
+        lines.append(f"  {net}: worst drop {drop.group(1)} mV, {drop.group(2)}% of {drop.group(3)} V")
+        points = read_drops(os.path.join(folder, f"{net}.voltage.csv"), args.volts, net)
+        worst = max(points, key=lambda p: p[3])
+        lines.append(f"  {net}: worst terminal {worst[0]} at ({worst[1]:.3f}, {worst[2]:.3f}) um")
+        picture = os.path.join(args.out, f"ir_{case}_{net}.png")
+        draw_map(points, net, f"{net} {case} drop at {power_mw} mW, worst {worst[3]:.2f} mV", picture)
+        lines.append(f"  {net}: drop map {os.path.basename(picture)}")
+    verdict = search(rf"^{case} IR: (passed|FAILED.*)$", log, log_path)
+    lines.append(f"  check: {verdict.group(1)}")
+
+
 def shift(args, commit, lines):
     log_path = os.path.join(args.shift, "ir.log")
     log = read_text(log_path)
@@ -160,17 +175,7 @@ def shift(args, commit, lines):
     for group, count, share in groups:
         lines.append(f"  group {group}: {count} scan flops ({share}% of all) shift on edges 4k+{group}")
     lines.append(f"  shift power: {power.group(1)} mW")
-    for net in NETS:
-        drop = search(rf"^shift IR: {net} worst drop ([0-9.]+) mV, ([0-9.]+)% of ([0-9.]+) V", log, log_path)
-        lines.append(f"  {net}: worst drop {drop.group(1)} mV, {drop.group(2)}% of {drop.group(3)} V")
-        points = read_drops(os.path.join(args.shift, f"{net}.voltage.csv"), args.volts, net)
-        worst = max(points, key=lambda p: p[3])
-        lines.append(f"  {net}: worst terminal {worst[0]} at ({worst[1]:.3f}, {worst[2]:.3f}) um")
-        picture = os.path.join(args.out, f"ir_shift_{net}.png")
-        draw_map(points, net, f"{net} shift drop at {power.group(1)} mW, worst {worst[3]:.2f} mV", picture)
-        lines.append(f"  {net}: drop map {os.path.basename(picture)}")
-    verdict = search(r"^shift IR: (passed|FAILED.*)$", log, log_path)
-    lines.append(f"  check: {verdict.group(1)}")
+    rails(args, args.shift, "shift", power.group(1), log, log_path, lines)
 
 
 def capture(args, commit, lines):
@@ -208,17 +213,7 @@ def capture(args, commit, lines):
     lines.append(f"  changed: {changed.group(2)} of {changed.group(3)} scan flops ({changed.group(1)}%) at the capture edge")
     lines.append(f"  capture power: {power.group(1)} mW, of it {cells.group(1)} mW from Liberty and "
                  f"{macros.group(3)} mW added at 2.0 mW for each clocked macro")
-    for net in NETS:
-        drop = search(rf"^capture IR: {net} worst drop ([0-9.]+) mV, ([0-9.]+)% of ([0-9.]+) V", log, log_path)
-        lines.append(f"  {net}: worst drop {drop.group(1)} mV, {drop.group(2)}% of {drop.group(3)} V")
-        points = read_drops(os.path.join(args.capture, f"{net}.voltage.csv"), args.volts, net)
-        worst = max(points, key=lambda p: p[3])
-        lines.append(f"  {net}: worst terminal {worst[0]} at ({worst[1]:.3f}, {worst[2]:.3f}) um")
-        picture = os.path.join(args.out, f"ir_capture_{net}.png")
-        draw_map(points, net, f"{net} capture drop at {power.group(1)} mW, worst {worst[3]:.2f} mV", picture)
-        lines.append(f"  {net}: drop map {os.path.basename(picture)}")
-    verdict = search(r"^capture IR: (passed|FAILED.*)$", log, log_path)
-    lines.append(f"  check: {verdict.group(1)}")
+    rails(args, args.capture, "capture", power.group(1), log, log_path, lines)
 
 
 def main():
