@@ -839,9 +839,10 @@ Sign-off figures and open items
 ===============================
 
 The whole sign-off run of each outline ended in SIGNOFF PASS with every goal
-met, and the project's own checks then in use passed on each, 7 of 7. A
-clean build of the release commit 7eff973 rebuilt both final layouts byte
-for byte and signed both off again (run record "Release 1.5"). The macro
+met, and the project's own checks then in use passed on each, 7 of 7. The
+clean build of release 1.6 (commit a187ef0) rebuilt both final layouts byte
+for byte, signed both off again and passed the own checks, the capture IR
+check among them, 8 of 8 on each (run record "Release 1.6"). The macro
 clock lead comes from the flow's clock report, which judges it against the
 window of each corner in the specification, section "Clock tree".
 

@@ -10,7 +10,7 @@ main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.6      (run record)      Release 1.5's two layouts, unchanged, each      "Capture power and
+1.6      a187ef0           Release 1.5's two layouts, unchanged, each      "Capture power and
                            signed off, with the capture IR check           drop", "Release 1.6"
 1.5      7eff973           Outline A (release 1.4's layout) and outline    "Outline B",
                            B, 1 GHz, each signed off                       "Release 1.5"
@@ -45,13 +45,16 @@ commit lists.
 Release 1.6
 ===========
 
-Release 1.6 is the hand-off package of release 1.5's two layouts. Its RTL,
-constraints, netlist and layout scripts are release 1.5's, and so are both
-final layouts, outline A (run 27) and outline B (run 29), which its clean
-build must rebuild byte for byte. ``CONFIG`` reads ``0x14``. The clean
-build and the release runs are made from the release commit, and the run
-record "Release 1.6", written after it, gives that commit and their
-verdicts.
+Release 1.6 is commit a187ef0, the hand-off package of release 1.5's two
+layouts. Its RTL, constraints, netlist and layout scripts are release
+1.5's, and so are both final layouts, outline A (run 27) and outline B
+(run 29). ``CONFIG`` reads ``0x14``. From a fresh checkout of a187ef0,
+``make signoff`` rebuilt both final layouts byte for byte and ended with
+exit status 0 and SIGNOFF PASS for both outlines (29 checks each, own
+checks 8 of 8 each, the IR reports of all three cases), and ``signoff run
+signoff/koshi_iex.toml --release`` and ``signoff run
+signoff/koshi_iex_b.toml --release`` on that build ended in SIGNOFF PASS
+with nothing pending. The run record "Release 1.6" gives the verdicts.
 
 What changed and why
 --------------------

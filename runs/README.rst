@@ -323,7 +323,9 @@ pixels wide and 64 colours for the repository. The record "Surviving
 mutants after release 1.0" (``14_mutants.rst``) covers testbench work after
 the release, with no layout run, and the record "Capture power and drop"
 (``24_capture_power.rst``) the capture IR check on the final layouts of
-runs 27 and 29. ``ir/`` holds the drop maps that the records show. ``signoff.csv`` holds the main figures of
+runs 27 and 29, and the record "Release 1.6" (``25_release_1_6.rst``) the
+verdicts of release 1.6, which has no layout run of its own. ``ir/`` holds
+the drop maps that the records show. ``signoff.csv`` holds the main figures of
 the last whole sign-off run of each outline, written by the sign-off
 command's ``--record``: run 27 for ``koshi_iex`` (outline A, under release
 1.5's limits, 2.0 mW a macro) and run 29 for ``koshi_iex_b`` (outline B).

@@ -55,10 +55,13 @@ the typical-only macro views (macro paths, power, IR drop) are estimates.
 
 ## Status
 
-**Release 1.6: both outlines signed off in release 1.5; the clean build
-of release 1.6 is recorded in the run record "Release 1.6".** Release 1.6
-changes no design file of release 1.5 (commit 7eff973) and adds the capture
-IR check. The RTL,
+**Release 1.6, commit a187ef0, both outlines signed off.** From a clean
+checkout of a187ef0, `make signoff` rebuilt both final layouts byte for
+byte and ended with exit status 0, SIGNOFF PASS for both outlines and the
+own checks 8 of 8 on each, and both release runs on that build ended in
+SIGNOFF PASS (run record [Release 1.6](runs/25_release_1_6.rst)). Release
+1.6 changes no design file of release 1.5 (commit 7eff973) and adds the
+capture IR check. The RTL,
 constraints, netlist and both layouts are release 1.5's, so the figures
 above are those of release 1.5's runs. Both outlines ended in SIGNOFF PASS
 in the work tree, from a clean build of 7eff973 and in the release runs on
