@@ -61,12 +61,10 @@ byte and ended with exit status 0, SIGNOFF PASS for both outlines and the
 own checks 8 of 8 on each, and both release runs on that build ended in
 SIGNOFF PASS (run record [Release 1.6](runs/25_release_1_6.rst)). Release
 1.6 changes no design file of release 1.5 (commit 7eff973) and adds the
-capture IR check. The RTL,
-constraints, netlist and both layouts are release 1.5's, so the figures
-above are those of release 1.5's runs. Both outlines ended in SIGNOFF PASS
-in the work tree, from a clean build of 7eff973 and in the release runs on
-that build (run record [Release 1.5](runs/23_release_1_5.rst)). Outline B's
-hand-off views carry the cell name `koshi_iex_b`. The release notes are
+capture IR check. The RTL, constraints, netlist and both layouts are
+release 1.5's, so the figures above are those of release 1.5's runs
+(run record [Release 1.5](runs/23_release_1_5.rst)). Outline B's hand-off
+views carry the cell name `koshi_iex_b`. The release notes are
 [doc/release.rst](doc/release.rst).
 
 ## Open
@@ -88,8 +86,8 @@ hand-off views carry the cell name `koshi_iex_b`. The release notes are
 - Mutants 2, 3 and 16 of 30 survive the testbench and are argued to be
   uncatchable ([record](runs/14_mutants.rst)).
 
-The sign-off's list of open items, `tb/pending`, was removed in release 1.6, so
-nothing is pending in either sign-off run.
+The sign-off's list of open items, `tb/pending`, was removed in release
+1.6, so nothing is pending in either sign-off run.
 
 ## Building
 
