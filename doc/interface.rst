@@ -199,8 +199,9 @@ Protocol errors at dispatch
 
 The slice checks each group in its IN cycle, in this order:
 
-1. Credits. Rename holds the credits seen on ``disp_credit`` in earlier
-   cycles minus the micro-ops that passed this check in earlier cycles. If
+1. Credits. Rename holds the credits seen on ``disp_credit`` before the
+   cycle in which the group is on the port, minus the micro-ops that passed
+   this check in earlier cycles. If
    the group has more valid slots than that, the youngest are dropped until
    it fits, and ``ERROR_CAUSE`` bit 0 is set. These micro-ops take no
    credit.
@@ -221,8 +222,8 @@ fill. In its IN cycle it clears the ready bit of ``dst`` and releases its
 credit. It takes no entry, writes nothing, broadcasts nothing and never
 completes. Every micro-op that uses that register, whether it is dispatched
 in the same group (in a younger slot) or later, waits until the load return
-with that tag and then reads the loaded value. A micro-op dispatched in an
-older slot of the same group reads the old value. Every micro-op with
+with that tag and then reads the loaded value. An older slot of the same group
+must not use that register. Every micro-op with
 ``dst_write`` or ``load`` set clears the ready bit of its ``dst`` in the same
 way, and younger slots of its group see that register as not ready.
 
@@ -279,8 +280,10 @@ every function other than ADD and SUB.
 While ``res_valid[L]`` is 0, ``res_tag[8*L+5:8*L]`` and the lane's
 ``res_data`` keep the values of the lane's last result transfer. While
 ``cmp_valid[L]`` is 0, the lane's ``cmp_rob`` and ``cmp_status`` keep the
-values of its last completion. A core reset does not clear them, so they are
-unknown until a lane's first transfer after power-up.
+values of its last completion. A core reset does not clear them, but a
+transfer due in ``t+3``, which the reset cancels, still loads them (``t`` as
+in `Core reset`_). They are unknown until a lane's first transfer after
+power-up.
 
 Register port
 =============
@@ -361,8 +364,14 @@ and a write of ``0xFF`` stores ``DEPTH``.
 
 ``STATUS`` bit 0 (idle) is 1 in a cycle in which no credit is outstanding,
 none is granted, the queue is empty, nothing is in IS or RF, and no micro-op
-or load is in the execute pipeline or the load pipe. Bit 1 is 1 while BIST
-owns the macros.
+or load is in the execute pipeline or the load pipe. A credit counts as
+outstanding through the cycle in which it is released, and a result until
+one cycle after the other copy's write. With nothing else in flight, idle is
+1 again from ``n+7`` after a micro-op without ``dst_write`` that is on the
+port in ``n`` and issues at once, from ``n+9`` after one with
+``dst_write``, one cycle later for a same-bank pair, from ``n+2`` after a
+load marker, and from ``r+8`` after a load return in ``r``. Bit 1 is 1
+while BIST owns the macros.
 
 Counters
 --------
@@ -501,7 +510,8 @@ Bit         Set                           Cleared
 Busy and ``STATUS`` bit 1 are 1 in cycles ``S+1`` to ``S+768``. The macros
 are back in functional use from ``S+769``. ``disp_credit`` is 0 in cycles
 ``S+1`` to ``S+769`` whatever ``ENTRY_LIMIT`` holds, and the first credit
-can appear in ``S+770``. The signature reads its partial value during a run
+can appear in ``S+770``. A load return during a run is driven on ``res_*``
+as usual, and its register write is lost. The signature reads its partial value during a run
 and its final value from ``S+769`` until the next accepted start or core
 reset. A core reset during a run aborts it. The four status bits and the
 signature become 0, and the macros return to functional use. A
@@ -560,7 +570,9 @@ out of reset.
   register values are undefined.
 * The register port is not reset. A request that is not yet performed waits
   with ``reg_ack`` low until the core is out of reset and is then performed
-  exactly once, in ``R`` at the earliest. A request performed before the
+  exactly once, in ``R``, or at its usual cycle if that is later. Its
+  ``reg_ack`` rises at the third ``reg_clk`` edge after the end of the
+  ``clk`` cycle in which it is performed. A request performed before the
   reset is acknowledged as usual.
 
 After a scan test the first cycles of the next core reset depend on the
@@ -630,7 +642,8 @@ Outcomes where requests meet
    * - A younger slot uses the ``dst`` of an older slot of its group
      - The younger waits for the older slot's result or load return
    * - An older slot uses the ``dst`` of a younger slot of its group
-     - The older reads the register's previous value
+     - Not allowed (see `Rules for rename`_). The older may read either
+       value.
    * - Load marker and its dependents
      - Dependents wait for the load return
    * - Load return in the cycle in which its marker is on the dispatch port
