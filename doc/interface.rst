@@ -400,9 +400,10 @@ CNT_PROTOCOL_ERROR  1 for each ``ERROR_CAUSE`` bit raised (at     IN, or
 ==================  ============================================  ============
 
 A same-bank pair replayed at its first read counts one bank conflict and one
-replay. A read of ``CNT_CYCLES`` performed in cycle ``k`` returns ``k - R``
-after a core reset, and ``V + k - j - 1`` after a write of ``V`` performed in
-cycle ``j``.
+replay. A cycle in which a pair waits for a load hold counts neither. A read
+of ``CNT_CYCLES`` performed in cycle ``k`` returns ``k - R`` after a core
+reset, and ``V + k - j - 1`` after a write of ``V`` performed in cycle
+``j``.
 
 ``ERROR_CAUSE`` bits are sticky. Writing 1 to a bit clears it, and writing 0
 leaves it.
@@ -655,8 +656,10 @@ Outcomes where requests meet
    * - Load return and a pick on its lane
      - The lane picks nothing in ``r+1``
    * - Load return in ``r`` and a same-bank pair picked on its lane in ``r``
-     - The pair is replayed at its first read, its broadcast is cancelled,
-       and it issues again later
+     - The pair waits in ``r+1``, its broadcast cancelled, reads its sources
+       in ``r+2`` and ``r+3`` and completes one cycle later than without the
+       load. Each further cycle of load hold on its lane at its first read
+       delays it by one more.
    * - Two reads of one bank in a cluster, a pair's second read included
      - The older instruction reads, the younger is replayed
    * - A replayed producer and dependents woken by it

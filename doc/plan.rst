@@ -139,7 +139,8 @@ n+7           The other cluster's bank write, from transfer register 1,
 Latency is the cycle on the result or completion bus minus the cycle on the
 dispatch port. It is 6 for a micro-op with ready sources and no conflict, and
 7 for a same-bank pair. The requirement is at most 7, so no stage can be
-added. A micro-op that is replayed or waits for a source takes longer by the
+added. A micro-op that is replayed or waits for a source, and a same-bank
+pair that waits for a load hold (see `Same-bank pairs`_), takes longer by the
 cycles it spends waiting.
 
 Wakeup and select
@@ -228,7 +229,9 @@ requests the banks of its used sources, with one read when ``src1`` equals
 ``src2``. For each bank of each copy the oldest requester (lowest queue
 position) wins, and this includes the second read of a same-bank pair. An
 instruction that loses any read is replayed. A picked instruction that a kill
-has marked for replay still requests its banks in its RF cycle. The oldest
+has marked for replay still requests its banks in its RF cycle, except a
+same-bank pair that waits for a load hold, which requests none (see
+`Same-bank pairs`_). The oldest
 ready entry therefore never loses a bank, which guarantees progress.
 
 A replayed instruction returns to waiting and keeps its queue entry and its
@@ -257,25 +260,37 @@ Same-bank pairs
 ---------------
 
 A same-bank pair is an instruction whose two used sources are different
-registers of one bank. Picked in cycle c, it reads ``src1`` in c+1 (its RF
-cycle) and ``src2`` in c+2. Its lane picks nothing in c+1, even when the pair
-is replayed in c+1. The pair broadcasts its ``dst`` in c+1, not in c, and its
-result slot in the lane is that of an instruction picked in c+1. It keeps its
-entry until its second read is won and then leaves.
+registers of one bank. It reads ``src1`` in its first RF cycle ``f`` and
+``src2`` in f+1, and its OP, EX and WB cycles are f+2, f+3 and f+4. Picked in
+cycle c, it has f = c+1 unless a load holds its lane then (below). Its lane
+picks nothing from c+1 to f, even when the pair is replayed in f. The pair
+broadcasts its ``dst`` in f, and its result slot in the lane is that of an
+instruction picked in f. It keeps its entry until its second read is won and
+then leaves.
+
+A load return captured at the end of a cycle holds its lane in the next one
+and takes the result slot of that cycle. A pair whose lane is held in what
+would be its first RF cycle therefore waits in RF: it requests no bank, keeps
+its entry and its RF stage, and its ``dst`` is killed in that cycle as for a
+replay, the kill overriding its broadcast. It makes its first read in the
+first cycle in which its lane is not held. A pair that waits ``k`` cycles
+reaches the buses ``k`` cycles later, and waiting counts no replay. It
+completes as long as its lane has one cycle without a load hold: with loads
+every second cycle on its lane, a pair on the dispatch port in n waits one
+cycle and is on the buses in n+8.
 
 If either read loses, the pair is replayed and its ``dst`` killed in that
-cycle. A loss in c+1 meets the broadcast in the same cycle, and the kill
-overrides it. A loss in c+2 kills the tag one cycle after its broadcast, as for
-any replay. If a load for the pair's lane is captured at the end of c, it holds
-that lane in c+1 and would take the same result slot. The pair is therefore
-replayed at its first read and its ``dst`` killed as for any replay, and the
-kill overrides its broadcast in c+1. A same-bank pair counts as a bank
-conflict for the throughput target.
+cycle. A loss in f meets the broadcast in the same cycle, and the kill
+overrides it. A loss in f+1 kills the tag one cycle after its broadcast, as
+for any replay. A same-bank pair counts as a bank conflict for the throughput
+target.
 
-The word of ``src1`` is on the bank output in c+2, while the lane's EX slot
-is empty. The lane passes it through the bypass into operand register A in
-that cycle and through the bypass again in the pair's OP cycle (c+3). The
-second pass covers a write of the same row that met the early read.
+The word of ``src1`` is on the bank output in f+1. The lane passes it through
+the bypass into operand register A in that cycle and through the bypass again
+in the pair's OP cycle (f+2). The second pass covers a write of the same row
+that met the early read. A load in its OP cycle in f+1, which a load hold in
+f-1 brings, moves its word through operand register B with A masked at the
+ALU input, so A keeps the parked word.
 
 Load returns
 ============

@@ -101,9 +101,9 @@ module koshi_ex_lane
   assign pair_hold = op_valid & op_pair;
 
   // look up both sources
-  // A same-bank pair parks its first word in A while the lane's EX slot is
-  // empty. The word is bypassed on the way in and again in the pair's OP, which
-  // covers the windows where the early read met a write of the same row.
+  // A same-bank pair parks its first word in A. The word is bypassed on the
+  // way in and again in the pair's OP, which covers the windows where the
+  // early read met a write of the same row.
   koshi_ex_bypass u_bypass_a (
     .source(op_src1),
     .bank_data(bank_data),
@@ -140,9 +140,7 @@ module koshi_ex_lane
 
   // select operand A
   always_comb begin
-    if (load_move) begin
-      operand_a_next = load_data;
-    end else if (op_src1_use || op_pair_first) begin
+    if (op_src1_use || op_pair_first) begin
       operand_a_next = source1_word;
     end else begin
       operand_a_next = '0;
@@ -150,9 +148,11 @@ module koshi_ex_lane
   end
 
   // select operand B
+  // A load moves its word through B, so that A keeps the first word of a
+  // same-bank pair whose two reads enclose the load's OP cycle.
   always_comb begin
     if (load_move) begin
-      operand_b_next = '0;
+      operand_b_next = load_data;
     end else if (op_imm_use) begin
       operand_b_next = {{(DATA_W-PL_IMM_W){op_imm[PL_IMM_W-1]}}, op_imm};
     end else if (op_src2_use) begin
@@ -167,7 +167,7 @@ module koshi_ex_lane
   assign take_b_next = {LANES{alu_issue & op_src2_use}} & source2_take;
 
   // decode function into one-hot selects
-  // A load moves its word through the OR with B held at zero.
+  // A load moves its word through the OR with A masked at the ALU input.
   always_comb begin
     decode_sum = (op_func == FN_ADD) | (op_func == FN_SUB);
     decode_and = op_func == FN_AND;
@@ -207,7 +207,7 @@ module koshi_ex_lane
 
   // load EX operands
   always_ff @(posedge clk) begin
-    if (op_valid || op_pair_first) begin
+    if (alu_issue || op_pair_first) begin
       operand_a <= operand_a_next;
     end
   end
@@ -222,7 +222,7 @@ module koshi_ex_lane
   always_ff @(posedge clk) begin
     take_a <= take_a_next;
     take_b <= take_b_next;
-    keep_a <= ~|take_a_next;
+    keep_a <= ~|take_a_next & ~load_move;
     keep_b <= ~|take_b_next;
   end
 

@@ -111,6 +111,7 @@ module koshi_issue
   // RF stage to queue
   logic [LANES-1:0] replay;
   logic [LANES-1:0] advance;
+  logic [LANES-1:0] wait_load;
   logic [LANES-1:0] confirm;
   logic [LANES-1:0] kill_valid;
   logic [LANES-1:0][5:0] kill_tag;
@@ -230,6 +231,7 @@ module koshi_issue
     .pair_tag(pair_tag),
     .replay(replay),
     .advance(advance),
+    .wait_load(wait_load),
     .confirm(confirm),
     .pick_valid(pick_valid),
     .pick_dst(pick_dst),
@@ -271,6 +273,7 @@ module koshi_issue
     .rf_raddr(rf_raddr),
     .replay(replay),
     .advance(advance),
+    .wait_load(wait_load),
     .confirm(confirm),
     .kill_valid(kill_valid),
     .kill_tag(kill_tag),

@@ -38,6 +38,7 @@ module koshi_issue_queue
   input  logic [LANES-1:0][5:0] pair_tag,
   input  logic [LANES-1:0] replay,
   input  logic [LANES-1:0] advance,
+  input  logic [LANES-1:0] wait_load,
   input  logic [LANES-1:0] confirm,
 
   // picks
@@ -97,6 +98,7 @@ module koshi_issue_queue
 
   logic [SLOTS-1:0][INFO_W-1:0] slot_info;
   logic [DEPTH-1:0][MAX_LEAVE:0] take_old;
+  logic [LANES-1:0] read_done;
   logic [DEPTH-1:0] leaving_next;
   logic [DEPTH-1:0] keep_next;
   logic [LANES-1:0][DEPTH-1:0] leave_lane;
@@ -175,12 +177,14 @@ module koshi_issue_queue
   // is marked leaving and is removed one cycle later. Its credit is released at
   // the confirm, and the new credit reaches the queue three cycles later, after
   // the entry has gone.
+  assign read_done = ~(replay | advance | wait_load);
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic [1:0] lane;
       lane = next_info[i][INFO_LANE +: 2];
       // empty and new positions carry ST_WAIT, so no valid term is needed
-      leaving_next[i] = (next_state[i] == ST_READ && !replay[lane] && !advance[lane])
+      leaving_next[i] = (next_state[i] == ST_READ && read_done[lane])
                         || (next_state[i] == ST_SECOND && !replay[lane]);
       keep_next[i] = next_valid[i] && !leaving_next[i];
       for (int l = 0; l < LANES; l++) begin
@@ -298,7 +302,7 @@ module koshi_issue_queue
       lane = next_info[i][INFO_LANE +: 2];
       case (next_state[i])
         ST_WAIT: state_new[i] = next_grant[i] ? ST_READ : ST_WAIT;
-        ST_READ: state_new[i] = replay[lane] ? ST_WAIT : (advance[lane] ? ST_SECOND : ST_LEAVE);
+        ST_READ: state_new[i] = replay[lane] ? ST_WAIT : (advance[lane] ? ST_SECOND : (wait_load[lane] ? ST_READ : ST_LEAVE));
         default: state_new[i] = replay[lane] ? ST_WAIT : ST_LEAVE;
       endcase
     end

@@ -34,6 +34,7 @@ module koshi_register_read
   // decisions back to the queue
   output logic [LANES-1:0] replay,
   output logic [LANES-1:0] advance,
+  output logic [LANES-1:0] wait_load,
   output logic [LANES-1:0] confirm,
   output logic [LANES-1:0] kill_valid,
   output logic [LANES-1:0][5:0] kill_tag,
@@ -79,13 +80,13 @@ module koshi_register_read
   logic [LANES-1:0] kill_last_valid;
   logic [LANES-1:0][5:0] kill_last_tag;
 
+  logic [LANES-1:0] at_first;
   logic [LANES-1:0] first;
   logic [LANES-1:0] read1;
   logic [LANES-1:0] read2;
   logic [LANES-1:0][BANKS-1:0] bank_mask;
   logic [LANES-1:0] lost;
   logic [LANES-1:0] source_killed;
-  logic [LANES-1:0] load_clash;
 
   function automatic logic killed_last(
     input logic [TAG_W-1:0] tag
@@ -96,14 +97,18 @@ module koshi_register_read
   // list the bank reads of each lane
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      first[l] = rf_valid[l] && !rf_second[l];
+      source_killed[l] = rf_valid[l] && !rf_second[l]
+                         && ((rf_src1_use[l] && killed_last(rf_src1[l])) || (rf_src2_use[l] && killed_last(rf_src2[l])));
+      // A pair whose first read meets a load hold on its lane waits in RF,
+      // reading no bank, until a cycle without a hold.
+      at_first[l] = rf_valid[l] && !rf_second[l];
+      wait_load[l] = at_first[l] && rf_pair[l] && load_hold[l] && !source_killed[l];
+      first[l] = at_first[l] && !(rf_pair[l] && load_hold[l]);
       read1[l] = first[l] && rf_src1_use[l];
       read2[l] = (first[l] && rf_src2_read[l]) || (rf_valid[l] && rf_second[l]);
       for (int b = 0; b < BANKS; b++) begin
         bank_mask[l][b] = (read1[l] && rf_src1[l][7:6] == 2'(b)) || (read2[l] && rf_src2[l][7:6] == 2'(b));
       end
-      source_killed[l] = first[l] && ((rf_src1_use[l] && killed_last(rf_src1[l])) || (rf_src2_use[l] && killed_last(rf_src2[l])));
-      load_clash[l] = first[l] && rf_pair[l] && load_hold[l];
     end
   end
 
@@ -130,13 +135,14 @@ module koshi_register_read
   // decide replay, second read or confirm
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      replay[l] = lost[l] || source_killed[l] || load_clash[l];
+      replay[l] = lost[l] || source_killed[l];
       advance[l] = first[l] && rf_pair[l] && !replay[l];
       confirm[l] = rf_valid[l] && !replay[l] && (!rf_pair[l] || rf_second[l]);
-      kill_valid[l] = replay[l] && rf_dst_write[l];
-      pair_hold[l] = first[l] && rf_pair[l];
+      kill_valid[l] = (replay[l] || wait_load[l]) && rf_dst_write[l];
+      pair_hold[l] = at_first[l] && rf_pair[l];
 
-      // A pair that meets a load is replayed here, and its kill overrides this broadcast.
+      // A pair that is replayed or waits for a load hold kills its dst here,
+      // and the kill overrides this broadcast.
       pair_broadcast[l] = pair_hold[l] && rf_dst_write[l];
       pl_ren[l] = rf_valid[l] && (!rf_pair[l] || rf_second[l]);
     end
@@ -162,7 +168,7 @@ module koshi_register_read
       ev_replay <= '0;
       ev_bank_conflict <= '0;
     end else begin
-      rf_valid <= pick_valid | advance;
+      rf_valid <= pick_valid | advance | wait_load;
       kill_last_valid <= kill_valid;
       op_valid <= confirm | load_rf_valid;
       op_load <= load_rf_valid;

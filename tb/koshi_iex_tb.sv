@@ -1445,9 +1445,9 @@ module koshi_iex_tb;
       int bank;
       bank = (lane + 1 + $urandom % 3) % 4;
       mark = marker(fresh(lane), {$urandom, $urandom});
-      pair = with_latency(op_rr(fresh(lane), old(bank, 13), old(bank, 14), FN_SRA), 9);
-      near = with_latency(op_ri(fresh(lane ^ 1), pair.dst, $urandom, FN_ADD), 9);
-      far = with_latency(op_ri(fresh(lane ^ 2), pair.dst, $urandom, FN_SRL), 10);
+      pair = with_latency(op_rr(fresh(lane), old(bank, 13), old(bank, 14), FN_SRA), 8);
+      near = with_latency(op_ri(fresh(lane ^ 1), pair.dst, $urandom, FN_ADD), 8);
+      far = with_latency(op_ri(fresh(lane ^ 2), pair.dst, $urandom, FN_SRL), 9);
       wait_quiet();
       read_conflicts(replays, conflicts);
       wait_credits(8);
@@ -1457,7 +1457,52 @@ module koshi_iex_tb;
       void'(push(near, far));
       rename.place_load(n + 2, $urandom % 2, mark.dst, mark.load_data);
       wait_quiet();
-      expect_conflicts(replays, conflicts, 1, 1, 2, "pair against a load");
+      expect_conflicts(replays, conflicts, 0, 1, 1, "pair against a load");
+    end
+
+    phase("same-bank pair against a load every second cycle");
+    for (int lane = 0; lane < 4; lane++) begin
+      uop_t pair;
+      longint n;
+      longint issued;
+      longint holds_before;
+      longint holds_after;
+      int bank;
+      int first;
+      int second;
+      bank = $urandom % 4;
+      first = $urandom % 16;
+      second = (first + 1 + $urandom % 15) % 16;
+      pair = with_latency(op_rr(fresh(lane), old(bank, first), old(bank, second), FN_ADD), 8);
+      wait_quiet();
+      read_conflicts(replays, conflicts);
+      read_counter(RA_CNT_LOAD_HOLD, holds_before);
+      wait_credits(8);
+      issued = board.issues[lane];
+
+      // send the pair, then 30 markers on its lane, each load returned on port 0 a cycle later
+      n = push(pair);
+      for (int k = 0; k < 30; k++) begin
+        uop_t mark;
+        mark = marker(fresh(lane), {$urandom, $urandom});
+        void'(push(mark));
+        push_gap(1);
+        rename.place_load(n + 2 * k + 2, 0, mark.dst, mark.load_data);
+      end
+
+      // check the deadline while the loads still run
+      // The hold in n+3 delays the first read to n+4, so the pair is on the buses in n+8.
+      while (cycle < n + 8) @(cycle_done);
+      if (board.issues[lane] == issued)
+        fail($sformatf("lane %0d: same-bank pair sent in cycle %0d not on the buses by cycle %0d (n+8) %s", lane, n,
+                       n + 8, "with a load every second cycle on its lane"));
+
+      // check the counters
+      wait_quiet();
+      expect_conflicts(replays, conflicts, 0, 1, 1, "pair against a load every second cycle");
+      read_counter(RA_CNT_LOAD_HOLD, holds_after);
+      if (holds_after - holds_before != 30)
+        fail($sformatf("lane %0d: CNT_LOAD_HOLD rose by %0d for 30 loads", lane, holds_after - holds_before));
     end
 
     phase("cross-cluster chains through loads");
