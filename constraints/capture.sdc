@@ -8,8 +8,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # mode
 # Test mode puts test_clk on both clock roots and opens every group gate.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is low in capture, so every flop takes its data input.
-set_case_analysis 0 [get_ports scan_en]
 # The tester holds clk and reg_clk low, as the integration notes require, so
 # that only test_clk reaches the clock roots.
 set_case_analysis 0 [get_ports {clk reg_clk}]
@@ -49,12 +47,18 @@ set_output_delay {*}$test -max 500 $data_out
 set_output_delay {*}$test -min 0 $data_out
 
 # scan ports
-# With scan_en low the chain inputs reach only unselected scan inputs. They
-# are timed against test_clk all the same, so no exception is needed.
 set_input_delay {*}$test -max 500 [get_ports scan_in*]
 set_input_delay {*}$test -min 0 [get_ports scan_in*]
 set_output_delay {*}$test -max 500 [get_ports scan_out*]
 set_output_delay {*}$test -min 0 [get_ports scan_out*]
+
+# scan enable
+# scan_en is low for the capture edge, but it stays free here, so that its
+# fall before the capture edge and its rise before the first shift edge are
+# timed at every corner: to the scan enables of the flops, the group, macro
+# and BIST gates and the shift phase counter.
+set_input_delay {*}$test -max 500 [get_ports scan_en]
+set_input_delay {*}$test -min 0 [get_ports scan_en]
 
 # resets
 # rst_n and reg_rst_n are asynchronous and go only into two-flop reset

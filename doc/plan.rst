@@ -570,8 +570,11 @@ Mode         ``test_mode``  ``scan_en``  Clocks
 ``test_mode`` is static within a test. An ASAP7 clock gate whose enable or
 test enable is held at 1 passes no edge in the timer used by the flow. The
 flow's constraints therefore leave ``test_mode`` and ``scan_en`` free, and
-only the sign-off modes set them by case analysis. The flow fails on any
-unclocked register.
+only the sign-off modes set them by case analysis. ``capture`` leaves
+``scan_en`` free as well, as a ``test_clk`` input with the test ports' budget
+of 0 to 500 ps, so that its fall before the capture edge and its rise before
+the first shift edge are timed at SS and FF. The flow fails on any unclocked
+register.
 
 Scan
 ====
