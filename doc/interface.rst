@@ -421,7 +421,9 @@ adds outline B, a second layout of the same function for a narrower core
 floorplan. Both outlines therefore read ``0x14``. Software that must tell
 them apart does so by the block's place in the chip, not by ``CONFIG``.
 Release 1.6 changes neither the function nor a layout, so it reads ``0x14``
-as well.
+as well. Release 1.7 changes the function, since a same-bank pair waits for
+a load hold where it was replayed, and lays out both outlines again, so both
+read ``0x17``.
 
 =======  ==================  ===============================
 Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
@@ -433,6 +435,7 @@ Release  ``CONFIG`` [23:16]  ``CONFIG`` with ``DEPTH`` at 30
 1.4      ``0x14``            ``0x0014041E``
 1.5      ``0x14``            ``0x0014041E``, both outlines
 1.6      ``0x14``            ``0x0014041E``, both outlines
+1.7      ``0x17``            ``0x0017041E``, both outlines
 =======  ==================  ===============================
 
 Unmapped accesses

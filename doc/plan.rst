@@ -1241,12 +1241,13 @@ limits.
 RTL freeze
 ==========
 
-The RTL is frozen, and both outlines are laid out from one netlist of it.
-``CONFIG`` [23:16] reads ``0x14`` in both (``0x0014041E`` with ``DEPTH`` at
-30), the number of the last release that changed the function (interface
-specification, section "Release number"). Software tells the outlines apart by
-the block's place in the chip. A later change of function on a signed-off
-layout is made as an ECO: the RTL and scripts of that layout stay as they
-are, and the change is a patch applied to a copy, with its own sign-off
-configuration and a metal-only edit of that outline's spare cells. The
+The RTL of release 1.7 is frozen, and both outlines are laid out from one
+netlist of it. ``CONFIG`` [23:16] reads ``0x17`` in both (``0x0017041E``
+with ``DEPTH`` at 30), the number of the last release that changed the
+function (interface specification, section "Release number"). Software tells
+the outlines apart by the block's place in the chip. A later change of
+function on a signed-off layout can be made as an ECO: the RTL and scripts of
+that layout stay as they are, and the change is a patch applied to a copy,
+with its own sign-off configuration and a metal-only edit of that outline's
+spare cells. The
 release notes, section "Release 1.2", describe such an ECO.

@@ -5,7 +5,7 @@ package koshi_model_pkg;
   import koshi_pkg::*;
 
   // Release registers
-  localparam bit [7:0] RELEASE_NUMBER = 8'h14;
+  localparam bit [7:0] RELEASE_NUMBER = 8'h17;
   localparam int CAUSE_UNMAPPED = 3;
 
   function automatic bit [31:0] config_word(int depth);

@@ -71,7 +71,7 @@ package koshi_pkg;
   localparam logic [15:0] RA_BIST_SIGNATURE_HI = 16'h004C;
 
   // release number in CONFIG [23:16]: major in [7:4], minor in [3:0]
-  localparam logic [7:0] RELEASE = 8'h14;
+  localparam logic [7:0] RELEASE = 8'h17;
 
   // error cause bits
   localparam int ERR_NO_CREDIT = 0;
