@@ -234,14 +234,23 @@ $(VIEWS_DIR)/reports/models.rpt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/k
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv $(VIEW_TIMING_DIR)/model_$(corner).tsv)
 	@mv $@.new $@
 
+# Time the ports flat in capture as well, for scan_en at the block pin.
+$(VIEW_TIMING_DIR)/capture_%.tsv: $(VIEWS_DIR)/koshi_iex_%.lib scripts/port_timing.tcl
+	@echo "models: flat port timing in capture at the $* corner"
+	@mkdir -p $(@D)
+	@TIMING_CORNER=$* TIMING_KIND=flat TIMING_SDC=$(VIEWS_DIR)/capture.sdc TIMING_OUT=$@ \
+	  $(PNR) scripts/port_timing.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
 # Tabulate ports, bands, bumps and port register clocks for the integration
 # notes, with the bumps that the floorplan IR stage writes. The stage is a
 # prerequisite, since the bump files are only known once it has run.
 VIEW_BUMPS := $(foreach net,VDD VSS,--bumps $(net) $(FLOW_BUILD)/reports/$(net).vsrc)
 $(VIEWS_DIR)/reports/integration_tables.rst: $(VIEWS_DIR)/reports/models.rpt $(VIEWS_DIR)/koshi_iex.lef \
-    scripts/integration_tables.py $(FLOW_BUILD)/reports/ir_floorplan.rpt
+    scripts/integration_tables.py $(FLOW_BUILD)/reports/ir_floorplan.rpt \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEW_TIMING_DIR)/capture_$(corner).tsv)
 	@$(PYTHON) scripts/integration_tables.py --lef $(VIEWS_DIR)/koshi_iex.lef --def $(FLOW_BUILD)/6_final.def $(VIEW_BUMPS) \
-	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv) > $@.new
+	  $(foreach corner,$(VIEW_CORNERS),--timing $(corner) $(VIEW_TIMING_DIR)/flat_$(corner).tsv) \
+	  $(foreach corner,$(VIEW_CORNERS),--scan-enable $(corner) $(VIEW_TIMING_DIR)/capture_$(corner).tsv) > $@.new
 	@mv $@.new $@
 	@echo "views: integration tables in $@"
 

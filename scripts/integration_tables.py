@@ -120,12 +120,28 @@ def clock_rows(corners):
     return rows
 
 
+def scan_enable_rows(corners, period_ps, budget_ps, setup_margin_ps, hold_margin_ps):
+    """Setup and hold of scan_en at the block pin, to the test_clk edge at its pin."""
+    rows = []
+    for corner, path in corners:
+        with open(path) as stream:
+            found = [row for row in csv.DictReader(stream, delimiter="\t") if row["port"] == "scan_en"]
+        if len(found) != 1 or found[0]["registers"] in ("-", "0"):
+            raise SystemExit(f"tables: scan_en is not timed in {path}")
+        row = found[0]
+        setup, hold = float(row["setup_ps"]), float(row["hold_ps"])
+        rows.append([corner, f"{period_ps - (budget_ps + setup - setup_margin_ps):.0f}",
+                     f"{hold_margin_ps - hold:.0f}", f"{setup:.1f}", f"{hold:.1f}", f"{float(row['mean_ps']):.0f}"])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--bumps", nargs=2, action="append", metavar=("NET", "VSRC"), default=[])
     parser.add_argument("--timing", nargs=2, action="append", metavar=("CORNER", "FLAT_TSV"), default=[])
+    parser.add_argument("--scan-enable", nargs=2, action="append", metavar=("CORNER", "CAPTURE_TSV"), default=[])
     args = parser.parse_args()
 
     abstract = read_lef(args.lef)
@@ -144,6 +160,11 @@ def main():
         print("\n.. Clock arrival at the port registers, from the flat port timing\n")
         print(table(["Corner", "Ports", "Clock", "Earliest (ps)", "Latest (ps)", "Spread of means (ps)"],
                     clock_rows(args.timing)))
+    if args.scan_enable:
+        # test_clk period, the 500 ps input budget and the block margins of the capture constraints
+        print("\n.. scan_en at the block pin, from the flat port timing in capture\n")
+        print(table(["Corner", "Setup (ps)", "Hold (ps)", "Setup slack (ps)", "Hold slack (ps)",
+                     "Mean test_clk arrival (ps)"], scan_enable_rows(args.scan_enable, 2500, 500, 20, 6)))
     return 0
 
 

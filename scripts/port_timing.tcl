@@ -43,8 +43,13 @@ if {$kind eq "flat"} {
 puts "port timing: $kind $corner read"
 
 # Time the ports from the clock edge at the port in both, since the model
-# has no registers for the constraints to take a mean arrival from.
-read_sdc $views/$DESIGN.sdc
+# has no registers for the constraints to take a mean arrival from. A flat
+# run may take the constraints of another mode.
+if {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne ""} {
+  read_sdc $::env(TIMING_SDC)
+} else {
+  read_sdc $views/$DESIGN.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Return 1 when a port's paths start or end at a macro, whose timing view
