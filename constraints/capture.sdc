@@ -56,7 +56,10 @@ set_output_delay {*}$test -min 0 [get_ports scan_out*]
 # scan_en is low for the capture edge, but it stays free here, so that its
 # fall before the capture edge and its rise before the first shift edge are
 # timed at every corner: to the scan enables of the flops, the group, macro
-# and BIST gates and the shift phase counter.
+# and BIST gates and the shift phase counter. At the block's pins, counted
+# from the test_clk edge and with the block margins, scan_en needs a setup
+# of 1,311 ps and a hold of 249 ps in outline A, and 1,023 and 246 ps in
+# outline B, both at SS (runs 30 and 31).
 set_input_delay {*}$test -max 500 [get_ports scan_en]
 set_input_delay {*}$test -min 0 [get_ports scan_en]
 

@@ -148,8 +148,8 @@ module koshi_ex_lane
   end
 
   // select operand B
-  // A load moves its word through B, so that A keeps the first word of a
-  // same-bank pair whose two reads enclose the load's OP cycle.
+  // A load moves its word through B, so that A is free for the first word
+  // of a same-bank pair that is parked in the load's OP cycle.
   always_comb begin
     if (load_move) begin
       operand_b_next = load_data;
