@@ -1,7 +1,7 @@
-# One spare inverter of island 28 before the D pin of
-# u_execute.g_cluster[0].u_cluster.g_lane[1].u_lane.writeback_data[63]$_DFF_P_,
+# One spare inverter of island 11 before the D pin of
+# u_execute.g_cluster[0].u_cluster.g_lane[0].u_lane.writeback_data[1]$_DFF_P_,
 # which changes the function
 net eco_trial_out
-connect spare_28_inv_0 A net703
-connect spare_28_inv_0 Y eco_trial_out
-connect u_execute.g_cluster\[0\].u_cluster.g_lane\[1\].u_lane.writeback_data\[63\]$_DFF_P_ D eco_trial_out
+connect spare_11_inv_0 A net11387
+connect spare_11_inv_0 Y eco_trial_out
+connect u_execute.g_cluster\[0\].u_cluster.g_lane\[0\].u_lane.writeback_data\[1\]$_DFF_P_ D eco_trial_out
