@@ -316,21 +316,42 @@ estimates.
      - 0
      - 7,672.27 (standard cells without spares, taps and fill); 121.18 mW in the window
      - `Outline B <22_outline_b.rst>`__, `Release 1.5 <23_release_1_5.rst>`__
+   * - 30
+     - 4a2bc10, 12e98fd
+     - release 1.7's RTL, outline A: placement, tree, route, ECO, GDS, views; whole sign-off
+     - sign-off setup +45.3
+     - 0
+     - sign-off hold +9.0
+     - 7,908 tracks
+     - 0
+     - 7,743.12 (standard cells without spares, taps and fill); 120.68 mW in the window
+     - `Release 1.7 <26_release_1_7.rst>`__
+   * - 31
+     - 4a2bc10, 12e98fd
+     - release 1.7's RTL, outline B: placement, tree, route, ECO, GDS, views; whole sign-off
+     - sign-off setup +28.0
+     - 0
+     - sign-off hold +9.2
+     - 2,297 tracks
+     - 0
+     - 7,682.81 (standard cells without spares, taps and fill); 120.10 mW in the window
+     - `Release 1.7 <26_release_1_7.rst>`__
 
 The picture ``layout.png`` is made by ``make final-picture`` (the script
-``flow/picture.tcl``) from the final database of run 27 and reduced to 640
-pixels wide and 64 colours for the repository. The record "Surviving
-mutants after release 1.0" (``14_mutants.rst``) covers testbench work after
-the release, with no layout run, and the record "Capture power and drop"
-(``24_capture_power.rst``) the capture IR check on the final layouts of
-runs 27 and 29, and the record "Release 1.6" (``25_release_1_6.rst``) the
-verdicts of release 1.6, which has no layout run of its own. ``ir/`` holds
-the drop maps that the records show. ``signoff.csv`` holds the main figures of
-the last whole sign-off run of each outline, written by the sign-off
-command's ``--record``: run 27 for ``koshi_iex`` (outline A, under release
-1.5's limits, 2.0 mW a macro) and run 29 for ``koshi_iex_b`` (outline B).
-``outline_b.png`` is the routed layout of run 29, made the same way with
-``make OUTLINE=b final-picture``. Release 1.3's figures (run 20) are
-in the file at commit ab925ca, and release 1.2's (``koshi_iex_eco1``) at
-commit 95d0c97. From run 27 on, power is counted over the bench's steady
-four-issue window; earlier rows count the whole workload run.
+``flow/picture.tcl``) from the final database of run 30 and reduced to 640
+pixels wide and 64 colours for the repository, and ``outline_b.png`` is the
+routed layout of run 31, made the same way with ``make OUTLINE=b
+final-picture``. The record "Surviving mutants after release 1.0"
+(``14_mutants.rst``) covers testbench work after the release, with no
+layout run, the record "Capture power and drop" (``24_capture_power.rst``)
+the capture IR check on the final layouts of runs 27 and 29, and the
+record "Release 1.6" (``25_release_1_6.rst``) the verdicts of release 1.6,
+which has no layout run of its own. ``ir/`` holds the drop maps that the
+records show. ``signoff.csv`` holds the main figures of the last whole
+sign-off run of each outline, written by the sign-off command's
+``--record``: run 30 for ``koshi_iex`` (outline A) and run 31 for
+``koshi_iex_b`` (outline B). Release 1.3's figures (run 20) are in the file
+at commit ab925ca, release 1.2's (``koshi_iex_eco1``) at commit 95d0c97 and
+release 1.6's (runs 27 and 29) at commit a187ef0. From run 27 on, power is
+counted over the bench's steady four-issue window; earlier rows count the
+whole workload run.
