@@ -1410,3 +1410,53 @@ them.
        hook that the make include sets.
      - The guide describes it.
      - Reading review
+
+Release 1.7 findings
+====================
+
+L1 and L2 were found in a reading of release 1.6 (commit a187ef0) against
+the requirements and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - High
+     - A same-bank pair alone on the port in n, with a load marker for its
+       lane in n+1, n+3 and so on and each load returned on the cycle after
+       its marker, never completed while the loads went on. Each load held
+       the lane in the pair's first RF cycle, so the pair was replayed, and
+       it was picked again one cycle later to meet the next load: 1,499
+       replays in 3,000 cycles, though the lane was free in every second
+       cycle. The pair needed two lane slots in a row, since it parked its
+       first word in operand register A, which a load in its OP cycle
+       overwrote.
+     - A pair whose lane is held in its first RF cycle waits there without
+       a bank read or a replay and reads in the first cycle without a hold.
+       A load moves its word through operand register B with A masked at
+       the ALU input, so the pair's first word can be parked in A in the
+       load's OP cycle. The pair needs one free cycle of its lane and is on
+       the buses in n+8 in the case above.
+     - ``test=loads``, phase "same-bank pair against a load every second
+       cycle", which fails on every lane with the RTL of release 1.6
+   * - L2
+     - High
+     - ``scan_en`` was held by case analysis in every sign-off mode (0 in
+       ``func`` and ``capture``, 1 in ``shift``), so no sign-off mode timed
+       it into the scan enables, the group, macro and BIST gate enables and
+       the shift phase counter. Only the flow's constraints did, and the
+       capture and shift ECO rounds after that round added cells and wires.
+       A late fall before the capture edge lets flops shift instead of
+       capture, and a late rise before the first shift edge clocks all four
+       groups on one edge.
+     - ``capture`` leaves ``scan_en`` free with the test ports' budget of 0
+       to 500 ps, so the sign-off times its setup and hold at SS and FF with
+       the block's margins and the flow's capture round repairs its hold.
+       The integration notes give its setup and hold at the block pin.
+     - Sign-off, mode ``capture``, in runs 30 and 31

@@ -8,7 +8,7 @@ at 1 GHz, in two outlines of one netlist. Outline A, cell ``koshi_iex``, is
 ``koshi_iex_b``, is 156.384 by 125.280 um at the same area, for a core
 floorplan that gives the block less width. Both outlines have the same
 function, ports, clocks, resets, modes and register map, and ``CONFIG``
-[23:16] reads ``0x14`` in both. The block needs three clocks, two resets
+[23:16] reads ``0x17`` in both. The block needs three clocks, two resets
 and a supply grid fed from bumps above it, and it leaves a third of its M7
 tracks to the top level.
 
@@ -17,8 +17,8 @@ must provide. The interface specification gives the behaviour at the ports,
 and the specification gives the floorplan and the clock structure. The
 release notes say what each release changed.
 
-Each figure below names the layout that it comes from. Run 27 is outline A's
-final layout and run 29 is outline B's, each judged by a whole sign-off run
+Each figure below names the layout that it comes from. Run 30 is outline A's
+final layout and run 31 is outline B's, each judged by a whole sign-off run
 under limits that add 2.0 mW to each macro. The macro views are typical
 only, so every figure that rests on them (paths through the macros, macro
 power and the IR drop) is an estimate.
@@ -121,11 +121,11 @@ rests on the typical-only macro view. The minimum period of ``clk`` in the
 model is set by internal paths that include the macros, and is an estimate.
 
 ==========================================  ==========================  ==========================
-Figure                                      Outline A (run 27)          Outline B (run 29)
+Figure                                      Outline A (run 30)          Outline B (run 31)
 ==========================================  ==========================  ==========================
-Largest port difference from flat timing    1.03 ps (``res_data[152]``  1.07 ps (``res_data[32]``
+Largest port difference from flat timing    1.06 ps (``res_data[23]``   1.12 ps (``res_data[140]``
                                             at the slow corner)         at the slow corner)
-Model's minimum period of ``clk``, SS / FF  952 / 663 ps                976 / 666 ps
+Model's minimum period of ``clk``, SS / FF  963 / 627 ps                979 / 643 ps
 ==========================================  ==========================  ==========================
 
 Ports
@@ -147,7 +147,7 @@ list check holds each outline's abstract to its committed list
 by pin, and the pin order check holds every edge of each list to outline
 A's order.
 
-Outline A, from run 27's abstract:
+Outline A, from run 30's abstract:
 
 ====================  =========  =====  =====  ============================================================
 Port                  Direction  Edge   Layer  Position (um)
@@ -189,7 +189,7 @@ inner macro columns are narrower. The register port keeps its places on the
 west edge, and the test and scan pins lie 14.016 um higher than in outline
 A.
 
-Outline B, from run 29's abstract:
+Outline B, from run 31's abstract:
 
 ====================  =========  =====  =====  ============================================================
 Port                  Direction  Edge   Layer  Position (um)
@@ -258,12 +258,12 @@ registers, and how far the port registers lie from the mean of the ``clk``
 registers at either corner:
 
 ==============================================  ==================  ==================
-Figure                                          Outline A (run 27)  Outline B (run 29)
+Figure                                          Outline A (run 30)  Outline B (run 31)
 ==============================================  ==================  ==================
-Mean arrival of ``clk``, SS / FF                313.8 / 192.4 ps    301.2 / 184.0 ps
-Mean arrival of ``reg_clk``, SS / FF            313.0 / 202.3 ps    287.0 / 186.1 ps
-``clk`` port registers from the ``clk`` mean    within 7.9 ps       within 5.8 ps
-Register-port registers from the ``clk`` mean   within 10.7 ps      within 15.0 ps
+Mean arrival of ``clk``, SS / FF                321.8 / 198.0 ps    318.9 / 195.3 ps
+Mean arrival of ``reg_clk``, SS / FF            310.0 / 200.6 ps    300.3 / 192.8 ps
+``clk`` port registers from the ``clk`` mean    within 11.9 ps      within 7.9 ps
+Register-port registers from the ``clk`` mean   within 12.4 ps      within 19.0 ps
 ==============================================  ==================  ==================
 
 The tables below give the clock arrival at the port registers of each group
@@ -271,34 +271,34 @@ from the flat timing of the routed layout, with the 5% early and late
 derates of the functional constraints. The spread is that of the registers'
 midpoints between early and late arrival.
 
-Outline A, run 27:
+Outline A, run 30:
 
 ======  ======================  ===========  =============  ===========  ====================
 Corner  Ports                   Clock        Earliest (ps)  Latest (ps)  Spread of means (ps)
 ======  ======================  ===========  =============  ===========  ====================
-slow    dispatch                ``clk``      265            317          5
-slow    load return             ``clk``      260            318          11
-slow    results and completion  ``clk``      260            312          4
-slow    register port           ``reg_clk``  278            324          2
-fast    dispatch                ``clk``      164            197          5
-fast    load return             ``clk``      165            197          5
-fast    results and completion  ``clk``      166            199          4
-fast    register port           ``reg_clk``  182            212          2
+slow    dispatch                ``clk``      269            323          6
+slow    load return             ``clk``      267            332          16
+slow    results and completion  ``clk``      266            332          17
+slow    register port           ``reg_clk``  281            327          1
+fast    dispatch                ``clk``      171            205          5
+fast    load return             ``clk``      168            214          15
+fast    results and completion  ``clk``      169            214          15
+fast    register port           ``reg_clk``  183            212          1
 ======  ======================  ===========  =============  ===========  ====================
 
-Outline B, run 29:
+Outline B, run 31:
 
 ======  ======================  ===========  =============  ===========  ====================
 Corner  Ports                   Clock        Earliest (ps)  Latest (ps)  Spread of means (ps)
 ======  ======================  ===========  =============  ===========  ====================
-slow    dispatch                ``clk``      246            300          9
-slow    load return             ``clk``      245            300          9
-slow    results and completion  ``clk``      247            303          9
-slow    register port           ``reg_clk``  258            301          1
-fast    dispatch                ``clk``      154            188          6
-fast    load return             ``clk``      155            188          6
-fast    results and completion  ``clk``      157            192          8
-fast    register port           ``reg_clk``  169            197          1
+slow    dispatch                ``clk``      266            318          6
+slow    load return             ``clk``      262            316          7
+slow    results and completion  ``clk``      262            317          7
+slow    register port           ``reg_clk``  271            315          1
+fast    dispatch                ``clk``      163            198          7
+fast    load return             ``clk``      163            199          8
+fast    results and completion  ``clk``      166            202          7
+fast    register port           ``reg_clk``  176            203          1
 ======  ======================  ===========  =============  ===========  ====================
 
 Resets
@@ -382,6 +382,30 @@ than the longest takes its first bits as padding. For capture the tester
 lowers ``scan_en`` and gives one ``test_clk`` edge, which clocks every group
 and every macro.
 
+``scan_en`` is synchronous to ``test_clk``. It reaches the scan enable of
+every flop, the group, macro and BIST clock gates and the shift phase
+counter, so its fall before the capture edge and its rise before the first
+shift edge must meet the flops and gates like any input. The sign-off times
+it in ``capture``, where the hand-off constraints give it the test ports'
+budget: it changes 0 to 500 ps after the mean register arrival of
+``test_clk``. The block meets that budget at SS and FF with its margins of
+20 ps for setup and 6 ps for hold. Counted at the block's pins from the
+``test_clk`` edge at ``test_clk``, with the same margins, flat timing of the
+routed layouts in ``capture`` gives the setup before the next edge and the
+hold after an edge below. The timing models carry no arc of ``scan_en``,
+since they are written from ``func``, where it is 0.
+
+======  =====================  ==========  =========  ==========================
+Corner  Outline and run        Setup (ps)  Hold (ps)  Mean ``test_clk`` arrival
+======  =====================  ==========  =========  ==========================
+SS      A, run 30              1,311       249        346 ps
+FF      A, run 30              647         181        222 ps
+SS      B, run 31              1,023       246        341 ps
+FF      B, run 31              512         175        219 ps
+======  =====================  ==========  =========  ==========================
+
+``make views`` writes this table to ``reports/integration_tables.rst``.
+
 Each flop has only a QN output, so the shifted bit inverts at every stage.
 The scan definition gives, for each chain, whether ``scan_out`` carries the
 inverse of the bit shifted in. It is traced in the routed database from each
@@ -399,8 +423,8 @@ trace must equal the chain file that placement wrote. It has these lines:
 Instance names are written as the database gives them, with each bracket
 escaped by a backslash.
 
-The groups are the same in both outlines (scan definitions of runs 27
-and 29):
+The groups are the same in both outlines (scan definitions of runs 30
+and 31):
 
 ============  ======  ==============================================  =====
 Group         Edges   Root clock gates                                Flops
@@ -413,8 +437,8 @@ Group         Edges   Root clock gates                                Flops
 ============  ======  ==============================================  =====
 
 The chains are stitched in placement order, so each outline has its own.
-Chains 4, 5, 8 and 9 differ in length or inversion between the outlines,
-and every chain differs in its flops.
+Every chain has the same length and inversion in both outlines and differs
+in its flops.
 
 =====  =====  ==================  =================  ==================  =================
 Chain  Group  Length, outline A   Inverting, A       Length, outline B   Inverting, B
@@ -423,12 +447,12 @@ Chain  Group  Length, outline A   Inverting, A       Length, outline B   Inverti
 1      0      372                 no                 372                 no
 2      0      371                 yes                371                 yes
 3      0      371                 yes                371                 yes
-4      1      361                 yes                362                 no
-5      1      362                 no                 361                 yes
+4      1      362                 no                 362                 no
+5      1      361                 yes                361                 yes
 6      1      361                 yes                361                 yes
 7      1      361                 yes                361                 yes
-8      2      325                 yes                326                 yes
-9      2      326                 no                 325                 yes
+8      2      326                 no                 326                 no
+9      2      325                 yes                325                 yes
 10     2      325                 yes                325                 yes
 11     2      325                 yes                325                 yes
 12     3      330                 no                 330                 no
@@ -441,8 +465,8 @@ Generate the patterns of each outline from the scan definition and the
 netlist of its own hand-off, since a pattern set of one outline does not fit
 the other. No chain ends on a synchronizer flop.
 
-The core reset synchronizer's output stage heads one chain (chain 11 in
-outline A, chain 9 in outline B), so the capture edges after a shift of
+The core reset synchronizer's output stage heads one chain (chain 9 in
+both outlines), so the capture edges after a shift of
 zeros reset the core. A test program that shifts other values into that
 stage must apply the core reset before it relies on the outputs.
 
@@ -469,7 +493,7 @@ not be used by the top level.
 The band tables are generated from the M7 blockages of each outline's
 final layout.
 
-Outline A, run 27:
+Outline A, run 30:
 
 ===========  =========  =========================
 From x (um)  To x (um)  Width (um)
@@ -483,7 +507,7 @@ From x (um)  To x (um)  Width (um)
 all                     59.520 (33.8% of 176.256)
 ===========  =========  =========================
 
-Outline B, run 29:
+Outline B, run 31:
 
 ===========  =========  =========================
 From x (um)  To x (um)  Width (um)
@@ -515,24 +539,24 @@ read and written each cycle. The shift power comes from the project's shift
 IR check on pseudo-random patterns.
 
 =================================  ==================  ==================  =========================
-Figure                             Outline A (run 27)  Outline B (run 29)  Limit
+Figure                             Outline A (run 30)  Outline B (run 31)  Limit
 =================================  ==================  ==================  =========================
-Power in the four-issue window     121.55 mW           121.18 mW           126.8 mW (A),
+Power in the four-issue window     120.68 mW           120.10 mW           126.8 mW (A),
                                                                            125.2 mW (B)
-Of it in the macros, an estimate   92.15 mW            92.15 mW
-Current at 0.7 V                   about 174 mA        about 173 mA
-Power in shift                     5.92 mW             5.79 mW
+Of it in the macros, an estimate   92.01 mW            91.94 mW
+Current at 0.7 V                   about 172 mA        about 172 mA
+Power in shift                     5.83 mW             5.76 mW
 Scan flops switching on one edge   13.78% at most      13.78% at most      30%
-Power of a capture cycle           64.5 mW             52.2 mW
-Macros clocked at that edge        12 of 12            9 of 12
+Power of a capture cycle           52.2 mW             47.8 mW
+Macros clocked at that edge        9 of 12             8 of 12
 =================================  ==================  ==================  =========================
 
 The macros' share is their Liberty power and the limits' 2.0 mW for each
 macro (24.0 mW for the twelve). The power of a capture cycle comes from the
 capture IR check, whose report ``ir_capture.rpt`` stands in the views' ``ir``
 folder, and the run record "Capture power and drop" gives how it is made.
-Its static drop is 1.932% on ``VDD`` and 1.599% on ``VSS`` in outline A,
-and 1.678% and 1.386% in outline B, against 3%.
+Its static drop is 1.675% on ``VDD`` and 1.348% on ``VSS`` in outline A,
+and 1.409% and 1.236% in outline B, against 3%.
 
 Static drop
 -----------
@@ -549,17 +573,18 @@ floorplan IR stage of the flow solves the placed layout at 1.25 times that
 window's power with 2.0 mW a macro (151.9 mW) against 3%.
 
 =================================  ==================  ==================  =====
-Figure                             Outline A (run 27)  Outline B (run 29)  Limit
+Figure                             Outline A (run 30)  Outline B (run 31)  Limit
 =================================  ==================  ==================  =====
-Drop on ``VDD``                    2.25%               2.15%               2.4%
-Drop on ``VSS``                    1.90%               1.90%               2.4%
+Drop on ``VDD``                    2.29%               2.12%               2.4%
+Drop on ``VSS``                    1.91%               1.92%               2.4%
 Drop at 151.9 mW (floorplan)       2.85%               2.69%               3%
-Shift drop on ``VDD``              0.185%              0.184%              3%
+Shift drop on ``VDD``              0.223%              0.201%              3%
 =================================  ==================  ==================  =====
 
 In both outlines the worst point of ``VDD`` is the macro
-``g_copy[1].g_bank[2]`` and that of ``VSS`` the macro ``g_copy[0].g_bank[1]``,
-the middle macros of the outer columns.
+``g_copy[1].g_bank[2]``, the middle macro of the east outer column. The worst
+point of ``VSS`` is a register of lane 3 at the south-east corner in outline
+A, and the clock gate of lane 1's payload macro in outline B.
 
 Bump sites
 ----------
@@ -603,7 +628,7 @@ sites and the feed points, which each outline's sign-off configuration lists
 as its sources. The bump tables are generated from the bump sites that the
 floorplan IR stage wrote for each outline.
 
-Outline A, run 27:
+Outline A, run 30:
 
 ===  =======  =======  ========
 Net  x (um)   y (um)   Pad (um)
@@ -622,7 +647,7 @@ VSS  113.128  105.620  16.0
 VDD  163.128  105.620  16.0
 ===  =======  =======  ========
 
-Outline B, run 29:
+Outline B, run 31:
 
 ===  =======  =======  ========
 Net  x (um)   y (um)   Pad (um)
@@ -647,9 +672,9 @@ Metal-only ECO on spare cells
 The block carries spare cells for functional fixes after the base layers
 are frozen. They stand in islands of 14 cells, so that every register lies
 within 20 um of one, and more densely over the control block, the register
-port and the queue. Outline A has 71 islands (994 cells, the farthest
-register 18.54 um away, run 27) and outline B 75 islands (1,050 cells,
-18.17 um, run 29). The specification, section "Spare cells", gives the plan
+port and the queue. Outline A has 74 islands (1,036 cells, the farthest
+register 18.66 um away, run 30) and outline B 76 islands (1,064 cells,
+18.28 um, run 31). The specification, section "Spare cells", gives the plan
 and the mix. Each spare is named ``spare_N_CELL_K`` (for example
 ``spare_16_inv_0``), and island ``N`` ties its inputs to the nets
 ``spare_N_high`` and ``spare_N_low``. The islands and the nets around them
@@ -822,44 +847,40 @@ Bump sites                       Column 13.128 um and row          Column 3.192 
                                  5.620 um inside the west and      12.640 um inside the west and
                                  south edges, pads over the        south edges, pads over the
                                  north and south edges by 2.38 um  west and east edges by 4.808 um
-Scan chains                      Chain 11 headed by the core       Chains 4, 5, 8 and 9 with other
-                                 reset synchronizer                lengths or inversion, chain 9
-                                                                   headed by the core reset
-                                                                   synchronizer
-Timing model                     Insertion 313.8 / 192.4 ps,       Insertion 301.2 / 184.0 ps,
-                                 minimum period 952 ps at SS       minimum period 976 ps at SS
-Power in the window              121.55 mW                         121.18 mW
-Spare cells                      994 in 71 islands                 1,050 in 75 islands
+Scan chains                      Chain 9 headed by the core reset  Outline A's lengths, inversion
+                                 synchronizer                      and head of chain 9, with other
+                                                                   flops
+Timing model                     Insertion 321.8 / 198.0 ps,       Insertion 318.9 / 195.3 ps,
+                                 minimum period 963 ps at SS       minimum period 979 ps at SS
+Power in the window              120.68 mW                         120.10 mW
+Spare cells                      1,036 in 74 islands               1,064 in 76 islands
 Sign-off configuration           ``signoff/koshi_iex.toml``        ``signoff/koshi_iex_b.toml``
 Build folder                     ``build``                         ``build/b``
-Final layout                     Run 27                            Run 29
+Final layout                     Run 30                            Run 31
 ===============================  ================================  ================================
 
 Sign-off figures and open items
 ===============================
 
 The whole sign-off run of each outline ended in SIGNOFF PASS with every goal
-met, and the project's own checks then in use passed on each, 7 of 7. The
-clean build of release 1.6 (commit a187ef0) rebuilt both final layouts byte
-for byte, signed both off again and passed the own checks, the capture IR
-check among them, 8 of 8 on each (run record "Release 1.6"). The macro
-clock lead comes from the flow's clock report, which judges it against the
-window of each corner in the specification, section "Clock tree".
+met, and the project's own checks passed on each, 8 of 8. The macro clock
+lead comes from the flow's clock report, which judges it against the window
+of each corner in the specification, section "Clock tree".
 
 =================================  =================  =================  =============================
-Figure                             Run 27 (A)         Run 29 (B)         Limit or target
+Figure                             Run 30 (A)         Run 31 (B)         Limit or target
 =================================  =================  =================  =============================
 Checks passed                      28, SIGNOFF PASS   28, SIGNOFF PASS   Every check
 Period of ``clk`` at SS            1.000 ns           1.000 ns           At most 1.000 ns
-Worst setup slack, every mode, SS  +52.7 ps           +29.3 ps           At least 20 ps
-Worst hold slack, SS and FF        +9.1 ps            +10.1 ps           At least 6 ps, the block hold
+Worst setup slack, every mode, SS  +45.3 ps           +28.0 ps           At least 20 ps
+Worst hold slack, SS and FF        +9.0 ps            +9.2 ps            At least 6 ps, the block hold
                                                                          margin beyond the 8 ps
                                                                          uncertainty
-Static drop, ``VDD`` / ``VSS``     2.25 / 1.90%       2.15 / 1.90%       2.4%
-Power in the four-issue window     121.55 mW          121.18 mW          At most 126.8 mW (A),
+Static drop, ``VDD`` / ``VSS``     2.29 / 1.91%       2.12 / 1.92%       2.4%
+Power in the four-issue window     120.68 mW          120.10 mW          At most 126.8 mW (A),
                                                                          125.2 mW (B)
-Macro clock lead, slow corner      41.8 to 48.8 ps    41.6 to 62.6 ps    35 to 65 ps
-Macro clock lead, fast corner      25.3 to 30.0 ps    21.0 to 38.5 ps    15 to 65 ps
+Macro clock lead, slow corner      39.6 to 60.6 ps    40.6 to 57.9 ps    35 to 65 ps
+Macro clock lead, fast corner      23.5 to 38.5 ps    24.7 to 36.8 ps    15 to 65 ps
 =================================  =================  =================  =============================
 
 These deviations remain:
@@ -870,11 +891,11 @@ These deviations remain:
 * The static drop holds for the bump sites of each outline's bump table
   alone. Every instance must be placed on those sites, or the static IR
   check rerun with the chip's bump sites (see `Bump sites`_).
-* Outline B's macro clock lead at SS reaches 62.6 ps, 2.4 ps under the
-  window's top, because its tree was built with outline A's routed rises.
-  Its settings still hold outline A's rises and give its own only in a
-  comment, so a later layout of outline B must set them first. The clock
-  report stops the flow when a layout misses a clock target.
+* Outline B's tree is built with outline A's routed rises of the macro
+  clock branch, which its settings hold, and its own rises stand only in a
+  comment there. Its macro clock lead at SS reaches 57.9 ps, 7.1 ps under
+  the window's top. The clock report stops the flow when a layout misses a
+  clock target.
 * The capture figures come from eight pseudo-random patterns, not the
   chip's test patterns, and the peak current of the capture edge is not
   analysed (run record "Capture power and drop").

@@ -290,7 +290,7 @@ the bypass into operand register A in that cycle and through the bypass again
 in the pair's OP cycle (f+2). The second pass covers a write of the same row
 that met the early read. A load in its OP cycle in f+1, which a load hold in
 f-1 brings, moves its word through operand register B with A masked at the
-ALU input, so A keeps the parked word.
+ALU input, so the parked word can enter A in that cycle.
 
 Load returns
 ============
@@ -667,9 +667,9 @@ from the mean register arrival. The ECO writes a hold report with every end behi
 test-mode hold cell, its functional setup slack, and the functional WNS with
 and without the test-mode rounds.
 
-The final layouts hold 995 hold-fix cells in outline A (977 from the tree
-stage, 10 from the repair on global routes and 8 from the routed ECO, run
-27) and 895 in outline B (893 and 2 from the routed ECO, run 29).
+The final layouts hold 1,206 hold-fix cells in outline A (1,193 from the
+tree stage, 9 from the repair on global routes and 4 from the routed ECO,
+run 30) and 1,259 in outline B (1,250, 7 and 2, run 31).
 
 Group shares and shift power
 ----------------------------
@@ -682,7 +682,7 @@ group that comes out above 30% is moved back into line in the RTL, not by
 the chain stitching. The control block is in group 0 and the load data
 registers in group 3 for this reason, since group 2 held 38% of the scan
 flops with them. The final netlist of both outlines has 1,486, 1,445, 1,301
-and 1,320 scan flops in groups 0 to 3, 26.8% at most (runs 27 and 29).
+and 1,320 scan flops in groups 0 to 3, 26.8% at most (runs 30 and 31).
 
 A pseudo-random pattern changes about half of the clocked flops, so about
 13% of the scan flops switch on an edge. Per second, shift clocks 400 MHz x
@@ -739,7 +739,7 @@ Die area                           19,606.7 um2            19,591.8 um2
 Aspect                             1.584                   1.248
 Core                               174.528 x 109.080 um    154.656 x 123.120 um
 Cell rows                          404                     456
-Starting utilization               48.5% (run 27)          48.5% (run 29)
+Starting utilization               48.7% (run 30)          48.7% (run 31)
 =================================  ======================  ======================
 
 Regions and macros
@@ -940,10 +940,9 @@ its own, which each outline's settings hold (13 to 29 ps at SS in outline
 A), and the stage aims that much lower. A side's rise has moved by up to
 8 ps from one layout to the next, so no trim takes a side's expected lead
 within 7 ps of the window's bottom, and a trim that passes that floor as
-measured is taken back. Outline B was built with
-outline A's rises, which its settings still hold. Its own rises from run 29
-(18 to 22 ps at SS) stand only in a comment there, and a later layout of
-outline B must set them first.
+measured is taken back. Outline B is built with outline A's rises, which
+its settings hold. Its own rises, measured on run 29 (18 to 22 ps at SS),
+stand only in a comment there.
 
 The register-port multiplexer and gate stand beside the core multiplexer
 and the group gates, and ``test_clk`` reaches both multiplexers from one
@@ -959,14 +958,14 @@ The flow's clock report judges the routed tree at SS and FF. The targets
 are given in `Targets`_, and the report of each final layout reads:
 
 =======================================  ======================  ======================
-Figure                                   Outline A (run 27)      Outline B (run 29)
+Figure                                   Outline A (run 30)      Outline B (run 31)
 =======================================  ======================  ======================
-Register insertion of ``clk``, SS / FF   313.8 / 192.4 ps        301.2 / 184.0 ps
-Macro clock lead, SS                     41.8 to 48.8 ps         41.6 to 62.6 ps
-Macro clock lead, FF                     25.3 to 30.0 ps         21.0 to 38.5 ps
-Largest scan group skew in shift, SS     10.6 ps                 10.9 ps
-Register-port registers, func, SS / FF   1.8 / 10.7 ps           15.0 / 2.9 ps
-Register-port registers, shift, SS / FF  2.9 / 2.3 ps            3.2 / 1.1 ps
+Register insertion of ``clk``, SS / FF   321.8 / 198.0 ps        318.9 / 195.3 ps
+Macro clock lead, SS                     39.6 to 60.6 ps         40.6 to 57.9 ps
+Macro clock lead, FF                     23.5 to 38.5 ps         24.7 to 36.8 ps
+Largest scan group skew in shift, SS     16.4 ps                 13.8 ps
+Register-port registers, func, SS / FF   12.4 / 3.1 ps           19.0 / 3.1 ps
+Register-port registers, shift, SS / FF  3.1 / 1.0 ps            4.0 / 2.8 ps
 =======================================  ======================  ======================
 
 Spare cells
@@ -1050,15 +1049,15 @@ The spare-cell stage's report on the placed layout and the target check on
 the routed layout give these figures:
 
 =============================================  ====================  ====================
-Item                                           Outline A (run 27)    Outline B (run 29)
+Item                                           Outline A (run 30)    Outline B (run 31)
 =============================================  ====================  ====================
-Islands (grid, control, register port, queue)  71 (54, 1, 5, 11)     75 (56, 6, 1, 12)
-Spare cells                                    994, 14 an island     1,050, 14 an island
-Share of the routed layout                     1.65% of 60,272       1.74% of 60,234
+Islands (grid, control, register port, queue)  74 (54, 5, 3, 12)     76 (56, 4, 2, 14)
+Spare cells                                    1,036, 14 an island   1,064, 14 an island
+Share of the routed layout                     1.70% of 61,055       1.76% of 60,413
                                                cells                 cells
-Largest register distance, routed              18.54 um              18.17 um
-Mean register distance, routed                 8.37 um               8.07 um
-Largest island, width plus height, routed      4.51 um               4.13 um
+Largest register distance, routed              18.66 um              18.28 um
+Mean register distance, routed                 8.05 um               7.93 um
+Largest island, width plus height, routed      4.40 um               4.35 um
 =============================================  ====================  ====================
 
 Budgets
@@ -1094,11 +1093,11 @@ chip-level timing has read hold inside a block 4 to 6 ps worse than the
 block alone, and the margin covers that. The routed ECO aims 3 ps past it,
 since the sign-off has read hold up to 1.6 ps worse than the ECO.
 
-Both outlines share one netlist, synthesized at 1,000 ps: 48,444 cells after
-synthesis (run 27). Synthesis maps the critical cones of the loops, the counters and
+Both outlines share one netlist, synthesized at 1,000 ps: 49,212 cells after
+synthesis (run 30). Synthesis maps the critical cones of the loops, the counters and
 the BIST's macro paths to LVT and SLVT cells. After each layout's repair the
-SLVT share of the final netlist is 15.66% in outline A (run 27) and 9.60% in
-outline B (run 29).
+SLVT share of the final netlist is 11.01% in outline A (run 30) and 12.10% in
+outline B (run 31).
 
 The path-class report (``make path-classes``) times each routed layout at
 SS in func with its own parasitics and gives the worst slack of each class
@@ -1106,29 +1105,30 @@ of paths. Figures of the macro classes rest on the typical-only macro view
 and are estimates.
 
 =================================  ==================  ==================
-Class                              Outline A (run 27)  Outline B (run 29)
+Class                              Outline A (run 30)  Outline B (run 31)
 =================================  ==================  ==================
-Wakeup and select loop             +50.9 ps            +26.6 ps
-Adder and bypass loop              +56.8 ps            +43.9 ps
-Cross-cluster bus                  +266.6 ps           +300.9 ps
-Macro read (estimate)              +80.2 ps            +64.8 ps
-Macro write and address (est.)     +115.1 ps           +113.9 ps
-Dispatch (ports)                   +222.7 ps           +201.8 ps
-Load return (ports)                +140.2 ps           +94.7 ps
-Results and completion (ports)     +76.6 ps            +90.4 ps
-Control, counters and BIST         +47.8 ps            +23.6 ps
-Register port                      +286.3 ps           +220.2 ps
+Wakeup and select loop             +39.2 ps            +52.8 ps
+Adder and bypass loop              +50.4 ps            +30.4 ps
+Cross-cluster bus                  +178.9 ps           +280.2 ps
+Macro read (estimate)              +95.4 ps            +80.7 ps
+Macro write and address (est.)     +135.6 ps           +111.4 ps
+Dispatch (ports)                   +216.3 ps           +186.1 ps
+Load return (ports)                +108.8 ps           +104.4 ps
+Results and completion (ports)     +93.5 ps            +91.3 ps
+Control, counters and BIST         +36.9 ps            +21.3 ps
+Register port                      +153.5 ps           +171.9 ps
 =================================  ==================  ==================
 
-The worst path of both outlines is a counter's increment chain (24 cells),
-a logic path and not a wire path. The sign-off reads setup +52.7 ps and hold
-+9.1 ps over every mode for outline A, and +29.3 ps and +10.1 ps for outline
-B. If a class misses on a later layout with a report that shows a structural
-cause, it gets a register stage that keeps every cycle seen at the ports and
-registers. For the counters that means computing the next count a cycle
-ahead, so that an event only selects it, since taking the event a cycle
-later would move the count against ``ERROR_CAUSE``, which the interface
-specification fixes.
+The worst path of outline A runs from a source tag of the RF stage to the
+register port's read data (27 cells), and that of outline B is a counter's
+increment chain (24 cells). Both are logic paths and not wire paths. The
+sign-off reads setup +45.3 ps and hold +9.0 ps over every mode for outline
+A, and +28.0 ps and +9.2 ps for outline B. If a class misses on a later
+layout with a report that shows a structural cause, it gets a register
+stage that keeps every cycle seen at the ports and registers. For the
+counters that means computing the next count a cycle ahead, so that an
+event only selects it, since taking the event a cycle later would move the
+count against ``ERROR_CAUSE``, which the interface specification fixes.
 
 Power
 =====
@@ -1151,7 +1151,7 @@ drop of its own within it.
 
 The grid is sized on the placed layout by the flow's floorplan IR stage,
 which solves it as the sign-off's IR check does, at 1.25 times outline A's
-window power: 12 x 9.60 mW for the macros (1.25 times 7.68 mW) and
+window power on run 27: 12 x 9.60 mW for the macros (1.25 times 7.68 mW) and
 36.75 mW for the logic (1.25 times 29.40 mW), 151.9 mW, against 3%. The stage stops on a drop over its limit. Both
 outlines are solved at that power, so their grids compare on one figure.
 
@@ -1160,28 +1160,28 @@ shifts through every chain, with at most 30% of the scan flops switching on
 any test-clock edge. The project's shift IR check measures it on random
 patterns, with the macros stopped. The capture cycle is held to the same 3%
 per rail (see `Capture power`_). The capture figures below come from the
-capture IR check on the final layouts of runs 27 and 29 (run record
+capture IR check on the final layouts of runs 30 and 31 (run record
 "Capture power and drop").
 
 =======================================  ======================  ======================
-Figure                                   Outline A (run 27)      Outline B (run 29)
+Figure                                   Outline A (run 30)      Outline B (run 31)
 =======================================  ======================  ======================
-Power in the four-issue window           121.55 mW               121.18 mW
-Macros (Liberty and 2.0 mW each)         92.15 mW                92.15 mW
-Standard cells                           29.40 mW                29.03 mW
-of them: clock network                   4.40 mW                 4.26 mW
-of them: leakage                         1.69 mW                 1.63 mW
-Static drop in the window, VDD / VSS     2.250 / 1.902%          2.148 / 1.897%
+Power in the four-issue window           120.68 mW               120.10 mW
+Macros (Liberty and 2.0 mW each)         92.01 mW                91.94 mW
+Standard cells                           28.67 mW                28.16 mW
+of them: clock network                   4.22 mW                 4.30 mW
+of them: leakage                         1.66 mW                 1.65 mW
+Static drop in the window, VDD / VSS     2.292 / 1.906%          2.120 / 1.917%
 Floorplan IR stage at 151.9 mW           2.85%                   2.69%
-Shift drop, power, flops switching       0.185%, 5.92 mW,        0.184%, 5.79 mW,
+Shift drop, power, flops switching       0.223%, 5.83 mW,        0.234%, 5.76 mW,
                                          13.78%                  13.78%
-Capture drop VDD / VSS                   1.932 / 1.599%          1.678 / 1.386%
-Capture power, macros clocked, flops     64.5 mW, 12 of 12,      52.2 mW, 9 of 12,
-changed                                  31.2%                   35.8%
+Capture drop VDD / VSS                   1.675 / 1.348%          1.409 / 1.236%
+Capture power, macros clocked, flops     52.2 mW, 9 of 12,       47.8 mW, 8 of 12,
+changed                                  34.9%                   33.1%
 =======================================  ======================  ======================
 
-The worst functional drop of both outlines lies at the middle macros of the
-outer columns.
+The worst functional drop of both outlines lies on VDD at the middle macro
+of the east outer column.
 
 Targets
 =======
@@ -1190,7 +1190,7 @@ Every target below is judged on both outlines by the same checks. Where the
 outlines differ, each column gives its own bound. Outline A's power and area
 bounds are those set for the 1 GHz part against the 900 MHz one (release
 notes, section "Release 1.4"). Outline B's are the lower of 3% over outline
-A's figure and outline A's bound.
+A's figure on run 27 (121.55 mW and 7,704.76 um2) and outline A's bound.
 
 =============================================  ====================  ====================  ================================
 Target                                         Outline A             Outline B             Judged by

@@ -10,6 +10,8 @@ main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
+1.7      (run record)      Both outlines laid out again from release       "Release 1.7"
+                           1.7's RTL, each signed off
 1.6      a187ef0           Release 1.5's two layouts, unchanged, each      "Capture power and
                            signed off, with the capture IR check           drop", "Release 1.6"
 1.5      7eff973           Outline A (release 1.4's layout) and outline    "Outline B",
@@ -41,6 +43,73 @@ Release 1.3, the 900 MHz part, is rebuilt so from commit ab925ca, since the
 main line builds its two outlines at 1 GHz.
 The clone needs the tools of its own time, which the tools guide of that
 commit lists.
+
+Release 1.7
+===========
+
+Release 1.7 mends two faults of release 1.6 and lays out both outlines
+again from the new RTL, with the flow and settings of release 1.6
+unchanged: outline A is run 30 and outline B run 31. ``CONFIG``
+reads ``0x17``. The run record "Release 1.7" gives the layout runs, the
+sign-off runs, the own checks and the verdicts of the clean build.
+
+What changed and why
+--------------------
+
+* A same-bank pair on a lane that took a load return every second cycle
+  never completed while the loads went on, since each load held the lane
+  in the pair's first RF cycle and the pair was replayed at every attempt.
+  A pair now waits in RF while its lane is held, without a bank read or a
+  replay, and reads in the first cycle without a hold. A load moves its
+  word through operand register B with A masked at the ALU input, so the
+  pair's first word can be parked in A in the load's OP cycle. A pair that
+  waits ``k`` cycles completes ``k`` cycles later. The specification's
+  section "Same-bank pairs" and the interface specification's outcome row
+  give the cycles, and the testbench checks the case on every lane.
+* ``scan_en`` was held constant in every sign-off mode, so its paths into
+  the scan enables, the gate enables and the shift phase counter were never
+  timed at sign-off. ``capture`` now leaves it free with the test ports'
+  budget, the sign-off times it at SS and FF with the block's margins, and
+  the integration notes, section "Scan", give its setup and hold at the
+  block's pins. ``make views`` tabulates them from flat timing in
+  ``capture``.
+* The interface specification states seven outcomes that it had left open
+  or stated wrongly: the result fields through a core reset, an older slot
+  that uses a younger slot's ``dst``, the credits that count for a group,
+  when ``STATUS`` idle returns, a load return during a memory BIST run, and
+  when a register access held through a core reset is performed and
+  acknowledged.
+* The design review gains the section "Release 1.7 findings".
+
+Figures
+-------
+
+=========================================  ======================  ======================
+Figure (sign-off)                          Outline A (run 30)      Outline B (run 31)
+=========================================  ======================  ======================
+Setup at SS, every mode (at least +20 ps)  +45.3 ps                +28.0 ps
+Hold at SS and FF, every mode (+6 ps)      +9.0 ps                 +9.2 ps
+Power in the four-issue window             120.68 mW               120.10 mW
+Functional drop VDD / VSS (at most 2.4%)   2.29 / 1.91%            2.12 / 1.92%
+``scan_en`` at the pins, setup / hold      1,311 / 249 ps (SS)     1,023 / 246 ps (SS)
+=========================================  ======================  ======================
+
+What stays open
+---------------
+
+* Each outline's drop holds at its own bump sites alone, a placement
+  condition for every instance (integration notes, section "Bump sites").
+* Figures that rest on the typical-only macro views (macro paths, power and
+  every drop) are estimates.
+* The capture figure comes from pseudo-random patterns, not the chip's test
+  patterns, and the peak current of the capture edge is not analysed.
+* The timing models were read back only by the timer that wrote them, and
+  they carry no arc of ``scan_en``, which is constant in ``func``.
+* One chain of each outline is headed by the core reset synchronizer's
+  output stage, so a test program that shifts other values than zeros into
+  it must apply the core reset before it relies on the outputs.
+* Mutants 2, 3 and 16 of 30 survive the testbench (run record "Surviving
+  mutants after release 1.0").
 
 Release 1.6
 ===========
