@@ -10,7 +10,7 @@ main line.
 =======  ================  ==============================================  ====================
 Release  Commit            What ``make signoff`` builds at that commit     Run record
 =======  ================  ==============================================  ====================
-1.7      (run record)      Both outlines laid out again from release       "Release 1.7"
+1.7      e40f7f3           Both outlines laid out again from release       "Release 1.7"
                            1.7's RTL, each signed off
 1.6      a187ef0           Release 1.5's two layouts, unchanged, each      "Capture power and
                            signed off, with the capture IR check           drop", "Release 1.6"
@@ -47,11 +47,16 @@ commit lists.
 Release 1.7
 ===========
 
-Release 1.7 mends two faults of release 1.6 and lays out both outlines
-again from the new RTL, with the flow and settings of release 1.6
-unchanged: outline A is run 30 and outline B run 31. ``CONFIG``
-reads ``0x17``. The run record "Release 1.7" gives the layout runs, the
-sign-off runs, the own checks and the verdicts of the clean build.
+Release 1.7 is commit e40f7f3. It mends two faults of release 1.6 and
+lays out both outlines again from the new RTL, with the flow and settings
+of release 1.6 unchanged: outline A is run 30 and outline B run 31.
+``CONFIG`` reads ``0x17``. From a fresh checkout of e40f7f3, ``make
+signoff`` rebuilt both layouts byte for byte and ended with exit status 0
+and SIGNOFF PASS for both outlines, with the own checks 8 of 8 on each, and
+``signoff run signoff/koshi_iex.toml --release`` and ``signoff run
+signoff/koshi_iex_b.toml --release`` on that build ended in SIGNOFF PASS
+with nothing pending. The run record "Release 1.7" gives the layout runs,
+the sign-off runs, the own checks and these verdicts.
 
 What changed and why
 --------------------

@@ -6,7 +6,7 @@ Release 1.7 mends two faults of release 1.6 and lays out both outlines
 again from the new netlist: run 30 is outline A's final layout and run 31
 outline B's. This record gives the layout runs, their whole sign-off runs
 and own checks in the work tree, and the verdicts of the clean build of the
-release commit.
+release commit e40f7f3.
 
 The two faults
 --------------
@@ -132,6 +132,62 @@ stage. The netlist and both outlines' final DEF and netlist came out
 byte-identical to runs 30 and 31 (SHA-256 ``2fa19e54...`` for the
 synthesized netlist, ``d9603a5f...`` and ``c781a746...`` for outline A,
 ``6d6bd7e5...`` and ``98a9275f...`` for outline B).
+
+Clean build of the release commit
+---------------------------------
+
+A fresh clone of the release commit e40f7f3, with ``build/`` linked to an
+empty folder under ``/var/cache``, ran ``make signoff`` from 14:50 to 16:23
+UTC. It ended with exit status 0:
+
+::
+
+    === outline a
+    SIGNOFF PASS koshi_iex: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 8 passed, 0 failed
+    ir reports: build/views/ir/ir_func.rpt written
+    ir reports: build/views/ir/ir_shift.rpt written
+    ir reports: build/views/ir/ir_capture.rpt written
+    macro activity: passed, every macro read, written and clocked in every cycle of the window
+    === outline b
+    SIGNOFF PASS koshi_iex_b: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own checks: 8 passed, 0 failed
+    ir reports: build/b/views/ir/ir_func.rpt written
+    ir reports: build/b/views/ir/ir_shift.rpt written
+    ir reports: build/b/views/ir/ir_capture.rpt written
+    macro activity: passed, every macro read, written and clocked in every cycle of the window
+
+The lock check had nothing to compare in that clone; it passed in both
+release runs below. The record check compared both outlines' figures with
+``runs/signoff.csv`` and passed. The synthesized netlist and both outlines'
+final DEF and netlist are byte-identical to runs 30 and 31, and every
+figure of the sign-off runs and the own checks equals the work tree's
+(setup +45.3 and +28.0 ps, hold +9.0 and +9.2 ps, 120.68 and 120.10 mW,
+shift drop 0.223% and 0.234%, capture 52.2 mW at 1.675% and 47.8 mW at
+1.409%, SLVT 11.01% and 12.10%).
+
+Release runs on that build
+--------------------------
+
+On that build, ``signoff run signoff/koshi_iex.toml --release -j 6 --out
+build/signoff/release`` (15:55 to 17:14 UTC) and ``signoff run
+signoff/koshi_iex_b.toml --release -j 6 --out build/signoff/release_b``
+(16:00 to 17:20 UTC) ended:
+
+::
+
+    SIGNOFF PASS koshi_iex: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS koshi_iex_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was pending in either run.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of e40f7f3, with ``HOME`` set to an empty
+folder and ``CI=true``, passed 6 checks and failed none in 18 min 38 s
+(``ci-bench``, ``synth``, ``layout-place``, ``equiv``, ``early``,
+``layout-place-b``).
 
 What was not run
 ----------------

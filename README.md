@@ -55,19 +55,21 @@ typical-only macro views (macro paths, power, IR drop) are estimates.
 
 ## Status
 
-**Release 1.7: both outlines signed off in the work tree (runs 30 and 31);
-the clean build of the release is recorded in the run record
-[Release 1.7](runs/26_release_1_7.rst).** Release 1.7 mends two faults of
-release 1.6. A same-bank pair now waits in register read while a load holds
-its lane, so it completes while its lane takes a load every second cycle,
-where it was replayed at every attempt before. `scan_en` is timed at
-sign-off in `capture`, where it was constant in every mode. Both outlines
-were laid out again from the new RTL with the flow of release 1.6, and
-`signoff run` ended in SIGNOFF PASS for both, with the own checks 8 of 8 on
-each. Outline B's hand-off views carry the cell name `koshi_iex_b`. The
-release notes are [doc/release.rst](doc/release.rst). The metal-only ECO
-stage (`make eco`) stays in the tree for a later change of function; its
-last use on a release, the patch of release 1.2, runs at commit 95d0c97.
+**Release 1.7, commit e40f7f3, both outlines signed off.** From a clean
+checkout of e40f7f3, `make signoff` rebuilt both layouts of runs 30 and 31
+byte for byte and ended with exit status 0, SIGNOFF PASS for both outlines
+and the own checks 8 of 8 on each, and both release runs on that build
+ended in SIGNOFF PASS (run record [Release 1.7](runs/26_release_1_7.rst)).
+Release 1.7 mends two faults of release 1.6. A same-bank pair now waits in
+register read while a load holds its lane, so it completes while its lane
+takes a load every second cycle, where it was replayed at every attempt
+before. `scan_en` is timed at sign-off in `capture`, where it was constant
+in every mode. Both outlines were laid out again from the new RTL with the
+flow of release 1.6. Outline B's hand-off views carry the cell name
+`koshi_iex_b`. The release notes are [doc/release.rst](doc/release.rst).
+The metal-only ECO stage (`make eco`) stays in the tree for a later change
+of function; its last use on a release, the patch of release 1.2, runs at
+commit 95d0c97.
 
 ## Open
 
